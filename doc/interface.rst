@@ -534,7 +534,10 @@ selected macro through its BIST port. Both ports of each status macro are tested
 
 A start from the TAP or from APB is taken when no BIST is running or waiting, and ignored otherwise. When both
 arrive together, the one seen first by the ``clk`` domain runs and the other is ignored; which one is free. A start
-clears ``BIST_DONE`` and ``BIST_FAIL``. Once a start is taken, ``cmd_ready`` falls and BIST waits until every
+clears ``BIST_DONE`` and ``BIST_FAIL``. A start from the TAP with an empty mask is ignored, because a TAP reset
+returns the mask and the start request to zero together. A start from APB with an empty mask clears the result bits
+and tests nothing. A TAP start in the first three ``clk`` cycles after ``rst_n`` ends is lost, so that a request left
+over from before the reset is not taken twice. Once a start is taken, ``cmd_ready`` falls and BIST waits until every
 command has finished and the victim queue is empty, then runs. When all selected macros are done, ``cmd_ready``
 rises again.
 

@@ -1,0 +1,120 @@
+Design review
+=============
+
+The plan was reviewed against the statement of work before design work started, by reviewers who had no part in
+it. They worked concrete cases through it and reported the faults they could show. A second reading of the plan
+added the cases S1 to S5. This table keeps each case, what was done about it, and what covers it. Test names are runs
+of the top-level testbench (``+test=NAME``) or checks of the sign-off configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A command to a gated bank is taken at E2 while the top still reads the bank's stale ``idle``, so the gate
+       closes and the command is stranded in the input register.
+     - serious
+     - The top decides the gate from its own state: open a cycle ahead of an issue, held while any credit is out,
+       closed only after three idle cycles with no credit out.
+     - ``gates``: each bank gated off, then one LOOKUP with its latency checked
+   * - R2
+     - An in-flight window entry that retires when its SRAM writes are done leaves before a lookup issued one or two
+       cycles after it compares at E5, so the lookup returns the released extent.
+     - serious
+     - An entry retires only when every read issued at or before its last write edge has passed E5.
+     - pipeline model (the early-retire variant fails); ``window``: MAP then LOOKUP at distances 0 to 8
+   * - R3
+     - Two LOOKUPs of one way both read heat 1 and write 2, or a CLEAN writes back a status word read before a
+       LOOKUP set the reference bit.
+     - serious
+     - The reference and heat update is a published write, and status writes use the macro's bit mask per way
+       field.
+     - pipeline model; ``window``: back-to-back LOOKUPs, LOOKUP then PIN or CLEAN
+   * - R4
+     - With the destage port stalled, evictions take victim room that an issued MAP has reserved, and the MAP's
+       record is lost because the pipeline cannot stall after E2.
+     - serious
+     - Superseded by S1: credits are reserved in the command's own bank buffer, and the hand has its own places.
+     - message model; ``victim``: destage stall, then release, every range exactly once
+   * - R5
+     - A MAP into a dirty extent gives three dirty extents for two ways, and NOSPACE blocks the commonest write-back.
+     - serious
+     - A dirty extent that finds no way leaves with its destage flag set. Only a pinned extent that would have to
+       leave gives NOSPACE.
+     - ``split``: MAP into the middle, head and tail of clean, dirty and pinned extents; message model
+   * - R6
+     - Trunks and straps of both rails on TopMetal2 cannot cross, so each bank strap is fed from one end and four of
+       six taps feed nothing.
+     - serious
+     - Trunks of both rails on TopMetal1 under TopMetal2 in the margins and the centre channel, TopMetal2 straps
+       joined through TopVia2, and a spine grid of its own.
+     - sign-off ``ir`` at the top with six taps per rail (not run yet)
+   * - R7
+     - One result credit per bank and a single-port victim queue that always writes and reads limit spread traffic
+       to below one command per cycle.
+     - serious
+     - Four result credits, a result bypass into the result register, a destage bypass from an empty victim queue.
+     - ``workload``: figure ``spread_accept_pct``
+   * - R8
+     - In a bank full of dirty entries the hand never parks, so the bank never idles.
+     - moderate
+     - The hand parks after a lap without eviction or reference clearing.
+     - ``evict``; the idle-power run (not run yet)
+   * - R9
+     - A watermark write does not reach a gated bank's copy of its settings.
+     - moderate
+     - A settings change opens the bank's gate.
+     - ``gates``
+   * - R10
+     - The locked cell values are twice the estimates, so a bank at 51,000 cells would pass.
+     - moderate
+     - Not changed: the locked value is a ceiling on synthesis. Placed cells are reported against 17,000 and 14,000
+       at every run.
+     - trial synthesis in the run table
+   * - R11
+     - Choosing the queue depth by cell count could add entries that no traffic needs.
+     - moderate
+     - The least depth is derived from the stall cases; the depth is then chosen within that bound and 8 to 24.
+     - trial synthesis; the plan's queue depth section
+   * - R12
+     - Registering the result port on the top side makes the lookup 9 edges with no spare.
+     - moderate
+     - An uncontended result passes from the bank output register through the arbiter into the result register.
+     - ``workload``: figure ``lookup_latency_cycles``
+   * - S1
+     - One victim credit pool counts queue places that a given bank cannot reach, so a bank whose records fill the
+       queue still sees credits and loses a record. The hand can take the last place of a reservation in flight.
+     - serious
+     - A command reserves its worst case (three) in its own bank's buffer of 12. Credits come back with the result
+       (the unused part) and as records enter the top queue. Two places belong to the hand and are never counted by
+       the router.
+     - message model; ``victim``
+   * - S2
+     - CLEAN of a range marks a newer, undestaged extent in that range clean, and the hand later drops its data.
+     - serious
+     - CLEAN carries the destaged page and clears only extents wholly inside the range whose page matches.
+     - ``split``: CLEAN with a newer extent inside the range; message model
+   * - S3
+     - A LOOKUP misses while the newest data of the extent is still in the victim queue, so the host reads stale data.
+     - serious
+     - A LOOKUP that misses returns RETRY while its bank has a dirty record not yet accepted on the destage port.
+     - ``victim``: RETRY under a destage stall; message model
+   * - S4
+     - After a settings change wakes a gated bank, the top reads its stale ``idle`` for four cycles and closes the
+       gate again with the hand half-started.
+     - moderate
+     - Idle cycles count only from six cycles after the gate opens, and the gate stays open while ``idle`` reads
+       low.
+     - ``gates``: watermark write to a gated bank, then evictions observed
+   * - S5
+     - Hot-bucket LOOKUPs spread over the banks wait at the interlock because a LOOKUP publishes late, so throughput
+       falls to 0.8 commands per cycle.
+     - serious
+     - Each command publishes at a fixed edge (LOOKUP, PIN, UNPIN, CLEAN and the hand at E6, MAP and TRIM at E7),
+       and a younger command waits only if the older one would publish after its E4 edge.
+     - pipeline model; ``workload`` hot-bucket phase

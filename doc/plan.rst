@@ -1,0 +1,263 @@
+Extent map and eviction engine: specification
+==============================================
+
+The engine keeps the map from host LBA extents to NAND cache pages of a hybrid drive. It is built as one top level,
+``emap_top``, which holds four copies of the hardened bank partition ``emap_bank``, in IHP SG13G2 at 137.5 MHz
+(7.2727 ns). The ports, the command and result words, the register map and every behaviour seen at a port are in
+the interface specification. This note gives the structure behind them, with the sizes and margins derived.
+
+Table
+-----
+
+An extent lies inside one 4,096-sector region and is held as a 64-bit entry: tag (LBA[31:12]), start (LBA[11:0]),
+length minus one (12 bits) and first flash page (19 bits, 512K pages). The tag selects a bank and a bucket by two
+XOR folds (``bank = tag[1:0] ^ tag[11:10]``, ``bucket = tag[9:2] ^ tag[19:12]``), so that neighbouring regions fall in
+different banks. Each bank has 256 buckets of two ways: way 0 in SRAM ``way0``, way 1 in ``way1`` (both
+``RM_IHPSG13_1P_256x64_c2_bm_bist``), and the status word in ``status`` (``RM_IHPSG13_2P_256x16_c2_bm_bist``). A bank
+therefore holds 512 extents and the engine 2,048.
+
+We keep the way macros' bit masks (``A_BM``) tied high, because a way is always written whole. The status macro's
+mask is driven per way field, so that a command writes only the fields of the ways it changes. ``A_DLY`` and
+``B_DLY`` are tied to 1 as the macro datasheet asks.
+
+Bank pipeline
+-------------
+
+The bank pipeline never stalls after its input register. A command advances one stage per cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+     - Level
+   * - E0
+     - host port register
+     - top
+   * - E1
+     - queue head, bank router, bucket hash; drives ``req_``
+     - top
+   * - E2
+     - bank input register, drives the SRAM address pins
+     - bank
+   * - E3
+     - SRAM read (address taken at this edge)
+     - macro
+   * - E4
+     - SRAM output register, no logic between DOUT and flop
+     - bank
+   * - E5
+     - in-flight window compare and 128-bit select
+     - bank
+   * - E6
+     - tag and range-overlap compare; LOOKUP, PIN, UNPIN, CLEAN and the hand publish
+     - bank
+   * - E7
+     - result format and bank output register; MAP and TRIM publish
+     - bank
+   * - E8
+     - result arbiter and result register
+     - top
+
+The SRAM clock-to-output time is 5.22 ns at the slow corner. With 0.22 ns uncertainty, 5% derate and the flop's
+setup, about 1.4 ns is left for the wire from DOUT to its register, so DOUT is registered at the macro pins and the
+window select gets a stage of its own.
+
+Publishing and the interlock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every command is a write for ordering purposes, because a LOOKUP's hit sets the reference bit and raises the heat.
+A command publishes its whole outcome (both entries and the status word) into the bank's in-flight window at a fixed
+edge: E6 for LOOKUP, PIN, UNPIN, CLEAN and the hand's visit, E7 for MAP and TRIM, whose split takes a stage more. The
+status macro is written one edge later (E7 or E8), and a MAP or TRIM writes both way macros at E8.
+
+A command at E5 compares its bucket with every window entry and takes the newest match in place of the SRAM data.
+The window is registered, so the entry must be in it at the younger command's E4 edge. A younger command of the same
+bucket may therefore leave the input register when the older one publishes no later than its E4 edge. With a distance
+of ``d`` cycles between the two E2 edges, this holds for ``d >= 2`` after a LOOKUP, PIN, UNPIN, CLEAN or visit and for
+``d >= 3`` after a MAP or TRIM. Spread traffic gives each bank a command every fourth cycle, so it never waits, even
+when every command of a bank hits one bucket. Only back-to-back commands to one bucket of one bank wait a cycle or two.
+
+Retirement and window depth
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An entry leaves the window when every SRAM read issued at or before its last write edge has passed E5, that is two
+edges after that write. The same rule covers the status macro's undefined data when port B reads the address that
+port A writes in that cycle, since such a read is always replaced from the window.
+
+An entry lives from its publish edge to two edges after its last write: three edges for a LOOKUP (E6 to E9) and four
+for a MAP or TRIM (E7 to E11). At most one command enters E2 per cycle, so at most four entries are live at once.
+The window has four entries, kept newest first.
+
+Write slots
+~~~~~~~~~~~
+
+The way macros are single-port. A MAP or TRIM reserves its E8 write slot, so that no command loads the input
+register at the edge whose E3 read would meet that write. A MAP or TRIM thus costs its bank two issue slots. The
+statement of work allows a splitting write to hold its bank for three cycles. The hand uses a cycle only when no
+command loads the input register and no write slot is reserved.
+
+Split and trim
+~~~~~~~~~~~~~~
+
+E6 registers, for both ways, the overlap with the command's range, the released range and the remnants' bounds and
+pages. E7 places the new extent and the remnants by the rules of the interface specification (free way, replaced way,
+clean unpinned way, dirty unpinned way, way 0 first), and produces the released, displaced and leaving records and
+NOSPACE. A MAP or TRIM produces at most three records: at most two released ranges when both ways overlap, and then
+at most one extent that finds no way, or one released range with one displaced and one leaving extent.
+
+Credits and buffers
+-------------------
+
+Result credits
+~~~~~~~~~~~~~~
+
+A command holds one of its bank's result credits from issue (E1) to the cycle its result leaves the arbiter. The loop
+is nine cycles when uncontended. Spread traffic brings a command to each bank every fourth cycle, so
+``ceil(9 / 4) = 3`` credits would just keep up and we use four. Each bank therefore has an input FIFO of four commands
+(no more can be outstanding) and the top a result buffer of four per bank.
+
+Victim credits
+~~~~~~~~~~~~~~
+
+The router reserves three places in a bank's victim buffer for every MAP or TRIM it issues there. The bank returns
+``3 - n`` of them with the result (``rsp_vcount = n``, about seven cycles after issue), and each of the ``n`` records
+returns its place when the top queue takes it, about four cycles after the result. The buffer holds 12 records: 10
+counted by the router and two that belong to the hand. A hand's visit can evict both ways of a bucket, so it needs
+two free places before it visits.
+
+Under spread traffic in which every command is a MAP that releases one extent, a bank sees a MAP every fourth cycle.
+About two MAPs hold a full reservation (seven cycles of three places) and one more holds a single place, so about
+seven of the ten credits are in use and the router never waits.
+
+Victim queue
+~~~~~~~~~~~~
+
+The single-port ``victim`` macro can pass one record every two cycles. While the queue is empty and ``dst_ready`` is
+high, a record goes straight to the destage output register, so spread traffic that releases one extent per command
+keeps one command per cycle. The macro is written only while the port stalls. A record's bank is the hash of its tag,
+which the top uses to return ``vic_done`` for dirty records.
+
+Command queue depth
+~~~~~~~~~~~~~~~~~~~
+
+The queue must absorb the commands that keep arriving while the head waits, without dropping ``cmd_ready`` under
+spread traffic. The head of a spread stream waits in these cases:
+
+- a result credit is late because up to four banks finish in one cycle and three results wait one to three cycles
+  in the arbiter (3 cycles);
+- a MAP or TRIM takes a second issue slot of its bank (1 cycle);
+- a younger command of one bucket waits at the bank input (up to 2 cycles, absorbed by the bank's FIFO);
+- ``cmd_ready`` is a register, and falls when two places are left, so two commands can still arrive after the
+  decision (2 entries).
+
+This gives a least depth of ``3 + 1 + 2 + 2 = 8``. Deeper queues only absorb longer bursts to one bank, which in-order
+issue cannot spread. The depth is a parameter (``QUEUE_DEPTH``) within 8 to 24 and is set from the trial synthesis
+(see Sizes below).
+
+Evictor
+-------
+
+The hand's visit is an internal command through the same pipeline, published at E6 like a LOOKUP. It runs only while
+the bank's free count is below the watermark, and parks after 256 visits that neither evicted nor cleared a reference
+bit, so a bank full of dirty or pinned entries stops switching. A restart needs a MAP, TRIM, PIN, UNPIN, CLEAN or a
+settings change.
+
+Clocks, resets and modes
+------------------------
+
+``clk`` (137.5 MHz), ``pclk`` (50 MHz) and ``tck`` (20 MHz) are mutually asynchronous. Signals cross through two-flop
+synchronizers behind the wrapper ``emap_sync``. APB settings reach the ``clk`` domain through a continuous four-phase
+handshake that carries the whole settings word, so that the ``clk`` side converges to the register file's values
+after either reset. Reads of ``clk``-domain registers use a four-phase request and acknowledge, which either side's
+reset leaves in a state that the next access recovers from. Crossings are bounded in the constraints by
+``set_max_delay`` rather than clock groups.
+
+Reset lengths
+~~~~~~~~~~~~~
+
+Each reset asserts asynchronously, so its minimum length is set by what must see it before it is released:
+
+- ``rst_n``: its synchronizer needs two ``clk`` edges, and the bank's own synchronizer two more behind the boundary.
+  Four ``clk`` cycles (29.1 ns) cover both.
+- ``presetn``: the register file and the ``pclk`` side of the handshakes, behind a two-flop synchronizer. Four
+  ``pclk`` cycles (80 ns).
+- ``trst_n``: the TAP's asynchronous reset. Two ``tck`` cycles (100 ns).
+
+After ``rst_n`` each bank sweeps its status macro to zero through port A in 256 cycles, and ``cmd_ready`` stays low
+until every bank reports idle.
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks (ns)
+     - Held by case analysis
+   * - ``func``
+     - clk 7.2727, pclk 20, tck 50
+     - test_mode 0, scan_en 0, BIST 0
+   * - ``shift``
+     - clk 40, pclk 40 in phase, tck 50
+     - test_mode 1, scan_en 1
+   * - ``capture``
+     - clk 7.2727, pclk 20, tck 50
+     - test_mode 1, scan_en 0
+   * - ``bist``
+     - clk 7.2727, pclk 20, tck 50
+     - BIST 1, test_mode 0, scan_en 0
+   * - ``tap``
+     - clk 7.2727, pclk 20, tck 50
+     - none (mode changes are timed)
+
+The banks have ``func``, ``shift``, ``capture`` and ``bist``, since they hold no ``tck`` logic. Setup is timed at the
+slow corner (1.08 V, 125 C) and hold at the slow and fast corners, with 5% OCV, 0.22 ns setup and 50 ps hold
+uncertainty. The constraints note gives the port budgets and every exception.
+
+Clock gating
+~~~~~~~~~~~~
+
+Root gates (``sg13g2_slgcp_1`` behind ``emap_clock_gate``) stop each bank's clock and the clock of the top's command
+queue storage and victim queue when they are idle. The top decides each bank's gate from its own state, because the
+bank's ``idle`` report is two registers late. The rule is given in the interface specification. The hand and
+evictor settings can wake a bank, and an idle count starts only six cycles after the gate opens, which covers the
+five-cycle round trip of a settings change to the bank and of ``idle`` back to the top. Scan and BIST force every gate
+open through its test enable. Synchronizers, the register file, the TAP, the router and the result path stay on
+free-running branches.
+
+Test
+----
+
+The TAP has a 4-bit instruction register with BYPASS, IDCODE, SCAN_MODE and MBIST. SCAN_MODE raises ``test_mode``,
+which holds while TCK is stopped in Run-Test/Idle. In test mode the resets come straight from the ports, every clock
+gate is open and functional outputs are held low while ``scan_en`` is high, so that shift does not toggle the host
+and flash interfaces.
+
+Scan has 16 chains at ``scan_in[15:0]`` and ``scan_out[15:0]``. Chain ``k`` runs through a top segment, then segment
+``k mod 4`` of bank ``k div 4``. The four segments of a bank are of equal length and the same in every copy, so the
+top segments absorb the remainder and bring every chain within 1% of the longest. Chains are ordered by placement
+after global placement, and a lockup latch (``sg13g2_dllrq_1``) closes each segment whose next flop is on another
+clock branch: at every bank boundary, between the ``clk`` and ``pclk`` branches, and between gated branches. The TCK
+domain is not scanned, and no chain ends on a synchronizer's first stage.
+
+Memory BIST runs March C- on all 13 macros through their BIST ports, with both ports of each status macro tested in
+turn. A BIST engine in each bank serves its three macros and one in the top serves ``victim``. The test controller
+starts them from the TAP or APB with a 13-bit mask and a schedule. All at once takes 5,120 cycles (two ports of the
+status macro, 2,560 cycles each) and one bank at a time about 23,000 cycles, for a lower peak test power.
+
+Power
+-----
+
+The static drop must stay within 2% per rail at 1.25 times the heavier of the sustained host workload and BIST on
+all 13 macros at once. At the sign-off workload this is ``2% / 1.25 = 1.6%``, and because the drops of the two levels
+add, we give 1.1% to the top's grid and 0.5% to a bank's. Idle standard-cell power (no host traffic, hands parked)
+must be at most 15% of full-load standard-cell power.
+
+The bank's grid is Metal1 rails, Metal5 straps (also across the SRAMs' Metal4 supply pins) and TopMetal1 straps,
+which are the bank's supply pins. The top routes signals up to TopMetal1 and carries power on TopMetal2. Both rails'
+vertical trunks run on TopMetal1, under TopMetal2, in the west margin, the centre channel and the east margin.
+Horizontal TopMetal2 straps cross the banks and the spine, join their own rail's trunks through TopVia2 and the banks'
+TopMetal1 pins. Supply enters at six taps per rail, three on the north and three on the south edge at the ends of the
+trunks, so every bank strap is fed from both ends.
