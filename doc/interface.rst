@@ -520,8 +520,8 @@ Registers marked *core* live in the ``clk`` domain. A read of one holds ``apb_re
 which takes at most 8 ``pclk`` cycles while ``clk`` runs and is out of reset. While the engine is in reset the
 access waits. The other registers answer without wait states.
 
-A write to ``EVICT_CTRL`` or ``WATERMARK`` reaches the banks within 16 ``clk`` cycles after the access completes,
-and restarts their hands. A write of 1 to ``BIST_START`` starts BIST within 16 ``clk`` cycles with the
+A write to ``EVICT_CTRL`` or ``WATERMARK`` reaches the banks within 32 ``clk`` cycles after the access completes,
+and restarts their hands. A write of 1 to ``BIST_START`` starts BIST within 32 ``clk`` cycles with the
 ``BIST_CTRL`` value of that moment.
 
 Memory BIST
@@ -609,7 +609,7 @@ Each reset asserts asynchronously and is released through a synchronizer of its 
    * - ``presetn``
      - 4 ``pclk`` cycles
      - the register file (settings to reset values) and the ``pclk`` side of every crossing
-     - ``apb_ready`` low during reset. The banks take the reset settings within 16 ``clk`` cycles
+     - ``apb_ready`` low during reset. The banks take the reset settings within 32 ``clk`` cycles
    * - ``trst_n``
      - 2 ``tck`` cycles
      - the TAP, to Test-Logic-Reset with IDCODE
@@ -728,7 +728,10 @@ of the boundary, except ``clk``, ``rst_n`` and the scan and test ports.
 
 Victim credits. The bank's victim buffer holds 12 records. The top holds 10 credits for each bank and reserves three
 for every MAP or TRIM that it issues. It returns ``3 - rsp_vcount`` of them with the result and one more for each
-record that it takes from ``vic_``. The remaining two places belong to the hand, which the top never counts.
+record that it takes from ``vic_``. The remaining two places belong to the hand. Since the top cannot tell the hand's
+records from the commands' records on ``vic_``, it charges each eviction reported on ``stat_evict`` against the
+bank's credits, and the refund for the record then evens it out. The bank reports an eviction on ``stat_evict`` no
+later than it offers the record on ``vic_``.
 
 Clock gates
 -----------
