@@ -193,7 +193,8 @@ Command word
      - reserved, answered with BADOP and no effect
 
 The range is ``s = lba[11:0]`` to ``e = s + len_m1`` within region ``tag = lba[31:12]``. A range with
-``s + len_m1 > 4095`` crosses the region's end and is answered with BADRANGE and no effect, for every opcode.
+``s + len_m1 > 4095`` crosses the region's end and is answered with BADRANGE and no effect, for every opcode,
+reserved ones included.
 
 Result word
 -----------
@@ -692,7 +693,7 @@ of the boundary, except ``clk``, ``rst_n`` and the scan and test ports.
    * - ``stat_lookup``, ``stat_hit``, ``stat_map``, ``stat_trim``, ``stat_nospace``
      - out
      - 1
-     - pulses with the matching result
+     - pulses with every result of that opcode or status, BADRANGE answers included
    * - ``stat_evict``
      - out
      - 2

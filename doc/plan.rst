@@ -68,8 +68,9 @@ Publishing and the interlock
 
 Every command is a write for ordering purposes, because a LOOKUP's hit sets the reference bit and raises the heat.
 A command publishes its whole outcome (both entries and the status word) into the bank's in-flight window at a fixed
-edge: E6 for LOOKUP, PIN, UNPIN, CLEAN and the hand's visit, E7 for MAP and TRIM, whose split takes a stage more. The
-status macro is written one edge later (E7 or E8), and a MAP or TRIM writes both way macros at E8.
+edge: E6 for LOOKUP, PIN, UNPIN, CLEAN and the hand's visit, E7 for MAP and TRIM, whose split takes a stage more.
+Every command writes the status macro at E8, so that a MAP's status write and a younger LOOKUP's never meet on port A,
+and a MAP or TRIM writes both way macros at E8 too.
 
 A command at E5 compares its bucket with every window entry and takes the newest match in place of the SRAM data.
 The window is registered, so the entry must be in it at the younger command's E4 edge. A younger command of the same
@@ -85,9 +86,10 @@ An entry leaves the window when every SRAM read issued at or before its last wri
 edges after that write. The same rule covers the status macro's undefined data when port B reads the address that
 port A writes in that cycle, since such a read is always replaced from the window.
 
-An entry lives from its publish edge to two edges after its last write: three edges for a LOOKUP (E6 to E9) and four
-for a MAP or TRIM (E7 to E11). At most one command enters E2 per cycle, so at most four entries are live at once.
-The window has four entries, kept newest first.
+A read issued at the write edge E8 reaches E4 at E9, so an entry must stay in the window through the state after
+E9. The window is therefore the outcome registers of stages E6 to E9, newest first: an entry enters at its publish
+edge (E6, or E7 for a MAP or TRIM) and leaves at E10. At most one command enters E2 per cycle, so the four stages hold
+every live entry.
 
 Write slots
 ~~~~~~~~~~~
