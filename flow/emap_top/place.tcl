@@ -1,0 +1,90 @@
+# FIRST PLACEMENT
+global_placement -skip_io -density $::flow(place_density)
+
+# PINS
+# Host ports on the west edge and the destage, APB, TAP and scan ports on the east edge, both within the spine.
+set spine_bottom 0
+set spine_top 1e9
+foreach bank [flow::instances_of emap_bank] {
+    set box [$bank getBBox]
+    if {[$bank getOrient] eq "R0"} {
+        set spine_top [expr {min($spine_top, [flow::um [$box yMin]])}]
+    } else {
+        set spine_bottom [expr {max($spine_bottom, [flow::um [$box yMax]])}]
+    }
+}
+set die [[flow::block] getDieArea]
+set spine [format %.2f-%.2f [expr {$spine_bottom + 10}] [expr {$spine_top - 10}]]
+set_io_pin_constraint -pin_names [flow::ports_with_prefix $::flow(west_ports)] -region left:$spine
+set_io_pin_constraint -pin_names [flow::ports_with_prefix $::flow(east_ports)] -region right:$spine
+foreach prefix {cmd_data res_data dst_data apb_wdata apb_rdata apb_addr} {
+    set_io_pin_constraint -pin_names [flow::ports_with_prefix $prefix] -group
+}
+place_pins -hor_layers $::flow(pin_layer_horizontal) -ver_layers $::flow(pin_layer_vertical) \
+    -exclude top:* -exclude bottom:*
+
+# PLACEMENT
+global_placement -timing_driven -density $::flow(place_density)
+
+# SCAN CHAINS
+# Chain k runs through a top segment, a lockup latch and segment k mod 4 of bank k div 4. The top segments take
+# what the bank segments leave, so that all chains come out equal.
+set bank_chains [flow::read_bank_chains [file join $::flow(block_views) emap_bank scan_chains.json]]
+flow::require {[llength $bank_chains] == $::flow(bank_segments)} "bank has [llength $bank_chains] segments"
+set flops [flow::scan_flops]
+set total [expr {[llength $flops] + 4 * [tcl::mathop::+ {*}$bank_chains]}]
+set lengths {}
+set given 0
+for {set k 0} {$k < $::flow(scan_segments)} {incr k} {
+    set share [expr {($k + 1) * $total / $::flow(scan_segments) - $k * $total / $::flow(scan_segments)}]
+    lappend lengths [expr {$share - [lindex $bank_chains [expr {$k % $::flow(bank_segments)}]]}]
+}
+
+# West banks (0 and 2) take the west pieces of the spine and east banks the east pieces.
+set order {0 1 2 3 8 9 10 11 4 5 6 7 12 13 14 15}
+set sorted [lsort -integer -index 1 $flops]
+set start 0
+set pieces {}
+foreach k $order {
+    set length [lindex $lengths $k]
+    dict set pieces $k [lrange $sorted $start [expr {$start + $length - 1}]]
+    incr start $length
+}
+
+set banks [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [flow::instances_of emap_bank]]
+set chains {}
+for {set k 0} {$k < $::flow(scan_segments)} {incr k} {
+    set bank [lindex $banks [expr {$k / $::flow(bank_segments)}]]
+    set segment [expr {$k % $::flow(bank_segments)}]
+    set piece {}
+    foreach branch [lsort -unique [lmap flop [dict get $pieces $k] { lindex $flop 3 }]] {
+        set group [lsearch -all -inline -index 3 -exact [dict get $pieces $k] $branch]
+        lappend piece {*}[flow::order_strip $group [flow::dbu 40]]
+    }
+    set lockups [flow::stitch_segment chain$k [flow::port_net $::flow(scan_in)\[$k\]] $piece \
+        [list pin [$bank getName] $::flow(scan_in)\[$segment\]] 1]
+    set bank_out [flow::net_of [$bank findITerm $::flow(scan_out)\[$segment\]] scan]
+    set attach [flow::free_sink [list port $::flow(scan_out)\[$k\]]]
+    {*}$attach $bank_out
+    lappend chains [list chain$k $::flow(scan_in)\[$k\] $::flow(scan_out)\[$k\] $piece $lockups \
+        [lindex $bank_chains $segment]]
+}
+flow::write_chains $chains
+
+# REPAIR AND LEGALIZE
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+flow::require {[llength [flow::check_macros]] == 0} "macros: [flow::check_macros]"
+
+# TIMING
+lassign [flow::report_timing] worst total hold
+set area [flow::standard_cell_area]
+set victim [flow::instances_of $::flow(victim_macro)]
+set victim_area [expr {[flow::um [[$victim getMaster] getWidth]] * [flow::um [[$victim getMaster] getHeight]]}]
+set spine_area [expr {[flow::um [$die dx]] * ($spine_top - $spine_bottom) - $victim_area}]
+flow::record_metrics [dict create stage place wns $worst tns $total hold $hold cells [flow::cell_count] \
+    area_um2 $area utilization [expr {$area / $spine_area}] scan_flops [llength $flops]]
+puts [format "place: wns %.3f tns %.3f hold %.3f cells %d area %.0f um2 spine utilization %.1f%%" \
+    $worst $total $hold [flow::cell_count] $area [expr {100 * $area / $spine_area}]]

@@ -1,0 +1,48 @@
+# MACROS AND PARTITIONS
+set ::flow(srams) {RM_IHPSG13_1P_256x64_c2_bm_bist}
+set ::flow(victim_macro) RM_IHPSG13_1P_256x64_c2_bm_bist
+set ::flow(blocks) {emap_bank}
+set ::flow(block_lefs) [list [file join $::flow(block_views) emap_bank emap_bank.lef]]
+
+# FLOORPLAN
+set ::flow(utilization) 0.52               ;# of the spine
+set ::flow(area_growth) 1.35               ;# scan and repair as measured at the first placement
+set ::flow(edge_margin) 7.56               ;# north and south, two rows
+set ::flow(side_margin) 60.0               ;# west and east, for the power trunks
+set ::flow(centre_channel) 40.0
+set ::flow(bank_halo) 5.0
+set ::flow(halo) 10.0
+set ::flow(site) CoreSite
+set ::flow(row_height) 3.78
+set ::flow(site_width) 0.48
+
+# ROUTING
+set ::flow(signal_layers) Metal1-TopMetal1
+set ::flow(clock_layers) Metal3-TopMetal1
+set ::flow(pin_layer_horizontal) Metal3
+set ::flow(pin_layer_vertical) Metal4
+set ::flow(west_ports) {cmd_ res_ clk rst_n}
+set ::flow(east_ports) {dst_ apb_ pclk presetn tck tms tdi tdo trst_n scan_}
+
+# POWER GRID
+set ::flow(rail_width) 0.44
+set ::flow(trunk_width) 16.0               ;# a pair stands 12 um clear of the banks
+set ::flow(trunk_spacing) 4.0
+set ::flow(centre_trunk_width) 10.0        ;# a pair stands 8 um clear of the banks
+set ::flow(topmetal1_width) 5.0
+set ::flow(topmetal1_pitch) 75.6
+set ::flow(topmetal2_width) 10.0
+set ::flow(topmetal2_pitch) 60.0
+set ::flow(metal5_width) 2.2
+set ::flow(metal5_pitch) 20.0
+
+# SCAN
+set ::flow(scan_segments) 16
+set ::flow(bank_segments) 4
+set ::flow(scan_in) scan_in
+set ::flow(scan_out) scan_out
+set ::flow(scan_enable) scan_en
+set ::flow(scan_exclude_clocks) {tck}
+
+# PLACEMENT
+set ::flow(place_density) 0.60

@@ -1,0 +1,7 @@
+estimate_parasitics -placement
+set corner [lindex $::flow(corners) 0]
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers [file join $::flow(build) $::flow(top).lef]
+}
+write_timing_model -library_name $::flow(top)_$corner -cell_name $::flow(top) \
+    [file join $::flow(build) $::flow(top)_$corner.lib]
