@@ -162,8 +162,18 @@ There is no multicycle path and no false path inside one clock.
 What was run
 ------------
 
-The bank's configuration passed ``signoff run --early`` on the synthesized netlist (lock, sdc, constrained and
-exceptions, in every mode and corner). A copy with a budget cut to 30%, an exception without its reason and a case
-analysis on a register that does not exist failed ``sdc``, ``exceptions`` and the SDC read, as it should. The
-derivation above rests on the slow-corner Liberty tables and the flow's wire model, not on routed wires, and is an
-estimate until the top's flat timing confirms it.
+- The bank's configuration passed ``signoff run --early`` on the synthesized netlist and on the placed DEF with its
+  chains stitched (lock, sdc, constrained and exceptions in every mode and corner; 33,693 timed endpoints, 12
+  exceptions). Its crossings check passed on the synthesized netlist: two crossings into the reset synchronizer in
+  ``func`` and ``bist``, and the test-mode bypass in ``shift`` and ``capture``.
+- A copy of the bank's constraints with a budget cut to 30%, an exception without its reason and a case analysis on
+  a register that does not exist failed ``sdc``, ``exceptions`` and the SDC read, as it should.
+- The top's constraints passed constrained and exceptions (21 exceptions, each matching paths) on the synthesized
+  netlist with the placed bank's slow view. This run used a draft design description and the slow view in place of
+  the typical one, so its ``sdc`` result does not count.
+- The top's crossings check on the synthesized netlist finds every crossing listed. It fails on ``presetn``, which
+  synthesis merges into the reset of 77 ``pclk`` registers through a hazard term beside the test-mode multiplexer of
+  ``u_rst_apb``, so that the raw reset reaches them.
+
+The derivation of the bank's budgets rests on the slow-corner Liberty tables and the flow's wire model, not on routed
+wires, and is an estimate until the top's flat timing confirms it.

@@ -1,0 +1,20 @@
+# CORE CLOCK
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 0.22 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# APB CLOCK
+create_clock -name pclk -period $pclk_period [get_ports pclk]
+set_clock_uncertainty -setup 0.22 [get_clocks pclk]
+set_clock_uncertainty -hold 0.05 [get_clocks pclk]
+
+# TEST CLOCK
+create_clock -name tck -period 50.0 [get_ports tck]
+set_clock_uncertainty -setup 0.22 [get_clocks tck]
+set_clock_uncertainty -hold 0.05 [get_clocks tck]
+
+# ON-CHIP VARIATION
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05

@@ -1,0 +1,57 @@
+{
+  "top": "emap_bank",
+  "files": [
+    "rtl/common/emap_sync.sv",
+    "rtl/common/emap_reset_sync.sv",
+    "rtl/common/emap_sram_sp256x64.sv",
+    "rtl/common/emap_sram_tp256x16.sv",
+    "rtl/test/emap_bist_march.sv",
+    "rtl/test/emap_bist_bank.sv",
+    "rtl/bank/emap_bank_input.sv",
+    "rtl/bank/emap_bank_window.sv",
+    "rtl/bank/emap_bank_overlap.sv",
+    "rtl/bank/emap_bank_split.sv",
+    "rtl/bank/emap_bank_hand.sv",
+    "rtl/bank/emap_bank_victim.sv",
+    "rtl/bank/emap_bank_pipe.sv",
+    "rtl/bank/emap_bank.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 7.2727, "target_ns": 7.2727}],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "bench": {
+    "top": "emap_tb",
+    "files": [
+      "rtl/common/emap_clock_gate.sv",
+      "rtl/test/emap_bist_victim.sv",
+      "rtl/test/emap_tap.sv",
+      "rtl/test/emap_test_ctrl.sv",
+      "rtl/top/*.sv",
+      "model/emap_ref_pkg.sv",
+      "tb/emap_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "instance": "dut.u_bank0",
+    "plusargs": [
+      "+test=workload",
+      "+test=random",
+      "+test=split",
+      "+test=window",
+      "+test=victim",
+      "+test=gates",
+      "+test=evictor",
+      "+test=resets",
+      "+test=bist",
+      "+test=tap",
+      "+test=apb"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/emap_ref_pkg.sv",
+  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_2P_256x16_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/emap_bank/setup.tcl", "sdc": ["constraints/emap_bank/flow.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,78 @@
+include = "signoff/emap_bank.limits.toml"
+design = "designs/emap_bank.json"
+
+[files]
+synth = "build/synth/emap_bank/emap_bank.v"
+def = "build/emap_bank/final.def"
+gds = "build/emap_bank/final.gds"
+
+# The layout is built on the kit's own technology LEF, whose via rules (viaTop1Array) the power grid uses.
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/emap_bank/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/emap_bank/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/emap_bank/capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/emap_bank/bist.sdc"]
+
+# MEMORIES
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+# PORT BUDGETS
+# Derived from the top floorplan in the constraints note. Every boundary port is registered on both sides.
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["req_*", "rsp_*", "vic_*", "evict_*", "stat_*", "bist_*", "idle"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 60.0]
+
+# The top's lockup latch passes scan_in on the falling edge, and scan_out crosses the spine to the tester pins.
+[[timing.port]]
+name = ["scan_*"]
+input_pct = [0.0, 75.0]
+output_pct = [0.0, 75.0]
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "bist"]
+reason = "the engine reset asserts asynchronously and is released by the bank's own two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift", "capture"]
+reason = "in test mode the reset comes straight from the pin, so that the tester controls it"
+
+[[crossing]]
+scheme = "static"
+from = ["test_mode"]
+reason = "set by the TAP's SCAN_MODE instruction and held while the engine runs"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched by placement after global placement, and the RTL ties scan_out low"

@@ -1,0 +1,127 @@
+include = "signoff/emap_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/emap_top/emap_top.v"
+def = "build/emap_top/final.def"
+gds = "build/emap_top/final.gds"
+
+# The layout is built on the kit's own technology LEF, whose via rules (viaTop1Array) the power grid uses.
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/emap_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/emap_top/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/emap_top/capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/emap_top/bist.sdc"]
+
+[[mode]]
+name = "tap"
+sdc = ["constraints/emap_top/tap.sdc"]
+
+# MEMORIES AND THE BANK PARTITION
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "emap_bank"
+lef = "build/emap_bank/emap_bank.lef"
+gds = "build/emap_bank/final.gds"
+lib = { slow = "build/emap_bank/emap_bank_slow.lib", typical = "build/emap_bank/emap_bank_typ.lib", fast = "build/emap_bank/emap_bank_fast.lib" }
+
+# PORT BUDGETS
+# Shift keeps the host, destage and APB budgets of the other modes.
+[[timing.port]]
+name = ["cmd_*", "res_*"]
+modes = ["shift"]
+input_ns = [0.0, 2.9]
+output_ns = [0.0, 2.9]
+
+[[timing.port]]
+name = ["dst_*"]
+modes = ["shift"]
+input_ns = [0.0, 3.6]
+output_ns = [0.0, 3.6]
+
+[[timing.port]]
+name = ["apb_*"]
+modes = ["shift"]
+input_ns = [0.0, 9.0]
+output_ns = [0.0, 9.0]
+
+# The tester drives and strobes the scan pins as it does the TAP pins.
+[[timing.port]]
+name = ["scan_*"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func", "bist"]
+reason = "each reset asserts asynchronously and is released by a two-flop synchronizer of its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift", "capture", "tap"]
+reason = "test_mode selects the reset straight from the pin, so that the tester controls it"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "the TAP's own asynchronous reset, released while TMS is high so that the controller stays in Test-Logic-Reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.u_set_ack_sync.sync_q", "u_apb_regs.read_req_q", "u_core_regs.set_ack_q", "u_core_regs.read_ack_q"]
+reason = "four-phase request and acknowledge of the settings and core-register read handshakes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.set_data_q", "u_apb_regs.read_addr_q", "u_core_regs.read_data_q"]
+reason = "held stable from before the request until after the acknowledge of its own handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.start_tgl_q", "u_tap.mask_q", "u_tap.sched_q"]
+reason = "the MBIST start toggle, with mask and schedule held stable from the toggle on"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_test_ctrl.*"]
+to = ["u_tap.u_status_sync.*"]
+reason = "MBIST busy, done and fail bits into the TCK domain, read only in Capture-DR"
+
+[[crossing]]
+scheme = "static"
+from = ["u_tap.test_mode_q"]
+reason = "set by the SCAN_MODE instruction and held while the engine runs and while TCK is stopped"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched by placement after global placement, and the RTL ties scan_out low"
+
+[[allow]]
+what = "latch"
+names = ["*_lockup*"]
+reason = "lockup latches close each chain segment whose next flop is on another clock branch"
