@@ -30,7 +30,7 @@ set_keep_registers
 set_design_rules -same_polarity
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO} -per_port
 
-read_sdc -read_dir /opt/signoff -read_dir [file dirname $sdc] $sdc
+read_sdc -read_dir /opt/signoff -read_dir [file dirname $sdc] -read_dir [file dirname [file dirname $sdc]] $sdc
 
 # BUILD
 synthesize -stages $out_dir/stages

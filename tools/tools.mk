@@ -11,7 +11,14 @@ PNR_HOOKS := tools/hooks
 # SIMULATION AND EQUIVALENCE
 SIM := poppy
 EQCHECK := eqcheck
+EQUIV_CMD := tools/equivalence.sh
+EQUIV_BUILD = $(BUILD)/eqcheck
 
 # PICTURES
 VIEWER := openroad
 VIEWER_CMD = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -exit -threads 4
+
+# TARGETS BY TOOL NAME
+.PHONY: eqcheck-bank eqcheck-top
+eqcheck-bank: equivalence-bank
+eqcheck-top: equivalence-top
