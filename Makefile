@@ -7,7 +7,8 @@ SRAM := $(KIT)/sg13g2_sram
 FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
 
 .PHONY: all synth-bank place-bank abstract-bank synth-top place-top pictures check-floorplan check-floorplan-case \
-	model clean FORCE
+	equivalence-bank equivalence-top early-bank early-top ci model clean FORCE
+.DEFAULT_GOAL := all
 all: place-top
 
 # MACROS
@@ -87,23 +88,56 @@ place-top: $(BUILD)/emap_top/place.odb
 
 # ABSTRACT OF THE BANK
 # Each corner's timing view is written in a session of its own, so that no view takes another corner's delays.
-BANK_VIEWS := $(BUILD)/emap_bank/emap_bank.lef $(BUILD)/emap_bank/emap_bank_slow.lib $(BUILD)/emap_bank/emap_bank_fast.lib
+BANK_CORNERS := slow typ fast
+BANK_VIEWS := $(BUILD)/emap_bank/emap_bank.lef $(foreach corner,$(BANK_CORNERS),$(BUILD)/emap_bank/emap_bank_$(corner).lib)
 
 $(BUILD)/emap_bank/abstract.sum: FORCE | $(BUILD)/emap_bank/place.odb
-	$(call stamp,$(BUILD)/emap_bank/place.odb flow/lib/abstract.tcl $(FLOW_LIB) $(emap_bank_SDC),abstract)
+	$(call stamp,$(BUILD)/emap_bank/place.odb flow/lib/abstract.tcl $(FLOW_LIB) $(emap_bank_SDC),abstract $(BANK_CORNERS))
 
 $(BUILD)/emap_bank/emap_bank.lef: $(BUILD)/emap_bank/abstract.sum
-	for corner in slow fast; do \
+	for corner in $(BANK_CORNERS); do \
 	FLOW_TOP=emap_bank FLOW_STAGE=abstract FLOW_CORNERS=$$corner FLOW_BUILD=$(BUILD)/emap_bank \
 	FLOW_REPORTS=$(BUILD)/emap_bank/reports FLOW_SDC=$(emap_bank_SDC) FLOW_INPUT=$(BUILD)/emap_bank/place.odb \
 	FLOW_NO_DRIVING_CELL=1 FLOW_HOOKS=$(PNR_HOOKS) \
 	$(PNR_CMD) -log $(BUILD)/emap_bank/abstract_$$corner.log flow/lib/stage.tcl > /dev/null 2>&1 \
 	|| { tail -40 $(BUILD)/emap_bank/abstract_$$corner.log; exit 1; }; done
 
-$(BUILD)/emap_bank/emap_bank_slow.lib $(BUILD)/emap_bank/emap_bank_fast.lib: $(BUILD)/emap_bank/emap_bank.lef
+$(filter %.lib,$(BANK_VIEWS)): $(BUILD)/emap_bank/emap_bank.lef
 $(BUILD)/emap_bank/scan_chains.json: $(BUILD)/emap_bank/place.odb
 
 abstract-bank: $(BANK_VIEWS)
+
+# NETLISTS OF THE LAYOUT
+$(BUILD)/emap_bank/place.v $(BUILD)/emap_top/place.v: %/place.v: %/place.odb flow/lib/netlist.tcl
+	FLOW_TOP=$(notdir $*) FLOW_STAGE=netlist FLOW_BUILD=$* FLOW_REPORTS=$*/reports FLOW_SDC=$($(notdir $*)_SDC) \
+	FLOW_INPUT=$< FLOW_BLOCK_VIEWS=$(BUILD) FLOW_HOOKS=$(PNR_HOOKS) \
+	$(PNR_CMD) -log $*/netlist.log flow/lib/stage.tcl > /dev/null 2>&1 || { rm -f $@; tail -20 $*/netlist.log; exit 1; }
+
+# EQUIVALENCE
+# The placed netlist of each level against its RTL, in functional mode (scan_en low). The top keeps the bank as a
+# black box, which its own check covers.
+STD_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+equivalence-bank: $(BUILD)/emap_bank/place.v
+	EQUIV_TOP=emap_bank EQUIV_DIR=$(EQUIV_BUILD)/emap_bank EQUIV_NETLIST=$< EQUIV_FILES="$(BANK_RTL)" \
+	EQUIV_LIBS="$(STD_LIB) $(call macro_libs,$(BANK_MACROS))" EQUIV_CLOCKS=clk EQUIV_CONSTANTS="scan_en=0" \
+	EQUIV_REMOVED_PORTS=scan_out EQUIV_HINTS=$(BUILD)/synth/emap_bank/stages EQUIV_BUDGET=900 THREADS=$(THREADS) \
+	$(EQUIV_CMD)
+
+equivalence-top: $(BUILD)/emap_top/place.v
+	EQUIV_TOP=emap_top EQUIV_DIR=$(EQUIV_BUILD)/emap_top EQUIV_NETLIST=$< EQUIV_FILES="$(TOP_RTL)" \
+	EQUIV_LIBS="$(STD_LIB) $(call macro_libs,$(TOP_MACROS))" EQUIV_BLACKBOXES=emap_bank \
+	EQUIV_CLOCKS="clk pclk tck" EQUIV_CONSTANTS="scan_en=0" EQUIV_REMOVED_PORTS=scan_out EQUIV_SCAN_PINS=emap_bank/scan_in \
+	EQUIV_HINTS=$(BUILD)/synth/emap_top/stages EQUIV_BUDGET=900 THREADS=$(THREADS) \
+	$(EQUIV_CMD)
+
+# EARLY SIGN-OFF
+# Constraints and taps of each level on its placed DEF, with the chains stitched.
+early-bank: $(BUILD)/emap_bank/place.def
+	signoff run signoff/emap_bank.toml -j 4 --early $< --out $(BUILD)/signoff_runs/early_bank
+
+early-top: $(BUILD)/emap_top/place.def $(BANK_VIEWS)
+	signoff run signoff/emap_top.toml -j 4 --early $< --out $(BUILD)/signoff_runs/early_top
 
 # CHECKS
 check-floorplan: $(BUILD)/emap_bank/place.def
@@ -133,3 +167,14 @@ check-floorplan-case:
 	    --settings tests/cases/check_floorplan/settings.json --chains tests/cases/check_floorplan/scan_chains.json \
 	    > $(BUILD)/checks/check_floorplan_case.txt
 	grep -q 'FAIL (10 faults)' $(BUILD)/checks/check_floorplan_case.txt
+
+# CONTINUOUS INTEGRATION
+ci:
+	signoff run signoff/emap_top.toml -j 4 --only lock,design,bench,mutants --out $(BUILD)/signoff_runs/ci_top
+	signoff run signoff/emap_bank.toml -j 4 --only lock,design,bench,mutants --out $(BUILD)/signoff_runs/ci_bank
+	$(MAKE) place-bank
+	$(MAKE) check-floorplan check-floorplan-case
+	$(MAKE) equivalence-bank
+	$(MAKE) early-bank
+	$(MAKE) place-top
+	$(MAKE) early-top

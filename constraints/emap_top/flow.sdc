@@ -1,6 +1,7 @@
 set core_period 7.2727
 set clk_period 7.2727
 set pclk_period 20.0
+source [file join [file dirname [info script]] .. common.sdc]
 source [file join [file dirname [info script]] clocks.sdc]
 source [file join [file dirname [info script]] ports.sdc]
 
@@ -15,3 +16,9 @@ source [file join [file dirname [info script]] crossings.sdc]
 # 16 ns from the tester's edge, input budget included, covers the tree to the banks and the output holds and
 # leaves the tester the rest of the period.
 set_max_delay -ignore_clock_latency 16.0 -from [get_ports scan_en]
+
+# test_mode changes only when the TAP updates its instruction, and the APB is not read across that update.
+# One APB period, the 9 ns output budget included, bounds its paths into pclk.
+set test_mode [register_output u_tap.test_mode_q]
+set_max_delay -ignore_clock_latency $pclk_period -from [get_clocks tck] -through $test_mode -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks tck] -through $test_mode -to [get_clocks pclk]

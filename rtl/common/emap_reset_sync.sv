@@ -18,7 +18,14 @@ module emap_reset_sync (
     .q     (released)
   );
 
-  // Test mode takes the reset straight from the pin so that scan controls it.
-  assign rst_n_sync = test_mode ? rst_n : released;
+  // Test mode takes the reset straight from the pin so that scan controls it. The
+  // mux is a kit cell, because synthesis otherwise adds a hazard term that lets the
+  // raw reset reach the flops beside the synchronizer.
+  sg13g2_mux2_1 u_mux (
+    .A0 (released),
+    .A1 (rst_n),
+    .S  (test_mode),
+    .X  (rst_n_sync)
+  );
 
 endmodule

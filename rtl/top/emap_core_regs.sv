@@ -84,7 +84,21 @@ module emap_core_regs (
   end
 
   // EVENT COUNTERS
+  // The port handshakes are registered first, because a handshake decided late in
+  // the cycle leaves no time for a 32-bit increment.
+  logic        cmd_fire_q;
+  logic        dst_fire_q;
   logic [31:0] count_q [8];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cmd_fire_q <= 1'b0;
+      dst_fire_q <= 1'b0;
+    end else begin
+      cmd_fire_q <= cmd_fire;
+      dst_fire_q <= dst_fire;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -92,14 +106,14 @@ module emap_core_regs (
         count_q[i] <= '0;
       end
     end else begin
-      count_q[0] <= count_q[0] + 32'(cmd_fire);
+      count_q[0] <= count_q[0] + 32'(cmd_fire_q);
       count_q[1] <= count_q[1] + count_ones(stat_lookup);
       count_q[2] <= count_q[2] + count_ones(stat_hit);
       count_q[3] <= count_q[3] + count_ones(stat_map);
       count_q[4] <= count_q[4] + count_ones(stat_trim);
       count_q[5] <= count_q[5] + count_ones(stat_nospace);
       count_q[6] <= count_q[6] + 32'(stat_evict[0]) + 32'(stat_evict[1]) + 32'(stat_evict[2]) + 32'(stat_evict[3]);
-      count_q[7] <= count_q[7] + 32'(dst_fire);
+      count_q[7] <= count_q[7] + 32'(dst_fire_q);
     end
   end
 

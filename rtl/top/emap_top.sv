@@ -1,6 +1,6 @@
 // Extent map and eviction engine: four bank partitions, command queue, victim queue, registers and test logic.
 module emap_top #(
-  parameter int QUEUE_DEPTH = 16
+  parameter int QUEUE_DEPTH = 8
 ) (
   input  logic        clk,
   input  logic        pclk,
