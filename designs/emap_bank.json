@@ -36,6 +36,7 @@
     "plusargs": [
       "+test=workload",
       "+test=random",
+      "+test=random +seed=2",
       "+test=split",
       "+test=window",
       "+test=victim",

@@ -341,8 +341,8 @@ MAP
    placed in that order, each in the first of these that exists:
 
    1. a free way: not valid before the command, and not yet given an extent;
-   2. the way that the extent replaces, not yet given an extent (for N, the lower overlapping way; for a remnant,
-      its parent's way);
+   2. the way that the extent replaces, not yet given an extent (for N, the overlapping way of lower index, so way 0
+      when both overlap; for a remnant, its parent's way);
    3. a way with a clean, unpinned, valid extent that does not overlap, not yet given an extent; that extent is
       *displaced*;
    4. the same with a dirty extent; that extent is displaced.

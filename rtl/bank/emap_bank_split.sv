@@ -65,6 +65,7 @@ module emap_bank_split (
   logic             left_parent;
   logic             right_parent;
   logic             lower_way;
+  logic             new_own_way;
 
   logic [6:0]       candidate_valid;
   logic [6:0][63:0] candidate;
@@ -92,11 +93,12 @@ module emap_bank_split (
   assign left_parent  = left_exists[1];
   assign right_parent = right_exists[1];
   assign lower_way    = (overlap == 2'b11) ? !lower0 : overlap[1];
+  assign new_own_way  = !overlap[0];
 
   always_comb begin
     extent_exists[NEW]  = is_map;
     extent_has_own[NEW] = (overlap != 2'b00);
-    extent_own_way[NEW] = lower_way;
+    extent_own_way[NEW] = new_own_way;
     extent_entry[NEW]   = {page, len_m1, tag, start};
     extent_field[NEW]   = {1'b1, 2'd0, dirty, pin, 1'b1};
 
