@@ -64,7 +64,7 @@ of the top-level testbench (``+test=NAME``) or checks of the sign-off configurat
      - In a bank full of dirty entries the hand never parks, so the bank never idles.
      - moderate
      - The hand parks after a lap without eviction or reference clearing.
-     - ``evict``; the idle-power run (not run yet)
+     - ``evictor``; the idle-power check (not run yet)
    * - R9
      - A watermark write does not reach a gated bank's copy of its settings.
      - moderate
