@@ -249,6 +249,42 @@ turn. A BIST engine in each bank serves its three macros and one in the top serv
 starts them from the TAP or APB with a 13-bit mask and a schedule. All at once takes 5,120 cycles (two ports of the
 status macro, 2,560 cycles each) and one bank at a time about 23,000 cycles, for a lower peak test power.
 
+Floorplan
+---------
+
+Bank
+~~~~
+
+The bank is a 2:1 rectangle at 52% utilization, counted as standard cells over the core less the macros. Its core
+area is the macro area plus the expected standard-cell area over 0.52. The expected area is the synthesized area
+times an allowance for scan, the clock tree and repair. The trial synthesis gave 291,108 um2 of standard cells and
+the three macros 243,882 um2, and with an allowance of 1.2 this gives a core of 1,360.80 x 680.40 um (run
+``bank_place_2``). Placement showed that scan and repair alone spend the 1.2 (22% growth), so the allowance will be
+raised to the measured figure once the clock tree and repair have run, and the outline fixed at RTL freeze.
+
+The macros lie along the north edge with their pins facing south. ``way0`` (784.48 um wide) fills the northwest
+corner and ``status`` (419.95 x 136.97 um) the northeast corner. Both way macros do not fit beside the status macro
+on an edge of this width, so ``way1`` lies below ``way0`` behind a landing channel of about 60 um, which holds
+``way0``'s registers and BIST collar. The bank's signal pins are on the south edge, facing the spine.
+
+Top
+~~~
+
+Two banks form the north row (R0) and two the south row (MX), so that the SRAM bands lie on the die's north and south
+edges and every bank pin faces the spine between the rows. The die width is two banks, the centre channel (at most
+40 um) and two side margins of about 60 um for the power trunks. The spine is sized like the bank's core, from the
+top's synthesized area times its measured allowance of 1.35 at 52%, plus the ``victim`` macro. Its logic runs from
+the command and result ports on the west edge through the queue, router and result arbiter to ``victim``, the
+destage logic, the register file, TAP and test controller on the east edge, where the destage, APB, TAP and scan ports
+are. With the trial numbers the spine is 362.88 um high and the die 2,897.28 x 1,761.48 um (run ``top_place_3``).
+
+Timing across the bank boundary
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every bank port is registered on both sides, so a boundary path is one register in the spine, up to about 1.5 mm of
+buffered wire, and one register near the bank's south edge. The constraints note derives the bank's port budgets
+from that wire.
+
 Power
 -----
 
@@ -257,8 +293,9 @@ all 13 macros at once. At the sign-off workload this is ``2% / 1.25 = 1.6%``, an
 add, we give 1.1% to the top's grid and 0.5% to a bank's. Idle standard-cell power (no host traffic, hands parked)
 must be at most 15% of full-load standard-cell power.
 
-The bank's grid is Metal1 rails, Metal5 straps (also across the SRAMs' Metal4 supply pins) and TopMetal1 straps,
-which are the bank's supply pins. The top routes signals up to TopMetal1 and carries power on TopMetal2. Both rails'
+The bank's grid is Metal1 rails, Metal5 straps across the SRAMs' Metal4 supply pins, and TopMetal1 straps, which
+are the bank's supply pins. Metal5 runs horizontally like the rails, so the grid builder cannot join Metal5 straps over
+the rows to the rails: the rows join TopMetal1 directly, and Metal5 stays over the SRAMs. The top routes signals up to TopMetal1 and carries power on TopMetal2. Both rails'
 vertical trunks run on TopMetal1, under TopMetal2, in the west margin, the centre channel and the east margin.
 Horizontal TopMetal2 straps cross the banks and the spine, join their own rail's trunks through TopVia2 and the banks'
 TopMetal1 pins. Supply enters at six taps per rail, three on the north and three on the south edge at the ends of the
