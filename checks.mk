@@ -1,0 +1,183 @@
+# FINAL VIEWS OF BOTH LEVELS
+CHECKS := $(BUILD)/checks
+CHECK_SCRIPTS := scripts/checks
+CHECK_PYTHON := python3 -B
+CHECK_LEVELS := $(BUILD)/signoff
+SLOW_CORNER := slow_1p08V_125C
+FAST_CORNER := fast_1p32V_m40C
+
+BANK_FINAL_NETLIST ?= $(CHECK_LEVELS)/emap_bank/layout/final.v
+TOP_FINAL_NETLIST ?= $(CHECK_LEVELS)/emap_top/layout/final.v
+BANK_FINAL_DEF ?= $(CHECK_LEVELS)/emap_bank/layout/final.def
+TOP_FINAL_DEF ?= $(CHECK_LEVELS)/emap_top/layout/final.def
+BANK_SPEF_slow ?= $(CHECK_LEVELS)/emap_bank/parasitics/$(SLOW_CORNER).spef
+BANK_SPEF_fast ?= $(CHECK_LEVELS)/emap_bank/parasitics/$(FAST_CORNER).spef
+TOP_SPEF_slow ?= $(CHECK_LEVELS)/emap_top/parasitics/$(SLOW_CORNER).spef
+TOP_SPEF_fast ?= $(CHECK_LEVELS)/emap_top/parasitics/$(FAST_CORNER).spef
+BANK_LEF ?= $(BUILD)/emap_bank/emap_bank.lef
+FLAT_MODES := func shift capture bist tap
+FLAT_CORNERS := slow fast
+CHECK_THREADS := 4
+
+.PHONY: checks checks-bad check-timing-flat check-skew check-hold-area check-chains check-outline check-power-idle \
+	check-drop flat-sessions drop-load drop-bist
+
+check_pnr = $(subst -threads $(THREADS),-threads $(CHECK_THREADS),$(PNR_CMD))
+
+checks:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k --no-print-directory check-timing-flat check-skew check-hold-area \
+	    check-chains check-outline check-power-idle check-drop
+
+# FLAT TIMING AND SKEW
+# One session for each mode and corner, on both levels' netlists with the banks' parasitics under their instances.
+# $(1) mode, $(2) corner
+flat_session = rm -f $(CHECKS)/flat/$(1)_$(2).txt; \
+	CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_OUT=$(CHECKS)/flat/$(1)_$(2).txt \
+	CHECK_TOP_NETLIST=$(TOP_FINAL_NETLIST) CHECK_BANK_NETLIST=$(BANK_FINAL_NETLIST) \
+	CHECK_TOP_SPEF=$(TOP_SPEF_$(2)) CHECK_BANK_SPEF=$(BANK_SPEF_$(2)) \
+	$(check_pnr) -log $(CHECKS)/flat/$(1)_$(2).log $(CHECK_SCRIPTS)/flat_timing.tcl > /dev/null 2>&1 \
+	|| echo "flat session $(1) $(2) failed, see $(CHECKS)/flat/$(1)_$(2).log";
+
+flat-sessions:
+	@mkdir -p $(CHECKS)/flat
+	@$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_session,$(mode),$(corner))))
+
+check-timing-flat: flat-sessions
+	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/flat_timing.py timing --results $(CHECKS)/flat --out $(CHECKS)/timing_flat.txt
+
+check-skew: flat-sessions
+	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/flat_timing.py skew --results $(CHECKS)/flat --out $(CHECKS)/skew.txt
+
+# LAYOUT
+check-hold-area:
+	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/hold_area.py --level emap_bank $(BANK_FINAL_DEF) --level emap_top $(TOP_FINAL_DEF) \
+	    --lef $(BANK_LEF) --out $(CHECKS)/hold_area.txt
+
+check-chains:
+	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/chains.py $(BANK_FINAL_NETLIST) $(TOP_FINAL_NETLIST) --out $(CHECKS)/chains.txt
+
+check-outline:
+	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/outline.py --bank $(BANK_FINAL_DEF) --top $(TOP_FINAL_DEF) --lef $(BANK_LEF) \
+	    --out $(CHECKS)/outline.txt
+
+# ACTIVITY FROM SIMULATION OF THE FINAL NETLISTS
+# The cells are modelled from the typical Liberty file, the clock gates by hand and the memories by the kit's models.
+TYP_CORNER := typ_1p20V_25C
+BANK_SPEF_typ ?= $(CHECK_LEVELS)/emap_bank/parasitics/$(TYP_CORNER).spef
+TOP_SPEF_typ ?= $(CHECK_LEVELS)/emap_top/parasitics/$(TYP_CORNER).spef
+POWER := $(CHECKS)/power
+SRAM_MODELS := $(foreach model,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_core_behavioral_bm_bist \
+	RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal,$(SRAM)/verilog/$(model).v)
+NETLIST_SIM_OPTIONS := --binary --timing --trace-saif --trace-underscore --timescale 1ns/1ps -Wno-fatal -Wno-lint \
+	-Wno-style -j $(CHECK_THREADS)
+NETLIST_SIM_FILES = tests/power/activity.vlt tests/power/activity_window.sv tests/power/clock_gate_cells.v \
+	$(POWER)/cells.v $(SRAM_MODELS) $(BANK_FINAL_NETLIST) $(TOP_FINAL_NETLIST)
+
+$(POWER)/cells.v:
+	@mkdir -p $(@D)
+	yosys -q -p "read_liberty -ignore_miss_func $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(TYP_CORNER).lib; \
+	    write_verilog -noattr $@"
+
+# $(1) name, $(2) bench files
+# The build is redone when the content of its inputs changes. It names no rule of the layout as a prerequisite, so
+# that a check never starts a layout stage.
+define netlist_sim
+$(POWER)/$(1)/inputs.sum: FORCE | $(POWER)/cells.v
+	$$(call stamp,$(2) $$(NETLIST_SIM_FILES),$(NETLIST_SIM_OPTIONS))
+
+$(POWER)/$(1)/sim: $(POWER)/$(1)/inputs.sum
+	@test -n "$$(SIM_VERILATE_CMD)" || { echo "no command for the netlist simulation (SIM_VERILATE_CMD)"; exit 1; }
+	@rm -rf $$(@D)/obj; mkdir -p $$(@D)/obj
+	$$(SIM_VERILATE_CMD) $(NETLIST_SIM_OPTIONS) --Mdir $$(@D)/obj -o ../sim $(2) $$(NETLIST_SIM_FILES) > $$(@D)/build.log 2>&1 \
+	    || { tail -20 $$(@D)/build.log; exit 1; }
+endef
+$(eval $(call netlist_sim,bench,model/emap_ref_pkg.sv tb/emap_tb.sv))
+$(eval $(call netlist_sim,stimulus,tests/power/emap_power_tb.sv))
+
+$(POWER)/load.saif: $(POWER)/bench/sim
+	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/activity.py --sim $< --plusargs +test=workload --start load_start_ns --end load_end_ns \
+	    --passed "BENCH PASS" --out $@
+
+$(POWER)/idle.saif: $(POWER)/stimulus/sim
+	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/activity.py --sim $< --plusargs +phase=idle --start idle_start_ns --end idle_end_ns \
+	    --passed "POWER RUN PASS" --out $@
+
+$(POWER)/bist.saif: $(POWER)/stimulus/sim
+	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/activity.py --sim $< --plusargs +phase=bist --start bist_start_ns --end bist_end_ns \
+	    --passed "POWER RUN PASS" --out $@
+
+# POWER OF EACH LOAD
+# $(1) load, $(2) scope of the design in the activity file
+define power_session
+$(POWER)/$(1).txt: $(POWER)/$(1).saif
+	CHECK_TOP_NETLIST=$(TOP_FINAL_NETLIST) CHECK_BANK_NETLIST=$(BANK_FINAL_NETLIST) \
+	CHECK_TOP_SPEF=$(TOP_SPEF_typ) CHECK_BANK_SPEF=$(BANK_SPEF_typ) CHECK_ACTIVITY=$$< CHECK_SCOPE=$(2) CHECK_OUT=$$@ \
+	$$(check_pnr) -log $(POWER)/$(1).log $(CHECK_SCRIPTS)/power.tcl > /dev/null 2>&1 \
+	|| echo "power session $(1) failed, see $(POWER)/$(1).log"
+endef
+$(eval $(call power_session,load,emap_tb/dut))
+$(eval $(call power_session,idle,emap_power_tb/dut))
+$(eval $(call power_session,bist,emap_power_tb/dut))
+
+check-power-idle:
+	rm -f $(POWER)/load.txt $(POWER)/idle.txt
+	-$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $(POWER)/load.txt $(POWER)/idle.txt
+	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/power_idle.py --load $(POWER)/load.txt --idle $(POWER)/idle.txt --out $(CHECKS)/power_idle.txt
+
+# STATIC DROP OF BOTH LEVELS
+# Each level on its own layout, with the activity of the host workload and of BIST of every macro at once. The
+# banks draw at the top what the flat analysis gave each instance.
+DROP := $(CHECKS)/drop
+BANK_LIB_typ ?= $(BUILD)/emap_bank/emap_bank_typ.lib
+FEED_PITCH_UM := 60.0                  # the top's TopMetal2 strap pitch
+SUPPLY_V := 1.2                        # typical corner
+
+# $(1) load, $(2) scope of the top in the activity file
+define drop_sessions
+drop-$(1): $(POWER)/$(1).txt
+	@mkdir -p $(DROP); rm -f $(DROP)/*_$(1).txt
+	@$(foreach bank,0 1 2 3,CHECK_LEVEL=emap_bank CHECK_DEF=$(BANK_FINAL_DEF) CHECK_SPEF=$(BANK_SPEF_typ) \
+	    CHECK_ACTIVITY=$(POWER)/$(1).saif CHECK_SCOPE=$(2)/u_bank$(bank) CHECK_OUT=$(DROP)/emap_bank$(bank)_$(1).txt \
+	    CHECK_SUPPLY=$(SUPPLY_V) CHECK_FEED_PITCH=$(FEED_PITCH_UM) \
+	    $(check_pnr) -log $(DROP)/emap_bank$(bank)_$(1).log $(CHECK_SCRIPTS)/drop.tcl > /dev/null 2>&1 \
+	    || echo "drop session of u_bank$(bank) under the $(1) load failed";)
+	@CHECK_LEVEL=emap_top CHECK_DEF=$(TOP_FINAL_DEF) CHECK_SPEF=$(TOP_SPEF_typ) CHECK_ACTIVITY=$(POWER)/$(1).saif \
+	    CHECK_SCOPE=$(2) CHECK_OUT=$(DROP)/emap_top_$(1).txt CHECK_SUPPLY=$(SUPPLY_V) CHECK_BANK_LEF=$(BANK_LEF) \
+	    CHECK_BANK_LIB=$(BANK_LIB_typ) CHECK_BANK_POWER=$(POWER)/$(1).txt \
+	    $(check_pnr) -log $(DROP)/emap_top_$(1).log $(CHECK_SCRIPTS)/drop.tcl > /dev/null 2>&1 \
+	    || echo "drop session of the top under the $(1) load failed"
+endef
+$(eval $(call drop_sessions,load,emap_tb/dut))
+$(eval $(call drop_sessions,bist,emap_power_tb/dut))
+
+check-drop:
+	rm -f $(POWER)/load.txt $(POWER)/bist.txt $(DROP)/*.txt
+	-$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory drop-load drop-bist
+	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/drop.py --results $(DROP) --out $(CHECKS)/drop.txt
+
+# BAD CASES
+# Every check must fail on its bad case for the reason the case was made for. The activity, power and drop sessions
+# are covered by their judges alone, on results written by hand.
+CASES := tests/cases/checks
+comma := ,
+BAD := $(CHECKS)/bad
+FLAT_JUDGE := $(CHECK_PYTHON) $(CHECK_SCRIPTS)/flat_timing.py
+HOLD_JUDGE := $(CHECK_PYTHON) $(CHECK_SCRIPTS)/hold_area.py
+CHAIN_JUDGE := $(CHECK_PYTHON) $(CHECK_SCRIPTS)/chains.py
+OUTLINE_JUDGE := $(CHECK_PYTHON) $(CHECK_SCRIPTS)/outline.py
+OUTLINE_CASE := $(OUTLINE_JUDGE) --bank $(CASES)/outline_bank.def --top $(CASES)/outline_top.def --lef $(CASES)/emap_bank.lef
+POWER_JUDGE := $(CHECK_PYTHON) $(CHECK_SCRIPTS)/power_idle.py
+DROP_JUDGE := $(CHECK_PYTHON) $(CHECK_SCRIPTS)/drop.py
+# $(1) name, $(2) expected words, $(3) command
+bad_case = ! $(3) > $(BAD)/$(1).txt 2>&1 && grep -q '$(2)' $(BAD)/$(1).txt && echo "$(1): fails as it must";
+
+checks-bad:
+	@mkdir -p $(BAD)
+	@$(call bad_case,timing_flat,worst hold -0.012 ns (func fast),$(FLAT_JUDGE) timing --results $(CASES)/flat)
+	@$(call bad_case,skew,FAIL largest skew 0.850 ns (clk in shift at slow),$(FLAT_JUDGE) skew --results $(CASES)/flat)
+	@$(call bad_case,hold_area,FAIL hold cells 22.78%,$(HOLD_JUDGE) --level emap_bank $(CASES)/hold_area.def)
+	@$(call bad_case,chains,FAIL 16 chains of 4 to 6 flops,$(CHAIN_JUDGE) $(CASES)/chains_bank.v $(CASES)/chains_top.v)
+	@$(call bad_case,outline,aspect 1.499$(comma) utilization 0.0%$(comma) channel u_bank0 to u_bank1 60.00 um,$(OUTLINE_CASE))
+	@$(call bad_case,missing,cannot run: no layout,$(OUTLINE_JUDGE) --bank $(CASES)/absent.def --top $(CASES)/outline_top.def)
+	@$(call bad_case,power_idle,is 32.8% of full load,$(POWER_JUDGE) --load $(CASES)/power_load.txt --idle $(CASES)/power_idle.txt)
+	@$(call bad_case,drop,FAIL static drop 2.198% of the supply,$(DROP_JUDGE) --results $(CASES)/drop)

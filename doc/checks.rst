@@ -1,0 +1,186 @@
+Own checks of the final layout
+==============================
+
+The sign-off run judges each level on its own. A few targets of the statement of work span both levels or are not
+measured there, so we check them with short scripts of our own on the final views that the sign-off run exports
+(``layout/final.v``, ``layout/final.def`` and ``parasitics/CORNER.spef`` of each level under ``build/signoff``).
+``make checks`` runs them all and ``make check-NAME`` one of them. Each prints PASS or FAIL with its figure, keeps
+its result in ``build/checks`` and exits non-zero on a failure. A missing file, a missing section of a report or a
+line that the script cannot read is a failure, never a pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - make target
+     - Measured on
+     - Limit
+   * - setup and hold across the hierarchy
+     - ``check-timing-flat``
+     - both netlists and parasitics, every mode, slow and fast corners
+     - no negative slack
+   * - skew within each clock domain
+     - ``check-skew``
+     - the same sessions
+     - 0.7 ns
+   * - hold cells
+     - ``check-hold-area``
+     - final DEF of each level
+     - under 10% of cell area
+   * - scan chains
+     - ``check-chains``
+     - both final netlists
+     - 16 chains, each within 1% of the longest
+   * - bank outline, utilization and top channels
+     - ``check-outline``
+     - both final DEFs
+     - 2:1, 52%, channels at most 40 um
+   * - idle standard-cell power
+     - ``check-power-idle``
+     - final netlists, parasitics, simulated activity
+     - 15% of full load
+   * - static drop
+     - ``check-drop``
+     - both final DEFs, simulated activity
+     - 2% per rail, top and bank together
+
+Flat timing and skew
+--------------------
+
+One session for each mode and corner reads the bank's netlist and the top's netlist, links the top and reads the
+top's parasitics and the bank's parasitics under each of the four instances (``read_spef -path``). The top's mode
+constraints are read with the clocks propagated, so paths run through the bank registers and the bank's timing view
+is never used. We judge the worst setup and hold slack of the paths between registers and macros. Paths from and to
+the top's ports are reported beside them but not judged, because their budgets count from the mean clock arrival at
+the registers, which in a flat session takes in the banks' registers too. The sign-off run of the top judges those
+paths against its own registers. The sessions run the router's timing engine because it reads the flat design
+several times faster than ``sta``. Every driver with a load must carry parasitics, since a net without them would be
+timed as a bare pin. A driver without a load is passed over, because repair can leave a buffer that drives nothing.
+
+Skew is taken from the same sessions. For each clock we collect the clock arrival at every sink (registers, lockup
+latches and macro clock pins, with clock gates left out as part of the tree). Each sink counts midway between its
+early and late arrival, so that the 5% derates do not widen the spread, and a sink behind an inverter counts the
+arrival of the clock's rising edge. The skew is the latest sink less the earliest, and the worst clock over all modes
+and corners is judged against 0.7 ns.
+
+Hold cells, chains and outline
+------------------------------
+
+- Hold cells are the instances that hold repair names ``holdN``, together with every delay cell, which only hold
+  repair places. Their area is compared with the standard-cell area of the same level, fill, decap and taps left out.
+  A level with no hold cell at all fails, because that means the repair has changed its names or did not run.
+- The chains are traced through the netlists from ``scan_in[k]``. Each net is followed through buffers, inverters
+  and assigns to the next scan input, lockup latch, bank ``scan_in`` pin or ``scan_out`` port, and into the bank
+  netlist at its ports. A net that leads to no place or to two fails. Chain ``k`` must come out at ``scan_out[k]``,
+  every scan flop of the flat design must lie on exactly one chain, and the shortest chain must hold at least 99% of
+  the flops of the longest. Lockup latches are counted but not included in the length.
+- The bank outline is the die of its DEF and the core is the bounding box of its rows. Utilization is standard-cell
+  area over core area less macro area. We accept an aspect within 1% of 2.0 and a utilization within one point of
+  52%, which allows for the rounding of the outline to rows and sites.
+- At the top, every pair of banks that face each other with no bank between them leaves a gap. A gap that holds no
+  standard cell is a plain channel and must be at most 40 um wide. The gap between the rows holds the spine's logic
+  and is reported but not judged.
+
+Activity and idle power
+-----------------------
+
+Activity comes from simulation of the final netlists, bank and top together. Cells are modelled from the typical
+Liberty file (the clock gates by hand in ``tests/power/clock_gate_cells.v``, because their state table is not
+translated), and the memories by the kit's models. The simulator writes SAIF with every cell pin, including the
+nets that synthesis names with a leading underscore, and ``tests/power/activity.vlt`` keeps the memory arrays out.
+The command that builds the simulation comes from the tool layer (``SIM_VERILATE_CMD``), and the build is redone
+only when the content of its inputs changes.
+
+Each load is simulated twice. The first run must pass and prints the start and end of its window. The second run
+opens the activity file at the start and ends at the end (``tests/power/activity_window.sv``). The SAIF counts its
+duration from time zero, so ``activity.py`` shifts the low time and the duration to the window. It also escapes the
+brackets of flattened names, which the timer would otherwise read as bus bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Run
+     - Window
+   * - full load
+     - testbench, ``+test=workload``
+     - ``load_start_ns`` to ``load_end_ns`` (spread and hot-bucket phases)
+   * - idle
+     - ``tests/power/emap_power_tb.sv``, ``+phase=idle``
+     - 2,000 cycles after every bank is full of dirty extents and the hands have parked
+   * - BIST
+     - ``tests/power/emap_power_tb.sv``, ``+phase=bist``
+     - 2,400 cycles of March C- on all 13 macros at once
+
+The idle stimulus sets the watermark to 64 and maps two dirty extents of whole regions into every bucket of every
+bank (2,048 MAPs, each answered DONE with no record). The hand then clears the reference bits in one lap and finds
+nothing to evict in the next, so it parks. The window opens 3,000 cycles after the last result and the run fails if a
+record appears or ``cmd_ready`` is low in it.
+
+Power is computed at the typical corner with the typical parasitics and the functional constraints, and standard-cell
+power is the total less the macros. At least 99% of the pins must take their activity from the simulation. The idle
+figure is then compared with the full-load figure.
+
+Static drop
+-----------
+
+The drops of the two levels add, so each level is analysed on its own final DEF and the worst drops are summed per
+rail. The drop of a static grid is linear in the current, so we analyse each load at its simulated power and scale
+the sum by 1.25. Both loads are analysed, and the larger sum counts, which covers the heavier of the two.
+
+- The top is fed at six taps per rail, at both ends of the rail's three TopMetal1 trunks. The trunks are found as the
+  rail's TopMetal1 shapes that span at least 90% of the die height, and a layout with other than six taps fails. Each
+  bank instance draws the power that the flat analysis gave it (``set_pdnsim_inst_power``).
+- A bank is fed on its TopMetal1 supply pins every 60 um, where the top's TopMetal2 straps cross them. Each of the
+  four bank instances is analysed with its own activity and the worst is taken.
+
+The supply is 1.2 V and the limit is 2% per rail, 24 mV for top and bank together at 1.25 times the load.
+
+Bad cases
+---------
+
+``make checks-bad`` runs every judge on a small bad input in ``tests/cases/checks`` and requires the failure that the
+input was made for.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Expected failure
+   * - flat timing
+     - ten session results, a register-to-register hold of -12 ps in ``func`` at the fast corner
+     - worst hold -0.012 ns
+   * - skew
+     - the same results, clk spread of 0.85 ns in ``shift``
+     - largest skew 0.850 ns
+   * - hold cells
+     - a DEF whose two delay cells are 23% of the cell area
+     - 22.78%
+   * - chains
+     - netlists of 16 chains, one with two more flops than the rest
+     - chains of 4 to 6 flops
+   * - outline
+     - a bank of 3:2 with almost no cells and a top with 60 um channels
+     - aspect, utilization and channel
+   * - missing input
+     - a bank DEF that does not exist
+     - cannot run
+   * - idle power
+     - power results where idle is a third of full load
+     - 32.8%
+   * - static drop
+     - drop results summing to 2.2% under BIST
+     - 2.198%
+
+The activity, power and drop sessions themselves have no bad case of their own. Their judges fail on a missing or
+cut-short result, on a simulation that did not pass and on activity that does not cover the design.
+
+Limits of the method
+--------------------
+
+- The netlist simulation has no delays, so glitches are not counted in the activity.
+- The bank drop assumes that the top's straps feed every bank pin at the strap pitch. The top's own analysis covers
+  the drop up to the bank pins, so the two together follow the real path from the taps to each cell.
+- Power and drop are computed at the typical corner, as the sign-off power check does. The memory models are the
+  kit's, so macro power rests on the kit's Liberty tables for the macros.
