@@ -10,6 +10,7 @@ PNR_HOOKS := tools/hooks
 
 # SIMULATION AND EQUIVALENCE
 SIM := poppy
+SIM_VERILATE_CMD = $(SIM) verilate
 EQCHECK := eqcheck
 EQUIV_CMD := tools/equivalence.sh
 EQUIV_BUILD = $(BUILD)/eqcheck
