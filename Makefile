@@ -4,9 +4,10 @@ include tools/tools.mk
 BUILD := build
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM := $(KIT)/sg13g2_sram
-FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
+FLOW_LIB := flow/lib/stage.tcl flow/lib/common.tcl flow/lib/scan.tcl
 
-.PHONY: all synth-bank place-bank abstract-bank synth-top place-top pictures check-floorplan check-floorplan-case \
+.PHONY: all synth-bank place-bank cts-bank route-bank final-bank abstract-bank synth-top place-top cts-top route-top \
+	final-top abstract-top gds handoff pictures check-floorplan check-floorplan-case \
 	equivalence-bank equivalence-top early-bank early-top ci model clean FORCE
 .DEFAULT_GOAL := all
 all: place-top
@@ -16,6 +17,10 @@ BANK_MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
 TOP_MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist
 macro_libs = $(foreach macro,$(1),$(SRAM)/lib/$(macro)_slow_1p08V_125C.lib)
 macro_lefs = $(foreach macro,$(1),$(SRAM)/lef/$(macro).lef)
+
+# Views of the routed bank for the top, one timing view a corner
+BANK_CORNERS := slow typ fast
+BANK_VIEWS := $(BUILD)/emap_bank/emap_bank.lef $(foreach corner,$(BANK_CORNERS),$(BUILD)/emap_bank/emap_bank_$(corner).lib)
 
 # SOURCES AND CONSTRAINTS
 SHARED_RTL := $(sort $(wildcard rtl/common/*.sv rtl/test/*.sv))
@@ -65,47 +70,69 @@ synth-top: $(BUILD)/synth/emap_top/emap_top.v
 # $(1) level, $(2) stage, $(3) database of the stage before, $(4) further inputs
 define layout_stage
 $(BUILD)/$(1)/$(2).sum: FORCE | $(3) $(4)
-	$$(call stamp,$(3) $(4) $(FLOW_LIB) flow/$(1)/setup.tcl $(wildcard flow/$(1)/$(2).tcl) $$($(1)_SDC) tools/tools.mk $(wildcard $(PNR_HOOKS)/$(2).tcl),$(2))
+	$$(call stamp,$(3) $(4) $(FLOW_LIB) flow/$(1)/setup.tcl $(firstword $(wildcard flow/$(1)/$(2).tcl flow/lib/$(2).tcl)) $$($(1)_SDC) tools/tools.mk $(wildcard $(PNR_HOOKS)/session.tcl $(PNR_HOOKS)/$(2).tcl),$(2))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sum
 	FLOW_TOP=$(1) FLOW_STAGE=$(2) FLOW_BUILD=$(BUILD)/$(1) FLOW_REPORTS=$(BUILD)/$(1)/reports \
 	FLOW_NETLIST=$(BUILD)/synth/$(1)/$(1).v FLOW_SDC=$$($(1)_SDC) FLOW_INPUT=$(3) FLOW_OUTPUT=$$@ \
-	FLOW_DEF=$(if $(filter place,$(2)),$(BUILD)/$(1)/$(2).def) FLOW_BLOCK_VIEWS=$(BUILD) FLOW_HOOKS=$(PNR_HOOKS) \
+	FLOW_DEF=$(if $(filter place final,$(2)),$(BUILD)/$(1)/$(2).def) FLOW_BLOCK_VIEWS=$(BUILD) FLOW_HOOKS=$(PNR_HOOKS) \
 	$(PNR_CMD) -log $(BUILD)/$(1)/$(2).log flow/lib/stage.tcl > /dev/null 2>&1 \
 	|| { rm -f $$@; tail -40 $(BUILD)/$(1)/$(2).log; exit 1; }
-	@grep -E '^(floorplan|scan|place):' $(BUILD)/$(1)/$(2).log || true
+	@grep -E '^(floorplan|scan|place|cts|groute|droute|eco|final):' $(BUILD)/$(1)/$(2).log || true
 endef
 
 $(eval $(call layout_stage,emap_bank,floorplan,,$(BUILD)/synth/emap_bank/emap_bank.v))
 $(eval $(call layout_stage,emap_bank,pdn,$(BUILD)/emap_bank/floorplan.odb,))
 $(eval $(call layout_stage,emap_bank,place,$(BUILD)/emap_bank/pdn.odb,))
+$(eval $(call layout_stage,emap_bank,cts,$(BUILD)/emap_bank/place.odb,))
+$(eval $(call layout_stage,emap_bank,groute,$(BUILD)/emap_bank/cts.odb,))
+$(eval $(call layout_stage,emap_bank,droute,$(BUILD)/emap_bank/groute.odb,))
+$(eval $(call layout_stage,emap_bank,eco,$(BUILD)/emap_bank/droute.odb,))
+$(eval $(call layout_stage,emap_bank,final,$(BUILD)/emap_bank/eco.odb,))
 $(eval $(call layout_stage,emap_top,floorplan,,$(BUILD)/synth/emap_top/emap_top.v $(BUILD)/emap_bank/emap_bank.lef))
 $(eval $(call layout_stage,emap_top,pdn,$(BUILD)/emap_top/floorplan.odb,))
 $(eval $(call layout_stage,emap_top,place,$(BUILD)/emap_top/pdn.odb,$(BUILD)/emap_bank/scan_chains.json))
+$(eval $(call layout_stage,emap_top,cts,$(BUILD)/emap_top/place.odb,$(BANK_VIEWS)))
+$(eval $(call layout_stage,emap_top,groute,$(BUILD)/emap_top/cts.odb,))
+$(eval $(call layout_stage,emap_top,droute,$(BUILD)/emap_top/groute.odb,))
+$(eval $(call layout_stage,emap_top,eco,$(BUILD)/emap_top/droute.odb,))
+$(eval $(call layout_stage,emap_top,final,$(BUILD)/emap_top/eco.odb,))
 
 place-bank: $(BUILD)/emap_bank/place.odb
+cts-bank: $(BUILD)/emap_bank/cts.odb
+route-bank: $(BUILD)/emap_bank/droute.odb
+final-bank: $(BUILD)/emap_bank/final.odb
 place-top: $(BUILD)/emap_top/place.odb
+cts-top: $(BUILD)/emap_top/cts.odb
+route-top: $(BUILD)/emap_top/droute.odb
+final-top: $(BUILD)/emap_top/final.odb
 
-# ABSTRACT OF THE BANK
+# ABSTRACTS
 # Each corner's timing view is written in a session of its own, so that no view takes another corner's delays.
-BANK_CORNERS := slow typ fast
-BANK_VIEWS := $(BUILD)/emap_bank/emap_bank.lef $(foreach corner,$(BANK_CORNERS),$(BUILD)/emap_bank/emap_bank_$(corner).lib)
+# $(1) level
+define abstract
+$(BUILD)/$(1)/abstract.sum: FORCE | $(BUILD)/$(1)/final.odb
+	$$(call stamp,$(BUILD)/$(1)/final.odb flow/lib/abstract.tcl $(FLOW_LIB) flow/$(1)/setup.tcl $$($(1)_SDC) \
+	    $(wildcard $(PNR_HOOKS)/session.tcl),abstract $(BANK_CORNERS))
 
-$(BUILD)/emap_bank/abstract.sum: FORCE | $(BUILD)/emap_bank/place.odb
-	$(call stamp,$(BUILD)/emap_bank/place.odb flow/lib/abstract.tcl $(FLOW_LIB) $(emap_bank_SDC),abstract $(BANK_CORNERS))
-
-$(BUILD)/emap_bank/emap_bank.lef: $(BUILD)/emap_bank/abstract.sum
+$(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/abstract.sum
 	for corner in $(BANK_CORNERS); do \
-	FLOW_TOP=emap_bank FLOW_STAGE=abstract FLOW_CORNERS=$$corner FLOW_BUILD=$(BUILD)/emap_bank \
-	FLOW_REPORTS=$(BUILD)/emap_bank/reports FLOW_SDC=$(emap_bank_SDC) FLOW_INPUT=$(BUILD)/emap_bank/place.odb \
-	FLOW_NO_DRIVING_CELL=1 FLOW_HOOKS=$(PNR_HOOKS) \
-	$(PNR_CMD) -log $(BUILD)/emap_bank/abstract_$$corner.log flow/lib/stage.tcl > /dev/null 2>&1 \
-	|| { tail -40 $(BUILD)/emap_bank/abstract_$$corner.log; exit 1; }; done
+	FLOW_TOP=$(1) FLOW_STAGE=abstract FLOW_CORNERS=$$$$corner FLOW_BUILD=$(BUILD)/$(1) \
+	FLOW_REPORTS=$(BUILD)/$(1)/reports FLOW_SDC=$$($(1)_SDC) FLOW_INPUT=$(BUILD)/$(1)/final.odb \
+	FLOW_NO_DRIVING_CELL=1 FLOW_BLOCK_VIEWS=$(BUILD) FLOW_HOOKS=$(PNR_HOOKS) \
+	$(PNR_CMD) -log $(BUILD)/$(1)/abstract_$$$$corner.log flow/lib/stage.tcl > /dev/null 2>&1 \
+	|| { tail -40 $(BUILD)/$(1)/abstract_$$$$corner.log; exit 1; }; done
 
-$(filter %.lib,$(BANK_VIEWS)): $(BUILD)/emap_bank/emap_bank.lef
+$(foreach corner,$(BANK_CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib): $(BUILD)/$(1)/$(1).lef
+	@test -f $$@
+endef
+
+$(eval $(call abstract,emap_bank))
+$(eval $(call abstract,emap_top))
 $(BUILD)/emap_bank/scan_chains.json: $(BUILD)/emap_bank/place.odb
 
 abstract-bank: $(BANK_VIEWS)
+abstract-top: $(BUILD)/emap_top/emap_top.lef
 
 # NETLISTS OF THE LAYOUT
 $(BUILD)/emap_bank/place.v $(BUILD)/emap_top/place.v: %/place.v: %/place.odb flow/lib/netlist.tcl
@@ -146,11 +173,51 @@ check-floorplan: $(BUILD)/emap_bank/place.def
 
 $(BUILD)/emap_bank/place.def $(BUILD)/emap_top/place.def: %/place.def: %/place.odb
 
+# GDS
+# The routed DEF with the kit's cell layouts, and the bank's own GDS at the top.
+GDS_PYTHON := $(or $(PYTHON_EXE),python3)
+TECH_LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+STD_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+macro_gds = $(foreach macro,$(1),$(SRAM)/gds/$(macro).gds)
+
+# The stage writes these beside its database. The recipe only checks that they are there, so that make reads their
+# dates again.
+$(BUILD)/emap_bank/final.def $(BUILD)/emap_top/final.def: %/final.def: %/final.odb
+	@test -f $@
+
+$(BUILD)/emap_bank/final.gds: $(BUILD)/emap_bank/final.def flow/lib/gds.py
+	$(GDS_PYTHON) flow/lib/gds.py --def $< --lef $(TECH_LEFS) $(call macro_lefs,$(BANK_MACROS)) \
+	    --gds $(STD_GDS) $(call macro_gds,$(BANK_MACROS)) --out $@ > $(@D)/gds.log 2>&1 || { tail $(@D)/gds.log; exit 1; }
+
+$(BUILD)/emap_top/final.gds: $(BUILD)/emap_top/final.def $(BUILD)/emap_bank/final.gds flow/lib/gds.py
+	$(GDS_PYTHON) flow/lib/gds.py --def $< --lef $(TECH_LEFS) $(call macro_lefs,$(TOP_MACROS)) $(BUILD)/emap_bank/emap_bank.lef \
+	    --gds $(STD_GDS) $(call macro_gds,$(TOP_MACROS)) $(BUILD)/emap_bank/final.gds --out $@ > $(@D)/gds.log 2>&1 \
+	    || { tail $(@D)/gds.log; exit 1; }
+
+gds: $(BUILD)/emap_bank/final.gds $(BUILD)/emap_top/final.gds
+
+# HAND-OFF VIEWS
+# GDS, abstract, Liberty of each corner, netlist, parasitics and constraints of both levels, and the routed pictures.
+level_views = $(addprefix $(BUILD)/$(1)/,final.gds $(1).lef $(foreach corner,$(BANK_CORNERS),$(1)_$(corner).lib) \
+	$(1).v $(1)_slow.spef $(1)_fast.spef $(1).sdc)
+$(addprefix $(BUILD)/emap_bank/,emap_bank.v emap_bank_slow.spef emap_bank_fast.spef emap_bank.sdc): $(BUILD)/emap_bank/final.odb
+	@test -f $@
+$(addprefix $(BUILD)/emap_top/,emap_top.v emap_top_slow.spef emap_top_fast.spef emap_top.sdc): $(BUILD)/emap_top/final.odb
+	@test -f $@
+
+handoff: $(call level_views,emap_bank) $(call level_views,emap_top) doc/images/emap_bank_routed.png \
+	doc/images/emap_top_routed.png
+
 # PICTURES
 doc/images/%_placed.png: $(BUILD)/%/place.def flow/lib/picture.tcl
 	@mkdir -p $(@D)
 	PICTURE_DEF=$< PICTURE_OUT=$(abspath $@) PICTURE_LEFS="$(call macro_lefs,$(BANK_MACROS)) $(wildcard $(BUILD)/emap_bank/emap_bank.lef)" \
 	$(VIEWER_CMD) flow/lib/picture.tcl > $(BUILD)/$*/picture.log 2>&1 || { tail -20 $(BUILD)/$*/picture.log; exit 1; }
+
+doc/images/%_routed.png: $(BUILD)/%/final.def flow/lib/picture.tcl
+	@mkdir -p $(@D)
+	PICTURE_DEF=$< PICTURE_OUT=$(abspath $@) PICTURE_LEFS="$(call macro_lefs,$(BANK_MACROS)) $(wildcard $(BUILD)/emap_bank/emap_bank.lef)" \
+	$(VIEWER_CMD) flow/lib/picture.tcl > $(BUILD)/$*/picture_routed.log 2>&1 || { tail -20 $(BUILD)/$*/picture_routed.log; exit 1; }
 
 pictures: doc/images/emap_bank_placed.png doc/images/emap_top_placed.png
 
@@ -178,3 +245,6 @@ ci:
 	$(MAKE) early-bank
 	$(MAKE) place-top
 	$(MAKE) early-top
+
+# OWN CHECKS
+include checks.mk

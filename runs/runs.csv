@@ -4,3 +4,13 @@ top_place_1,emap_top,place,-0.123,-1.683,-0.541,0.099,,498973,25919,58.4,4,spine
 top_place_2,emap_top,place,-0.097,-1.694,-0.574,0.099,,498002,25810,51.7,4,spine 366.66 um from 1.35 times the synthesized area
 bank_place_2,emap_bank,place,0.922,0.000,-0.657,0.099,,356433,18916,52.3,5,constraints revised; core 1360.80 x 680.40 um
 top_place_3,emap_top,place,-0.055,-0.296,-0.586,0.099,,500658,26096,52.3,4,bank views of bank_place_2; spine 362.88 um
+bank_route_1,emap_bank,droute,-0.552,-14.637,0.099,18,0,370919,20084,54.4,10,first routed bank; estimates by set_wire_rc read 0.55 ns better than extraction
+bank_route_2,emap_bank,eco,0.040,0.000,0.098,3,0,372843,20469,55.5,45,estimates from the extraction rules; SRAM clock pins on the register tree; one repair round on extracted wires
+top_route_1,emap_top,groute,,,,1702,,,,,9,global route failed (GRT-0116); victim SRAM against the north row covered bank pins
+top_route_2,emap_top,eco,0.039,0.000,0.068,296,0,439825,24200,,30,victim SRAM centred in the spine with a 40 um channel; 1341 block diodes; banks by their views
+bank_signoff_1,emap_bank,signoff,0.258,0.000,0.107,,0,372840,,,1159,SIGNOFF FAIL: electrical port_buffers (44 ports without a buffer) and record
+bank_route_3,emap_bank,eco,0.434,0.000,0.100,8,0,370961,20090,55.2,45,buffer_ports at placement
+top_route_3,emap_top,eco,0.227,0.000,0.091,435,0,447687,24921,,35,buffer_ports at placement; bank views of bank_route_3
+top_signoff_1,emap_top,signoff,0.402,0.000,0.098,,,447687,,,873,SIGNOFF FAIL: equiv and rtl (bank scan_in pins; count_q[34]); structure; crossings; power ir drc lvs levels not judged
+top_route_4,emap_top,eco,0.249,0.000,0.077,,0,441393,24635,,35,top segments end on clk before the bank lockup; crossings then passed alone
+bank_signoff_2,emap_bank,signoff,0.444,0.000,0.117,,0,370961,,,1336,every layout and timing check passed; SIGNOFF FAIL only on the stale pending row emap_bank:mutants:all

@@ -43,6 +43,14 @@ name = "emap_bank"
 lef = "build/emap_bank/emap_bank.lef"
 gds = "build/emap_bank/final.gds"
 lib = { slow = "build/emap_bank/emap_bank_slow.lib", typical = "build/emap_bank/emap_bank_typ.lib", fast = "build/emap_bank/emap_bank_fast.lib" }
+report = "build/signoff_runs/full_bank/report.json"
+
+# SUPPLY TAPS
+# Each rail enters at the north and south ends of its three TopMetal1 trunks (west margin, centre channel, east
+# margin), as the power grid script places the taps.
+[power]
+sources.VDD = [["TopMetal1", 20.0, 1.0], ["TopMetal1", 20.0, 1703.78], ["TopMetal1", 1434.28, 1.0], ["TopMetal1", 1434.28, 1703.78], ["TopMetal1", 2842.88, 1.0], ["TopMetal1", 2842.88, 1703.78]]
+sources.VSS = [["TopMetal1", 40.0, 1.0], ["TopMetal1", 40.0, 1703.78], ["TopMetal1", 1448.28, 1.0], ["TopMetal1", 1448.28, 1703.78], ["TopMetal1", 2862.88, 1.0], ["TopMetal1", 2862.88, 1703.78]]
 
 # PORT BUDGETS
 # Shift keeps the host, destage and APB budgets of the other modes.
@@ -125,3 +133,16 @@ reason = "the chains are stitched by placement after global placement, and the R
 what = "latch"
 names = ["*_lockup*"]
 reason = "lockup latches close each chain segment whose next flop is on another clock branch"
+
+# The address is a byte address whose two low bits the register file ignores, no writable field reaches above bit
+# 16 or into bits 15 to 13, and the command word's bits 79 to 65 and 87 to 84 are reserved.
+[[allow]]
+what = "unread_input"
+names = ["apb_addr[0]", "apb_addr[1]", "apb_wdata[13]", "apb_wdata[14]", "apb_wdata[15]", "apb_wdata[17]",
+         "apb_wdata[18]", "apb_wdata[19]", "apb_wdata[20]", "apb_wdata[21]", "apb_wdata[22]", "apb_wdata[23]",
+         "apb_wdata[24]", "apb_wdata[25]", "apb_wdata[26]", "apb_wdata[27]", "apb_wdata[28]", "apb_wdata[29]",
+         "apb_wdata[30]", "apb_wdata[31]", "cmd_data[65]", "cmd_data[66]", "cmd_data[67]", "cmd_data[68]",
+         "cmd_data[69]", "cmd_data[70]", "cmd_data[71]", "cmd_data[72]", "cmd_data[73]", "cmd_data[74]",
+         "cmd_data[75]", "cmd_data[76]", "cmd_data[77]", "cmd_data[78]", "cmd_data[79]", "cmd_data[84]",
+         "cmd_data[85]", "cmd_data[86]", "cmd_data[87]"]
+reason = "bits that the interface specification marks ignored or reserved, or that no register field holds"

@@ -38,6 +38,8 @@ for {set k 0} {$k < $::flow(scan_segments)} {incr k} {
 flow::write_chains $chains
 
 # REPAIR AND LEGALIZE
+# Every port meets a buffer of its own rather than logic.
+buffer_ports
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -15,7 +15,7 @@ set ::flow(row_height) 3.78
 set ::flow(site_width) 0.48
 
 # ROUTING
-set ::flow(signal_layers) Metal1-TopMetal1
+set ::flow(signal_layers) Metal2-TopMetal1     ;# Metal1 stays for pin access and the rails
 set ::flow(clock_layers) Metal3-TopMetal1
 set ::flow(pin_layer_horizontal) Metal3
 set ::flow(pin_layer_vertical) Metal4
@@ -37,3 +37,27 @@ set ::flow(scan_exclude_clocks) {}
 
 # PLACEMENT
 set ::flow(place_density) 0.60
+
+# CLOCK TREE
+set ::flow(cts_cluster_size) 8             ;# the library's fanout limit binds clock nets too
+set ::flow(cts_buffer_distance) 400.0            ;# root wires between tree cells, 0.8 ns of latency at the slow corner
+set ::flow(cts_max_skew) 0.15
+
+# TIMING REPAIR
+set ::flow(setup_margin) 0.05
+set ::flow(hold_margin) 0.1                ;# the SRAM inputs' hold of up to 0.92 ns varies widely with slew
+set ::flow(hold_buffer_limit) 0.10         ;# of the standard-cell area
+
+# ECO ON THE ROUTED LAYOUT
+set ::flow(eco_rounds) 3
+set ::flow(eco_setup_margin) 0.02
+set ::flow(eco_hold_margin) 0.05
+
+# GLOBAL ROUTE
+# Metal2 carries most pin access and is held back the most, which also keeps detailed routing short.
+set ::flow(layer_adjustments) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+
+# FINISHING
+set ::flow(antenna_cell) sg13g2_antennanp
+set ::flow(antenna_margin) 20              ;# percent below the kit's ratios
+set ::flow(fill_cells) {sg13g2_fill_1 sg13g2_fill_2}

@@ -54,10 +54,12 @@ foreach {bank x y orient} [list $bank0 $west $north_y R0 $bank1 $east $north_y R
 }
 
 # VICTIM MACRO
-# At the east end of the spine against the north bank row, with its pins facing down into the spine.
-set victim_x [expr {$die_width - $::flow(side_margin) - $victim_width}]
+# At the east end of the spine, halfway between the bank rows, with its pins facing down into the spine. Against
+# either row it would cover the pins of the east bank there, which then have no way out but along its edge. A
+# channel east of it lets the east ports reach both halves of the spine.
+set victim_x [expr {$die_width - $::flow(side_margin) - $::flow(victim_channel) - $victim_width}]
 set victim_x [expr {floor($victim_x / $site) * $site}]
-set victim_y [expr {$spine_top - $victim_height}]
+set victim_y [expr {$spine_bottom + round(($spine_height - $victim_height) / 2 / $row) * $row}]
 place_macro -macro_name [$victim getName] -location [list $victim_x $victim_y] -orientation R0 -exact
 $victim setPlacementStatus FIRM
 cut_rows -halo_width_x $::flow(halo) -halo_width_y $::flow(halo)

@@ -56,8 +56,17 @@ set chains {}
 for {set k 0} {$k < $::flow(scan_segments)} {incr k} {
     set bank [lindex $banks [expr {$k / $::flow(bank_segments)}]]
     set segment [expr {$k % $::flow(bank_segments)}]
+    # Branches rooted at the bank's own clock come last, so that the lockup latch into the bank is on clk and the
+    # chain crosses from pclk to clk only inside the top.
+    set branches {}
+    foreach flop [dict get $pieces $k] {
+        set branch [lindex $flop 3]
+        if {[dict exists $branches $branch]} continue
+        set root [flow::clock_root [[lindex $flop 0] findITerm CLK]]
+        dict set branches $branch [expr {$root eq $::flow(bank_clock) ? 1 : 0}]
+    }
     set piece {}
-    foreach branch [lsort -unique [lmap flop [dict get $pieces $k] { lindex $flop 3 }]] {
+    foreach {branch last} [lsort -integer -stride 2 -index 1 [lsort -stride 2 -index 0 $branches]] {
         set group [lsearch -all -inline -index 3 -exact [dict get $pieces $k] $branch]
         lappend piece {*}[flow::order_strip $group [flow::dbu 40]]
     }
@@ -72,6 +81,8 @@ for {set k 0} {$k < $::flow(scan_segments)} {incr k} {
 flow::write_chains $chains
 
 # REPAIR AND LEGALIZE
+# Every port meets a buffer of its own rather than logic.
+buffer_ports
 estimate_parasitics -placement
 repair_design
 detailed_placement

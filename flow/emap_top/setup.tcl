@@ -10,6 +10,7 @@ set ::flow(area_growth) 1.35               ;# scan and repair as measured at the
 set ::flow(edge_margin) 7.56               ;# north and south, two rows
 set ::flow(side_margin) 60.0               ;# west and east, for the power trunks
 set ::flow(centre_channel) 40.0
+set ::flow(victim_channel) 40.0             ;# between the victim SRAM and the east margin
 set ::flow(bank_halo) 5.0
 set ::flow(halo) 10.0
 set ::flow(site) CoreSite
@@ -17,7 +18,7 @@ set ::flow(row_height) 3.78
 set ::flow(site_width) 0.48
 
 # ROUTING
-set ::flow(signal_layers) Metal1-TopMetal1
+set ::flow(signal_layers) Metal2-TopMetal1     ;# Metal1 stays for pin access and the rails
 set ::flow(clock_layers) Metal3-TopMetal1
 set ::flow(pin_layer_horizontal) Metal3
 set ::flow(pin_layer_vertical) Metal4
@@ -43,6 +44,31 @@ set ::flow(scan_in) scan_in
 set ::flow(scan_out) scan_out
 set ::flow(scan_enable) scan_en
 set ::flow(scan_exclude_clocks) {tck}
+set ::flow(bank_clock) clk
 
 # PLACEMENT
 set ::flow(place_density) 0.60
+
+# CLOCK TREE
+# The banks' views carry their own tree's latency, against which the builder balances the top's registers.
+set ::flow(cts_cluster_size) 8             ;# the library's fanout limit binds clock nets too
+set ::flow(cts_buffer_distance) 400.0
+set ::flow(cts_max_skew) 0.15
+
+# TIMING REPAIR
+set ::flow(setup_margin) 0.05
+set ::flow(hold_margin) 0.1                ;# the victim SRAM's inputs, as in the bank
+set ::flow(hold_buffer_limit) 0.10         ;# of the standard-cell area
+
+# ECO ON THE ROUTED LAYOUT
+set ::flow(eco_rounds) 3
+set ::flow(eco_setup_margin) 0.02
+set ::flow(eco_hold_margin) 0.05
+
+# GLOBAL ROUTE
+set ::flow(layer_adjustments) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+
+# FINISHING
+set ::flow(antenna_cell) sg13g2_antennanp
+set ::flow(antenna_margin) 20              ;# percent below the kit's ratios
+set ::flow(fill_cells) {sg13g2_fill_1 sg13g2_fill_2}

@@ -50,20 +50,67 @@ proc flow::read_constraints {} {
         rename ::set_driving_cell ::flow::kept_set_driving_cell
         proc ::set_driving_cell {args} {}
     }
+    # Port budgets count from the mean arrival at the registers once the tree stands.
+    if {$::flow(tree_built)} { set ::clock_tree_built 1 }
     read_sdc $::flow(sdc)
+    if {$::flow(tree_built)} { set_propagated_clock [all_clocks] }
     set_timing_derate -early 0.95
     set_timing_derate -late 1.05
+    flow::wire_model
+}
+
+# Wire values for estimates before routing. A tool that can foretell extraction from the rules file redefines this.
+proc flow::wire_model {} {
     set_wire_rc -signal -layer $::flow(wire_rc_signal)
     set_wire_rc -clock -layer $::flow(wire_rc_clock)
+}
+
+# PARASITICS
+# Routed stages extract with the kit's rules, which are nominal. The slow corner takes 12% more capacitance and
+# the fast corner 12% less, as sign-off does.
+proc flow::rules_file {} {
+    file join $::env(PDK_ROOT) ihp-sg13g2 libs.tech librelane openrcx IHP_rcx_patterns.rules
+}
+
+proc flow::extract {} {
+    extract_parasitics -ext_model_file [flow::rules_file]
+    set nominal [file join $::flow(build) $::flow(stage).spef]
+    write_spef $nominal
+    set file [open $nominal]
+    set text [read $file]
+    close $file
+    foreach corner $::flow(corners) {
+        set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+        set spef [file join $::flow(build) $::flow(stage)_$corner.spef]
+        set file [open $spef w]
+        puts -nonewline $file [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
+        close $file
+        if {[llength $::flow(corners)] > 1} {
+            read_spef -corner $corner $spef
+        } else {
+            read_spef $spef
+        }
+    }
+}
+
+proc flow::parasitics {} {
+    switch -- $::flow(parasitics) {
+        placement { estimate_parasitics -placement }
+        global_routing { estimate_parasitics -global_routing }
+        extracted { flow::extract }
+    }
 }
 
 proc flow::set_layers {} {
     set_routing_layers -signal $::flow(signal_layers) -clock $::flow(clock_layers)
 }
 
+# Routed stages save before extraction, which drops the router's patches.
 proc flow::save {} {
+    if {$::flow(saved)} return
     write_db $::flow(output)
     if {$::flow(def) ne ""} { write_def $::flow(def) }
+    set ::flow(saved) 1
 }
 
 # QUERIES
@@ -109,7 +156,7 @@ proc flow::standard_cell_area {} {
     set area 0.0
     foreach inst [[flow::block] getInsts] {
         set master [$inst getMaster]
-        if {[$master isBlock] || [$master isPad]} continue
+        if {[$master isBlock] || [$master isPad] || [$master isFiller]} continue
         set area [expr {$area + [flow::um [$master getWidth]] * [flow::um [$master getHeight]]}]
     }
     return $area
@@ -125,9 +172,159 @@ proc flow::macro_area {} {
     return $area
 }
 
+# Area of the standard cells whose names are not in a list taken earlier.
+proc flow::added_area {names} {
+    set known [dict create]
+    foreach name $names { dict set known $name 1 }
+    set area 0.0
+    foreach inst [[flow::block] getInsts] {
+        if {[dict exists $known [$inst getName]]} continue
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        set area [expr {$area + [flow::um [$master getWidth]] * [flow::um [$master getHeight]]}]
+    }
+    return $area
+}
+
+# Standard-cell area over the core less the macros; fill cells do not count.
+proc flow::utilization {} {
+    set area 0.0
+    foreach inst [[flow::block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP} || [$master isFiller]} continue
+        set area [expr {$area + [flow::um [$master getWidth]] * [flow::um [$master getHeight]]}]
+    }
+    expr {$area / ([flow::core_area] - [flow::macro_area])}
+}
+
 proc flow::core_area {} {
     set core [[flow::block] getCoreArea]
     expr {[flow::um [$core dx]] * [flow::um [$core dy]]}
+}
+
+# CLOCK TREE
+# The tree builder gives the macros a tree of their own, which reaches them earlier than the registers and runs one
+# wire across the bank. Their clock pins leave the net for the build and hang on the register tree after it.
+proc flow::detach_macro_clocks {masters} {
+    set detached {}
+    foreach inst [[flow::block] getInsts] {
+        if {[[$inst getMaster] getName] ni $masters} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![$iterm isInputSignal]} continue
+            if {![sta::is_clock [get_pins [$inst getName]/[[$iterm getMTerm] getName]]]} continue
+            lappend detached [list $inst [[$iterm getMTerm] getName] $net]
+            $iterm disconnect
+        }
+    }
+    return $detached
+}
+
+# Each macro gets a copy of the nearest leaf cell of the tree, fed from that leaf's own input, so that it sits at
+# the registers' depth. A parent that would pass the fanout limit is skipped.
+proc flow::hang_macro_clocks {detached fanout_limit} {
+    set leaves {}
+    foreach inst [[flow::block] getInsts] {
+        if {![string match clkbuf_leaf_* [$inst getName]]} continue
+        lappend leaves $inst
+    }
+    set macros [lsort -unique [lmap item $detached { lindex $item 0 }]]
+    foreach macro $macros {
+        set pins [lmap item [lsearch -all -inline -index 0 $detached $macro] { lindex $item 1 }]
+        set box [[$macro findITerm [lindex $pins 0]] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set best ""
+        set source [lindex [lsearch -inline -index 0 $detached $macro] 2]
+        foreach leaf $leaves {
+            set input [flow::leaf_input $leaf]
+            if {![flow::fed_from [$input getNet] $source]} continue
+            if {[llength [[$input getNet] getITerms]] > $fanout_limit} continue
+            lassign [$leaf getLocation] lx ly
+            set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $leaf
+                set best_distance $distance
+            }
+        }
+        flow::require {$best ne ""} "no leaf of the tree can take [$macro getName]"
+        set name clkbuf_macro_[string map {. _} [$macro getName]]
+        set copy [odb::dbInst_create [flow::block] [$best getMaster] $name]
+        set net [odb::dbNet_create [flow::block] clknet_macro_[string map {. _} [$macro getName]]]
+        $net setSigType CLOCK
+        set input [flow::leaf_input $best]
+        [$copy findITerm [[$input getMTerm] getName]] connect [$input getNet]
+        foreach iterm [$copy getITerms] {
+            if {[$iterm isOutputSignal]} { $iterm connect $net }
+        }
+        foreach pin $pins { [$macro findITerm $pin] connect $net }
+        lassign [$best getLocation] lx ly
+        $copy setLocation $lx $ly
+        $copy setPlacementStatus PLACED
+        puts "cts: [$macro getName] ($pins) hangs on a copy of [$best getName]"
+    }
+}
+
+# Whether a clock net lies below another through buffers and inverters of the tree.
+proc flow::fed_from {net source} {
+    for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+        if {[$net getId] == [$source getId]} { return 1 }
+        set driver [flow::driver_of $net]
+        if {$driver eq ""} { return 0 }
+        set master [[[$driver getInst] getMaster] getName]
+        if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} { return 0 }
+        set net [[flow::leaf_input [$driver getInst]] getNet]
+    }
+    return 0
+}
+
+proc flow::leaf_input {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { return $iterm }
+    }
+    error "clock cell [$inst getName] has no input"
+}
+
+# BLOCK PINS
+# An antenna diode beside each input pin of a hardened block, just outside its edge, and beside each cell that one
+# of its outputs drives.
+proc flow::guard_block_pins {diode_master} {
+    set master [[ord::get_db] findMaster $diode_master]
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} { set pin [$mterm getName] }
+    }
+    set step [flow::dbu 4]
+    set inputs 0
+    set sinks 0
+    foreach block [[flow::block] getInsts] {
+        if {[[$block getMaster] getName] ni $::flow(blocks)} continue
+        set edge [$block getBBox]
+        foreach iterm [$block getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            if {[$iterm isInputSignal]} {
+                set box [$iterm getBBox]
+                set x [expr {([$box xMin] + [$box xMax]) / 2}]
+                set y [expr {[$box yMin] - [$edge yMin] < [$edge yMax] - [$box yMax] ?
+                    [$edge yMin] - $step : [$edge yMax] + $step}]
+                flow::add_diode $master $pin $net $x $y [$block getName]_[incr inputs]
+            } elseif {[$iterm isOutputSignal]} {
+                foreach sink [$net getITerms] {
+                    if {![$sink isInputSignal] || [[[$sink getInst] getMaster] isBlock]} continue
+                    lassign [[$sink getInst] getLocation] x y
+                    flow::add_diode $master $pin $net $x $y [$block getName]_out[incr sinks]
+                }
+            }
+        }
+    }
+    puts "groute: [expr {$inputs + $sinks}] block diodes, $inputs at block inputs and $sinks at cells that blocks drive"
+}
+
+proc flow::add_diode {master pin net x y name} {
+    set diode [odb::dbInst_create [flow::block] $master block_diode_[string map {. _} $name]]
+    [$diode findITerm $pin] connect $net
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
 }
 
 # REPORTS
@@ -136,7 +333,7 @@ proc flow::report_file {name} {
 }
 
 proc flow::report_timing {} {
-    estimate_parasitics -placement
+    flow::parasitics
     set worst [sta::worst_slack -max]
     set total [sta::total_negative_slack -max]
     set hold [sta::worst_slack -min]
@@ -147,6 +344,40 @@ proc flow::report_timing {} {
     report_tns > [flow::report_file tns]
     report_wns > [flow::report_file wns]
     return [list $worst $total $hold]
+}
+
+# Worst and total setup slack and worst hold slack of each corner, in ns.
+proc flow::corner_figures {} {
+    set figures {}
+    foreach scene [sta::scenes] {
+        set corner [$scene name]
+        dict set figures wns_$corner [expr {1e9 * [sta::worst_slack_scene $scene max]}]
+        dict set figures tns_$corner [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene max]}]
+        dict set figures hold_$corner [expr {1e9 * [sta::worst_slack_scene $scene min]}]
+    }
+    return $figures
+}
+
+# Ends that miss setup or hold at any corner, and pins over a slew, capacitance or fanout limit.
+proc flow::timing_misses {} {
+    set count 0
+    foreach delay {max min} {
+        with_output_to_variable text [list report_checks -path_delay $delay -format end -slack_max 0 \
+            -group_path_count 100000]
+        incr count [regexp -all {\(VIOLATED\)} $text]
+    }
+    with_output_to_variable text [list report_check_types -max_slew -max_capacitance -max_fanout -violators]
+    incr count [regexp -all {\(VIOLATED\)} $text]
+    return $count
+}
+
+proc flow::print_figures {figures} {
+    set line "$::flow(stage):"
+    dict for {key value} $figures {
+        append line [expr {[string is double -strict $value] && ![string is integer $value] ?
+            [format " %s %.3f" $key $value] : " $key $value"}]
+    }
+    puts $line
 }
 
 proc flow::record_metrics {metrics} {
@@ -163,6 +394,22 @@ proc flow::record_metrics {metrics} {
     close $file
 }
 
+# Clock arrival at each macro's clock pin beside the register tree's spread.
+proc flow::report_macro_clocks {} {
+    set file [open [flow::report_file macro_clocks] w]
+    foreach inst [[flow::block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+            if {[get_property $pin direction] ne "input" || ![sta::is_clock $pin]} continue
+            foreach scene [sta::scenes] {
+                with_output_to_variable text [list report_arrival -scene [$scene name] -digits 3 $pin]
+                puts $file "[get_full_name $pin] [$scene name] $text"
+            }
+        }
+    }
+    close $file
+}
+
 proc flow::cell_count {} {
     set count 0
     foreach inst [[flow::block] getInsts] {
@@ -170,6 +417,15 @@ proc flow::cell_count {} {
         if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
         incr count
     }
+    return $count
+}
+
+# Markers that the router left, from its report.
+proc flow::route_violations {report} {
+    if {![file exists $report]} { return 0 }
+    set file [open $report]
+    set count [regexp -all -line {^\s*violation type} [read $file]]
+    close $file
     return $count
 }
 

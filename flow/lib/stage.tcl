@@ -10,10 +10,16 @@ array set ::flow {
     input ""
     def ""
     corners slow
+    output ""
     wire_rc_signal Metal3
     wire_rc_clock Metal5
-    output ""
+    cts_options {}
     no_driving_cell 0
+    parasitics placement
+    saved 0
+    corner_stages {cts groute droute eco final}
+    stage_corners {slow fast}
+    tree_stages {groute droute eco final abstract}
 }
 foreach {key variable} {
     top FLOW_TOP stage FLOW_STAGE netlist FLOW_NETLIST sdc FLOW_SDC input FLOW_INPUT output FLOW_OUTPUT
@@ -24,6 +30,16 @@ foreach {key variable} {
 file mkdir $::flow(reports)
 
 source [file join [file dirname $flow_lib] $::flow(top) setup.tcl]
+
+# Stages behind the tree repair and time at the slow and fast corners, with propagated clocks.
+if {![info exists ::env(FLOW_CORNERS)] && $::flow(stage) in $::flow(corner_stages)} {
+    set ::flow(corners) $::flow(stage_corners)
+}
+set ::flow(tree_built) [expr {$::flow(stage) in $::flow(tree_stages)}]
+
+# Settings that only the router understands, for every stage and then for this one.
+set session_hook [file join $::env(FLOW_HOOKS) session.tcl]
+if {[file exists $session_hook]} { source $session_hook }
 
 # DESIGN
 flow::read_libraries $::flow(corners)

@@ -1,0 +1,37 @@
+# CLOCK TREE
+set detached [flow::detach_macro_clocks $::flow(srams)]
+clock_tree_synthesis -sink_clustering_size $::flow(cts_cluster_size) \
+    -distance_between_buffers $::flow(cts_buffer_distance) {*}$::flow(cts_options)
+report_cts -out_file [flow::report_file tree]
+flow::hang_macro_clocks $detached $::flow(cts_cluster_size)
+detailed_placement
+
+# The port budgets are read again against the mean arrival at the registers.
+set ::flow(tree_built) 1
+flow::read_constraints
+estimate_parasitics -placement
+report_clock_skew -digits 3 > [flow::report_file skew]
+report_clock_latency -digits 3 > [flow::report_file latency]
+flow::report_macro_clocks
+
+# SETUP REPAIR
+repair_design
+repair_timing -setup -setup_margin $::flow(setup_margin)
+
+# HOLD REPAIR
+set before [flow::standard_cell_area]
+set names [lmap inst [[flow::block] getInsts] { $inst getName }]
+repair_timing -hold -hold_margin $::flow(hold_margin)
+detailed_placement
+check_placement -verbose
+set hold_area [flow::added_area $names]
+set area [flow::standard_cell_area]
+flow::require {$hold_area < $::flow(hold_buffer_limit) * $area} \
+    [format "hold cells take %.0f um2, over %.0f%% of %.0f um2" $hold_area [expr {100 * $::flow(hold_buffer_limit)}] $area]
+
+# TIMING
+lassign [flow::report_timing] worst total hold
+set figures [dict merge [flow::corner_figures] [dict create cells [flow::cell_count] area_um2 $area \
+    hold_area_um2 $hold_area utilization [flow::utilization]]]
+flow::record_metrics [dict merge [dict create stage cts] $figures]
+flow::print_figures $figures
