@@ -406,7 +406,7 @@ A MAP or TRIM takes two issue slots of its bank. Without contention a LOOKUP's r
 command transfer (``res_valid`` is high after the eighth rising edge that follows the transfer edge). The
 statement of work allows 9.
 
-The queue holds 16 commands behind the host port register. ``cmd_ready`` falls when the queue cannot take two more
+The queue holds 8 commands behind the host port register. ``cmd_ready`` falls when the queue cannot take two more
 commands, so a command is never lost.
 
 Victim queue and destage port

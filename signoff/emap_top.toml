@@ -124,10 +124,10 @@ reason = "set by the SCAN_MODE instruction and held while the engine runs and wh
 
 # SCAN
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "emap_bank/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the chains are stitched by placement after global placement, and the RTL ties scan_out low"
+reason = "the chains are stitched by placement after global placement: the RTL ties scan_out low and feeds each bank's scan_in from the scan ports, where the layout feeds it from the end of the chain's top segment"
 
 [[allow]]
 what = "latch"

@@ -6,7 +6,7 @@ set ::flow(status_macro) RM_IHPSG13_2P_256x16_c2_bm_bist
 # FLOORPLAN
 set ::flow(utilization) 0.52
 set ::flow(aspect) 2.0                     ;# width over height
-set ::flow(area_growth) 1.2                ;# scan, clock tree and repair over the synthesized area
+set ::flow(area_growth) 1.285              ;# scan, clock tree and repair over the synthesized area, as routed in bank_route_3
 set ::flow(die_margin) 3.78                ;# core to die, one row
 set ::flow(landing_channel) 60.0           ;# between way0 and way1
 set ::flow(halo) 10.0
