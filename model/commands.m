@@ -9,7 +9,8 @@ const
   SKID: 2;                   -- records that may arrive after vic_ready falls
   WATERMARK: 2;
   COMMANDS: 3;               -- commands that the host sends in one run
-  HAND_CREDIT_FIX: true;     -- no credit comes back for a record of the hand
+  HAND_CHARGE: true;         -- the top charges every eviction that stat_evict reports
+  CHARGE_FIRST: true;        -- a hand record leaves only after its charge has reached the top's credits
   CLEAN_PAGE_CHECK: true;
   RETRY_RULE: true;
   PIN_RULE: true;
@@ -21,7 +22,7 @@ type
   Base: 0..1;                -- page set, page = base * SECTORS + sector within the tag's pages
   Way: 0..1;
   ResultCount: 0..RESULT_CREDITS;
-  VictimCredit: 0..VICTIM_CREDITS + BUFFER;   -- wide enough to show an over-return
+  VictimCredit: -2 * HAND_PLACES..VICTIM_CREDITS + BUFFER;   -- wide enough to show an over-return
   Places: 0..BUFFER;
   RecordCount: 0..3;
   Pending: 0..BUFFER + QUEUE;
@@ -74,6 +75,7 @@ var
   bufferStale: Places;       -- destage set, but no longer the only copy of anything
   bufferClean: Places;
   bufferHand: 0..HAND_PLACES;
+  handCharges: 0..2 * HAND_PLACES;   -- evictions on stat_evict not yet charged by the top
   dirtyOut: Pending;         -- dirty records produced and not yet reported by vic_done
   handParked: boolean;
 
@@ -372,7 +374,7 @@ end;
 function Drained(): boolean;
 begin
   return requestCount = 0 & responseCount = 0 & BufferCount() = 0 & QueueCount() = 0 & dirtyOut = 0
-    & donePulses = 0 & resultCredits = RESULT_CREDITS & victimCredits = VICTIM_CREDITS;
+    & donePulses = 0 & handCharges = 0 & resultCredits = RESULT_CREDITS & victimCredits = VICTIM_CREDITS;
 end;
 
 function Needed(v: Victim): boolean;
@@ -501,7 +503,7 @@ endruleset;
 
 rule "hand visits the bucket"
   !handParked & (!table[0].valid ? 1 : 0) + (!table[1].valid ? 1 : 0) < WATERMARK
-  & bufferHand = 0
+  & bufferHand = 0 & handCharges <= HAND_PLACES
 ==>
 var progress: boolean;
 begin
@@ -509,6 +511,9 @@ begin
   for w: Way do
     if table[w].valid & !table[w].pin & !table[w].dirty then
       Produce(false, true, 0, 0, 0, 0);
+      if HAND_CHARGE then
+        handCharges := handCharges + 1;
+      endif;
       undefine table[w];
       table[w].valid := false;
       progress := true;
@@ -520,10 +525,21 @@ begin
   Forget();
 endrule;
 
+-- The top charges stat_evict at E9 and refunds a record at E10 at the earliest, so CHARGE_FIRST holds a record
+-- of the hand back until its charge has landed.
+rule "top charges the evictions on stat_evict"
+  handCharges > 0
+==>
+begin
+  victimCredits := victimCredits - handCharges;
+  handCharges := 0;
+endrule;
+
 ruleset source: 0..3 do   -- 0 destage set, 1 command, 2 hand, 3 stale with destage set
   rule "bank sends a record"
     (victimReady | skidUsed < SKID)
     & (source = 0 ? bufferDirty > 0 : (source = 1 ? bufferClean > 0 : (source = 2 ? bufferHand > 0 : bufferStale > 0)))
+    & (source != 2 | !CHARGE_FIRST | handCharges = 0)
   ==>
   begin
     if QueueCount() = QUEUE then
@@ -547,9 +563,7 @@ ruleset source: 0..3 do   -- 0 destage set, 1 command, 2 hand, 3 stale with dest
       queueClean := queueClean + 1;
       if source = 1 then bufferClean := bufferClean - 1; else bufferHand := bufferHand - 1; endif;
     endif;
-    if source != 2 | !HAND_CREDIT_FIX then
-      victimCredits := victimCredits + 1;
-    endif;
+    victimCredits := victimCredits + 1;
     victimReady := QUEUE - QueueCount() > SKID;
   endrule;
 endruleset;
@@ -615,6 +629,7 @@ begin
   bufferStale := 0;
   bufferClean := 0;
   bufferHand := 0;
+  handCharges := 0;
   dirtyOut := 0;
   handParked := true;
   resultCredits := RESULT_CREDITS;
@@ -688,8 +703,11 @@ invariant "a pinned extent never leaves"
     endexists
   endforall endforall;
 
+-- Charged hand records may drive the credits below zero. What the router may still reserve, the places that
+-- command records hold and the open reservations must fit in the command places.
 invariant "victim credits never over-committed"
-  !CREDIT_CHECK | victimCredits + bufferDirty + bufferStale + bufferClean + 3 * SplitsWaiting() <= VICTIM_CREDITS;
+  !CREDIT_CHECK | (victimCredits > 0 ? victimCredits : 0) + bufferDirty + bufferStale + bufferClean
+    + 3 * SplitsWaiting() <= VICTIM_CREDITS;
 
 invariant "dirty records counted"
   dirtyOut = donePulses + bufferDirty + bufferStale + queueDirty + queueStale;

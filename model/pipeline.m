@@ -1,13 +1,13 @@
 const
   BUCKETS: 2;
   DEPTH: 7;                  -- E2 to E8
-  WINDOW: 3;
+  WINDOW: 4;                 -- outcome registers of E6 to E9
   CREDITS: 4;
   VERSIONS: 16;
   TRAFFIC: 0;                -- 0 any mix, 1 one command every 4th edge to bucket 0
   HAND: true;
+  STATUS_WRITE: 6;           -- edges from the E2 load to the status write of a LOOKUP, PIN, UNPIN, CLEAN or visit
   RETIRE_DELAY: 2;           -- edges from the last SRAM write to retirement
-  GAP_AFTER_SPLIT: true;     -- E2 stays empty in the cycle after a MAP or TRIM
   WAY_SLOT: true;            -- no E2 load whose read meets a way write
   INTERLOCK: true;
   MAX_WAIT: 3;
@@ -19,7 +19,8 @@ type
   Seq: 0..CREDITS-1;
   Count: 0..CREDITS;
   Phase: 0..3;
-  Age: 0..3;
+  Life: 0..4;
+  Age: 0..DEPTH + 1;
 
   -- STATUS stands for LOOKUP, PIN, UNPIN and CLEAN, SPLIT for MAP and TRIM
   Kind: enum { STATUS, SPLIT, VISIT };
@@ -50,7 +51,8 @@ type
     bucket: Bucket;
     ways: Version;
     status: Version;
-    life: Age;               -- edges left before retirement
+    life: Life;              -- edges left before retirement
+    age: Age;                -- edges since the publishing command was loaded
   end;
 
 var
@@ -79,10 +81,10 @@ end;
 
 function StatusWriteEdge(kind: Kind): Stage;
 begin
-  if kind = SPLIT then return 6; else return 5; endif;
+  if kind = SPLIT then return 6; else return STATUS_WRITE; endif;
 end;
 
-function Life(kind: Kind): Age;
+function LifeOf(kind: Kind): Life;
 begin
   return StatusWriteEdge(kind) + RETIRE_DELAY - PublishEdge(kind);
 end;
@@ -98,9 +100,6 @@ begin
         return false;
       endif;
       if WAY_SLOT & pipe[k].cmd.kind = SPLIT & k = 5 then
-        return false;
-      endif;
-      if GAP_AFTER_SPLIT & pipe[k].cmd.kind = SPLIT & k = 1 then
         return false;
       endif;
     endif;
@@ -191,7 +190,6 @@ var
   found: boolean;
   seenWays: Version;
   seenStatus: Version;
-  publishers: 0..2;
   statusWriters: 0..2;
   writeBucket: Bucket;
   writeStatus: Version;
@@ -232,6 +230,7 @@ begin
   for i := 0 to WINDOW - 1 do
     if i < windowCount then
       window[i].life := window[i].life - 1;
+      window[i].age := window[i].age + 1;
     endif;
   endfor;
   for i := WINDOW - 1 to 0 by -1 do
@@ -288,8 +287,8 @@ begin
     waitCount := waitCount + 1;
   endif;
 
-  -- Hand visit in a free slot
-  if HAND & visit & !pipe[0].busy then
+  -- Hand visit, only in a cycle with no command at the input
+  if HAND & visit & !candidate.busy then
     candidate.busy := true;
     candidate.kind := VISIT;
     candidate.bucket := visitBucket;
@@ -299,11 +298,10 @@ begin
     endif;
   endif;
 
-  -- Window publish
-  publishers := 0;
-  for k: Stage do
+  -- Window publish, older command first
+  -- A LOOKUP-type command one edge behind a MAP or TRIM publishes at the same edge into its own stage register.
+  for k := DEPTH - 1 to 0 by -1 do
     if pipe[k].busy & k = PublishEdge(pipe[k].cmd.kind) then
-      publishers := publishers + 1;
       if windowCount = WINDOW then
         error "window overflow";
       endif;
@@ -314,13 +312,11 @@ begin
       else
         window[windowCount].ways := pipe[k].cmd.wantWays;
       endif;
-      window[windowCount].life := Life(pipe[k].cmd.kind);
+      window[windowCount].life := LifeOf(pipe[k].cmd.kind);
+      window[windowCount].age := k;
       windowCount := windowCount + 1;
     endif;
   endfor;
-  if publishers > 1 then
-    error "two window publishes at one edge";
-  endif;
 
   -- SRAM writes due at this edge
   statusWriters := 0;
@@ -508,3 +504,9 @@ invariant "credits count every command in flight"
     + (pipe[3].busy & pipe[3].cmd.kind != VISIT ? 1 : 0)
     + (pipe[4].busy & pipe[4].cmd.kind != VISIT ? 1 : 0)
     + (pipe[5].busy & pipe[5].cmd.kind != VISIT ? 1 : 0) = CREDITS;
+
+-- The window compare gives the lowest stage register priority, which is right only while stage order is age order.
+invariant "window entries in age order"
+  forall i: 0..WINDOW-2 do
+    i + 1 < windowCount -> window[i].age > window[i + 1].age
+  endforall;
