@@ -233,12 +233,12 @@ check-floorplan-case:
 	! python3 scripts/check_floorplan.py --def tests/cases/check_floorplan/bad.def \
 	    --settings tests/cases/check_floorplan/settings.json --chains tests/cases/check_floorplan/scan_chains.json \
 	    > $(BUILD)/checks/check_floorplan_case.txt
-	grep -q 'FAIL (10 faults)' $(BUILD)/checks/check_floorplan_case.txt
+	grep -q 'FAIL (11 faults)' $(BUILD)/checks/check_floorplan_case.txt
 
 # CONTINUOUS INTEGRATION
 ci:
-	signoff run signoff/emap_top.toml -j 4 --only lock,design,bench,mutants --out $(BUILD)/signoff_runs/ci_top
-	signoff run signoff/emap_bank.toml -j 4 --only lock,design,bench,mutants --out $(BUILD)/signoff_runs/ci_bank
+	signoff run signoff/emap_top.toml -j 4 --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_runs/ci_top
+	signoff run signoff/emap_bank.toml -j 4 --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_runs/ci_bank
 	$(MAKE) place-bank
 	$(MAKE) check-floorplan check-floorplan-case
 	$(MAKE) equivalence-bank
