@@ -11,6 +11,7 @@ PNR_HOOKS := tools/hooks
 # SIMULATION AND EQUIVALENCE
 SIM := poppy
 SIM_VERILATE_CMD = $(SIM) verilate
+SIM_NETLIST_CMD := tools/simulate.sh
 EQCHECK := eqcheck
 EQUIV_CMD := tools/equivalence.sh
 EQUIV_BUILD = $(BUILD)/eqcheck
