@@ -248,3 +248,4 @@ ci:
 
 # OWN CHECKS
 include checks.mk
+include simchecks.mk
