@@ -238,8 +238,9 @@ gate is open and functional outputs are held low while ``scan_en`` is high, so t
 and flash interfaces.
 
 Scan has 16 chains at ``scan_in[15:0]`` and ``scan_out[15:0]``. Chain ``k`` runs through a top segment, then segment
-``k mod 4`` of bank ``k div 4``. The four segments of a bank are of equal length and the same in every copy, so the
-top segments absorb the remainder and bring every chain within 1% of the longest. Chains are ordered by placement
+``k mod 4`` of bank ``k div 4``. The four segments of a bank differ by at most one flop (3,491 flops give 872, 873,
+873 and 873) and are the same in every copy, so the top segments absorb the remainder and bring every chain within
+1% of the longest. Chains are ordered by placement
 after global placement, and a lockup latch (``sg13g2_dllrq_1``) closes each segment whose next flop is on another
 clock branch: at every bank boundary, between the ``clk`` and ``pclk`` branches, and between gated branches. The TCK
 domain is not scanned, and no chain ends on a synchronizer's first stage.
