@@ -94,7 +94,7 @@ var
   unsaved: array [Tag] of array [Sector] of boolean;
   pinned: array [Tag] of array [Sector] of boolean;
 
--- HELPERS
+-- PROCEDURES
 
 function Overlaps(e: Entry; tag: Tag; first: Sector; last: Sector): boolean;
 begin
