@@ -30,6 +30,9 @@ TOP_RTL := $(sort $(wildcard rtl/top/*.sv)) $(BANK_RTL)
 # Until the constraints of a level exist, its clocks alone stand in for them.
 emap_bank_SDC := $(firstword $(wildcard constraints/emap_bank/flow.sdc) $(BUILD)/synth/emap_bank.clocks.sdc)
 emap_top_SDC := $(firstword $(wildcard constraints/emap_top/flow.sdc) $(BUILD)/synth/emap_top.clocks.sdc)
+# The flow SDC sources the level's clock, port and crossing files, so every one of them is an input of a stage.
+emap_bank_SDC_SOURCES := $(wildcard constraints/common.sdc constraints/emap_bank/*.sdc)
+emap_top_SDC_SOURCES := $(wildcard constraints/common.sdc constraints/emap_top/*.sdc)
 
 $(BUILD)/synth/emap_bank.clocks.sdc:
 	@mkdir -p $(@D)
@@ -49,7 +52,7 @@ stamp = @mkdir -p $(@D); { sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new; 
 # $(1) level, $(2) sources, $(3) macros, $(4) hardened blocks
 define synthesis
 $(BUILD)/synth/$(1)/inputs.sum: FORCE | $$($(1)_SDC) $(foreach block,$(4),$(BUILD)/$(block)/$(block)_slow.lib)
-	$$(call stamp,$(2) $$($(1)_SDC) $(SYNTH_SCRIPT) tools/tools.mk $(foreach block,$(4),$(BUILD)/$(block)/$(block)_slow.lib),$(1) $(3) $(4))
+	$$(call stamp,$(2) $$($(1)_SDC) $$($(1)_SDC_SOURCES) $(SYNTH_SCRIPT) tools/tools.mk $(foreach block,$(4),$(BUILD)/$(block)/$(block)_slow.lib),$(1) $(3) $(4))
 
 $(BUILD)/synth/$(1)/$(1).v: $(BUILD)/synth/$(1)/inputs.sum
 	@mkdir -p $$(@D)
@@ -70,7 +73,7 @@ synth-top: $(BUILD)/synth/emap_top/emap_top.v
 # $(1) level, $(2) stage, $(3) database of the stage before, $(4) further inputs
 define layout_stage
 $(BUILD)/$(1)/$(2).sum: FORCE | $(3) $(4)
-	$$(call stamp,$(3) $(4) $(FLOW_LIB) flow/$(1)/setup.tcl $(firstword $(wildcard flow/$(1)/$(2).tcl flow/lib/$(2).tcl)) $$($(1)_SDC) tools/tools.mk $(wildcard $(PNR_HOOKS)/session.tcl $(PNR_HOOKS)/$(2).tcl),$(2))
+	$$(call stamp,$(3) $(4) $(FLOW_LIB) flow/$(1)/setup.tcl $(firstword $(wildcard flow/$(1)/$(2).tcl flow/lib/$(2).tcl)) $$($(1)_SDC) $$($(1)_SDC_SOURCES) tools/tools.mk $(wildcard $(PNR_HOOKS)/session.tcl $(PNR_HOOKS)/$(2).tcl),$(2))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sum
 	FLOW_TOP=$(1) FLOW_STAGE=$(2) FLOW_BUILD=$(BUILD)/$(1) FLOW_REPORTS=$(BUILD)/$(1)/reports \
@@ -112,7 +115,7 @@ final-top: $(BUILD)/emap_top/final.odb
 # $(1) level
 define abstract
 $(BUILD)/$(1)/abstract.sum: FORCE | $(BUILD)/$(1)/final.odb
-	$$(call stamp,$(BUILD)/$(1)/final.odb flow/lib/abstract.tcl $(FLOW_LIB) flow/$(1)/setup.tcl $$($(1)_SDC) \
+	$$(call stamp,$(BUILD)/$(1)/final.odb flow/lib/abstract.tcl $(FLOW_LIB) flow/$(1)/setup.tcl $$($(1)_SDC) $$($(1)_SDC_SOURCES) \
 	    $(wildcard $(PNR_HOOKS)/session.tcl),abstract $(BANK_CORNERS))
 
 $(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/abstract.sum

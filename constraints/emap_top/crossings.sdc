@@ -5,6 +5,12 @@
 set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_n presetn trst_n}]
 set_false_path -hold -from [get_ports {rst_n presetn trst_n}]
 
+# The banks' own reset trees take half a core period behind their rst_n pins, so the top's tree gets the other
+# half up to those pins. The bound also holds the test-mode select of the reset synchronizer, which the TAP sets.
+set bank_resets [get_pins u_bank*/rst_n]
+set_max_delay -ignore_clock_latency [expr {0.5 * $core_period}] -from [get_ports rst_n] -to $bank_resets
+set_max_delay -ignore_clock_latency [expr {0.5 * $core_period}] -from [get_clocks {clk tck}] -to $bank_resets
+
 # CORE AND APB
 # The two-flop synchronizers and the settings and read handshakes carry every path between clk and pclk.
 # One core period bounds the skew of a held word against its synchronized request, which takes two clk edges.

@@ -4,6 +4,7 @@ clock_tree_synthesis -sink_clustering_size $::flow(cts_cluster_size) \
     -distance_between_buffers $::flow(cts_buffer_distance) {*}$::flow(cts_options)
 report_cts -out_file [flow::report_file tree]
 flow::hang_macro_clocks $detached $::flow(cts_cluster_size)
+global_connect
 detailed_placement
 
 # The port budgets are read again against the mean arrival at the registers.
