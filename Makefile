@@ -8,7 +8,7 @@ FLOW_LIB := flow/lib/stage.tcl flow/lib/common.tcl flow/lib/scan.tcl
 
 .PHONY: all synth-bank place-bank cts-bank route-bank final-bank abstract-bank synth-top place-top cts-top route-top \
 	final-top abstract-top gds handoff pictures check-floorplan check-floorplan-case \
-	equivalence-bank equivalence-top early-bank early-top ci model clean FORCE
+	equivalence-bank equivalence-top early-bank early-top ci signoff model clean FORCE
 .DEFAULT_GOAL := all
 all: place-top
 
@@ -210,6 +210,16 @@ $(addprefix $(BUILD)/emap_top/,emap_top.v emap_top_slow.spef emap_top_fast.spef 
 
 handoff: $(call level_views,emap_bank) $(call level_views,emap_top) doc/images/emap_bank_routed.png \
 	doc/images/emap_top_routed.png
+
+# Every level to GDS and its views, the sign-off command at each level, then the project's own checks and netlist
+# simulations. Each step runs even when an earlier one fails, and the target fails if any did.
+signoff: handoff
+	@rm -f $(BUILD)/signoff.failed
+	signoff run signoff/emap_bank.toml -j 8 --out $(BUILD)/signoff/emap_bank || touch $(BUILD)/signoff.failed
+	signoff run signoff/emap_top.toml -j 8 --out $(BUILD)/signoff/emap_top || touch $(BUILD)/signoff.failed
+	$(MAKE) checks || touch $(BUILD)/signoff.failed
+	$(MAKE) sims || touch $(BUILD)/signoff.failed
+	@test ! -f $(BUILD)/signoff.failed
 
 # PICTURES
 doc/images/%_placed.png: $(BUILD)/%/place.def flow/lib/picture.tcl

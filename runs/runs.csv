@@ -14,3 +14,7 @@ top_route_3,emap_top,eco,0.227,0.000,0.091,435,0,447687,24921,,35,buffer_ports a
 top_signoff_1,emap_top,signoff,0.402,0.000,0.098,,,447687,,,873,SIGNOFF FAIL: equiv and rtl (bank scan_in pins; count_q[34]); structure; crossings; power ir drc lvs levels not judged
 top_route_4,emap_top,eco,0.249,0.000,0.077,,0,441393,24635,,35,top segments end on clk before the bank lockup; crossings then passed alone
 bank_signoff_2,emap_bank,signoff,0.444,0.000,0.117,,0,370961,,,1336,every layout and timing check passed; SIGNOFF FAIL only on the stale pending row emap_bank:mutants:all
+bank_route_4,emap_bank,eco,0.327,0.000,0.063,,0,373511,20356,51.6,45,area allowance 1.285 from bank_route_3; core 1391.04 x 695.52 um
+bank_signoff_4,emap_bank,signoff,0.464,0.000,0.080,,0,373510,,,1187,grid failed on the SRAM clock buffers' supply pins and stopped ir; global_connect after the tree
+bank_signoff_5,emap_bank,signoff,0.464,0.000,0.080,,0,373510,,,1187,SIGNOFF PASS: 28 checks passed
+top_route_5,emap_top,eco,0.230,0.000,0.095,,0,432426,23800,,35,reset tree into each bank bounded to half a core period; bank views of bank_route_4

@@ -146,3 +146,8 @@ names = ["apb_addr[0]", "apb_addr[1]", "apb_wdata[13]", "apb_wdata[14]", "apb_wd
          "cmd_data[75]", "cmd_data[76]", "cmd_data[77]", "cmd_data[78]", "cmd_data[79]", "cmd_data[84]",
          "cmd_data[85]", "cmd_data[86]", "cmd_data[87]"]
 reason = "bits that the interface specification marks ignored or reserved, or that no register field holds"
+
+# DECKS
+# The extra rules of the kit deck run on one core and take over an hour on this die; a release leaves them out too.
+[decks]
+extra_rules = false
