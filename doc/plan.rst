@@ -250,6 +250,47 @@ turn. A BIST engine in each bank serves its three macros and one in the top serv
 starts them from the TAP or APB with a 13-bit mask and a schedule. All at once takes 5,120 cycles (two ports of the
 status macro, 2,560 cycles each) and one bank at a time about 23,000 cycles, for a lower peak test power.
 
+Sizes
+-----
+
+The trial synthesis of the complete RTL gave these counts (synthesis with registers kept under their RTL names, no
+scan):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Estimate
+     - Synthesized
+     - Placed, with scan
+     - Routed
+   * - ``emap_bank``
+     - 17,000
+     - 16,470
+     - 19,309
+     - 20,356
+   * - ``emap_top`` own logic, queue depth 16
+     - 14,000
+     - 20,073
+     - 26,096
+     -
+   * - ``emap_top`` own logic, queue depth 8
+     - 14,000
+     - 17,246
+     - 21,963
+     - 23,800
+
+A queue entry costs about 350 cells. Within the least depth of 8 and the allowed range of 8 to 24, the depth that
+brings the top nearest its estimate is 8, which we use. The top stays 23% above its estimate, mostly in the result
+buffers and victim skid buffers that the credit scheme needs, and well under the ceiling of 28,000.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen from the commit that declares it in the README. The bank outline above and the die area below are
+derived from the routed standard-cell area of that RTL. From then on an RTL change needs a reason from a sign-off
+report, a review or a failing test.
+
 Floorplan
 ---------
 
@@ -257,11 +298,17 @@ Bank
 ~~~~
 
 The bank is a 2:1 rectangle at 52% utilization, counted as standard cells over the core less the macros. Its core
-area is the macro area plus the expected standard-cell area over 0.52. The expected area is the synthesized area
-times an allowance for scan, the clock tree and repair. The trial synthesis gave 291,108 um2 of standard cells and
-the three macros 243,882 um2, and with an allowance of 1.2 this gives a core of 1,360.80 x 680.40 um (run
-``bank_place_2``). Placement showed that scan and repair alone spend the 1.2 (22% growth), so the allowance will be
-raised to the measured figure once the clock tree and repair have run, and the outline fixed at RTL freeze.
+area is the macro area plus the routed standard-cell area over 0.52, and the routed area is the synthesized area
+times the growth that scan, the clock tree and repair bring. The trial synthesis gave 291,108 um2 of standard cells,
+and an allowance of 1.2 left the routed bank at 55.2% (run ``bank_route_3``, 370,961 um2 of cells over 288,666 um2
+synthesized). The outline now uses the measured allowance of 1.285:
+
+- standard cells after routing: 288,666 x 1.285 = 370,936 um2;
+- core: 243,882 um2 of macros + 370,936 / 0.52 = 957,220 um2, so 1,391.04 x 695.52 um after rounding to rows and
+  sites;
+- die: the core plus a 3.84 um margin, 1,398.72 x 703.08 um.
+
+The routed bank then holds 373,510 um2 of cells at 51.6% (run ``bank_route_4``).
 
 The macros lie along the north edge with their pins facing south. ``way0`` (784.48 um wide) fills the northwest
 corner and ``status`` (419.95 x 136.97 um) the northeast corner. Both way macros do not fit beside the status macro
@@ -272,12 +319,21 @@ Top
 ~~~
 
 Two banks form the north row (R0) and two the south row (MX), so that the SRAM bands lie on the die's north and south
-edges and every bank pin faces the spine between the rows. The die width is two banks, the centre channel (at most
-40 um) and two side margins of about 60 um for the power trunks. The spine is sized like the bank's core, from the
-top's synthesized area times its measured allowance of 1.35 at 52%, plus the ``victim`` macro. Its logic runs from
-the command and result ports on the west edge through the queue, router and result arbiter to ``victim``, the
-destage logic, the register file, TAP and test controller on the east edge, where the destage, APB, TAP and scan ports
-are. With the trial numbers the spine is 362.88 um high and the die 2,897.28 x 1,761.48 um (run ``top_place_3``).
+edges and every bank pin faces the spine between the rows. The spine's logic runs from the command and result ports
+on the west edge through the queue, router and result arbiter to ``victim``, the destage logic, the register file,
+TAP and test controller on the east edge, where the destage, APB, TAP and scan ports are. ``victim`` sits in the
+middle of the spine's east half, 40 um from the east margin, because against the north row it covered a bank's pins.
+
+The die follows from the bank's die:
+
+- width: two west and east margins of 60 um for the power trunks, two banks of 1,398.72 um and a centre channel of
+  40 um, which gives 2,957.76 um after rounding to sites;
+- spine: the top's synthesized area (318,231 um2) times its measured allowance of 1.35 at 52%, plus ``victim``, over
+  the die width, which gives 313.74 um after rounding to rows;
+- height: two banks of 703.08 um, the spine and two edge margins, 1,742.58 um.
+
+The die is therefore 2,957.76 x 1,742.58 um (5.15 mm2, run ``top_route_5``), against about 2,730 x 1,580 um in the
+first estimate. The difference is the larger bank (its routed area) and the top's own logic above its estimate.
 
 Timing across the bank boundary
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

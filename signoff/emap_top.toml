@@ -43,14 +43,12 @@ name = "emap_bank"
 lef = "build/emap_bank/emap_bank.lef"
 gds = "build/emap_bank/final.gds"
 lib = { slow = "build/emap_bank/emap_bank_slow.lib", typical = "build/emap_bank/emap_bank_typ.lib", fast = "build/emap_bank/emap_bank_fast.lib" }
-report = "build/signoff_runs/full_bank/report.json"
+report = "build/signoff/emap_bank/report.json"
 
 # SUPPLY TAPS
 # Each rail enters at the north and south ends of its three TopMetal1 trunks (west margin, centre channel, east
-# margin), as the power grid script places the taps.
-[power]
-sources.VDD = [["TopMetal1", 20.0, 1.0], ["TopMetal1", 20.0, 1703.78], ["TopMetal1", 1434.28, 1.0], ["TopMetal1", 1434.28, 1703.78], ["TopMetal1", 2842.88, 1.0], ["TopMetal1", 2842.88, 1703.78]]
-sources.VSS = [["TopMetal1", 40.0, 1.0], ["TopMetal1", 40.0, 1703.78], ["TopMetal1", 1448.28, 1.0], ["TopMetal1", 1448.28, 1703.78], ["TopMetal1", 2862.88, 1.0], ["TopMetal1", 2862.88, 1703.78]]
+# margin). The power grid script makes those six taps per rail the supply nets' only block pins, so the drop is fed
+# there and nowhere else.
 
 # PORT BUDGETS
 # Shift keeps the host, destage and APB budgets of the other modes.

@@ -83,6 +83,21 @@ flow::write_chains $chains
 # REPAIR AND LEGALIZE
 # Every port meets a buffer of its own rather than logic.
 buffer_ports
+
+# Later repairs size and buffer around each port's own buffer instead of taking it out, as one had done to the
+# buffer of res_ready between placement and routing.
+set held 0
+foreach bterm [[flow::block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+        $inst setDoNotTouch 1
+        incr held
+    }
+}
+puts "place: $held port buffers held"
 estimate_parasitics -placement
 repair_design
 detailed_placement
