@@ -18,3 +18,6 @@ bank_route_4,emap_bank,eco,0.327,0.000,0.063,,0,373511,20356,51.6,45,area allowa
 bank_signoff_4,emap_bank,signoff,0.464,0.000,0.080,,0,373510,,,1187,grid failed on the SRAM clock buffers' supply pins and stopped ir; global_connect after the tree
 bank_signoff_5,emap_bank,signoff,0.464,0.000,0.080,,0,373510,,,1187,SIGNOFF PASS: 28 checks passed
 top_route_5,emap_top,eco,0.230,0.000,0.095,,0,432426,23800,,35,reset tree into each bank bounded to half a core period; bank views of bank_route_4
+top_signoff_2,emap_top,signoff,0.287,0.000,0.100,,,432426,,,1205,SIGNOFF FAIL: res_ready unbuffered; port skew 0.508 ns; drop sources stale; bank report path stale so drc lvs levels open
+top_route_6,emap_top,eco,0.283,0.000,0.088,,0,433288,23950,,52,port buffers held through repair
+top_signoff_3,emap_top,signoff,0.320,0.000,0.096,,0,433290,,,559,28 checks pass; only mutants open (25 of 30)
