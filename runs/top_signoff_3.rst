@@ -30,10 +30,10 @@ Causes and fixes:
 
 The third run passed every check but mutants::
 
-    PASS  slack        114 of 114 items passed
+    PASS  slack        114 of 114 items passed, 228 s
     PASS  drc          3 of 3 items passed, 406 s
     PASS  ir           2 of 2 items passed, 383 s
-    PASS  levels       ...
+    PASS  levels       1 of 1 items passed, 0 s
     OPEN  mutants      1 of 2 items passed, 559 s
             fail all: 83.333 % (at least 85), 25 of 30 caught
     SIGNOFF FAIL emap_top (not signed off): 28 passed; failed: clocks; open: mutants
