@@ -1,6 +1,7 @@
 // Result arbiter, per-bank result buffers and the result port register.
 module emap_result_path (
   input  logic             clk,
+  input  logic             store_clk,               // gated with the queue, for the buffers
   input  logic             rst_n,
   input  logic             scan_hold,
 
@@ -114,7 +115,7 @@ module emap_result_path (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge store_clk) begin
     for (int b = 0; b < 4; b++) begin
       if (buffer_push[b]) begin
         buffer_q[b][buffer_write_q[b]] <= rsp_data[b];

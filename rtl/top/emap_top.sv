@@ -219,6 +219,7 @@ module emap_top #(
   // RESULT PATH
   emap_result_path u_results (
     .clk          (clk),
+    .store_clk    (queue_clk),
     .rst_n        (rst_core_n),
     .scan_hold    (scan_hold),
     .rsp_valid    (rsp_valid),
@@ -311,11 +312,13 @@ module emap_top #(
 
   // CLOCK GATES
   // The queue gate opens from the cycle before a queue write, a merge into the victim queue or a macro access.
+  // It also stays open while any bank runs, because the result buffers and the victim skid buffers behind it
+  // take what a running bank sends, at the edge after the bank launches it.
   always_ff @(posedge clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       queue_gate_enable_q <= 1'b0;
     end else begin
-      queue_gate_enable_q <= queue_write_next || victim_active_next;
+      queue_gate_enable_q <= queue_write_next || victim_active_next || (gate_enable != '0);
     end
   end
 

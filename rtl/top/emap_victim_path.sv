@@ -93,7 +93,7 @@ module emap_victim_path (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge queue_clk) begin
     for (int b = 0; b < 4; b++) begin
       if (vic_valid[b]) begin
         skid_q[b][skid_write_q[b]] <= vic_data[b];
@@ -132,7 +132,7 @@ module emap_victim_path (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge queue_clk) begin
     if (merge_load) begin
       merge_q <= skid_q[merge_bank][skid_read_q[merge_bank]];
     end
