@@ -21,3 +21,7 @@ top_route_5,emap_top,eco,0.230,0.000,0.095,,0,432426,23800,,35,reset tree into e
 top_signoff_2,emap_top,signoff,0.287,0.000,0.100,,,432426,,,1205,SIGNOFF FAIL: res_ready unbuffered; port skew 0.508 ns; drop sources stale; bank report path stale so drc lvs levels open
 top_route_6,emap_top,eco,0.283,0.000,0.088,,0,433288,23950,,52,port buffers held through repair
 top_signoff_3,emap_top,signoff,0.320,0.000,0.096,,0,433290,,,559,28 checks pass; only mutants open (25 of 30)
+top_route_7,emap_top,eco,0.232,0.000,0.059,,0,431602,23749,,50,result and skid buffers behind the queue gate
+top_signoff_4,emap_top,signoff,0.250,0.000,0.071,,0,431600,,,561,levels failed: the bank's report predates the top RTL change
+bank_signoff_6,emap_bank,signoff,0.464,0.000,0.080,,0,373510,,,1187,SIGNOFF PASS on the frozen RTL
+top_signoff_5,emap_top,signoff,0.250,0.000,0.071,,0,431600,,,609,SIGNOFF OPEN: 30 checks pass; mutants 25 of 30

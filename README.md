@@ -6,46 +6,62 @@ channel controller through a destage port. It is built in IHP SG13G2 at 137.5 MH
 holds four hardened bank partitions, `emap_bank`, and 13 SRAM macros, with full scan, memory BIST and an IEEE 1149.1
 TAP.
 
-<img src="doc/images/emap_top_placed.png" width="420" alt="Placed top level: four banks around the spine">
+<img src="doc/images/emap_bank_routed.png" width="420" alt="Routed bank partition: SRAM band on the north edge">
 
 ## Status
 
-The design is **not signed off**. Both levels are synthesized and placed at full size with scan stitched, the
-testbench passes every run at both levels, and the placed netlists are proved equal to the RTL. Clock tree, routing,
-GDS and the whole sign-off run are not done yet, so the layout, power, drop and sign-off timing rows below are open.
-Open items stand in [signoff/pending](signoff/pending).
+The RTL is frozen (see the plan's RTL freeze section). Both levels are taken from RTL to GDS at full size.
 
-The figures below come from the CI run of commit `7aa58bf` (`make ci` on a clean clone), unless a row names a run in
-[runs/](runs/).
+- `emap_bank` is **signed off**: its whole sign-off run ends SIGNOFF PASS.
+- `emap_top` is **not signed off**. Every check of its whole run passes except the mutation check, which catches 25
+  of 30 mutants against a bar of 26. The five survivors and their reasons are in [signoff/pending](signoff/pending).
+- The project's own checks and netlist simulations pass, as listed below, with the figures of `runs/checks/`.
+
+The figures below come from the whole sign-off runs, the project's checks and the netlist simulations of commit
+`a5740c4`, whose RTL and layout scripts are those of this commit ([runs/signoff_final.txt](runs/signoff_final.txt),
+[runs/checks/](runs/checks/)).
 
 | Target | Specification | Measured | State |
 | --- | --- | --- | --- |
-| Core clock | 137.5 MHz, slow corner, 5% OCV, 0.22 ns setup uncertainty | placed setup slack: bank +0.553 ns, top +0.032 ns (ideal clocks, before the tree) | open until routed |
-| Lookup latency | at most 9 cycles | 8 cycles (`FIGURE lookup_latency_cycles`) | met in the testbench |
-| Throughput, spread traffic | one command per cycle | 100% (`FIGURE spread_accept_pct`), also with every command of a bank on one bucket | met in the testbench |
-| Cells, bank | about 17,000 (ceiling 34,000) | 16,473 synthesized, 18,950 placed | met |
-| Cells, top's own logic | about 14,000 (ceiling 28,000) | 17,246 synthesized at queue depth 8, 22,686 placed | above the estimate, under the ceiling |
-| Bank outline | 2:1 at 52% utilization | 1,353.60 x 676.62 um core, 52.9% at placement | open until routed |
-| Scan | 16 chains, each within 1% of the longest | bank segments 872 to 873 flops; top chains stitched | open until the final chain report |
-| Testbench on RTL | every run passes | 12 of 12 runs pass at both levels | met |
-| Mutants | 85% of 30, 70% of 20 in control logic | top 66.7%, bank 70% | open |
-| Equivalence | placed netlist equal to RTL | proved at both levels | met at placement |
-| Hold, skew, hold-buffer area, idle power, static drop, DRC, LVS | see the statement of work | not run | open |
+| Core clock, setup | 137.5 MHz, slow corner, 5% OCV, 0.22 ns uncertainty, every mode | slack bank +0.464 ns, top +0.250 ns; flat across the hierarchy +0.368 ns | met |
+| Hold | slow and fast corners, 50 ps uncertainty | slack bank +0.080 ns, top +0.071 ns; flat +0.052 ns | met |
+| Lookup latency | at most 9 cycles | 8 cycles | met |
+| Throughput, spread traffic | one command per cycle | 100%, also with every command of a bank on one bucket | met |
+| Cells, bank | about 17,000 (ceiling 34,000) | 16,470 synthesized | met |
+| Cells, top's own logic | about 14,000 (ceiling 28,000) | 17,222 synthesized at queue depth 8 | above the estimate, under the ceiling |
+| Skew within a domain | at most 0.7 ns across the hierarchy | 0.223 ns | met |
+| Hold buffers | under 10% of cell area | bank 1.50%, top 1.27% | met |
+| Scan | 16 chains, each within 1% of the longest | 16 chains of 1,118 and 1,119 flops, 26 lockup latches; every chain shifts in simulation | met |
+| Memory BIST | March C- on 13 macros, names a faulty macro | passes good macros over TAP and APB; names a faulty single-port and two-port macro | met |
+| Bank outline | 2:1 at 52% utilization | 1,391.04 x 695.52 um core (1.989), 51.6% | met |
+| Top channels | at most 40 um | 39.84 um | met |
+| Idle power | at most 15% of full load | 7.0% (7.71 of 110.24 mW) | met |
+| Static drop | within 2% per rail at 1.25 times the heavier load | 0.87% (BIST is the heavier load); sign-off `ir` passes at both levels | met |
+| DRC, LVS, antennas | clean | clean at both levels (the top's DRC without the kit's extra rules) | met |
+| Testbench, coverage | every run passes; 90% of lines and branches | 12 of 12 runs at both levels; 100% of lines and branches | met |
+| Mutants | 85% of 30, 70% of 20 in control logic | bank 86.7% and passing; top 83.3% | open at the top |
 
 ## Using the repository
 
 The tools the project needs are the sign-off command `signoff` and the synthesis, layout, simulation and equivalence
-tools named in [tools/README.rst](tools/README.rst), with the IHP SG13G2 kit under `$PDK_ROOT`.
+tools named in [tools/README.rst](tools/README.rst), with the IHP SG13G2 kit under `$PDK_ROOT`. The protocol models
+need `rumur` (Debian package).
 
-- `make ci` is the test command. It runs the testbench and mutants at both levels through `signoff`, places the bank,
-  checks its floorplan, proves its placed netlist equal to the RTL, and runs the early sign-off of both levels.
-- `make place-bank`, `make place-top` build each level through global placement with scan stitched.
-- `make model` runs the protocol models (outside CI).
+- `make ci` is the test command. It runs the testbench, coverage and mutants at both levels through `signoff`, places
+  the bank, checks its floorplan, proves its placed netlist equal to the RTL, and runs the early sign-off of both
+  levels.
+- `make signoff` builds both levels to GDS and their hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF,
+  SDC), runs the whole sign-off at each level and then the project's own checks (`make checks`) and netlist
+  simulations (`make sims`).
+- `make model` runs the protocol models.
 
 ## Documents
 
-- [doc/plan.rst](doc/plan.rst): the specification, with pipeline, credits, floorplan, clocking and power.
+- [doc/plan.rst](doc/plan.rst): the specification, with pipeline, credits, sizes, floorplan, clocking and power.
 - [doc/interface.rst](doc/interface.rst): ports, command and result words, registers, ordering and resets.
+- [doc/test.rst](doc/test.rst): the TAP, scan chains and memory BIST for the test engineers.
 - [doc/constraints.rst](doc/constraints.rst): clocks, modes, port budgets and every timing exception.
+- [doc/checks.rst](doc/checks.rst) and [doc/models.rst](doc/models.rst): the project's own checks and the protocol
+  models.
 - [doc/design_review.rst](doc/design_review.rst): the review cases and what covers each.
 - [runs/](runs/): the run table and the records of runs that decided something.
