@@ -737,7 +737,7 @@ later than it offers the record on ``vic_``.
 Clock gates
 -----------
 
-Each bank's clock and the clock of the top's command queue and victim queue pass through a root gate. The top opens
+Each bank's clock and the clock of the top's command queue, result buffers and victim queue pass through a root gate. The top opens
 a bank's gate one cycle before it issues a command to the bank, on any change of the bank's evictor settings and on
 a BIST start. The gate stays open while a result or victim credit is out to the bank and while ``idle`` reads low.
 It closes after the top has read ``idle`` high for three consecutive cycles with no credit out, counting only cycles

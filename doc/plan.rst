@@ -222,7 +222,8 @@ Clock gating
 ~~~~~~~~~~~~
 
 Root gates (``sg13g2_slgcp_1`` behind ``emap_clock_gate``) stop each bank's clock and the clock of the top's command
-queue storage and victim queue when they are idle. The top decides each bank's gate from its own state, because the
+queue storage, result buffers, victim skid buffers and victim queue when they are idle. The queue gate also opens
+while any bank's gate is open, because the result and skid buffers take what a running bank sends. The top decides each bank's gate from its own state, because the
 bank's ``idle`` report is two registers late. The rule is given in the interface specification. The hand and
 evictor settings can wake a bank, and an idle count starts only six cycles after the gate opens, which covers the
 five-cycle round trip of a settings change to the bank and of ``idle`` back to the top. Scan and BIST force every gate

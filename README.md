@@ -10,7 +10,8 @@ TAP.
 
 ## Status
 
-The RTL is frozen (see the plan's RTL freeze section). Both levels are taken from RTL to GDS at full size.
+The RTL is frozen at commit `a5740c4` (see the plan's RTL freeze section); a later RTL change needs a reason from a
+sign-off report, a review or a failing test. Both levels are taken from RTL to GDS at full size.
 
 - `emap_bank` is **signed off**: its whole sign-off run ends SIGNOFF PASS.
 - `emap_top` is **not signed off**. Every check of its whole run passes except the mutation check, which catches 25
