@@ -154,6 +154,9 @@ and no clock groups or full false paths. The bound is one core period (7.2727 ns
   straight from the pin, so the bound covers the whole reset tree, and the tester keeps each reset steady for a
   period before a clock edge.
 - ``rst_n`` at a bank: half a core period, because the top's reset tree takes the other half in test mode.
+- The top's share of that tree: half a core period from ``rst_n``, and from ``clk`` and ``tck`` registers (the reset
+  synchronizer and the TAP's ``test_mode``), up to each bank's ``rst_n`` pin. Without it the top's tree took 4.9 ns
+  and flat timing read -0.40 ns on the path from the pin into a bank's flops in test mode.
 - ``test_mode`` at a bank, in ``flow.sdc`` only: the same bound as the reset that it bypasses. The sign-off modes
   hold it constant.
 
@@ -171,9 +174,11 @@ What was run
 - The top's constraints passed constrained and exceptions (21 exceptions, each matching paths) on the synthesized
   netlist with the placed bank's slow view. This run used a draft design description and the slow view in place of
   the typical one, so its ``sdc`` result does not count.
-- The top's crossings check on the synthesized netlist finds every crossing listed. It fails on ``presetn``, which
-  synthesis merges into the reset of 77 ``pclk`` registers through a hazard term beside the test-mode multiplexer of
-  ``u_rst_apb``, so that the raw reset reaches them.
+- The top's crossings check on the synthesized netlist first failed on ``presetn``, which synthesis merged into the
+  reset of 77 ``pclk`` registers through a hazard term beside the test-mode multiplexer of ``u_rst_apb``. That
+  multiplexer is now a kit cell, and the crossings check passes at both levels in the whole sign-off runs.
+- The whole sign-off runs pass ``sdc``, ``constrained``, ``exceptions``, ``slack`` and ``clocks`` at both levels, and
+  the project's flat timing across the hierarchy reads +0.368 ns of setup and +0.052 ns of hold over every mode.
 
-The derivation of the bank's budgets rests on the slow-corner Liberty tables and the flow's wire model, not on routed
-wires, and is an estimate until the top's flat timing confirms it.
+The bank's budgets were derived from the slow-corner Liberty tables and the flow's wire model. The flat timing of the
+routed levels confirms them.
