@@ -61,7 +61,7 @@ Top ports
 ---------
 
 The budgets of the top's ports are the specification's. They count from the mean clock arrival at the registers,
-through ``at_mean_arrival`` of the sign-off helper, and every ``-min`` is 0.
+through ``at_mean_arrival`` of the sign-off command's SDC procedures, and every ``-min`` is 0.
 
 .. list-table::
    :header-rows: 1
