@@ -91,7 +91,7 @@ $(POWER)/$(1)/sim: $(POWER)/$(1)/inputs.sum
 	$$(SIM_VERILATE_CMD) $(NETLIST_SIM_OPTIONS) --Mdir $$(@D)/obj -o ../sim $(2) $$(NETLIST_SIM_FILES) > $$(@D)/build.log 2>&1 \
 	    || { tail -20 $$(@D)/build.log; exit 1; }
 endef
-$(eval $(call netlist_sim,bench,model/emap_ref_pkg.sv tb/emap_tb.sv))
+$(eval $(call netlist_sim,bench,model/emap_ref_pkg.sv tb/emap_bench_pkg.sv tb/emap_tb.sv))
 $(eval $(call netlist_sim,stimulus,tests/power/emap_power_tb.sv))
 
 $(POWER)/load.saif: $(POWER)/bench/sim

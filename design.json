@@ -40,7 +40,7 @@
   ],
   "bench": {
     "top": "emap_tb",
-    "files": ["model/emap_ref_pkg.sv", "tb/emap_tb.sv"],
+    "files": ["model/emap_ref_pkg.sv", "tb/emap_bench_pkg.sv", "tb/emap_tb.sv"],
     "inc": [],
     "data": [],
     "timescale": "1ns/1ps",

@@ -28,6 +28,7 @@
       "rtl/test/emap_test_ctrl.sv",
       "rtl/top/*.sv",
       "model/emap_ref_pkg.sv",
+      "tb/emap_bench_pkg.sv",
       "tb/emap_tb.sv"
     ],
     "inc": [],

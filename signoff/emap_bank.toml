@@ -28,11 +28,15 @@ name = "bist"
 sdc = ["constraints/emap_bank/bist.sdc"]
 
 # MEMORIES
+# The testbench's models of the two SRAM types wrap the kit's core models, so that the BIST runs can hold a cell or
+# a read port bit stuck and the gate runs can count clock edges at every macro.
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v", "tb/emap_sram_1p_model.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v", "tb/emap_sram_2p_model.sv"]
 
 # PORT BUDGETS
 # Derived from the top floorplan in the constraints note. Every boundary port is registered on both sides.
