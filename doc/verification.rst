@@ -83,7 +83,7 @@ figures below come from the mutant runs of the sign-off at the commit that added
      - 15 of 20
    * - ``emap_top``
      - 27 of 30
-     - passed
+     - 20 of 20
 
 The surviving mutants follow. Each cause below is reasoned from the RTL and the bench, and none of them is proved.
 

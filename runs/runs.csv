@@ -25,3 +25,5 @@ top_route_7,emap_top,eco,0.232,0.000,0.059,,0,431602,23749,,50,result and skid b
 top_signoff_4,emap_top,signoff,0.250,0.000,0.071,,0,431600,,,561,levels failed: the bank's report predates the top RTL change
 bank_signoff_6,emap_bank,signoff,0.464,0.000,0.080,,0,373510,,,1187,SIGNOFF PASS on the frozen RTL
 top_signoff_5,emap_top,signoff,0.250,0.000,0.071,,0,431600,,,609,SIGNOFF OPEN: 30 checks pass; mutants 25 of 30
+bank_signoff_7,emap_bank,signoff,0.464,0.000,0.080,,0,373510,,,990,SIGNOFF PASS; mutants 28 of 30 and 15 of 20 with the SRAM fault models
+top_signoff_6,emap_top,signoff,0.250,0.000,0.071,,0,431600,,,656,SIGNOFF PASS; mutants 27 of 30 and 20 of 20

@@ -14,13 +14,16 @@ The RTL is frozen at commit `a5740c4` (see the plan's RTL freeze section); a lat
 sign-off report, a review or a failing test. Both levels are taken from RTL to GDS at full size.
 
 - `emap_bank` is **signed off**: its whole sign-off run ends SIGNOFF PASS.
-- `emap_top` is **not signed off**. Every check of its whole run passes except the mutation check, which catches 25
-  of 30 mutants against a bar of 26. The five survivors and their reasons are in [signoff/pending](signoff/pending).
+- `emap_top` is **signed off**: its whole sign-off run ends SIGNOFF PASS, with the bank's passing report as its
+  partition. The top's DRC runs without the kit's extra rules, as a release does above 10,000 cells.
 - The project's own checks and netlist simulations pass, as listed below, with the figures of `runs/checks/`.
+- Nothing is pending in [signoff/pending](signoff/pending). The surviving mutants at each level are listed in the
+  [verification note](doc/verification.rst).
 
-The figures below come from the whole sign-off runs, the project's checks and the netlist simulations of commit
-`a5740c4`, whose RTL and layout scripts are those of this commit ([runs/signoff_final.txt](runs/signoff_final.txt),
-[runs/checks/](runs/checks/)).
+The sign-off figures below come from the whole runs `bank_signoff_7` and `top_signoff_6` on commit `9bce8f3`
+([runs/signoff_final.txt](runs/signoff_final.txt)). That commit changed only the testbench and the sign-off
+configurations, so its RTL and layout are those of `a5740c4`, on which the project's checks and netlist simulations
+ran ([runs/checks/](runs/checks/)).
 
 | Target | Specification | Measured | State |
 | --- | --- | --- | --- |
@@ -33,14 +36,14 @@ The figures below come from the whole sign-off runs, the project's checks and th
 | Skew within a domain | at most 0.7 ns across the hierarchy | 0.223 ns | met |
 | Hold buffers | under 10% of cell area | bank 1.50%, top 1.27% | met |
 | Scan | 16 chains, each within 1% of the longest | 16 chains of 1,118 and 1,119 flops, 26 lockup latches; every chain shifts in simulation | met |
-| Memory BIST | March C- on 13 macros, names a faulty macro | passes good macros over TAP and APB; names a faulty single-port and two-port macro | met |
+| Memory BIST | March C- on 13 macros, names a faulty macro | passes good macros over TAP and APB; names a faulty way, status (either port) and victim macro in the testbench and in netlist simulation | met |
 | Bank outline | 2:1 at 52% utilization | 1,391.04 x 695.52 um core (1.989), 51.6% | met |
 | Top channels | at most 40 um | 39.84 um | met |
 | Idle power | at most 15% of full load | 7.0% (7.71 of 110.24 mW) | met |
 | Static drop | within 2% per rail at 1.25 times the heavier load | 0.87% (BIST is the heavier load); sign-off `ir` passes at both levels | met |
 | DRC, LVS, antennas | clean | clean at both levels (the top's DRC without the kit's extra rules) | met |
 | Testbench, coverage | every run passes; 90% of lines and branches | 12 of 12 runs at both levels; 100% of lines and branches | met |
-| Mutants | 85% of 30, 70% of 20 in control logic | bank 86.7% and passing; top 83.3% | open at the top |
+| Mutants | 85% of 30, 70% of 20 in control logic | bank 28 of 30 and 15 of 20; top 27 of 30 and 20 of 20 | met |
 
 ## Using the repository
 
@@ -64,5 +67,6 @@ need `rumur` (Debian package).
 - [doc/constraints.rst](doc/constraints.rst): clocks, modes, port budgets and every timing exception.
 - [doc/checks.rst](doc/checks.rst) and [doc/models.rst](doc/models.rst): the project's own checks and the protocol
   models.
+- [doc/verification.rst](doc/verification.rst): the testbench runs, its SRAM fault models and the surviving mutants.
 - [doc/design_review.rst](doc/design_review.rst): the review cases and what covers each.
 - [runs/](runs/): the run table and the records of runs that decided something.
