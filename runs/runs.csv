@@ -27,3 +27,5 @@ bank_signoff_6,emap_bank,signoff,0.464,0.000,0.080,,0,373510,,,1187,SIGNOFF PASS
 top_signoff_5,emap_top,signoff,0.250,0.000,0.071,,0,431600,,,609,SIGNOFF OPEN: 30 checks pass; mutants 25 of 30
 bank_signoff_7,emap_bank,signoff,0.464,0.000,0.080,,0,373510,,,990,SIGNOFF PASS; mutants 28 of 30 and 15 of 20 with the SRAM fault models
 top_signoff_6,emap_top,signoff,0.250,0.000,0.071,,0,431600,,,656,SIGNOFF PASS; mutants 27 of 30 and 20 of 20
+bank_release_1,emap_bank,release,0.464,0.000,0.080,,0,373510,,,620,SIGNOFF PASS with --release (extra DRC rules left out above 10,000 cells)
+top_release_1,emap_top,release,0.250,0.000,0.071,,0,431600,,,823,SIGNOFF PASS with --release

@@ -17,6 +17,8 @@ sign-off report, a review or a failing test. Both levels are taken from RTL to G
 - `emap_top` is **signed off**: its whole sign-off run ends SIGNOFF PASS, with the bank's passing report as its
   partition. The top's DRC runs without the kit's extra rules, as a release does above 10,000 cells.
 - The project's own checks and netlist simulations pass, as listed below, with the figures of `runs/checks/`.
+- The release run (`signoff run --release`) also ends SIGNOFF PASS at both levels (`bank_release_1`,
+  `top_release_1`).
 - Nothing is pending in [signoff/pending](signoff/pending). The surviving mutants at each level are listed in the
   [verification note](doc/verification.rst).
 
