@@ -6,7 +6,7 @@ KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM := $(KIT)/sg13g2_sram
 FLOW_LIB := flow/lib/stage.tcl flow/lib/common.tcl flow/lib/scan.tcl
 
-.PHONY: all synth-bank place-bank cts-bank route-bank final-bank abstract-bank synth-top place-top cts-top route-top \
+.PHONY: all synth-bank place-bank clock-bank route-bank final-bank abstract-bank synth-top place-top clock-top route-top \
 	final-top abstract-top gds handoff pictures check-floorplan check-floorplan-case \
 	equivalence-bank equivalence-top early-bank early-top ci signoff model clean FORCE
 .DEFAULT_GOAL := all
@@ -81,32 +81,32 @@ $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sum
 	FLOW_DEF=$(if $(filter place final,$(2)),$(BUILD)/$(1)/$(2).def) FLOW_BLOCK_VIEWS=$(BUILD) FLOW_HOOKS=$(PNR_HOOKS) \
 	$(PNR_CMD) -log $(BUILD)/$(1)/$(2).log flow/lib/stage.tcl > /dev/null 2>&1 \
 	|| { rm -f $$@; tail -40 $(BUILD)/$(1)/$(2).log; exit 1; }
-	@grep -E '^(floorplan|scan|place|cts|groute|droute|eco|final):' $(BUILD)/$(1)/$(2).log || true
+	@grep -E '^(floorplan|scan|place|clock|groute|droute|eco|final):' $(BUILD)/$(1)/$(2).log || true
 endef
 
 $(eval $(call layout_stage,emap_bank,floorplan,,$(BUILD)/synth/emap_bank/emap_bank.v))
 $(eval $(call layout_stage,emap_bank,pdn,$(BUILD)/emap_bank/floorplan.odb,))
 $(eval $(call layout_stage,emap_bank,place,$(BUILD)/emap_bank/pdn.odb,))
-$(eval $(call layout_stage,emap_bank,cts,$(BUILD)/emap_bank/place.odb,))
-$(eval $(call layout_stage,emap_bank,groute,$(BUILD)/emap_bank/cts.odb,))
+$(eval $(call layout_stage,emap_bank,clock,$(BUILD)/emap_bank/place.odb,))
+$(eval $(call layout_stage,emap_bank,groute,$(BUILD)/emap_bank/clock.odb,))
 $(eval $(call layout_stage,emap_bank,droute,$(BUILD)/emap_bank/groute.odb,))
 $(eval $(call layout_stage,emap_bank,eco,$(BUILD)/emap_bank/droute.odb,))
 $(eval $(call layout_stage,emap_bank,final,$(BUILD)/emap_bank/eco.odb,))
 $(eval $(call layout_stage,emap_top,floorplan,,$(BUILD)/synth/emap_top/emap_top.v $(BUILD)/emap_bank/emap_bank.lef))
 $(eval $(call layout_stage,emap_top,pdn,$(BUILD)/emap_top/floorplan.odb,))
 $(eval $(call layout_stage,emap_top,place,$(BUILD)/emap_top/pdn.odb,$(BUILD)/emap_bank/scan_chains.json))
-$(eval $(call layout_stage,emap_top,cts,$(BUILD)/emap_top/place.odb,$(BANK_VIEWS)))
-$(eval $(call layout_stage,emap_top,groute,$(BUILD)/emap_top/cts.odb,))
+$(eval $(call layout_stage,emap_top,clock,$(BUILD)/emap_top/place.odb,$(BANK_VIEWS)))
+$(eval $(call layout_stage,emap_top,groute,$(BUILD)/emap_top/clock.odb,))
 $(eval $(call layout_stage,emap_top,droute,$(BUILD)/emap_top/groute.odb,))
 $(eval $(call layout_stage,emap_top,eco,$(BUILD)/emap_top/droute.odb,))
 $(eval $(call layout_stage,emap_top,final,$(BUILD)/emap_top/eco.odb,))
 
 place-bank: $(BUILD)/emap_bank/place.odb
-cts-bank: $(BUILD)/emap_bank/cts.odb
+clock-bank: $(BUILD)/emap_bank/clock.odb
 route-bank: $(BUILD)/emap_bank/droute.odb
 final-bank: $(BUILD)/emap_bank/final.odb
 place-top: $(BUILD)/emap_top/place.odb
-cts-top: $(BUILD)/emap_top/cts.odb
+clock-top: $(BUILD)/emap_top/clock.odb
 route-top: $(BUILD)/emap_top/droute.odb
 final-top: $(BUILD)/emap_top/final.odb
 

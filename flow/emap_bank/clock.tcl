@@ -1,5 +1,13 @@
-# CLOCK TREE
+# SRAM CLOCK PINS
+# The tree builder would give the three macros a tree of their own, rooted at the clock pin, which reaches them
+# earlier than the registers and runs one wire along the macro band. Their clock pins (functional and BIST, both
+# ports of the status macro) leave the net while the register tree is built, and each macro then hangs on a copy of
+# the leaf buffer nearest to its pins, so that it is clocked at the registers' depth.
 set detached [flow::detach_macro_clocks $::flow(srams)]
+
+# REGISTER TREE
+# One tree from the clock pin in the middle of the south edge. Leaves drive eight sinks at most, which the
+# library's fanout limit sets, and the root wires run up to 400 um between cells on the upper layers.
 clock_tree_synthesis -sink_clustering_size $::flow(cts_cluster_size) \
     -distance_between_buffers $::flow(cts_buffer_distance) {*}$::flow(cts_options)
 report_cts -out_file [flow::report_file tree]
@@ -20,6 +28,7 @@ repair_design
 repair_timing -setup -setup_margin $::flow(setup_margin)
 
 # HOLD REPAIR
+# The SRAM inputs need the larger hold margin of the setup file, because their hold varies widely with slew.
 set before [flow::standard_cell_area]
 set names [lmap inst [[flow::block] getInsts] { $inst getName }]
 repair_timing -hold -hold_margin $::flow(hold_margin)
@@ -34,5 +43,5 @@ flow::require {$hold_area < $::flow(hold_buffer_limit) * $area} \
 lassign [flow::report_timing] worst total hold
 set figures [dict merge [flow::corner_figures] [dict create cells [flow::cell_count] area_um2 $area \
     hold_area_um2 $hold_area utilization [flow::utilization]]]
-flow::record_metrics [dict merge [dict create stage cts] $figures]
+flow::record_metrics [dict merge [dict create stage clock] $figures]
 flow::print_figures $figures

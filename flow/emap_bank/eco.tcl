@@ -1,11 +1,33 @@
+# HELD CELLS
+# Each port keeps the buffer that placement gave it, and the macros keep the leaf copies that clock them, so that
+# no repair round takes them out or moves the macros off the registers' depth.
+set held 0
+foreach bterm [[flow::block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+        $inst setDoNotTouch 1
+        incr held
+    }
+}
+foreach inst [[flow::block] getInsts] {
+    if {![string match clkbuf_macro_* [$inst getName]]} continue
+    $inst setDoNotTouch 1
+    incr held
+}
+puts "eco: $held cells held"
+
 # TIMING OF THE ROUTED LAYOUT
 set ::flow(parasitics) extracted
 flow::extract
-set misses [flow::timing_misses]
+set misses [flow::timing_misses $::flow(eco_setup_margin) $::flow(eco_hold_margin)]
 
-# ECO ROUNDS
-# Each round repairs on the extracted wires, legalizes the new cells, reroutes what they touched and extracts again.
-# The stage stops at the first round that mends nothing.
+# REPAIR ROUNDS
+# Each round repairs on the extracted wires, legalizes the new cells, reroutes what they touched and extracts
+# again. The hold margin covers the SRAM inputs, whose hold time grows with slew. The stage stops at the first
+# round that mends nothing.
 for {set round 1} {$round <= $::flow(eco_rounds) && $misses > 0} {incr round} {
     remove_fillers
     global_route -start_incremental
@@ -18,7 +40,7 @@ for {set round 1} {$round <= $::flow(eco_rounds) && $misses > 0} {incr round} {
     filler_placement $::flow(fill_cells)
     global_connect
     flow::extract
-    set after [flow::timing_misses]
+    set after [flow::timing_misses $::flow(eco_setup_margin) $::flow(eco_hold_margin)]
     puts "eco: round $round leaves $after ends short of the margins, against $misses"
     if {$after >= $misses} break
     set misses $after

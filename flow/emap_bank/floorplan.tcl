@@ -1,3 +1,8 @@
+# Snap a coordinate in um down to a multiple of a grid in um.
+proc snap {value grid} {
+    expr {floor($value / $grid + 1e-6) * $grid}
+}
+
 # OUTLINE FROM THE SYNTHESIZED AREA
 set cell_area [flow::standard_cell_area]
 set macro_area [flow::macro_area]
@@ -43,8 +48,8 @@ flow::set_layers
 set top_edge [expr {$margin_y + $core_height}]
 set way0_y [expr {$top_edge - $way_height}]
 set way1_y [expr {$way0_y - $::flow(landing_channel) - $way_height}]
-set way1_y [expr {$margin_y + [flow::snap [expr {$way1_y - $margin_y}] $row]}]
-set status_x [expr {$margin_x + [flow::snap [expr {$core_width - $status_width}] $site]}]
+set way1_y [expr {$margin_y + [snap [expr {$way1_y - $margin_y}] $row]}]
+set status_x [expr {$margin_x + [snap [expr {$core_width - $status_width}] $site]}]
 set status_y [expr {$top_edge - $status_height}]
 
 place_macro -macro_name [$way0 getName] -location [list $margin_x $way0_y] -orientation R0 -exact

@@ -1,3 +1,11 @@
+# Lengths of the bank segments, from the bank's own chain report.
+proc read_bank_chains {path} {
+    set file [open $path]
+    set text [read $file]
+    close $file
+    lmap {match length} [regexp -all -inline {"length": (\d+)} $text] { set length }
+}
+
 # FIRST PLACEMENT
 global_placement -skip_io -density $::flow(place_density)
 
@@ -23,13 +31,31 @@ foreach prefix {cmd_data res_data dst_data apb_wdata apb_rdata apb_addr} {
 place_pins -hor_layers $::flow(pin_layer_horizontal) -ver_layers $::flow(pin_layer_vertical) \
     -exclude top:* -exclude bottom:*
 
+# RESET ROOT
+# The core reset synchronizer and its test bypass stand at the centre of the spine, beside the root gates, so that
+# the reset reaches the four bank reset pins over equal distances.
+set root_x [expr {[flow::um [$die dx]] / 2}]
+set root_y [expr {floor(($spine_bottom + $spine_top) / 2 / $::flow(row_height)) * $::flow(row_height) - $::flow(row_height)}]
+set x [expr {$root_x - 20}]
+foreach row [[flow::block] getRows] {
+    if {[lindex [$row getOrigin] 1] == [flow::dbu $root_y]} { set root_orient [$row getOrient] }
+}
+flow::require {[info exists root_orient]} "no row at the reset root"
+foreach inst [[flow::block] getInsts] {
+    if {![string match $::flow(reset_root) [$inst getName]]} continue
+    $inst setOrient $root_orient
+    $inst setLocation [flow::dbu [expr {round($x / $::flow(site_width)) * $::flow(site_width)}]] [flow::dbu $root_y]
+    $inst setPlacementStatus FIRM
+    set x [expr {$x + [flow::um [[$inst getMaster] getWidth]] + $::flow(site_width)}]
+}
+
 # PLACEMENT
 global_placement -timing_driven -density $::flow(place_density)
 
 # SCAN CHAINS
 # Chain k runs through a top segment, a lockup latch and segment k mod 4 of bank k div 4. The top segments take
 # what the bank segments leave, so that all chains come out equal.
-set bank_chains [flow::read_bank_chains [file join $::flow(block_views) emap_bank scan_chains.json]]
+set bank_chains [read_bank_chains [file join $::flow(block_views) emap_bank scan_chains.json]]
 flow::require {[llength $bank_chains] == $::flow(bank_segments)} "bank has [llength $bank_chains] segments"
 set flops [flow::scan_flops]
 set total [expr {[llength $flops] + 4 * [tcl::mathop::+ {*}$bank_chains]}]

@@ -48,9 +48,18 @@ set ::flow(bank_clock) clk
 
 # PLACEMENT
 set ::flow(place_density) 0.60
+set ::flow(reset_root) u_rst_core.*
 
 # CLOCK TREE
 # The banks' views carry their own tree's latency, against which the builder balances the top's registers.
+set ::flow(root_clock) clk
+set ::flow(root_gate) sg13g2_slgcp_1
+set ::flow(root_gate_count) 5               ;# one for each bank and one for the queue
+set ::flow(clock_trunk_buffer) sg13g2_buf_16
+set ::flow(clock_trunk_spacing) 380.0            ;# um between trunk buffers, under the tree's own 400
+set ::flow(bank_balance_buffer) sg13g2_buf_4
+set ::flow(bank_balance_step) 0.08           ;# ns that one buffer adds at the slow corner
+set ::flow(bank_balance_limit) 6
 set ::flow(cts_cluster_size) 8             ;# the library's fanout limit binds clock nets too
 set ::flow(cts_buffer_distance) 400.0
 set ::flow(cts_max_skew) 0.15

@@ -147,11 +147,6 @@ proc flow::dbu {um} {
     expr {round($um * [[flow::block] getDbUnitsPerMicron])}
 }
 
-# Snap a coordinate in um down to a multiple of a grid in um.
-proc flow::snap {value grid} {
-    expr {floor($value / $grid + 1e-6) * $grid}
-}
-
 proc flow::standard_cell_area {} {
     set area 0.0
     foreach inst [[flow::block] getInsts] {
@@ -261,7 +256,7 @@ proc flow::hang_macro_clocks {detached fanout_limit} {
         lassign [$best getLocation] lx ly
         $copy setLocation $lx $ly
         $copy setPlacementStatus PLACED
-        puts "cts: [$macro getName] ($pins) hangs on a copy of [$best getName]"
+        puts "clock: [$macro getName] ($pins) hangs on a copy of [$best getName]"
     }
 }
 
@@ -283,48 +278,6 @@ proc flow::leaf_input {inst} {
         if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { return $iterm }
     }
     error "clock cell [$inst getName] has no input"
-}
-
-# BLOCK PINS
-# An antenna diode beside each input pin of a hardened block, just outside its edge, and beside each cell that one
-# of its outputs drives.
-proc flow::guard_block_pins {diode_master} {
-    set master [[ord::get_db] findMaster $diode_master]
-    foreach mterm [$master getMTerms] {
-        if {[$mterm getSigType] ni {POWER GROUND}} { set pin [$mterm getName] }
-    }
-    set step [flow::dbu 4]
-    set inputs 0
-    set sinks 0
-    foreach block [[flow::block] getInsts] {
-        if {[[$block getMaster] getName] ni $::flow(blocks)} continue
-        set edge [$block getBBox]
-        foreach iterm [$block getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-            if {[$iterm isInputSignal]} {
-                set box [$iterm getBBox]
-                set x [expr {([$box xMin] + [$box xMax]) / 2}]
-                set y [expr {[$box yMin] - [$edge yMin] < [$edge yMax] - [$box yMax] ?
-                    [$edge yMin] - $step : [$edge yMax] + $step}]
-                flow::add_diode $master $pin $net $x $y [$block getName]_[incr inputs]
-            } elseif {[$iterm isOutputSignal]} {
-                foreach sink [$net getITerms] {
-                    if {![$sink isInputSignal] || [[[$sink getInst] getMaster] isBlock]} continue
-                    lassign [[$sink getInst] getLocation] x y
-                    flow::add_diode $master $pin $net $x $y [$block getName]_out[incr sinks]
-                }
-            }
-        }
-    }
-    puts "groute: [expr {$inputs + $sinks}] block diodes, $inputs at block inputs and $sinks at cells that blocks drive"
-}
-
-proc flow::add_diode {master pin net x y name} {
-    set diode [odb::dbInst_create [flow::block] $master block_diode_[string map {. _} $name]]
-    [$diode findITerm $pin] connect $net
-    $diode setLocation $x $y
-    $diode setPlacementStatus PLACED
 }
 
 # REPORTS
@@ -358,13 +311,16 @@ proc flow::corner_figures {} {
     return $figures
 }
 
-# Ends that miss setup or hold at any corner, and pins over a slew, capacitance or fanout limit.
-proc flow::timing_misses {} {
+# Ends short of a setup or hold margin at any corner, and pins over a slew, capacitance or fanout limit.
+proc flow::timing_misses {{setup_margin 0} {hold_margin 0}} {
     set count 0
-    foreach delay {max min} {
-        with_output_to_variable text [list report_checks -path_delay $delay -format end -slack_max 0 \
+    foreach delay {max min} margin [list $setup_margin $hold_margin] {
+        with_output_to_variable text [list report_checks -path_delay $delay -format end -slack_max $margin -digits 4 \
             -group_path_count 100000]
-        incr count [regexp -all {\(VIOLATED\)} $text]
+        foreach line [split $text \n] {
+            if {[regexp {^\S+(?:\s+\(\S+\))?\s+[-\d.]+\s+[-\d.]+\s+([-\d.]+)(?:\s+\(\w+\))?\s*$} $line -> slack]
+                && $slack < $margin} { incr count }
+        }
     }
     with_output_to_variable text [list report_check_types -max_slew -max_capacitance -max_fanout -violators]
     incr count [regexp -all {\(VIOLATED\)} $text]

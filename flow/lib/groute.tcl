@@ -1,11 +1,3 @@
-# BLOCK PINS
-# A hardened block's abstract carries no antenna values, so every net that crosses its edge gets a diode by hand.
-if {[llength $::flow(blocks)]} {
-    flow::guard_block_pins $::flow(antenna_cell)
-    global_connect
-    detailed_placement
-}
-
 # GLOBAL ROUTE
 foreach {layer adjustment} $::flow(layer_adjustments) {
     set_global_routing_layer_adjustment $layer $adjustment

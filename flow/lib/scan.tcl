@@ -154,29 +154,6 @@ proc flow::order_strip {flops band} {
     return $ordered
 }
 
-# Cut a list into count pieces whose lengths differ by one at most.
-proc flow::cut_even {items count} {
-    set pieces {}
-    set total [llength $items]
-    set start 0
-    for {set k 0} {$k < $count} {incr k} {
-        set end [expr {($k + 1) * $total / $count}]
-        lappend pieces [lrange $items $start [expr {$end - 1}]]
-        set start $end
-    }
-    return $pieces
-}
-
-# A chain must not end on a synchronizer's first stage.
-proc flow::keep_meta_off_end {segment} {
-    for {set i [expr {[llength $segment] - 1}]} {$i > 0} {incr i -1} {
-        if {![string match *meta_q* [[lindex $segment $i 0] getName]]} break
-    }
-    if {$i == [llength $segment] - 1} { return $segment }
-    set last [lindex $segment $i]
-    return [concat [lreplace $segment $i $i] [list $last]]
-}
-
 # STITCH
 proc flow::add_lockup {after_net clock_net near name} {
     variable lockup_master
@@ -242,11 +219,4 @@ proc flow::write_chains {chains} {
     }
     puts $file "\[\n[join $entries ",\n"]\n\]"
     close $file
-}
-
-proc flow::read_bank_chains {path} {
-    set file [open $path]
-    set text [read $file]
-    close $file
-    lmap {match length} [regexp -all -inline {"length": (\d+)} $text] { set length }
 }

@@ -17,7 +17,7 @@ array set ::flow {
     no_driving_cell 0
     parasitics placement
     saved 0
-    corner_stages {cts groute droute eco final}
+    corner_stages {clock groute droute eco final}
     stage_corners {slow fast}
     tree_stages {groute droute eco final abstract}
 }
