@@ -209,7 +209,8 @@ $(addprefix $(BUILD)/emap_top/,emap_top.v emap_top_slow.spef emap_top_fast.spef 
 	@test -f $@
 
 handoff: $(call level_views,emap_bank) $(call level_views,emap_top) doc/images/emap_bank_routed.png \
-	doc/images/emap_top_routed.png
+	doc/images/emap_top_routed.png $(BUILD)/emap_top/emap_top.lef
+	$(MAKE) --no-print-directory handoff-checks
 
 # Every level to GDS and its views, the sign-off command at each level, then the project's own checks and netlist
 # simulations. Each step runs even when an earlier one fails, and the target fails if any did.
@@ -262,3 +263,4 @@ ci:
 # OWN CHECKS
 include checks.mk
 include simchecks.mk
+include handoff.mk

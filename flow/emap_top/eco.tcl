@@ -25,6 +25,7 @@ for {set round 1} {$round <= $::flow(eco_rounds) && $misses > 0} {incr round} {
     repair_design
     repair_timing -setup -setup_margin $::flow(eco_setup_margin)
     repair_timing -hold -hold_margin $::flow(eco_hold_margin)
+    puts "eco: [flow::remove_dead_buffers] buffers without loads removed"
     detailed_placement
     global_route -end_incremental
     detailed_route -output_drc [flow::report_file drc_$round] -verbose 1

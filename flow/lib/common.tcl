@@ -366,6 +366,38 @@ proc flow::report_macro_clocks {} {
     close $file
 }
 
+# Buffers and inverters that repair left driving nothing, which the extractor then leaves without parasitics.
+# Removing one can leave the buffer ahead of it without a load, so the search repeats until it finds none.
+proc flow::remove_dead_buffers {} {
+    set removed 0
+    set found 1
+    while {$found} {
+        set found [flow::remove_dead_buffers_once]
+        incr removed $found
+    }
+    return $removed
+}
+
+proc flow::remove_dead_buffers_once {} {
+    set removed 0
+    foreach inst [[flow::block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} continue
+        if {[$inst isDoNotTouch]} continue
+        set output ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} { set output $iterm }
+        }
+        if {$output eq ""} continue
+        set net [$output getNet]
+        if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} continue
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} { odb::dbNet_destroy $net }
+        incr removed
+    }
+    return $removed
+}
+
 proc flow::cell_count {} {
     set count 0
     foreach inst [[flow::block] getInsts] {

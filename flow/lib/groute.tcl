@@ -11,6 +11,9 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::flow(setup_margin)
 repair_timing -hold -hold_margin $::flow(hold_margin)
+
+# A buffer whose loads repair moved to another driver would be routed and extracted to no purpose.
+puts "groute: [flow::remove_dead_buffers] buffers without loads removed"
 detailed_placement
 global_route -end_incremental
 
