@@ -83,7 +83,7 @@ sim-scan: $(SIM_BUILD)/files/good.f $(SIM_BUILD)/scan/chains.args $(call sim_sdf
 # MEMORY BIST
 # Good memories are run from both start paths and both schedules, and each faulty run gives one macro a stuck bit.
 # Macro 7 is way1 of bank 2 (256x64 single-port), 5 and 11 are the status macros of banks 1 and 3 (256x16
-# two-port), and 12 is the victim queue. Only the good runs are repeated at the fast corner.
+# two-port), and 12 is the victim queue. Good and faulty runs alike are repeated at every corner.
 BIST_GOOD := good_tap good_apb
 BIST_FAULTS := way1_bank2 status_bank1 status_b_bank3 victim
 bist_good_tap := +start=tap +schedule=0
@@ -96,16 +96,16 @@ bist_status_b_bank3 := +start=apb +schedule=0 +fault_macro=11 +fault_kind=out_b 
     +expect_fail=0800
 bist_victim := +start=tap +schedule=0 +fault_macro=12 +fault_kind=cell +fault_addr=255 +fault_bit=63 \
     +fault_value=0 +expect_fail=1000
-BIST_FAULT_TIMINGS := $(lastword $(filter zero slow,$(SIM_TIMINGS)))
+BIST_FAULT_TIMINGS := $(or $(filter slow fast,$(SIM_TIMINGS)),zero)
 BIST_RUNS := $(foreach timing,$(SIM_TIMINGS),$(addsuffix _$(timing),$(BIST_GOOD))) \
-    $(addsuffix _$(BIST_FAULT_TIMINGS),$(BIST_FAULTS))
+    $(foreach timing,$(BIST_FAULT_TIMINGS),$(addsuffix _$(timing),$(BIST_FAULTS)))
 
 sim-bist: $(SIM_BUILD)/files/good.f $(SIM_BUILD)/files/faulty.f $(call sim_sdf,$(SIM_TIMINGS))
 	@status=0; \
 	$(foreach timing,$(SIM_TIMINGS),$(foreach run,$(BIST_GOOD),\
 	    $(call sim_one,$(run)_$(timing),$(timing),good,bist,pass,$(bist_$(run))) || status=1;)) \
-	$(foreach run,$(BIST_FAULTS),$(call sim_one,$(run)_$(BIST_FAULT_TIMINGS),$(BIST_FAULT_TIMINGS),faulty,bist,pass,\
-	    $(bist_$(run)),SRAM_FAULTS) || status=1;) \
+	$(foreach timing,$(BIST_FAULT_TIMINGS),$(foreach run,$(BIST_FAULTS),\
+	    $(call sim_one,$(run)_$(timing),$(timing),faulty,bist,pass,$(bist_$(run)),SRAM_FAULTS) || status=1;)) \
 	exit $$status
 
 # FOUR-STATE RESET

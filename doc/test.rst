@@ -111,9 +111,9 @@ Scan chains
 
 Chain ``k`` runs from ``scan_in[k]`` through a segment of top flops, then through segment ``k mod 4`` of bank
 ``k div 4``, and leaves at ``scan_out[k]``. The four segments of a bank are the same in every bank copy. The chains
-are ordered by placement, so their order changes with each layout. The flow writes the order of every segment to
-``scan_chains.json`` in the layout folder of each level, and the lengths below are taken from that report for the
-final layout.
+are ordered by placement, so their order changes with each layout. The order of every flop is given by the chain
+description file (below), which ``make handoff-chains`` writes from the routed netlists. The figures in this section
+come from that file for the layouts of commit aa8f4ee.
 
 .. list-table:: Chain lengths
    :header-rows: 1
@@ -164,14 +164,14 @@ final layout.
      - 1,118
 
 The longest chain is 1,119 flops and the shortest 1,118 (0.09% apart). A full load or unload therefore takes 1,119
-shift cycles.
+shift cycles. No chain has an inverter on it, so every flop holds the value that was shifted in.
 
 A lockup latch (``sg13g2_dllrq_1``, transparent while its clock is low) sits wherever a chain leaves one clock
 branch for another, and is clocked by the branch that it leaves. It holds the last bit of the branch through the
 rising edge, so a late edge on the next branch cannot take the new value. The latches add no shift cycle. Each is
-named ``chainK_lockupN`` and sits ahead of flop ``N`` of the top segment of chain ``K``, and ``N`` equal to the
+named ``chainK_lockupN`` and follows the first ``N`` flops of the top segment of chain ``K``, so ``N`` equal to the
 segment length marks the latch at the end of the segment. The banks have one clock branch each and need none inside.
-The final layout has 26:
+The layouts have 34:
 
 .. list-table:: Lockup latches
    :header-rows: 1
@@ -179,20 +179,112 @@ The final layout has 26:
    * - Where
      - Chains
      - Count
-   * - end of the top segment, ahead of the bank (bank boundary, onto the bank's gated clock)
-     - all 16
-     - 16
+   * - end of the top segment, ahead of the bank (bank boundary), leaving ``clk``
+     - all but 5
+     - 15
+   * - end of the top segment, ahead of the bank, leaving the gated clock of the command and victim queues
+     - 5
+     - 1
    * - leaving the gated clock of the command and victim queues for ``clk``
-     - 0, 1, 2, 12, 13, 14, 15
-     - 7
-   * - leaving ``pclk`` (register file) for a ``clk`` branch
+     - all but 5
+     - 15
+   * - leaving ``pclk`` (register file) for the gated clock of the command and victim queues
      - 13, 14, 15
      - 3
 
-The ``tck`` domain is not scanned, and no chain ends on the first stage of a synchronizer. ``scan_en`` is a chip pin
-that reaches the scan enable of every scan flop in both levels through a buffer tree. Shift is timed at 25 MHz
-(the ``shift`` mode of the constraints), with ``clk`` and ``pclk`` driven in phase from one tester clock.
-``scan_en`` may change only between shift and capture, and the tester then leaves one whole 40 ns period.
+Of the 34 latches, 31 are clocked from ``clk`` and 3 from ``pclk``. The ``tck`` domain is not scanned, and no chain
+ends on the first stage of a synchronizer. ``scan_en`` is a chip pin that reaches the scan enable of every scan flop
+in both levels through a buffer tree.
+
+Shift and capture timing
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Shift is timed at 25 MHz (the ``shift`` mode of the constraints), with ``clk`` and ``pclk`` driven in phase from one
+tester clock. The scan pins have 40% of the 40 ns period on each side. Their delays are counted from the mean
+arrival of ``clk`` at its registers, so the tester edge stands for the middle of the clock tree.
+
+.. list-table:: Scan pins in the ``shift`` mode
+   :header-rows: 1
+
+   * - Pin
+     - Constraint
+     - Netlist simulation
+   * - ``scan_in[15:0]``
+     - may change from 0 to 16 ns after a rising edge, then stable until the next rising edge
+     - changes at the falling edge, 20 ns after the rising edge
+   * - ``scan_out[15:0]``
+     - changes within 0 to 24 ns after a rising edge, so it can be strobed from 24 ns to 40 ns
+     - strobed 30 ns after the rising edge, 10 ns ahead of the next
+   * - ``scan_en``
+     - held at 1 in ``shift`` and at 0 in ``capture``; the layout bounds its tree to 16 ns
+     - rises one 40 ns period ahead of the first shift edge
+
+The project's flat timing of the signed-off layouts (``runs/checks/checks.txt``, runs bank_signoff_7 and
+top_signoff_6) gives the ``shift`` mode 6.428 ns of setup slack at the slow corner (2.112 ns at the ports) and
+0.052 ns of hold slack at the fast corner.
+
+Capture runs at the functional periods (``capture`` mode): ``clk`` at 7.2727 ns and ``pclk`` at 20 ns, asynchronous
+to each other, with ``scan_en`` low. The tester leaves one whole 40 ns period after it lowers ``scan_en`` and before
+it raises it again, because the enable is bounded to 16 ns and not timed as a path.
+
+Chain description file
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-chains`` traces every chain in the routed netlists of the top and the bank, from ``scan_in[k]`` through
+buffers and the bank instance to ``scan_out[k]``, and writes ``build/handoff/emap_top_scan_chains.txt``. It then
+compares each chain with the chain reports that the flow wrote while stitching (``scan_chains.json`` of each level):
+ports, length, the top flops in order, the bank segment in order, the bank instance and the lockup latch counts. Any
+difference fails the target and no file is written. The file is a build output and is not kept in the repository.
+
+The file is plain text, one record to a line, with fields separated by one space. Names never hold a space.
+
+.. code-block:: text
+
+   file     = header chain{16}
+   header   = "format emap-scan-chains 1" NL
+              "design " DESIGN NL
+              ( "netlist " FILE " " SHA256 NL ){2}
+              "chains " COUNT NL
+   chain    = "chain " K " " SCAN_IN " " SCAN_OUT " " LENGTH " " LOCKUPS NL
+              element*
+              "end " K " " SIGN NL
+   element  = ( "flop" | "lockup" ) " " N " " SIGN " " CLOCK " " CELL " " PATH NL
+            | ( "enter" | "leave" ) " " N " " SIGN " " PIN NL
+
+The records of a chain are in shift order, from ``scan_in`` to ``scan_out``.
+
+.. list-table:: Fields
+   :header-rows: 1
+
+   * - Field
+     - Meaning
+   * - ``FILE``, ``SHA256``
+     - file name and SHA-256 digest of each routed netlist that was traced (top, then bank)
+   * - ``K``, ``SCAN_IN``, ``SCAN_OUT``
+     - chain number and its chip pins, such as ``scan_in[3]``
+   * - ``LENGTH``, ``LOCKUPS``
+     - flops and lockup latches on the chain
+   * - ``N``
+     - for a flop, its position from ``scan_in`` (1 to ``LENGTH``); for the other records, the number of flops
+       ahead of it
+   * - ``SIGN``
+     - ``+`` where the value equals the bit shifted in at ``scan_in``, ``-`` where an odd number of inverters lies
+       between; on the ``end`` record, the sign at ``scan_out``
+   * - ``CLOCK``
+     - chip clock pin (``clk`` or ``pclk``) that drives the flop's clock pin or the latch's ``GATE_N`` through the
+       tree and the root gates, with a leading ``~`` if the clock is inverted on the way
+   * - ``CELL``
+     - kit cell of the instance
+   * - ``PATH``
+     - instance path in the routed netlists: ``/`` separates the top's bank instance from the name inside the bank
+       (``u_bank2/u_pipe.stage3[90]$_DFF_PN0_``), and each name is written as the netlist has it, without the
+       Verilog escape
+   * - ``PIN``
+     - pin of the bank instance where the chain enters or leaves it, such as ``u_bank1/scan_in[2]``
+
+After ``LENGTH`` shift cycles, the flop at position ``N`` holds the bit applied at ``scan_in`` in shift cycle
+``LENGTH - N + 1``, inverted if its sign is ``-``. The flop at position ``LENGTH`` drives ``scan_out``, so on unload
+the flop at position ``N`` appears at ``scan_out`` after ``LENGTH - N`` shift cycles.
 
 Memory BIST
 -----------
@@ -208,19 +300,19 @@ each macro port quiet for a cycle before and after its ``BIST_EN`` changes.
 
    * - Bit
      - Macro
-     - Instance
+     - Instance in the netlists
      - Type
    * - 0, 3, 6, 9
      - ``way0`` of bank 0, 1, 2, 3
-     - ``u_bankB.u_way0.u_macro``
+     - ``u_bankB/u_way0.u_macro``
      - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
    * - 1, 4, 7, 10
      - ``way1`` of bank 0, 1, 2, 3
-     - ``u_bankB.u_way1.u_macro``
+     - ``u_bankB/u_way1.u_macro``
      - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
    * - 2, 5, 8, 11
      - ``status`` of bank 0, 1, 2, 3
-     - ``u_bankB.u_status.u_macro``
+     - ``u_bankB/u_status.u_macro``
      - ``RM_IHPSG13_2P_256x16_c2_bm_bist``
    * - 12
      - ``victim``
@@ -235,7 +327,7 @@ after the other (bank 0 to 3, then ``victim``) to lower the peak test power. Whe
 tests. A bank whose status macro was tested ends with an empty table, but after a BIST of a way macro alone the
 bank's table is undefined and ``rst_n`` must be pulsed.
 
-.. list-table:: BIST time in ``clk`` cycles, all 13 macros
+.. list-table:: BIST time in ``clk`` cycles, all 13 macros (``make sims`` on the layouts of commit aa8f4ee)
    :header-rows: 1
 
    * - Schedule
@@ -250,6 +342,12 @@ bank's table is undefined and ``rst_n`` must be pulsed.
 
 The extra cycles are the crossing of the start request into ``clk``, the wait for an idle engine and the quiet
 cycles around ``BIST_EN``. A start from APB also passes the settings handshake of the register file.
+
+BIST of all 13 macros at once (schedule 0) is the peak test load that has been measured. It draws 170.6 mW at the
+typical corner, cells and macros together, against 116.5 mW for the host workload, and its static drop is 0.873% of
+the supply at 1.25 times that load (drop check over 2,400 cycles of March C-, ``runs/checks/checks.txt``, runs
+bank_signoff_7 and top_signoff_6). Schedule 1 runs one engine at a time and scan shift runs every flop at 25 MHz with
+every root gate open. Neither load has been measured.
 
 .. list-table:: Result registers
    :header-rows: 1
@@ -294,6 +392,9 @@ Scan shift and capture:
    ``pclk`` are asynchronous in capture, so a pattern pulses one of them, or masks the flops behind the crossings.
 6. Raise ``scan_en``, wait one 40 ns period and shift 1,119 cycles to unload, loading the next pattern at the same
    time.
+7. To leave test mode, lower ``scan_en``, restart ``tck`` and shift any other instruction into the instruction
+   register (or take the TAP to Test-Logic-Reset). ``test_mode`` falls at Update-IR. Then run ``clk`` and ``pclk``
+   at their functional periods and pulse ``rst_n`` and ``presetn``, because every flop still holds the last pattern.
 
 Memory BIST over the TAP:
 
@@ -301,12 +402,19 @@ Memory BIST over the TAP:
    ``clk`` cycles after ``rst_n`` rises is lost.
 2. Shift 0101 into the instruction register.
 3. Shift ``{17'b0, 1'b1, schedule, mask[12:0]}`` into the data register. Update-DR starts BIST.
-4. Poll by shifting 32 zeros until bit 0 (``busy``) reads 0, or wait the time in the table above.
+4. Stay in Run-Test/Idle for at least two ``tck`` cycles, because the start crosses into ``clk`` and ``busy``
+   crosses back before a capture shows it. Then poll by shifting 32 zeros until bit 0 (``busy``) reads 0, or wait the
+   time in the table above.
 5. Read ``fail`` from bits 31:19 and ``done`` from bits 18:6 of the last capture.
 
 Memory BIST over APB: write the mask and schedule to ``BIST_CTRL``, write 1 to ``BIST_START``, poll
 ``BIST_STATUS`` until bit 0 is 0, then read ``BIST_DONE`` and ``BIST_FAIL``. Reads of these core registers wait up
 to 8 ``pclk`` cycles for the crossing.
+
+A failing macro is read back the same way over either path. Its bit is 1 in ``fail`` (bits 31:19 of the MBIST
+register, or ``BIST_FAIL``), and the macro table above names the instance. Both paths show the results of the last
+start, whichever path started it, until the next start clears them. BIST ends by itself, and the MBIST instruction
+may stay in the TAP, because only SCAN_MODE raises ``test_mode``.
 
 Netlist simulations
 -------------------
@@ -325,12 +433,12 @@ cell after the check has begun fails the run. Results and logs go to ``build/sim
 - **Memory BIST** runs all 13 macros from the TAP (schedule 0) and from APB (schedule 1), and checks ``done``,
   ``fail`` and ``busy`` over both the TAP and APB. Four more runs each give one macro a stuck bit, in a copy of the
   kit's SRAM model that is written at run time, and check that ``BIST_FAIL`` and the MBIST register name exactly
-  that macro.
+  that macro. Every BIST run is repeated at both corners.
 - **Reset** starts every flop unknown, holds each reset for its minimum low time, and then samples ``cmd_ready``,
   ``res_valid``, ``dst_valid``, ``apb_ready``, ``apb_slverr`` and ``tdo`` on every edge of their clocks through the
   status sweep, an APB read, an IDCODE read and one LOOKUP. No sample may be unknown.
 
-.. list-table:: Results on the final netlists
+.. list-table:: Results on the final netlists of commit aa8f4ee (``make sims``)
    :header-rows: 1
 
    * - Check
@@ -343,18 +451,18 @@ cell after the check has begun fails the run. Results and logs go to ``build/sim
    * - BIST, good macros
      - TAP schedule 0 and APB schedule 1, each in zero delay, slow and fast
      - ``done`` 0x1FFF, ``fail`` 0x0000 over APB and the TAP, ``busy`` 0
-   * - BIST, stuck bit in ``way1`` of bank 2 (word 37, bit 21 at 1)
-     - slow
-     - ``fail`` 0x0080 (macro 7)
-   * - BIST, stuck bit in ``status`` of bank 1 (word 200, bit 9 at 0)
-     - slow
-     - ``fail`` 0x0020 (macro 5)
-   * - BIST, port B output bit 3 of ``status`` of bank 3 stuck at 1
-     - slow
-     - ``fail`` 0x0800 (macro 11), found only by the port B pass
-   * - BIST, stuck bit in ``victim`` (word 255, bit 63 at 0)
-     - slow
-     - ``fail`` 0x1000 (macro 12)
+   * - BIST, stuck bit in ``way1`` of bank 2 (word 37, bit 21 at 1), APB schedule 0
+     - slow, fast
+     - ``fail`` 0x0080 (macro 7) over APB and the TAP, ``done`` 0x1FFF
+   * - BIST, stuck bit in ``status`` of bank 1 (word 200, bit 9 at 0), TAP schedule 0
+     - slow, fast
+     - ``fail`` 0x0020 (macro 5) over APB and the TAP, ``done`` 0x1FFF
+   * - BIST, port B output bit 3 of ``status`` of bank 3 stuck at 1, APB schedule 0
+     - slow, fast
+     - ``fail`` 0x0800 (macro 11) over APB and the TAP, ``done`` 0x1FFF, found only by the port B pass
+   * - BIST, stuck bit in ``victim`` (word 255, bit 63 at 0), TAP schedule 0
+     - slow, fast
+     - ``fail`` 0x1000 (macro 12) over APB and the TAP, ``done`` 0x1FFF
    * - reset, four states
      - zero delay
      - no unknown sample on any of the six outputs
@@ -392,3 +500,71 @@ Some things are not covered by these runs:
 - The delay file gives the arcs that the timer leaves out (reset to output and arcs from tied inputs, about 20,700
   of 415,000) a delay of zero.
 - The reset check is run in zero delay only.
+
+Hand-off checks
+---------------
+
+Two targets check what the test engineers and the chip integrators are given. Both read the views of the final
+layout and start no layout stage (``HANDOFF_VIEWS`` can name a copy of the two level folders), and both fail on a
+missing file.
+
+- ``make handoff-chains`` writes the chain description file and compares it with the flow's chain reports, as
+  described above.
+- ``make handoff-readback`` reads every hand-off view of both levels as an integrator would and writes one report,
+  ``build/handoff/readback.txt``. Any mismatch, and any warning or error of a reader, fails it.
+
+.. list-table:: Read-back of the views of each level
+   :header-rows: 1
+
+   * - View
+     - Read by
+     - Compared
+   * - netlist ``L.v``
+     - the timer, linked with the kit's cells and memories (and the bank views at the top)
+     - its ports are the reference for the other views
+   * - abstract ``L.lef``
+     - the layout tool, after the kit's technology LEF
+     - class BLOCK, size, every signal pin against the netlist ports and their direction, VDD and VSS, every pin
+       shape inside the outline
+   * - timing views ``L_slow.lib``, ``L_typ.lib``, ``L_fast.lib``
+     - the layout tool, one corner after the other
+     - the cell's pins against the netlist ports, and the same arcs at every corner
+   * - ``final.gds``
+     - KLayout with the kit's layer map
+     - a single top cell named after the level, its outline against the LEF size, every LEF pin labelled and every
+       label on a drawn pin shape inside its LEF pin
+   * - parasitics ``L_slow.spef``, ``L_fast.spef``
+     - the script, and the timer with the netlist and that corner's Liberty
+     - a D_NET for every netlist net and a netlist net for every D_NET, no unannotated driver
+   * - constraints ``L.sdc`` and every mode's SDC listed in ``signoff/L.toml``
+     - the timer with the netlist and the slow Liberty, one session each
+     - read without a warning
+
+Each check has been seen to fail on a bad input. ``make handoff-chains-case`` swaps two flops of chain 6 in a copy of
+the top netlist (``tests/cases/handoff/chain_reorder.json``) and bypasses a flop of chain 11 in another
+(``chain_break.json``), and the description must refuse both. ``make handoff-readback-cases`` spoils one view at a
+time in a linked copy of the views (``tests/cases/handoff/readback.json``): a renamed LEF pin, a wrong LEF size, a
+renamed Liberty pin at one corner, a GDS label taken out, a D_NET taken out, an SDC line that names no port, and a
+missing timing view. Each must fail with its own message.
+
+.. list-table:: Hand-off checks on the layouts of commit aa8f4ee
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``handoff-chains``
+     - PASS, 16 chains of 1,118 to 1,119 flops and 34 lockup latches agree with the flow's chain reports (4 s)
+   * - ``handoff-chains-case``
+     - PASS, the reordered and the broken chain both fail (22 s)
+   * - ``handoff-readback``
+     - FAIL at the top: three nets (``net627``, ``net640``, ``net647``) have no D_NET in either SPEF, and the timer
+       finds their drivers ``rebuffer627``, ``rebuffer640`` and ``rebuffer647`` unannotated. These buffers drive no
+       load, so the extractor has no wire to write. Every other view of both levels reads back without a mismatch
+       (48 s).
+   * - ``handoff-readback-cases``
+     - PASS, 7 of 7 spoiled views caught (45 s)
+
+The read-back also reports what it does not judge. The area in each level's Liberty is not its LEF footprint (928,663
+um2 against 983,412 um2 for the bank, 4,555,443 um2 against 5,154,133 um2 for the top). ``rst_n`` and ``test_mode`` of
+the bank, and ``rst_n``, ``presetn`` and ``trst_n`` of the top, have a setup arc and no hold arc, and the 39 unread
+inputs of the top have no arc at all.

@@ -30,57 +30,73 @@ class Tracer:
 
     def links(self, module_name, net):
         """Chain elements fed by a net, through buffers, inverters and assigns."""
+        return [item for item, _ in self.reach(module_name, net)]
+
+    def reach(self, module_name, net):
+        """Chain elements fed by a net, each with the number of inverters passed on the way."""
         module = self.modules[module_name]
         found = []
         seen = set()
-        queue = [net]
+        queue = [(net, 0)]
         while queue:
-            current = queue.pop()
+            current, inversions = queue.pop()
             if current in seen:
                 continue
             seen.add(current)
             if current.startswith("scan_out[") and module.directions.get("scan_out") == "output":
-                found.append(("port", current))
+                found.append((("port", current), inversions))
                 continue
             for instance, pin, index in self.loads[module_name].get(current, []):
                 if instance is None:
-                    queue.append(pin)
+                    queue.append((pin, inversions))
                     continue
                 cell, pins = module.instances[instance]
                 if pin == "SCD":
-                    found.append(("flop", instance))
+                    found.append((("flop", instance), inversions))
                 elif LOCKUP.fullmatch(cell) and pin == "D":
-                    found.append(("lockup", instance))
+                    found.append((("lockup", instance), inversions))
                 elif cell in self.modules and re.fullmatch(r"scan_in", pin):
-                    found.append(("block", instance, index))
+                    found.append((("block", instance, index), inversions))
                 elif BUFFER.fullmatch(cell) and pin == "A":
-                    queue.extend(bit for bit in pins.get("X", []) if bit)
+                    queue.extend((bit, inversions) for bit in pins.get("X", []) if bit)
                 elif INVERTER.fullmatch(cell) and pin == "A":
-                    queue.extend(bit for bit in pins.get("Y", []) if bit)
+                    queue.extend((bit, inversions + 1) for bit in pins.get("Y", []) if bit)
         return found
 
-    def follow(self, module_name, net, prefix, flops, lockups):
+    def follow(self, module_name, net, prefix, flops, lockups, trail=None):
         """Walk a chain from a net to an output port of the module; returns that port."""
+        return self.walk(module_name, net, prefix, flops, lockups, trail, 0)[0]
+
+    def walk(self, module_name, net, prefix, flops, lockups, trail, inversions):
+        """As follow, and also the inversions up to the port. A trail, where given, takes every flop, lockup latch
+        and block pin in chain order as (kind, path, cell, inverted)."""
         module = self.modules[module_name]
         while True:
-            found = self.links(module_name, net)
+            found = self.reach(module_name, net)
             if len(found) != 1:
                 where = f"{prefix}{net}"
-                raise CheckError(f"the chain at {where} leads to {len(found)} places: {found[:3]}")
-            item = found[0]
+                places = [item for item, _ in found]
+                raise CheckError(f"the chain at {where} leads to {len(found)} places: {places[:3]}")
+            item, passed = found[0]
+            inversions += passed
+            inverted = inversions % 2 == 1
             if item[0] == "port":
-                return item[1]
-            if item[0] == "flop":
-                flops.append(prefix + item[1])
-                net = self.output(module, item[1], "Q")
-            elif item[0] == "lockup":
-                lockups.append(prefix + item[1])
+                return item[1], inversions
+            if item[0] in ("flop", "lockup"):
+                (flops if item[0] == "flop" else lockups).append(prefix + item[1])
+                if trail is not None:
+                    trail.append((item[0], prefix + item[1], module.instances[item[1]][0], inverted))
                 net = self.output(module, item[1], "Q")
             else:
                 _, instance, index = item
                 cell, pins = module.instances[instance]
-                port = self.follow(cell, f"scan_in[{index}]", f"{prefix}{instance}/", flops, lockups)
+                if trail is not None:
+                    trail.append(("enter", f"{prefix}{instance}/scan_in[{index}]", cell, inverted))
+                port, inversions = self.walk(cell, f"scan_in[{index}]", f"{prefix}{instance}/", flops, lockups, trail,
+                                             inversions)
                 bit = int(re.search(r"\[(\d+)\]", port).group(1))
+                if trail is not None:
+                    trail.append(("leave", f"{prefix}{instance}/{port}", cell, inversions % 2 == 1))
                 bits = pins.get("scan_out")
                 if not bits:
                     raise CheckError(f"{instance} leaves scan_out open")
@@ -132,9 +148,10 @@ def check(netlists, top):
     return passed, figure, lines
 
 
-parser = argparse.ArgumentParser()
-parser.add_argument("netlists", nargs="+", help="netlists of the top and its partitions")
-parser.add_argument("--top", default="emap_top")
-parser.add_argument("--out")
-arguments = parser.parse_args()
-run("scan chains", lambda: check(arguments.netlists, arguments.top), arguments.out)
+if __name__ == "__main__":
+    parser = argparse.ArgumentParser()
+    parser.add_argument("netlists", nargs="+", help="netlists of the top and its partitions")
+    parser.add_argument("--top", default="emap_top")
+    parser.add_argument("--out")
+    arguments = parser.parse_args()
+    run("scan chains", lambda: check(arguments.netlists, arguments.top), arguments.out)
