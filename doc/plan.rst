@@ -230,6 +230,32 @@ five-cycle round trip of a settings change to the bank and of ``idle`` back to t
 open through its test enable. Synchronizers, the register file, the TAP, the router and the result path stay on
 free-running branches.
 
+Clock structure
+~~~~~~~~~~~~~~~
+
+The clock trees are built per level by ``flow/emap_bank/clock.tcl`` and ``flow/emap_top/clock.tcl``.
+
+In the bank, ``clk`` and ``rst_n`` enter in the middle of the south edge, 9.6 um apart. One register tree grows from
+the clock pin with leaves of at most eight sinks, which the library's fanout limit sets, and root wires of up to
+400 um. The tree builder would give the three macros a tree of their own from the pin, which reaches them before the
+registers, so their clock pins (functional and BIST, both ports of ``status``) leave the net while the tree is
+built and each macro then hangs on a copy of the leaf buffer nearest its pins. With the pin in the middle the bank's
+registers see 0.60 to 0.82 ns of latency at the slow corner, against 1.04 to 1.18 ns with the pin near the west end.
+
+At the top, the root gates stand together at the centre of the spine, which is the root of every gated tree. The
+idle limit counts every clock cell ahead of the gates, so only the trunk and the free-running branches toggle while
+the engine is idle. Four ``sg13g2_buf_16`` stand on the spine's centre line, 370 um apart, and carry ``clk`` from
+its pin on the west edge to the gates. From there the two ends of the spine lie 1.45 mm away on either side, and
+the four bank clock pins, each in the middle of its bank's edge, lie about 0.87 mm away. The core reset
+synchronizer and its test bypass stand beside the gates, so that the reset reaches the four bank reset pins over
+equal distances too.
+
+The trees grow from the trunk's last net and behind each gate. A bank's registers should see the clock when the
+top's registers do, so each bank pin is due at the mean arrival at the top's registers less the midpoint of the
+bank view's clock tree path. The builder leaves the pins early by up to 0.2 ns at the slow corner, and one
+``sg13g2_buf_4`` beside each pin makes up the difference. ``pclk`` and ``tck`` have trees of their own from their
+pins on the east edge.
+
 Test
 ----
 

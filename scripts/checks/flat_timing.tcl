@@ -71,6 +71,9 @@ foreach {check delay} {setup max hold min} {
 }
 report_checks -path_delay max -group_path_count 5 -digits 3 > $::env(CHECK_OUT).setup.rpt
 report_checks -path_delay min -group_path_count 5 -digits 3 > $::env(CHECK_OUT).hold.rpt
+# The scan outputs of the banks furthest from the east edge have the longest port paths, which the note on the
+# constraints quotes.
+report_checks -path_delay max -to [get_ports scan_out*] -digits 3 > $::env(CHECK_OUT).scan_out.rpt
 
 # CLOCK ARRIVAL AT EVERY SINK
 # Registers, lockup latches and macros count as sinks. Clock gates do not, since they are part of the tree. A sink

@@ -1,0 +1,260 @@
+Integration notes
+=================
+
+``emap_top`` is delivered as a hard block for IHP SG13G2 at 137.5 MHz. It holds the four ``emap_bank`` partitions,
+the ``victim`` SRAM, the host, destage and APB logic, the TAP and the test controller, with one supply pair
+(``VDD``, ``VSS``) and no pads. The chip team places it from the views of ``make handoff``.
+
+The figures come from today's layouts in ``build/`` and from the reports named beside them. Where a source reads
+"the release run", the value shown is today's and is re-stamped from the reports of the release run.
+
+Outline
+-------
+
+The origin is the block's lower left corner, and the positions below are the lower left corners of the instances.
+The core covers the die less one site on the west and east and two rows on the north and south.
+
+==============  ==========================================================  =============
+Item            Value                                                       Source
+==============  ==========================================================  =============
+LEF macro       ``CLASS BLOCK``, ``FOREIGN emap_top 0 0``,                  emap_top.lef
+                ``SIZE 2957.76 BY 1742.58`` (5.154 mm2)
+Die             (0, 0) to (2,957.76, 1,742.58) um                           final.def
+Core            (0.48, 7.56) to (2,957.28, 1,735.02) um, ``CoreSite`` rows  floorplan.log
+Banks           x 60.00 and 1,498.56, north row at y 1,028.16 (R0),         final.def
+                south row at y 11.34 (MX)
+``victim``      (2,073.12, 812.70), R0                                      final.def
+==============  ==========================================================  =============
+
+The SRAM bands lie on the north and south edges. The spine between the bank rows (y 714.42 to 1,028.16 um) holds
+the top's logic and all signal pins.
+
+Pins
+----
+
+All 353 signal pins are on Metal3, 0.72 um deep and 0.20 um wide. The layout keeps them on the west and east edges
+between y 724.42 and 1,018.16 um, 10 um inside the bank rows, and packs each group on a 0.84 um pitch (every second
+Metal3 track). The order inside that band comes from the pin placer and can change with a layout, so the position
+of each bit is taken from the LEF of the release. Buses start with bit 0 at the south end, except ``apb_addr``.
+
+.. list-table:: Signal pins, y in um (emap_top.lef, the release run)
+   :header-rows: 1
+
+   * - Edge
+     - Ports and y span
+     - Pins
+   * - west, x = 0
+     - ``res_data`` 724.50 to 777.42, ``cmd_valid`` and ``cmd_ready`` 778.26 and 779.10, ``clk`` 861.42,
+       ``res_valid`` 882.42, ``res_ready`` 900.06, ``cmd_data`` 900.90 to 980.70, ``rst_n`` 1,003.38
+     - 166
+   * - east, x = 2,957.76
+     - ``apb_rdata`` 724.50 to 750.54, ``dst_data`` 751.38 to 804.30, ``apb_addr`` 805.14 to 814.38,
+       ``apb_wdata`` 815.22 to 841.26, ``dst_ready`` and ``dst_valid`` 847.98 and 848.82, APB controls with
+       ``presetn`` and ``pclk`` 856.38 to 861.42, ``scan_en`` 866.46, ``tck`` and ``trst_n`` 933.66 and 934.50,
+       ``tdi`` 968.10, ``tms`` and ``tdo`` 1,002.54 and 1,003.38
+     - 155
+   * - east, scan chains
+     - ``scan_out`` 5, 7, 10, 11 and 13 to 15 at 842.10 to 847.14, ``scan_in`` 8 to 15 at 849.66 to 855.54,
+       ``scan_in`` 0 to 7 at 1,004.22 to 1,010.10, the other ``scan_out`` at 1,010.94 to 1,017.66
+     - 32
+
+The north and south edges carry the supply taps only. The LEF gives the antenna gate area of each input that
+reaches a gate and the diffusion area of each output, for the chip's antenna check.
+
+Keep-outs
+~~~~~~~~~
+
+No cell stands beside the banks. Two placement blockages in ``final.def`` cover the bank rows across the whole width,
+(0, 7.56) to (2,957.76, 714.42) um and (0, 1,028.16) to (2,957.76, 1,735.02) um, and the rows around ``victim`` are
+cut with a 10 um halo. ``final.def`` holds no routing blockage. The bank's abstract obstructs Metal1 to TopMetal1
+over each bank, so the top crosses a bank only on TopMetal2.
+
+==============  =====================================  ============================================
+Area            Extent (um)                            Contents
+==============  =====================================  ============================================
+west margin     x 0 to 60.00                           trunks, cells only at the spine's height
+centre channel  x 1,458.72 to 1,498.56 (39.84 wide)    trunks, no cells beside the banks
+east margin     x 2,897.28 to 2,957.76                 trunks, cells only at the spine's height
+edge margins    y 0 to 11.34, 1,731.24 to 1,742.58     no cells
+==============  =====================================  ============================================
+
+Routing layers
+--------------
+
+Inside the block, signals use Metal2 to TopMetal1, and Metal1 serves pin access and the 0.44 um rails. The clock
+tree uses Metal3 to TopMetal1. TopMetal1 also carries the trunks and the spine's straps (5 um on a 75.6 um pitch).
+TopMetal2 carries power only. Its 57 horizontal straps, 10 um wide, alternate between the rails every 30 um, cross
+the whole die and join the trunks and the banks' TopMetal1 supply pins.
+
+The routing check of today's top run found no signal net above TopMetal1 and no supply net above TopMetal2. Its
+signal wire is 292,587 um on Metal2, 756,392 um on Metal3, 314,224 um on Metal4, 811,195 um on Metal5 and 19,456 um
+on TopMetal1 (the release run).
+
+No layer is left for the chip to route over the block, because TopMetal2, the only one the banks leave free, holds
+the block's straps. The LEF obstructs Metal1 to TopMetal2 over the whole outline, so the chip keeps its cells and
+wires outside and reaches the signal pins on Metal3 from the west and east.
+
+Supply taps
+-----------
+
+Each rail enters at six taps, the north and south ends of its three TopMetal1 trunks. The power grid script makes
+these the only supply pins, so the chip's grid must reach all twelve. Each tap is 2 um deep, at y 0 to 2 and
+1,740.58 to 1,742.58 um.
+
+=====  ===========================================  ===============
+Rail   Left edges of the west, centre and east tap  Widths (um)
+=====  ===========================================  ===============
+VDD    x 12.00, 1,466.72 and 2,909.76 um            16, 10 and 16
+VSS    x 32.00, 1,480.72 and 2,929.76 um            16, 10 and 16
+=====  ===========================================  ===============
+
+Today's top run stopped its power and ir checks because the bank's report was missing, so the currents rest on the
+last passing figures. The sustained workload drew 119.65 mW at the typical corner, each bank counted with the
+power of its run (power check of top_signoff_6 in ``runs/signoff_final.txt``). BIST of all 13 macros at once drew
+170.6 mW, cells and macros together (``drop-bist`` in ``runs/checks/checks.txt``).
+
+=================  ==========  ==========  ==================  ==============
+Load               Power (mW)  Per rail    Per tap, estimate   At 1.25 times
+=================  ==========  ==========  ==================  ==============
+workload           119.65      99.7 mA     16.6 mA             20.8 mA
+BIST, 13 macros    170.6       142.2 mA    23.7 mA             29.6 mA
+=================  ==========  ==========  ==================  ==============
+
+The current per rail is the power over 1.2 V, and the per-tap figure is an equal share of the six taps. It is an
+estimate. The centre taps feed two banks each and are likely to carry more. The release run replaces the share with
+the tap currents of the ir check's per-net current files.
+
+Both the ir check and the project's drop check treat the taps as ideal sources, so the chip's grid drop adds to the
+block's. The specification allows 2% per rail at 1.25 times the heavier load. The block's budgets take 1.6% (1.1% at
+the top and 0.5% in a bank) and leave the chip 0.4% (4.8 mV). The block measured 0.873% under BIST
+(``runs/checks/checks.txt``), so the chip's grid must stay under 1.13% (13.5 mV) in any case.
+
+Clocks
+------
+
+The three clocks are asynchronous to each other. The constraints take each as an ideal edge at its pin with no source
+latency, 0.22 ns setup and 0.05 ns hold uncertainty and a 5% derate, so the jitter of the chip's clocks must fit in
+that uncertainty.
+
+=========  =========================================  ===========  ===========  ==============
+Clock      Source at the chip                         Slow (ns)    Fast (ns)    Skew (ns)
+=========  =========================================  ===========  ===========  ==============
+``clk``    core clock, 137.5 MHz                      2.029        0.871        0.218, 0.096
+``pclk``   APB clock, 50 MHz                          0.638        0.267        0.011, 0.009
+``tck``    JTAG clock, 20 MHz                         0.946        0.392        0.006, 0.009
+=========  =========================================  ===========  ===========  ==============
+
+The insertion is the mean arrival at the port registers and the skew is theirs at slow and fast, from the clocks
+check of today's top run (the release run). ``scripts/checks/clock_root.tcl`` gives the late arrival at each top
+register on ``clk`` as 2.104 to 2.383 ns (mean 2.173) at slow and 0.891 to 1.027 ns (mean 0.943) at fast, with the
+bank registers at about 2.14 and 0.93 ns. The Liberty views carry the insertion as clock tree path arcs (``clk`` 1.80
+and 2.14 ns at slow, 0.77 and 0.94 ns at fast, at a sharp input edge) for the chip's tree builder.
+
+- The port budgets count from the mean arrival at the port registers. The chip's registers on the host and
+  destage ports must be clocked then, 2.03 ns after the edge at the ``clk`` pin at slow and 0.87 ns at fast, or the
+  difference comes out of the budget.
+- The specification allows 0.7 ns of skew within a domain across the hierarchy. If the chip holds its ``clk``
+  registers to that limit, they must be clocked between 1.68 and 2.80 ns after the block's ``clk`` pin at slow, and
+  between 0.33 and 1.59 ns at fast.
+- In shift, ``clk`` and ``pclk`` run at 25 MHz from one tester clock and must arrive in phase at their pins. The
+  paths and lockup latches between the branches were timed that way, with the 1.4 ns difference of insertion inside.
+
+Resets
+------
+
+Every reset is active low, asserts asynchronously and is released through a synchronizer of its domain
+(``trst_n`` by the TAP). A functional release needs no timing to a clock. In test mode ``rst_n`` and ``presetn``
+reach every flop straight from the pin, so the tester holds each reset steady for a period before a clock edge. The
+constraints bound each reset pin by one core period (7.2727 ns) and give it no port budget.
+
+==============  ==========================  ==========================================================================
+Reset           Minimum low time            Clears
+==============  ==========================  ==========================================================================
+``rst_n``       4 ``clk`` cycles, 29.1 ns   queues, banks, counters, BIST state, ``clk`` side of each crossing
+``presetn``     4 ``pclk`` cycles, 80 ns    register file, ``pclk`` side of each crossing
+``trst_n``      2 ``tck`` cycles, 100 ns    TAP, to Test-Logic-Reset with IDCODE and ``test_mode`` low
+==============  ==========================  ==========================================================================
+
+A reset of one domain leaves the others running. ``cmd_ready``, ``res_valid`` and ``dst_valid`` stay low through
+``rst_n`` and the 256-cycle status sweep after it, and ``apb_ready`` is low during ``presetn``. ``test_mode`` is a
+register of the TAP, so the chip must assert ``trst_n`` at power-up, or give five ``tck`` cycles with ``tms`` high.
+Without it the block can start with its reset synchronizers bypassed and every clock gate open.
+
+Port budgets and loads
+----------------------
+
+The block was closed with the budgets below (``constraints/emap_top/ports.sdc``). Each is the share of the path
+outside the block, counted from the mean port register clock, and each minimum is 0. The inputs are driven by
+``sg13g2_buf_4`` in the constraints. The Liberty views leave that driver out, so the chip times them with its drivers.
+
+=====================================  =====  ==============================  =====
+Ports                                  Clock  Input and output budget         Load
+=====================================  =====  ==============================  =====
+``cmd_*``, ``res_*``                   clk    2.9 ns                          10 fF
+``dst_*``                              clk    3.6 ns                          20 fF
+``apb_*``                              pclk   9 ns                            10 fF
+``tms``, ``tdi``, ``tdo``              tck    20 ns, 40% of the period        10 fF
+``scan_*``                             clk    40% of the mode's period        10 fF
+=====================================  =====  ==============================  =====
+
+Shift keeps the host, destage and APB budgets, and its scan pins get 16 ns of the 40 ns period. ``tdo`` is launched
+on the falling edge of ``tck``. The layout bounds ``scan_en`` to 16 ns from its pin, and the tester changes it only
+between shift and capture.
+
+Test pins
+---------
+
+The scan pins and ``scan_en`` go straight to chip test pins that the tester drives and strobes. The 16 chains hold
+1,118 or 1,119 flops each, with 35 lockup latches in today's chain description. The TAP pins go to the chip's JTAG
+pins or into a chip TAP chain. The production test note gives the procedures.
+
+- ``scan_en`` selects the scan input of every flop even outside test mode, so the chip must hold it low in
+  functional operation and while the TAP is in use.
+- ``test_mode`` is not a pin. It rises with the SCAN_MODE instruction and stays high while ``tck`` is stopped in
+  Run-Test/Idle.
+- The instruction register is 4 bits long, and IDCODE reads 0x1E3A0001 with a manufacturer field of 0.
+- ``tdo`` has no output enable and reads 0 outside Shift-IR and Shift-DR, so a chip that shares its TDO pin must
+  make the enable. The block has no boundary-scan register.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views of both levels and then runs the hand-off checks, which read all views back and
+write the scan chain description (``make handoff-chains``) into ``build/handoff/``. The top's views are under
+``build/emap_top/`` and the bank's under ``build/emap_bank/``.
+
+=============  ===================================================================  ===========================
+View           Files                                                                Corners
+=============  ===================================================================  ===========================
+layout         ``final.gds``, bank GDS, kit cells and SRAMs merged in
+abstract       ``emap_top.lef``
+netlist        ``emap_top.v``, with ``emap_bank.v``
+timing         ``emap_top_slow.lib``, ``emap_top_typ.lib``, ``emap_top_fast.lib``   slow, typical, fast
+parasitics     ``emap_top_slow.spef``, ``emap_top_fast.spef``                       slow (max RC), fast (min RC)
+constraints    ``func.sdc``, ``shift.sdc``, ``capture.sdc``, ``bist.sdc``,           every corner
+               ``tap.sdc`` under ``constraints/emap_top/``, and ``emap_top.sdc``
+scan chains    ``build/handoff/emap_top_scan_chains.txt``                           today's routed netlists
+=============  ===================================================================  ===========================
+
+The corners are 1.08 V and 125 C (slow), 1.20 V and 25 C (typical) and 1.32 V and -40 C (fast), and the fast corner
+takes the SRAM timing from the kit's -55 C views. There is no typical SPEF. The mode files read the sign-off
+command's SDC procedures (``at_mean_arrival`` in ``ports.sdc``), so they need that installation, while the layout's
+``emap_top.sdc`` names its reference registers directly.
+
+What the views leave unchecked
+------------------------------
+
+- The SRAM macros are black boxes in DRC and LVS at both levels, and so is the bank at the top.
+- The top's DRC runs without the kit's extra rules (``[decks] extra_rules = false`` in ``signoff/emap_top.toml``).
+- Metal density was not checked and the GDS holds no fill. Fill added over the block changes parasitics that the
+  SPEF does not hold.
+- The Liberty area is not the LEF footprint (4,555,536.7 against 5,154,133.4 um2 in ``build/handoff/readback.txt``).
+  Floorplanning uses the LEF.
+- The top's antenna check relies on the antenna values in the bank's abstract.
+- The three resets have a setup arc and no hold arc in the Liberty views, and the 39 unread inputs have no arc.
+- Today's read-back fails on two nets (``net5548``, ``net620``) that have no D_NET in either SPEF, because their
+  drivers ``rebuffer5548`` and ``rebuffer620`` drive no load.
+- Today's top run stopped its power, ir, DRC and LVS checks on the missing bank report, so the power figures above
+  are from top_signoff_6 until the release run.
+- No electromigration limit was checked on the taps or trunks, and the power of BIST one bank at a time and of
+  scan shift was not measured.
