@@ -97,11 +97,12 @@ The bank's budgets are not in the specification. We derive them from the top flo
 registered on both sides and the boundary wire runs from a top register in the spine to a bank register near the
 bank's south edge.
 
-The placed bank is 1,361 x 684 um. The router and the result arbiter sit in the middle of the spine, so the longest
-boundary wire runs along the whole bank edge and across half the spine, about 1,361 + 120 um, or 1.5 mm. At the slow
+The released bank has a core of 1,391.04 x 695.52 um in a die of 1,398.72 x 703.08 um, and the spine is 313.74 um
+high. The router and the result arbiter sit in the middle of the spine, so the longest boundary wire runs along the
+whole bank edge and across half the spine, about 1,399 + 157 um, or 1.55 mm. At the slow
 corner a ``sg13g2_dfrbpq_1`` has a clock-to-output time of 0.29 ns, and a ``sg13g2_buf_4`` that drives 300 um of
 Metal3 or Metal4 (52 fF) takes 0.23 ns, with about 0.02 ns more in the wire itself. A buffered wire therefore costs
-about 0.82 ns/mm, and 1.5 mm with the 5% derate about 1.3 ns. Port registers lie within 0.3 ns of the mean arrival at
+about 0.82 ns/mm, and 1.55 mm with the 5% derate about 1.33 ns, which we round to 1.3 ns as before. Port registers lie within 0.3 ns of the mean arrival at
 each level, and we allow that much between the two levels' means.
 
 .. list-table::
@@ -136,7 +137,9 @@ spine.
 The scan rows are the tightest. They carry data only in shift, at 40 ns, but the other modes time them at the core
 period, so the chain's first and last flops of each segment must lie within about 1.3 mm of the bank's scan pins.
 ``scan_out`` of the banks furthest from the east edge needs 5.6 ns outside against the 5.45 ns given, and is left to
-the top's flat timing.
+the top's flat timing. The flat sessions of ``make checks`` write these paths to ``*.scan_out.rpt`` for each mode
+and corner. Their slack on the layouts with the clock and reset pins in the middle of the bank edge has not been
+recorded yet, so the budget stays as derived above.
 
 Crossings and asynchronous inputs
 ---------------------------------

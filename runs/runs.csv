@@ -29,3 +29,7 @@ bank_signoff_7,emap_bank,signoff,0.464,0.000,0.080,,0,373510,,,990,SIGNOFF PASS;
 top_signoff_6,emap_top,signoff,0.250,0.000,0.071,,0,431600,,,656,SIGNOFF PASS; mutants 27 of 30 and 20 of 20
 bank_release_1,emap_bank,release,0.464,0.000,0.080,,0,373510,,,620,SIGNOFF PASS with --release (extra DRC rules left out above 10,000 cells)
 top_release_1,emap_top,release,0.250,0.000,0.071,,0,431600,,,823,SIGNOFF PASS with --release
+bank_closure_before,emap_bank,signoff,0.464,0.000,0.080,,0,373510,,,,signoff --only timing on the a5740c4 layout rebuilt at aa8f4ee; clk port skew 0.048 ns
+top_closure_before,emap_top,signoff,0.250,0.000,0.071,,0,431602,23749,,,signoff --only timing on the a5740c4 layout rebuilt at aa8f4ee; clk port skew 0.160 ns; 1328 block diodes
+bank_closure_1,emap_bank,signoff,0.409,0.000,0.103,,0,371328,20263,51.3,,clock and reset pins in the middle of the south edge; timing and logic layout decks pass; no whole run
+top_closure_1,emap_top,signoff,0.557,0.000,0.103,,0,424909,22387,39.3,,root gates and trunk at the spine centre; 12 diodes; 18 checks pass; power ir drc lvs need the bank's whole report
