@@ -33,3 +33,4 @@ bank_closure_before,emap_bank,signoff,0.464,0.000,0.080,,0,373510,,,,signoff --o
 top_closure_before,emap_top,signoff,0.250,0.000,0.071,,0,431602,23749,,,signoff --only timing on the a5740c4 layout rebuilt at aa8f4ee; clk port skew 0.160 ns; 1328 block diodes
 bank_closure_1,emap_bank,signoff,0.409,0.000,0.103,,0,371328,20263,51.3,,clock and reset pins in the middle of the south edge; timing and logic layout decks pass; no whole run
 top_closure_1,emap_top,signoff,0.557,0.000,0.103,,0,424909,22387,39.3,,root gates and trunk at the spine centre; 12 diodes; 18 checks pass; power ir drc lvs need the bank's whole report
+bank_release_2,emap_bank,release,0.409,0.000,0.103,,0,371330,,,1450,make signoff from a fresh clone of 16afbf0: 28 checks pass; record fails on power_mw (stale signoff.csv)

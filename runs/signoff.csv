@@ -5,19 +5,19 @@ emap_bank,bench_load_end_ns,39990
 emap_bank,bench_load_start_ns,2175
 emap_bank,bench_lookup_latency_cycles,8
 emap_bank,bench_spread_accept_pct,100
-emap_bank,cell_area_um2,373511
-emap_bank,core_area_um2,967496
-emap_bank,die_area_um2,983412
+emap_bank,cell_area_um2,3.7133e+05
+emap_bank,core_area_um2,9.675e+05
+emap_bank,die_area_um2,9.8341e+05
 emap_bank,excepted_endpoints,3632
 emap_bank,exceptions,12
-emap_bank,hold_slack_ns,0.080444
-emap_bank,max_delays_ns,3.63635
+emap_bank,hold_slack_ns,0.10274
+emap_bank,max_delays_ns,3.6364
 emap_bank,period_ns,7.2727
-emap_bank,power_mw,22.3145
-emap_bank,setup_slack_ns,0.464133
+emap_bank,power_mw,21.628
+emap_bank,setup_slack_ns,0.40894
 emap_bank,synth_cells,16470
 emap_bank,timed_endpoints,33693
-emap_bank,wire_length_um,1.25401e+06
+emap_bank,wire_length_um,1.2545e+06
 emap_top,bench_idle_end_ns,55196
 emap_top,bench_idle_start_ns,44288
 emap_top,bench_load_end_ns,39990
