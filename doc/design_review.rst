@@ -94,7 +94,8 @@ of the top-level testbench (``+test=NAME``) or checks of the sign-off configurat
      - A command reserves its worst case (three) in its own bank's buffer of 12. Credits come back with the result
        (the unused part) and as records enter the top queue. Two places belong to the hand and are never counted by
        the router.
-     - message model; ``victim``
+     - message model; ``victim``, with the hand's two records behind ten command records in a full bank buffer
+       (``CNT_EVICT`` grows by exactly two while the destage port is stalled)
    * - S2
      - CLEAN of a range marks a newer, undestaged extent in that range clean, and the hand later drops its data.
      - serious
@@ -118,4 +119,5 @@ of the top-level testbench (``+test=NAME``) or checks of the sign-off configurat
      - serious
      - Each command publishes at a fixed edge (LOOKUP, PIN, UNPIN, CLEAN and the hand at E6, MAP and TRIM at E7),
        and a younger command waits only if the older one would publish after its E4 edge.
-     - pipeline model; ``workload`` hot-bucket phase
+     - pipeline model; ``workload`` hot-bucket phase; ``victim``: a MAP, TRIM or LOOKUP of the bucket that the hand
+       is about to visit, at every cycle offset across the visit (the interlock between a command and the hand)

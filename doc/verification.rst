@@ -14,7 +14,10 @@ zero, and the evictor cases judge each evicted record by the eviction rules agai
 Runs
 ----
 
-Every run ends with ``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog. Together they take about 2.6 s in Verilator.
+Every run ends with ``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog. The sign-off takes at most twelve runs and
+all twelve are in use, so the hand races and the reset cases below joined the ``victim`` and ``resets`` runs. One
+after another the runs took 5.0 s in the Verilator build of the bank sign-off, of which ``victim`` took 0.9 s and
+``resets`` 1.3 s.
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +38,10 @@ Every run ends with ``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog. Togethe
        wait of a LOOKUP behind an older command of its own bucket and of another bucket, and the queue depth
    * - ``victim``
      - ``dst_ready`` low until the queue fills, RETRY while a dirty record waits (R3), per-bank victim credits (R1),
-       hand records and command records interleaved while ``vic_ready`` toggles, and LOOKUPs that chase the hand
+       hand records and command records interleaved while ``vic_ready`` toggles, LOOKUPs that chase the hand, a MAP,
+       TRIM or LOOKUP of the bucket that the hand is about to visit at every cycle offset across the visit, and the
+       hand's two records behind ten command records in a full bank buffer, then mixed with command records while
+       ``dst_ready`` toggles
    * - ``gates``
      - each bank idle, then one LOOKUP at full latency; wake-up by a watermark or enable write (R4); every bank's
        clock stops once its traffic drains and runs again for a command
@@ -43,7 +49,10 @@ Every run ends with ``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog. Togethe
      - watermark, parking after a lap without progress, disabled hand, reference bits
    * - ``resets``
      - each reset alone in mid-traffic at its minimum length with an access in the first cycle after it, all resets
-       together, each reset in each cycle of an APB transfer, ``rst_n`` during a core-register read
+       together, each reset in each cycle of an APB transfer, ``rst_n`` during a core-register read, each reset and
+       all three from a random state (traffic with stalls, running hands, a waiting or running BIST), each reset
+       during a BIST, and ``trst_n`` and ``rst_n`` in each cycle of the transfer of a TAP start and of the MBIST
+       status
    * - ``bist``
      - BIST of good macros over the TAP and over APB in both schedules, a start while records wait and while a hand
        evicts, a faulty macro of each type named exactly, and a mask change during a run
@@ -51,6 +60,49 @@ Every run ends with ``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog. Togethe
      - IDCODE, BYPASS, SCAN_MODE entry and exit, pause states, resets from the pins in test mode
    * - ``apb``
      - reset values, wait states of the core registers, errors, counters after traffic
+
+Racing the hand
+---------------
+
+The specification leaves the hand's cycles free, so the race cases take its position from its records. In bank 3,
+with no other traffic, a pinned marker extent lies 16 buckets before a target in the direction the hand turns, which
+the order of three evictions in neighbouring buckets gives first. The marker is unpinned, and its eviction record
+on ``dst_`` starts the trial. The command to the target follows that record by a swept number of cycles:
+
+- a LOOKUP of a clean, unreferenced target hits when it reaches the bank first and misses when the hand evicts the
+  target first. After a hit no eviction record of the target may follow within 256 cycles;
+- a MAP or TRIM of a dirty target is followed two cycles later by a LOOKUP of the target, which must return the
+  command's outcome. The hand never evicts a dirty extent, so the reference model is exact whatever the order.
+
+Coarse LOOKUP trials, 8 cycles apart, find the offset at which the outcome turns from hit to miss. The fine sweep
+then runs 16 offsets around it for each of the three commands, and must itself contain hits and misses, so a sweep
+that missed the visit fails. In the ``victim`` run of this commit the outcome turns 56 cycles after the marker's
+record.
+
+The full-buffer case fills the victim queue and bank 3's skid buffer, then gives the bank ten command records (ten
+MAPs of one record each, three of which the skid buffer takes, and a split of both ways that sends three). The
+hand then finds 64 neighbouring buckets of two clean, unreferenced extents each. ``CNT_EVICT`` counts evictions
+before their records leave, and must grow by exactly two while ``vic_ready`` is low. After the release the hand must
+evict exactly the four extents that the watermark asks for.
+
+Resets across a TAP start
+-------------------------
+
+A TAP start of the ``victim`` macro alone is scanned in, and ``trst_n`` (in each half ``tck`` cycle from two cycles
+before the edge into Update-DR to two after) or ``rst_n`` (once a ``tck`` cycle before that edge, then in each ``clk``
+cycle from just before it until the start has been taken) cuts across its transfer. The checks are:
+
+- the first scan after ``trst_n`` reads IDCODE, and ``BIST_DONE`` then holds the victim bit, from this start or an
+  earlier one. A start that lost its mask would have cleared it;
+- ``trst_n`` before the edge into Update-DR starts nothing;
+- the first core reads after ``rst_n`` give zero, the first command after the sweep sees an empty table, and a BIST
+  then runs at most once: never again after a start whose ``cmd_ready`` fell before the reset, and always after a
+  reset that ended before Update-DR.
+
+In the ``resets`` run of this commit, ``trst_n`` up to 53 ns after the edge into Update-DR lost the start and later
+ones let it run. ``rst_n`` starting from 1 to 11 ``clk`` cycles after that edge lost it, and from 12 cycles on the
+start had been taken before the reset. The same run also cuts ``rst_n`` and ``trst_n`` across the capture of the
+MBIST status while a BIST runs.
 
 SRAM models
 -----------
@@ -70,7 +122,8 @@ Mutants
 -------
 
 The sign-off mutant check draws 30 mutants over all the logic and 20 more in control logic at each level. The
-figures below come from the mutant runs of the sign-off at the commit that added the SRAM models.
+figures below come from the sign-off's bench, coverage and mutant checks on the bench of this commit, run alone
+at each level. Both levels reach 100% of lines and branches.
 
 .. list-table::
    :header-rows: 1
@@ -80,10 +133,14 @@ figures below come from the mutant runs of the sign-off at the commit that added
      - Control logic (bar 14 of 20)
    * - ``emap_bank``
      - 28 of 30
-     - 15 of 20
+     - 17 of 20
    * - ``emap_top``
-     - 27 of 30
+     - 27 of 30 (one more proved equivalent)
      - 20 of 20
+
+On the bench before this commit the same draw left the bank at 28 of 30 and 14 of 20. The three mutants of the
+hand's bookkeeping are now caught by the ``victim`` run: the inverted bucket interlock by the MAP and TRIM races,
+and the hand term of the pending flag and the hand flag of a popped victim entry by the full-buffer case.
 
 The surviving mutants follow. Each cause below is reasoned from the RTL and the bench, and none of them is proved.
 
@@ -93,11 +150,15 @@ The surviving mutants follow. Each cause below is reasoned from the RTL and the 
   are stable around both edges, so the macro takes the same values.
 - bank, the BIST mask register loaded in every cycle. The top holds ``bist_mask`` steady for the whole run, so the
   mutant is equivalent in the engine. A bank used on its own would show it.
-- bank, three parts of the hand's bookkeeping (the hand term of the pending flag, the hand's bucket interlock and the
-  hand flag of a popped victim entry). The race and chase cases in the ``victim`` run did not expose them.
+- bank, the split unit's left-remnant flag set for every command with a left overlap, not only for MAP and TRIM.
+  Every use of the placement result is gated by the split opcode again, so no port shows it.
 - bank, the idle output ignoring one pipeline stage. A monitor at the bank's own ports caught it in a trial run, but
   the top's three-cycle idle filter hides it at the engine's ports, and the sign-off bench may not reach inside the
   design.
-- top, a flag write in the victim buffer that changes no value the buffer later reads, the hand term of the bank's
-  idle output (the credits keep the gate open while the hand works), and the unreset first stage of the TAP start
-  synchronizer (hidden by the three-cycle start filter).
+- top, bank 3's victim buffer writing the hand flag of a pushed record one place off (bit 0 of the place index
+  stuck at 1). The full-buffer case, which puts hand records in the last two places, did not expose it, and its
+  cause is not yet found.
+- top, bank 3's idle output reduced to its hand term. The top holds the gate open while any result or victim credit
+  is out, which covers every command and record.
+- top, the unreset first stage of the TAP start synchronizer. The start is lost in the first three cycles after
+  ``rst_n`` anyway, and the ``resets`` run's sweep of ``rst_n`` across a TAP start did not expose it.
