@@ -24,16 +24,16 @@ emap_top,bench_load_end_ns,39990
 emap_top,bench_load_start_ns,2175
 emap_top,bench_lookup_latency_cycles,8
 emap_top,bench_spread_accept_pct,100
-emap_top,cell_area_um2,431602
-emap_top,core_area_um2,5.10775e+06
-emap_top,die_area_um2,5.15413e+06
-emap_top,excepted_endpoints,9692
+emap_top,cell_area_um2,4.2491e+05
+emap_top,core_area_um2,5.1078e+06
+emap_top,die_area_um2,5.1541e+06
+emap_top,excepted_endpoints,9668
 emap_top,exceptions,23
-emap_top,hold_slack_ns,0.070664
-emap_top,max_delays_ns,10.9091
+emap_top,hold_slack_ns,0.10302
+emap_top,max_delays_ns,10.909
 emap_top,period_ns,7.2727
-emap_top,power_mw,119.65
-emap_top,setup_slack_ns,0.249767
-emap_top,synth_cells,17222
-emap_top,timed_endpoints,48898
-emap_top,wire_length_um,2.13913e+06
+emap_top,power_mw,117.03
+emap_top,setup_slack_ns,0.55735
+emap_top,synth_cells,17243
+emap_top,timed_endpoints,48891
+emap_top,wire_length_um,2.1939e+06
