@@ -20,13 +20,13 @@ FLAT_CORNERS := slow fast
 CHECK_THREADS := 4
 
 .PHONY: checks checks-bad check-timing-flat check-skew check-hold-area check-chains check-outline check-power-idle \
-	check-drop flat-sessions drop-load drop-bist
+	check-drop check-taps flat-sessions drop-load drop-bist
 
 check_pnr = $(subst -threads $(THREADS),-threads $(CHECK_THREADS),$(PNR_CMD))
 
 checks:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k --no-print-directory check-timing-flat check-skew check-hold-area \
-	    check-chains check-outline check-power-idle check-drop
+	    check-chains check-outline check-power-idle check-drop check-taps
 
 # FLAT TIMING AND SKEW
 # One session for each mode and corner, on both levels' netlists with the banks' parasitics under their instances.
@@ -155,6 +155,13 @@ check-drop:
 	-$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory drop-load drop-bist
 	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/drop.py --results $(DROP) --out $(CHECKS)/drop.txt
 
+# CURRENT OF EACH SUPPLY TAP
+# From the segment currents of the top's drop sessions, against the layer's current density.
+TAP_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+
+check-taps: check-drop
+	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/taps.py --results $(DROP) --lef $(TAP_LEF) --out $(CHECKS)/taps.txt
+
 # BAD CASES
 # Every check must fail on its bad case for the reason the case was made for. The activity, power and drop sessions
 # are covered by their judges alone, on results written by hand.
@@ -168,6 +175,7 @@ OUTLINE_JUDGE := $(CHECK_PYTHON) $(CHECK_SCRIPTS)/outline.py
 OUTLINE_CASE := $(OUTLINE_JUDGE) --bank $(CASES)/outline_bank.def --top $(CASES)/outline_top.def --lef $(CASES)/emap_bank.lef
 POWER_JUDGE := $(CHECK_PYTHON) $(CHECK_SCRIPTS)/power_idle.py
 DROP_JUDGE := $(CHECK_PYTHON) $(CHECK_SCRIPTS)/drop.py
+TAP_JUDGE := $(CHECK_PYTHON) $(CHECK_SCRIPTS)/taps.py --loads load --lef $(CASES)/tech_taps.lef
 # $(1) name, $(2) expected words, $(3) command
 bad_case = ! $(3) > $(BAD)/$(1).txt 2>&1 && grep -q '$(2)' $(BAD)/$(1).txt && echo "$(1): fails as it must";
 
@@ -181,3 +189,6 @@ checks-bad:
 	@$(call bad_case,missing,cannot run: no layout,$(OUTLINE_JUDGE) --bank $(CASES)/absent.def --top $(CASES)/outline_top.def)
 	@$(call bad_case,power_idle,is 32.8% of full load,$(POWER_JUDGE) --load $(CASES)/power_load.txt --idle $(CASES)/power_idle.txt)
 	@$(call bad_case,drop,FAIL static drop 2.198% of the supply,$(DROP_JUDGE) --results $(CASES)/drop)
+	@$(call bad_case,taps_sum,the taps do not carry the load,$(TAP_JUDGE) --results $(CASES)/taps_sum)
+	@$(call bad_case,taps_limit,FAIL worst tap 312.50 mA,$(TAP_JUDGE) --results $(CASES)/taps_limit)
+	@$(call bad_case,taps_missing,cannot run: no drop result,$(TAP_JUDGE) --results $(CASES)/absent)

@@ -40,23 +40,18 @@ if {$level eq "emap_top"} {
 }
 
 # SOURCES
-# The top is fed at the ends of the three TopMetal1 trunks of each rail. A bank is fed where the top's TopMetal2
+# The top is fed over its supply pins, the ends of the three TopMetal1 trunks of each rail. A bank is fed where the top's TopMetal2
 # straps cross its TopMetal1 supply pins, every strap pitch along each pin.
-proc trunk_taps {net} {
-    set block [ord::get_db_block]
-    set die [$block getDieArea]
+proc tap_pins {net} {
+    # The top's supply pins are its taps: the ends of the TopMetal1 trunks, as the power grid script makes them.
     set taps {}
-    set seen {}
-    foreach swire [$net getSWires] {
-        foreach box [$swire getWires] {
-            if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal1"} continue
-            if {[$box getDY] < 0.9 * [$die dy] || [$box getDX] > [$box getDY]} continue
-            set x [expr {([$box xMin] + [$box xMax]) / 2}]
-            if {[dict exists $seen $x]} continue
-            dict set seen $x 1
-            set size [expr {[$box getDX] / 1000.0}]
-            lappend taps [list [expr {$x / 1000.0}] [expr {([$box yMin] + [$box getDX] / 2) / 1000.0}] $size]
-            lappend taps [list [expr {$x / 1000.0}] [expr {([$box yMax] - [$box getDX] / 2) / 1000.0}] $size]
+    foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                if {[[$box getTechLayer] getName] ne "TopMetal1"} { error "[$net getName] has a pin off TopMetal1" }
+                lappend taps [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}] \
+                    [expr {[$box xMax] / 1000.0}] [expr {[$box yMax] / 1000.0}]]
+            }
         }
     }
     return $taps
@@ -94,21 +89,28 @@ if {[info exists banks_power]} { puts $result [format "power banks %.6e" [tcl::m
 foreach {name role} {VDD power VSS ground} {
     set net [[ord::get_db_block] findNet $name]
     if {$net eq "NULL"} { error "no supply net $name" }
+    set volts [expr {$role eq "power" ? $::env(CHECK_SUPPLY) : 0.0}]
+    set stem [file join [file dirname $::env(CHECK_OUT)] [file rootname [file tail $::env(CHECK_OUT)]]_$name]
+    set voltages $stem.csv
+    set_pdnsim_net_voltage -net $name -voltage $volts
     if {$level eq "emap_top"} {
-        set sources [trunk_taps $net]
-        if {[llength $sources] != 6} { error "$name has [llength $sources] taps at the trunk ends, not six" }
+        # The solver feeds the net over its pins, which are the six taps. It also writes the current of every grid
+        # segment, from which taps.py takes the current of each tap.
+        set sources [tap_pins $net]
+        if {[llength $sources] != 6} { error "$name has [llength $sources] TopMetal1 pin shapes, not six taps" }
+        set file [open $stem.taps w]
+        foreach source $sources { puts $file [join [concat TopMetal1 $source] " "] }
+        close $file
+        analyze_power_grid -net $name -voltage_file $voltages -enable_em -em_outfile $stem.current.csv
     } else {
+        # A bank is fed where the top's straps cross its pins.
         set sources [pin_feeds $net $::env(CHECK_FEED_PITCH)]
         if {![llength $sources]} { error "$name has no TopMetal1 supply pin" }
+        set file [open $stem.vsrc w]
+        foreach source $sources { puts $file [join [concat $source $volts] ", "] }
+        close $file
+        analyze_power_grid -net $name -vsrc $stem.vsrc -voltage_file $voltages
     }
-    set volts [expr {$role eq "power" ? $::env(CHECK_SUPPLY) : 0.0}]
-    set vsrc [file join [file dirname $::env(CHECK_OUT)] [file rootname [file tail $::env(CHECK_OUT)]]_$name.vsrc]
-    set file [open $vsrc w]
-    foreach source $sources { puts $file [join [concat $source $volts] ", "] }
-    close $file
-    set_pdnsim_net_voltage -net $name -voltage $volts
-    set voltages [file rootname $vsrc].csv
-    analyze_power_grid -net $name -vsrc $vsrc -voltage_file $voltages
 
     # Worst drop from the voltage at every instance pin of the rail.
     set file [open $voltages]
