@@ -254,7 +254,7 @@ ci:
 	signoff run signoff/emap_top.toml -j 4 --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_runs/ci_top
 	signoff run signoff/emap_bank.toml -j 4 --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_runs/ci_bank
 	$(MAKE) place-bank
-	$(MAKE) check-floorplan check-floorplan-case
+	$(MAKE) check-floorplan check-floorplan-case checks-bad
 	$(MAKE) equivalence-bank
 	$(MAKE) early-bank
 	$(MAKE) place-top
