@@ -43,6 +43,10 @@ line that the script cannot read is a failure, never a pass.
      - ``check-drop``
      - both final DEFs, simulated activity
      - 2% per rail, top and bank together
+   * - current of each supply tap
+     - ``check-taps``
+     - the top's drop sessions
+     - taps carry the loads' current; each tap under TopMetal1's current density times its width at 1.25 times the load
 
 Flat timing and skew
 --------------------
@@ -128,13 +132,24 @@ The drops of the two levels add, so each level is analysed on its own final DEF 
 rail. The drop of a static grid is linear in the current, so we analyse each load at its simulated power and scale
 the sum by 1.25. Both loads are analysed, and the larger sum counts, which covers the heavier of the two.
 
-- The top is fed at six taps per rail, at both ends of the rail's three TopMetal1 trunks. The trunks are found as the
-  rail's TopMetal1 shapes that span at least 90% of the die height, and a layout with other than six taps fails. Each
-  bank instance draws the power that the flat analysis gave it (``set_pdnsim_inst_power``).
+- The top is fed over its supply pins, which the power grid script makes at both ends of each of the rail's three
+  TopMetal1 trunks: six taps per rail. A rail with other than six pin shapes, or a pin off TopMetal1, fails. Each
+  bank instance draws the power that the flat analysis gave it (``set_pdnsim_inst_power``). Earlier the session gave
+  the solver source points at the trunk ends, which it tied to the nearest TopMetal2 node about 60 um inside the
+  block, so the trunk ends carried no current and the top's drop read about 1 to 2 mV low.
 - A bank is fed on its TopMetal1 supply pins every 60 um, where the top's TopMetal2 straps cross them. Each of the
   four bank instances is analysed with its own activity and the worst is taken.
 
 The supply is 1.2 V and the limit is 2% per rail, 24 mV for top and bank together at 1.25 times the load.
+
+Tap currents
+------------
+
+The top's sessions also write the current of every grid segment. ``scripts/checks/taps.py`` takes a tap's current
+as the sum over the TopMetal1 segments that leave the tap's pin shape. The taps of a rail must together carry what the
+top and its banks draw (power over supply) within 2%, so a tap the solver missed fails. At 1.25 times each load every
+tap must stay under the layer's average current density from the technology LEF (``DCCURRENTDENSITY``, 15 mA/um
+on TopMetal1) times the tap's width. The trunks behind the taps and the vias below them are not checked.
 
 Bad cases
 ---------
@@ -172,6 +187,15 @@ input was made for.
    * - static drop
      - drop results summing to 2.2% under BIST
      - 2.198%
+   * - tap currents
+     - segment currents whose VSS taps carry 6 mA of a 10 mA load
+     - the taps do not carry the load
+   * - tap currents
+     - taps of 250 mA each on a 10 um tap (limit 150 mA)
+     - worst tap 312.50 mA
+   * - tap currents
+     - no drop result
+     - cannot run
 
 The activity, power and drop sessions themselves have no bad case of their own. Their judges fail on a missing or
 cut-short result, on a simulation that did not pass and on activity that does not cover the design.
