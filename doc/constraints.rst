@@ -137,9 +137,23 @@ spine.
 The scan rows are the tightest. They carry data only in shift, at 40 ns, but the other modes time them at the core
 period, so the chain's first and last flops of each segment must lie within about 1.3 mm of the bank's scan pins.
 ``scan_out`` of the banks furthest from the east edge needs 5.6 ns outside against the 5.45 ns given, and is left to
-the top's flat timing. The flat sessions of ``make checks`` write these paths to ``*.scan_out.rpt`` for each mode
-and corner. Their slack on the layouts with the clock and reset pins in the middle of the bank edge has not been
-recorded yet, so the budget stays as derived above.
+the top's flat timing. The flat sessions of ``make checks`` write the worst path to any top ``scan_out`` pin, which
+runs through a bank's ``scan_out``, to ``*.scan_out.rpt`` for each mode and corner. In the release run
+(``runs/release_2.txt``) every such path starts in a bank's victim buffer (``u_victim.entry[0][54]``, the last
+flop of its segment) and meets its bound with room:
+
+=========================  ===================  ===================  ==========================================
+Modes                      Slow                 Fast                 Worst path
+=========================  ===================  ===================  ==========================================
+func, capture, bist, tap   1.173 ns             2.844 ns             ``u_bank2`` to ``scan_out[8]`` (slow),
+                                                                     ``u_bank0`` to ``scan_out[0]`` (fast)
+shift                      20.809 ns            22.480 ns            the same flops, at the 40 ns shift period
+=========================  ===================  ===================  ==========================================
+
+At the slow corner the path reaches the top pin 2.71 ns after its flop's clock edge, and 1.99 ns of that lie
+outside the bank (two inverters and two buffers across the spine to the east edge). With the top's 40% pin budget
+(2.91 ns) the bank's ``scan_out`` sees 4.90 ns outside against the 5.45 ns given, so the budget holds on the
+released outline and stays as derived above.
 
 Crossings and asynchronous inputs
 ---------------------------------

@@ -5,8 +5,8 @@ Integration notes
 the ``victim`` SRAM, the host, destage and APB logic, the TAP and the test controller, with one supply pair
 (``VDD``, ``VSS``) and no pads. The chip team places it from the views of ``make handoff``.
 
-The figures come from today's layouts in ``build/`` and from the reports named beside them. Where a source reads
-"the release run", the value shown is today's and is re-stamped from the reports of the release run.
+The figures come from the release run of release 1.0 (commit 342c66d, ``runs/release_2.txt``), whose whole
+sign-off runs are bank_release_3 and top_release_3, and from the reports named beside them.
 
 Outline
 -------
@@ -37,7 +37,7 @@ between y 724.42 and 1,018.16 um, 10 um inside the bank rows, and packs each gro
 Metal3 track). The order inside that band comes from the pin placer and can change with a layout, so the position
 of each bit is taken from the LEF of the release. Buses start with bit 0 at the south end, except ``apb_addr``.
 
-.. list-table:: Signal pins, y in um (emap_top.lef, the release run)
+.. list-table:: Signal pins, y in um (emap_top.lef of release 1.0)
    :header-rows: 1
 
    * - Edge
@@ -86,9 +86,9 @@ tree uses Metal3 to TopMetal1. TopMetal1 also carries the trunks and the spine's
 TopMetal2 carries power only. Its 57 horizontal straps, 10 um wide, alternate between the rails every 30 um, cross
 the whole die and join the trunks and the banks' TopMetal1 supply pins.
 
-The routing check of today's top run found no signal net above TopMetal1 and no supply net above TopMetal2. Its
+The routing check of top_release_3 found no signal net above TopMetal1 and no supply net above TopMetal2. Its
 signal wire is 292,587 um on Metal2, 756,392 um on Metal3, 314,224 um on Metal4, 811,195 um on Metal5 and 19,456 um
-on TopMetal1 (the release run).
+on TopMetal1.
 
 No layer is left for the chip to route over the block, because TopMetal2, the only one the banks leave free, holds
 the block's straps. The LEF obstructs Metal1 to TopMetal2 over the whole outline, so the chip keeps its cells and
@@ -108,26 +108,50 @@ VDD    x 12.00, 1,466.72 and 2,909.76 um            16, 10 and 16
 VSS    x 32.00, 1,480.72 and 2,929.76 um            16, 10 and 16
 =====  ===========================================  ===============
 
-Today's top run stopped its power and ir checks because the bank's report was missing, so the currents rest on the
-last passing figures. The sustained workload drew 119.65 mW at the typical corner, each bank counted with the
-power of its run (power check of top_signoff_6 in ``runs/signoff_final.txt``). BIST of all 13 macros at once drew
-170.6 mW, cells and macros together (``drop-bist`` in ``runs/checks/checks.txt``).
+The tap currents below come from the project's drop sessions (``make checks``, ``check-taps``), which feed each
+rail over its six tap pins and give each bank the power of the flat analysis. Under the sustained workload the top
+and its banks drew 113.0 mW at the typical corner, and under BIST of all 13 macros at once 167.0 mW. The sign-off
+power check, with each bank at the power of its own run, gives 117.03 mW for the workload, and its ir check puts 12.6
+to 21.3 mA on the VDD taps.
 
-=================  ==========  ==========  ==================  ==============
-Load               Power (mW)  Per rail    Per tap, estimate   At 1.25 times
-=================  ==========  ==========  ==================  ==============
-workload           119.65      99.7 mA     16.6 mA             20.8 mA
-BIST, 13 macros    170.6       142.2 mA    23.7 mA             29.6 mA
-=================  ==========  ==========  ==================  ==============
+.. list-table:: Current per tap, mA (``runs/checks/checks.txt``, release 1.0)
+   :header-rows: 1
 
-The current per rail is the power over 1.2 V, and the per-tap figure is an equal share of the six taps. It is an
-estimate. The centre taps feed two banks each and are likely to carry more. The release run replaces the share with
-the tap currents of the ir check's per-net current files.
+   * - Tap
+     - VDD, workload
+     - VDD, BIST
+     - VSS, workload
+     - VSS, BIST
+   * - west, south and north
+     - 14.8, 16.2
+     - 21.7, 23.2
+     - 15.7, 15.9
+     - 22.7, 23.0
+   * - centre, south and north
+     - 14.7, 16.7
+     - 22.0, 24.4
+     - 16.1, 17.0
+     - 23.9, 25.2
+   * - east, south and north
+     - 15.2, 16.6
+     - 23.1, 24.8
+     - 14.7, 14.8
+     - 22.1, 22.3
+   * - all six
+     - 94.2
+     - 139.2
+     - 94.1
+     - 139.2
+
+At 1.25 times the BIST load the worst tap carries 31.5 mA (VSS, centre north). TopMetal1 allows 15 mA/um on average
+(``DCCURRENTDENSITY`` in the kit's technology LEF), which is 150 mA for a centre tap and 240 mA for an outer one. The
+north taps carry a little more than the south ones because the ``victim`` SRAM and the spine's logic stand north of
+the middle.
 
 Both the ir check and the project's drop check treat the taps as ideal sources, so the chip's grid drop adds to the
 block's. The specification allows 2% per rail at 1.25 times the heavier load. The block's budgets take 1.6% (1.1% at
-the top and 0.5% in a bank) and leave the chip 0.4% (4.8 mV). The block measured 0.873% under BIST
-(``runs/checks/checks.txt``), so the chip's grid must stay under 1.13% (13.5 mV) in any case.
+the top and 0.5% in a bank) and leave the chip 0.4% (4.8 mV). The block measured 0.974% under BIST (``runs/checks/checks.txt``, release 1.0), so the
+chip's grid must stay under 1.03% (12.3 mV) at 1.25 times the load in any case.
 
 Clocks
 ------
@@ -145,7 +169,7 @@ Clock      Source at the chip                         Slow (ns)    Fast (ns)    
 =========  =========================================  ===========  ===========  ==============
 
 The insertion is the mean arrival at the port registers and the skew is theirs at slow and fast, from the clocks
-check of today's top run (the release run). ``scripts/checks/clock_root.tcl`` gives the late arrival at each top
+check of top_release_3. ``scripts/checks/clock_root.tcl`` gives the late arrival at each top
 register on ``clk`` as 2.104 to 2.383 ns (mean 2.173) at slow and 0.891 to 1.027 ns (mean 0.943) at fast, with the
 bank registers at about 2.14 and 0.93 ns. The Liberty views carry the insertion as clock tree path arcs (``clk`` 1.80
 and 2.14 ns at slow, 0.77 and 0.94 ns at fast, at a sharp input edge) for the chip's tree builder.
@@ -205,7 +229,7 @@ Test pins
 ---------
 
 The scan pins and ``scan_en`` go straight to chip test pins that the tester drives and strobes. The 16 chains hold
-1,118 or 1,119 flops each, with 35 lockup latches in today's chain description. The TAP pins go to the chip's JTAG
+1,118 or 1,119 flops each, with 35 lockup latches in the chain description of release 1.0. The TAP pins go to the chip's JTAG
 pins or into a chip TAP chain. The production test note gives the procedures.
 
 - ``scan_en`` selects the scan input of every flop even outside test mode, so the chip must hold it low in
@@ -233,7 +257,7 @@ timing         ``emap_top_slow.lib``, ``emap_top_typ.lib``, ``emap_top_fast.lib`
 parasitics     ``emap_top_slow.spef``, ``emap_top_fast.spef``                       slow (max RC), fast (min RC)
 constraints    ``func.sdc``, ``shift.sdc``, ``capture.sdc``, ``bist.sdc``,           every corner
                ``tap.sdc`` under ``constraints/emap_top/``, and ``emap_top.sdc``
-scan chains    ``build/handoff/emap_top_scan_chains.txt``                           today's routed netlists
+scan chains    ``build/handoff/emap_top_scan_chains.txt``                           the routed netlists      
 =============  ===================================================================  ===========================
 
 The corners are 1.08 V and 125 C (slow), 1.20 V and 25 C (typical) and 1.32 V and -40 C (fast), and the fast corner
@@ -252,9 +276,5 @@ What the views leave unchecked
   Floorplanning uses the LEF.
 - The top's antenna check relies on the antenna values in the bank's abstract.
 - The three resets have a setup arc and no hold arc in the Liberty views, and the 39 unread inputs have no arc.
-- Today's read-back fails on two nets (``net5548``, ``net620``) that have no D_NET in either SPEF, because their
-  drivers ``rebuffer5548`` and ``rebuffer620`` drive no load.
-- Today's top run stopped its power, ir, DRC and LVS checks on the missing bank report, so the power figures above
-  are from top_signoff_6 until the release run.
-- No electromigration limit was checked on the taps or trunks, and the power of BIST one bank at a time and of
-  scan shift was not measured.
+- Current density is checked at the taps only, against TopMetal1's average limit. The trunks, straps and vias
+  behind them are not checked, and the power of BIST one bank at a time and of scan shift was not measured.

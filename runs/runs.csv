@@ -34,3 +34,6 @@ top_closure_before,emap_top,signoff,0.250,0.000,0.071,,0,431602,23749,,,signoff 
 bank_closure_1,emap_bank,signoff,0.409,0.000,0.103,,0,371328,20263,51.3,,clock and reset pins in the middle of the south edge; timing and logic layout decks pass; no whole run
 top_closure_1,emap_top,signoff,0.557,0.000,0.103,,0,424909,22387,39.3,,root gates and trunk at the spine centre; 12 diodes; 18 checks pass; power ir drc lvs need the bank's whole report
 bank_release_2,emap_bank,release,0.409,0.000,0.103,,0,371330,,,1450,make signoff from a fresh clone of 16afbf0: 28 checks pass; record fails on power_mw (stale signoff.csv)
+top_release_2,emap_top,release,0.557,0.000,0.103,,0,424909,22387,,5768,make signoff from a fresh clone of 16afbf0: 28 checks pass; levels and record fail on stale signoff.csv rows; checks and sims pass
+bank_release_3,emap_bank,release,0.409,0.000,0.103,,0,371328,20263,51.3,1684,release 1.0: make signoff from a fresh clone of 342c66d: SIGNOFF PASS 29 checks
+top_release_3,emap_top,release,0.557,0.000,0.103,,0,424909,22387,,1160,release 1.0: make signoff from a fresh clone of 342c66d: SIGNOFF PASS 30 checks; make checks and 18 sims pass; 4354 s in all
