@@ -16,8 +16,8 @@ Runs
 
 Every run ends with ``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog. The sign-off takes at most twelve runs and
 all twelve are in use, so the hand races and the reset cases below joined the ``victim`` and ``resets`` runs. One
-after another the runs took 5.0 s in the Verilator build of the bank sign-off, of which ``victim`` took 0.9 s and
-``resets`` 1.3 s.
+after another the runs took 4.5 s in the Verilator build of the top sign-off's bench check on this commit, of which
+``victim`` took 0.8 s and ``resets`` 1.0 s.
 
 .. list-table::
    :header-rows: 1
@@ -97,12 +97,69 @@ cycle from just before it until the start has been taken) cuts across its transf
 - ``trst_n`` before the edge into Update-DR starts nothing;
 - the first core reads after ``rst_n`` give zero, the first command after the sweep sees an empty table, and a BIST
   then runs at most once: never again after a start whose ``cmd_ready`` fell before the reset, and always after a
-  reset that ended before Update-DR.
+  reset that ended before Update-DR;
+- ``trst_n`` long after a TAP start has run, while the TAP's start toggle is still set, starts nothing. An APB start
+  with an empty mask clears ``BIST_DONE`` first, so that a second run of the old mask would show on ``cmd_ready``,
+  ``BIST_STATUS``, ``BIST_DONE`` and the first MBIST capture.
 
 In the ``resets`` run of this commit, ``trst_n`` up to 53 ns after the edge into Update-DR lost the start and later
-ones let it run. ``rst_n`` starting from 1 to 11 ``clk`` cycles after that edge lost it, and from 12 cycles on the
+ones let it run. ``rst_n`` starting from 1 to 12 ``clk`` cycles after that edge lost it, and from 13 cycles on the
 start had been taken before the reset. The same run also cuts ``rst_n`` and ``trst_n`` across the capture of the
 MBIST status while a BIST runs.
+
+Reset faults in the TAP start transfer
+--------------------------------------
+
+These checks had never been seen failing, so we probed them with small reset faults in the transfer, put one at a
+time into copies of the RTL that do not land, and ran the top's ``resets`` run on each. Every fault was switched on by a plusarg in
+one Verilator build of the copy, so all of them ran on the same bench, once without and once with the late
+``trst_n`` case above, which was added for the fourth fault.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Caught
+     - First message, or why no port shows it
+   * - ``rst_n`` does not clear the start synchronizer on the ``clk`` side (both stages, with the mask and schedule)
+     - no
+     - Both stages take the TAP's value within two edges after the reset, and the request is held off for the first
+       three edges, so the request logic never sees the stale value
+   * - ``rst_n`` does not clear the three-edge settle counter
+     - yes
+     - ``a TAP start taken before rst_n, 21 cycles into it, ran again after it``
+   * - ``rst_n`` does not clear the last toggle seen on the ``clk`` side
+     - no
+     - The synchronizer is cleared, so the last toggle seen reads zero after the first edge, before the settle counter
+       lets a request through
+   * - ``trst_n`` does not clear the TAP's mask and schedule
+     - only with the late ``trst_n`` case
+     - ``cmd_ready low 0 cycles after a trst_n that followed a finished TAP start``, then ``BIST_STATUS`` reads 1
+   * - ``trst_n`` does not clear the TAP's start toggle
+     - no
+     - The mask is cleared with it, so any toggle that the reset causes or fails to cause is ignored
+   * - ``trst_n`` clears neither the start toggle nor the mask
+     - no
+     - A start cut by ``trst_n`` 53 ns after the edge into Update-DR ran, where the real RTL lost it. The
+       specification allows either outcome in that window
+   * - ``trst_n`` does not clear the status synchronizer into ``tck``
+     - no
+     - After ``trst_n`` the instruction is IDCODE, and reaching an MBIST capture takes more than two ``tck`` edges,
+       by which time the synchronizer holds the status again
+   * - ``rst_n`` does not clear the ``clk``-side done and fail bits
+     - yes
+     - ``BIST_DONE after rst_n from a random state: register 01c reads 00001000``, and the first core read of every
+       ``rst_n`` case across a TAP start
+
+Without the late ``trst_n`` case the bench missed the uncleared mask. In every earlier ``trst_n`` of the run the
+TAP's toggle was clear or a BIST was running, so the stale request that the fault leaves behind was always ignored.
+The interface specification says that a TAP reset returns the mask and the start request to zero together, so the
+case now pulses ``trst_n`` with the engine idle and the toggle set.
+
+Of the five misses, four change no value that a port can show, for the reasons given in the table. The fifth, a TAP
+whose ``trst_n`` clears neither the toggle nor the mask, only lets a start through where the real RTL loses it. The
+specification does not say whether a start that ``trst_n`` cuts during its transfer runs or is lost, so the bench
+cannot catch that fault, and we list it as a weakness.
 
 SRAM models
 -----------
@@ -122,8 +179,9 @@ Mutants
 -------
 
 The sign-off mutant check draws 30 mutants over all the logic and 20 more in control logic at each level. The
-figures below come from the sign-off's bench, coverage and mutant checks on the bench of this commit, run alone
-at each level. Both levels reach 100% of lines and branches.
+figures below come from the sign-off's bench, coverage and mutant checks, run alone at each level. The top's row is
+from the bench of this commit. The bank's row is from the bench before the late ``trst_n`` case, which changed only
+the ``resets`` run, and the bank draw was not repeated. Both levels reach 100% of lines and branches.
 
 .. list-table::
    :header-rows: 1
@@ -142,7 +200,8 @@ On the bench before this commit the same draw left the bank at 28 of 30 and 14 o
 hand's bookkeeping are now caught by the ``victim`` run: the inverted bucket interlock by the MAP and TRIM races,
 and the hand term of the pending flag and the hand flag of a popped victim entry by the full-buffer case.
 
-The surviving mutants follow. Each cause below is reasoned from the RTL and the bench, and none of them is proved.
+The surviving mutants follow. Each cause below is reasoned from the RTL and the bench. The sixth was also checked
+by a proof on a scratch copy, which is described with it and is not kept in the repository.
 
 - bank, the second stage of the reset synchronizer without its reset. The bank then enters reset one clock edge
   later, and every reset in the bench lasts several running clock cycles, so no port shows it.
@@ -156,9 +215,17 @@ The surviving mutants follow. Each cause below is reasoned from the RTL and the 
   the top's three-cycle idle filter hides it at the engine's ports, and the sign-off bench may not reach inside the
   design.
 - top, bank 3's victim buffer writing the hand flag of a pushed record one place off (bit 0 of the place index
-  stuck at 1). The full-buffer case, which puts hand records in the last two places, did not expose it, and its
-  cause is not yet found.
+  stuck at 1). The mutated compare is the one that puts the third record of a push into place 11. It now also
+  fires when the third record lands in place 10, and then writes that record's hand flag into place 11 as well.
+  Only a MAP or TRIM split pushes three records at once, and their flag is 0, because a hand visit pushes two
+  records at most. Place 11 then lies above the new count of 11, and every flag above the count is already clear,
+  because a push sets flags only below the new count and a pop clears the top place. The credits keep the buffer
+  within its 12 places. The mutant therefore never changes a register, and no traffic can show it at a port. A
+  k-induction proof (SymbiYosys) of that invariant on a scratch copy of ``emap_bank_victim``, with the 12-place
+  bound and the two-record hand push as assumptions, passed, and failed once the hand-push assumption was dropped.
+  The proof is not kept in the repository.
 - top, bank 3's idle output reduced to its hand term. The top holds the gate open while any result or victim credit
   is out, which covers every command and record.
-- top, the unreset first stage of the TAP start synchronizer. The start is lost in the first three cycles after
-  ``rst_n`` anyway, and the ``resets`` run's sweep of ``rst_n`` across a TAP start did not expose it.
+- top, the unreset first stage of the TAP start synchronizer. The stage takes the TAP's value at the first edge
+  after ``rst_n``, and the settle counter holds requests off for three edges, so no port shows it. The reset probe
+  above found the same with both stages unreset.
