@@ -113,7 +113,7 @@ Chain ``k`` runs from ``scan_in[k]`` through a segment of top flops, then throug
 ``k div 4``, and leaves at ``scan_out[k]``. The four segments of a bank are the same in every bank copy. The chains
 are ordered by placement, so their order changes with each layout. The order of every flop is given by the chain
 description file (below), which ``make handoff-chains`` writes from the routed netlists. The figures in this section
-come from that file for the layouts of commit aa8f4ee.
+come from that file for the layouts of release 1.0 (commit 342c66d).
 
 .. list-table:: Chain lengths
    :header-rows: 1
@@ -171,7 +171,7 @@ branch for another, and is clocked by the branch that it leaves. It holds the la
 rising edge, so a late edge on the next branch cannot take the new value. The latches add no shift cycle. Each is
 named ``chainK_lockupN`` and follows the first ``N`` flops of the top segment of chain ``K``, so ``N`` equal to the
 segment length marks the latch at the end of the segment. The banks have one clock branch each and need none inside.
-The layouts have 34:
+The layouts of release 1.0 have 35:
 
 .. list-table:: Lockup latches
    :header-rows: 1
@@ -180,19 +180,16 @@ The layouts have 34:
      - Chains
      - Count
    * - end of the top segment, ahead of the bank (bank boundary), leaving ``clk``
-     - all but 5
-     - 15
-   * - end of the top segment, ahead of the bank, leaving the gated clock of the command and victim queues
-     - 5
-     - 1
-   * - leaving the gated clock of the command and victim queues for ``clk``
-     - all but 5
-     - 15
-   * - leaving ``pclk`` (register file) for the gated clock of the command and victim queues
+     - all
+     - 16
+   * - leaving a gated branch of ``clk`` (command queue, result buffer, victim queue or skid buffers) for ``clk``
+     - all
+     - 16
+   * - leaving ``pclk`` (register file) for the gated branch of the victim queue
      - 13, 14, 15
      - 3
 
-Of the 34 latches, 31 are clocked from ``clk`` and 3 from ``pclk``. The ``tck`` domain is not scanned, and no chain
+Of the 35 latches, 32 are clocked from ``clk`` and 3 from ``pclk``. The ``tck`` domain is not scanned, and no chain
 ends on the first stage of a synchronizer. ``scan_en`` is a chip pin that reaches the scan enable of every scan flop
 in both levels through a buffer tree.
 
@@ -327,7 +324,7 @@ after the other (bank 0 to 3, then ``victim``) to lower the peak test power. Whe
 tests. A bank whose status macro was tested ends with an empty table, but after a BIST of a way macro alone the
 bank's table is undefined and ``rst_n`` must be pulsed.
 
-.. list-table:: BIST time in ``clk`` cycles, all 13 macros (``make sims`` on the layouts of commit aa8f4ee)
+.. list-table:: BIST time in ``clk`` cycles, all 13 macros (``make sims`` in the release run of release 1.0)
    :header-rows: 1
 
    * - Schedule
@@ -335,19 +332,19 @@ bank's table is undefined and ``rst_n`` must be pulsed.
      - Measured from the start access to ``cmd_ready`` high
    * - 0, all at once
      - 5,120
-     - 5,144 to 5,145 from the TAP, 5,149 to 5,161 from APB (37.4 to 37.5 us)
+     - 5,144 from the TAP, 5,147 to 5,149 from APB (37.4 us)
    * - 1, one bank at a time
      - 23,040 (4 x 5,120 + 2,560)
-     - 23,109 to 23,121 from APB (168 us)
+     - 23,107 to 23,109 from APB (168 us)
 
 The extra cycles are the crossing of the start request into ``clk``, the wait for an idle engine and the quiet
 cycles around ``BIST_EN``. A start from APB also passes the settings handshake of the register file.
 
-BIST of all 13 macros at once (schedule 0) is the peak test load that has been measured. It draws 170.6 mW at the
-typical corner, cells and macros together, against 116.5 mW for the host workload, and its static drop is 0.873% of
-the supply at 1.25 times that load (drop check over 2,400 cycles of March C-, ``runs/checks/checks.txt``, runs
-bank_signoff_7 and top_signoff_6). Schedule 1 runs one engine at a time and scan shift runs every flop at 25 MHz with
-every root gate open. Neither load has been measured.
+BIST of all 13 macros at once (schedule 0) is the peak test load that has been measured. It draws 167.0 mW at the
+typical corner, cells and macros together, against 113.0 mW for the host workload in the same analysis, and its
+static drop is 0.974% of the supply at 1.25 times that load (drop check over 2,400 cycles of March C-,
+``runs/checks/checks.txt``, release 1.0). The worst supply tap then carries 31.5 mA. Schedule 1 runs one engine at a
+time and scan shift runs every flop at 25 MHz with every root gate open. Neither load has been measured.
 
 .. list-table:: Result registers
    :header-rows: 1
@@ -424,7 +421,9 @@ start state (``make sims``, or ``sim-scan``, ``sim-bist`` and ``sim-xcheck`` alo
 and, for scan and BIST, with the delays of the extracted parasitics at the slow corner (late delays) and at the fast
 corner (early delays). The delays of both levels are written together, with every bank expanded from its own
 netlist and parasitics. In a timed run a timing violation at a cell makes its state unknown, and any violation at a
-cell after the check has begun fails the run. Results and logs go to ``build/sims``.
+cell after the check has begun fails the run. At the slow corner each run of release 1.0 logged 1,044 violations in the first
+5.45 ns of simulated time, at the first clock edge while the netlist settles from its unknown start, and none
+after that. Results and logs go to ``build/sims``.
 
 - **Scan shift** enters test mode through the TAP as in the procedure above, checks IDCODE, and shifts a random
   stream of 1,375 bits (the longest chain plus 256) through all 16 chains. It measures each chain's length as the
@@ -438,7 +437,7 @@ cell after the check has begun fails the run. Results and logs go to ``build/sim
   ``res_valid``, ``dst_valid``, ``apb_ready``, ``apb_slverr`` and ``tdo`` on every edge of their clocks through the
   status sweep, an APB read, an IDCODE read and one LOOKUP. No sample may be unknown.
 
-.. list-table:: Results on the final netlists of commit aa8f4ee (``make sims``)
+.. list-table:: Results on the final netlists of release 1.0 (``make sims`` in the release run)
    :header-rows: 1
 
    * - Check
@@ -547,24 +546,24 @@ time in a linked copy of the views (``tests/cases/handoff/readback.json``): a re
 renamed Liberty pin at one corner, a GDS label taken out, a D_NET taken out, an SDC line that names no port, and a
 missing timing view. Each must fail with its own message.
 
-.. list-table:: Hand-off checks on the layouts of commit aa8f4ee
+.. list-table:: Hand-off checks in the release run of release 1.0
    :header-rows: 1
 
    * - Target
      - Result
    * - ``handoff-chains``
-     - PASS, 16 chains of 1,118 to 1,119 flops and 34 lockup latches agree with the flow's chain reports (4 s)
+     - PASS, 16 chains of 1,118 to 1,119 flops and 35 lockup latches agree with the flow's chain reports
    * - ``handoff-chains-case``
-     - PASS, the reordered and the broken chain both fail (22 s)
+     - PASS, the reordered and the broken chain both fail
    * - ``handoff-readback``
-     - FAIL at the top: three nets (``net627``, ``net640``, ``net647``) have no D_NET in either SPEF, and the timer
-       finds their drivers ``rebuffer627``, ``rebuffer640`` and ``rebuffer647`` unannotated. These buffers drive no
-       load, so the extractor has no wire to write. Every other view of both levels reads back without a mismatch
-       (48 s).
+     - PASS, every view of both levels reads back without a mismatch (20 s)
    * - ``handoff-readback-cases``
-     - PASS, 7 of 7 spoiled views caught (45 s)
+     - PASS, 7 of 7 spoiled views caught
 
-The read-back also reports what it does not judge. The area in each level's Liberty is not its LEF footprint (928,663
-um2 against 983,412 um2 for the bank, 4,555,443 um2 against 5,154,133 um2 for the top). ``rst_n`` and ``test_mode`` of
+An earlier layout failed the read-back at the top on three repair buffers that drove no load, so their nets had no
+D_NET in either SPEF. The flow now removes such buffers at global routing and after each ECO round.
+
+The read-back also reports what it does not judge. The area in each level's Liberty is not its LEF footprint (928,670
+um2 against 983,412 um2 for the bank, 4,555,537 um2 against 5,154,133 um2 for the top). ``rst_n`` and ``test_mode`` of
 the bank, and ``rst_n``, ``presetn`` and ``trst_n`` of the top, have a setup arc and no hold arc, and the 39 unread
 inputs of the top have no arc at all.
