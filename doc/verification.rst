@@ -16,7 +16,7 @@ Runs
 
 Every run ends with ``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog. The sign-off takes at most twelve runs and
 all twelve are in use, so the hand races and the reset cases below joined the ``victim`` and ``resets`` runs. One
-after another the runs took 4.5 s in the Verilator build of the top sign-off's bench check on this commit, of which
+after another the runs took 4.5 s in the Verilator build of the top sign-off's bench check of commit 89ac853, of which
 ``victim`` took 0.8 s and ``resets`` 1.0 s.
 
 .. list-table::
@@ -76,7 +76,7 @@ on ``dst_`` starts the trial. The command to the target follows that record by a
 
 Coarse LOOKUP trials, 8 cycles apart, find the offset at which the outcome turns from hit to miss. The fine sweep
 then runs 16 offsets around it for each of the three commands, and must itself contain hits and misses, so a sweep
-that missed the visit fails. In the ``victim`` run of this commit the outcome turns 56 cycles after the marker's
+that missed the visit fails. In the ``victim`` run of commit 89ac853 the outcome turns 56 cycles after the marker's
 record.
 
 The full-buffer case fills the victim queue and bank 3's skid buffer, then gives the bank ten command records (ten
@@ -102,7 +102,7 @@ cycle from just before it until the start has been taken) cuts across its transf
   with an empty mask clears ``BIST_DONE`` first, so that a second run of the old mask would show on ``cmd_ready``,
   ``BIST_STATUS``, ``BIST_DONE`` and the first MBIST capture.
 
-In the ``resets`` run of this commit, ``trst_n`` up to 53 ns after the edge into Update-DR lost the start and later
+In the ``resets`` run of commit 89ac853, ``trst_n`` up to 53 ns after the edge into Update-DR lost the start and later
 ones let it run. ``rst_n`` starting from 1 to 12 ``clk`` cycles after that edge lost it, and from 13 cycles on the
 start had been taken before the reset. The same run also cuts ``rst_n`` and ``trst_n`` across the capture of the
 MBIST status while a BIST runs.
@@ -179,9 +179,9 @@ Mutants
 -------
 
 The sign-off mutant check draws 30 mutants over all the logic and 20 more in control logic at each level. The
-figures below come from the sign-off's bench, coverage and mutant checks, run alone at each level. The top's row is
-from the bench of this commit. The bank's row is from the bench before the late ``trst_n`` case, which changed only
-the ``resets`` run, and the bank draw was not repeated. Both levels reach 100% of lines and branches.
+figures below come from the sign-off's bench, coverage and mutant checks, run alone at each level. Both rows come
+from the bench with the late ``trst_n`` case (commit 89ac853); the bank draw left the same five survivors as on the
+bench before it. Both levels reach 100% of lines and branches.
 
 .. list-table::
    :header-rows: 1
@@ -196,7 +196,7 @@ the ``resets`` run, and the bank draw was not repeated. Both levels reach 100% o
      - 27 of 30 (one more proved equivalent)
      - 20 of 20
 
-On the bench before this commit the same draw left the bank at 28 of 30 and 14 of 20. The three mutants of the
+On the bench before the hand races (commit 3c2ed37) the same draw left the bank at 28 of 30 and 14 of 20. The three mutants of the
 hand's bookkeeping are now caught by the ``victim`` run: the inverted bucket interlock by the MAP and TRIM races,
 and the hand term of the pending flag and the hand flag of a popped victim entry by the full-buffer case.
 
