@@ -20,13 +20,13 @@ FLAT_CORNERS := slow fast
 CHECK_THREADS := 4
 
 .PHONY: checks checks-bad check-timing-flat check-skew check-hold-area check-chains check-outline check-power-idle \
-	check-drop check-taps flat-sessions drop-load drop-bist
+	check-drop check-taps check-pins flat-sessions drop-load drop-bist
 
 check_pnr = $(subst -threads $(THREADS),-threads $(CHECK_THREADS),$(PNR_CMD))
 
 checks:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k --no-print-directory check-timing-flat check-skew check-hold-area \
-	    check-chains check-outline check-power-idle check-drop check-taps
+	    check-chains check-outline check-power-idle check-drop check-taps check-pins
 
 # FLAT TIMING AND SKEW
 # One session for each mode and corner, on both levels' netlists with the banks' parasitics under their instances.
@@ -55,6 +55,14 @@ check-hold-area:
 
 check-chains:
 	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/chains.py $(BANK_FINAL_NETLIST) $(TOP_FINAL_NETLIST) --out $(CHECKS)/chains.txt
+
+# PIN MAP
+# The abstracts of the hand-off hold every signal pin at its place in the level's pin table.
+TOP_LEF ?= $(BUILD)/emap_top/emap_top.lef
+
+check-pins:
+	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/pins.py --level flow/pins/emap_bank.csv $(BANK_LEF) \
+	    --level flow/pins/emap_top.csv $(TOP_LEF) --out $(CHECKS)/pins.txt
 
 check-outline:
 	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/outline.py --bank $(BANK_FINAL_DEF) --top $(TOP_FINAL_DEF) --lef $(BANK_LEF) \
@@ -175,6 +183,7 @@ OUTLINE_JUDGE := $(CHECK_PYTHON) $(CHECK_SCRIPTS)/outline.py
 OUTLINE_CASE := $(OUTLINE_JUDGE) --bank $(CASES)/outline_bank.def --top $(CASES)/outline_top.def --lef $(CASES)/emap_bank.lef
 POWER_JUDGE := $(CHECK_PYTHON) $(CHECK_SCRIPTS)/power_idle.py
 DROP_JUDGE := $(CHECK_PYTHON) $(CHECK_SCRIPTS)/drop.py
+PINS_JUDGE := $(CHECK_PYTHON) $(CHECK_SCRIPTS)/pins.py
 TAP_JUDGE := $(CHECK_PYTHON) $(CHECK_SCRIPTS)/taps.py --loads load --lef $(CASES)/tech_taps.lef
 # $(1) name, $(2) expected words, $(3) command
 bad_case = ! $(3) > $(BAD)/$(1).txt 2>&1 && grep -q '$(2)' $(BAD)/$(1).txt && echo "$(1): fails as it must";
@@ -191,4 +200,5 @@ checks-bad:
 	@$(call bad_case,drop,FAIL static drop 2.198% of the supply,$(DROP_JUDGE) --results $(CASES)/drop)
 	@$(call bad_case,taps_sum,the taps do not carry the load,$(TAP_JUDGE) --results $(CASES)/taps_sum)
 	@$(call bad_case,taps_limit,FAIL worst tap 312.50 mA,$(TAP_JUDGE) --results $(CASES)/taps_limit)
+	@$(call bad_case,pins,FAIL 1 of 4 pins of pins_moved,$(PINS_JUDGE) --level $(CASES)/pins_table.csv $(CASES)/pins_moved.lef)
 	@$(call bad_case,taps_missing,cannot run: no drop result,$(TAP_JUDGE) --results $(CASES)/absent)

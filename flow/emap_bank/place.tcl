@@ -21,39 +21,10 @@ proc keep_meta_off_end {segment} {
     return [concat [lreplace $segment $i $i] [list $last]]
 }
 
-# FIRST PLACEMENT
-global_placement -skip_io -density $::flow(place_density)
-
-# SCAN STRIPS
-# Each segment takes a strip of the bank with an equal share of the flops, so its ports sit below the strip.
-set flops [lsort -integer -index 1 [flow::scan_flops]]
-set strips [cut_even $flops $::flow(scan_segments)]
-set core [[flow::block] getCoreArea]
-set west [flow::um [$core xMin]]
-for {set k 0} {$k < $::flow(scan_segments)} {incr k} {
-    set east [expr {$k == $::flow(scan_segments) - 1 ? [flow::um [$core xMax]] : [flow::um [lindex $strips $k end 1]]}]
-    set_io_pin_constraint -pin_names [list $::flow(scan_in)\[$k\] $::flow(scan_out)\[$k\]] \
-        -region bottom:[format %.2f $west]-[format %.2f $east]
-    set west $east
-}
-
-# CLOCK AND RESET PINS
-# The clock and the reset enter at the middle of the south edge, so that the clock tree and the reset tree spread
-# both ways from the centre of the bank. At the top the four pins of each then lie symmetric about the centre of
-# the spine, where the root gates and the core reset synchronizer stand.
-set die [[flow::block] getDieArea]
-set clock_x [expr {round([flow::um [$die dx]] / 2 / $::flow(site_width)) * $::flow(site_width)}]
-place_pin -pin_name clk -layer $::flow(pin_layer_vertical) -location [list $clock_x 0.36] -pin_size {0.2 0.72}
-place_pin -pin_name rst_n -layer $::flow(pin_layer_vertical) -location [list [expr {$clock_x + $::flow(reset_pin_offset)}] 0.36] \
-    -pin_size {0.2 0.72}
-
 # PINS
-# Every signal pin faces the spine on the south edge, grouped by interface.
-foreach prefix {req_ rsp_ vic_ evict_ stat_ bist_} {
-    set_io_pin_constraint -pin_names [flow::ports_with_prefix $prefix] -group
-}
-place_pins -hor_layers $::flow(pin_layer_horizontal) -ver_layers $::flow(pin_layer_vertical) \
-    -exclude left:* -exclude right:* -exclude top:* -corner_avoidance 20
+# Every signal pin faces the spine on the south edge, grouped by interface, with each segment's scan ports below its
+# strip of flops.
+flow::place_pin_table $::flow(pin_table)
 
 # PLACEMENT
 global_placement -timing_driven -density $::flow(place_density)

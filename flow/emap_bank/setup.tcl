@@ -17,10 +17,7 @@ set ::flow(site_width) 0.48
 # ROUTING
 set ::flow(signal_layers) Metal2-TopMetal1     ;# Metal1 stays for pin access and the rails
 set ::flow(clock_layers) Metal3-TopMetal1
-set ::flow(pin_layer_horizontal) Metal3
-set ::flow(pin_layer_vertical) Metal4
 set ::flow(pin_side) bottom
-set ::flow(reset_pin_offset) 9.6            ;# um east of the clock pin, twenty Metal4 tracks
 
 # POWER GRID
 set ::flow(rail_width) 0.44

@@ -6,11 +6,10 @@ proc read_bank_chains {path} {
     lmap {match length} [regexp -all -inline {"length": (\d+)} $text] { set length }
 }
 
-# FIRST PLACEMENT
-global_placement -skip_io -density $::flow(place_density)
-
 # PINS
 # Host ports on the west edge and the destage, APB, TAP and scan ports on the east edge, both within the spine.
+flow::place_pin_table $::flow(pin_table)
+
 set spine_bottom 0
 set spine_top 1e9
 foreach bank [flow::instances_of emap_bank] {
@@ -22,14 +21,6 @@ foreach bank [flow::instances_of emap_bank] {
     }
 }
 set die [[flow::block] getDieArea]
-set spine [format %.2f-%.2f [expr {$spine_bottom + 10}] [expr {$spine_top - 10}]]
-set_io_pin_constraint -pin_names [flow::ports_with_prefix $::flow(west_ports)] -region left:$spine
-set_io_pin_constraint -pin_names [flow::ports_with_prefix $::flow(east_ports)] -region right:$spine
-foreach prefix {cmd_data res_data dst_data apb_wdata apb_rdata apb_addr} {
-    set_io_pin_constraint -pin_names [flow::ports_with_prefix $prefix] -group
-}
-place_pins -hor_layers $::flow(pin_layer_horizontal) -ver_layers $::flow(pin_layer_vertical) \
-    -exclude top:* -exclude bottom:*
 
 # RESET ROOT
 # The core reset synchronizer and its test bypass stand at the centre of the spine, beside the root gates, so that

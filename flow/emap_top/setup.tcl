@@ -20,10 +20,6 @@ set ::flow(site_width) 0.48
 # ROUTING
 set ::flow(signal_layers) Metal2-TopMetal1     ;# Metal1 stays for pin access and the rails
 set ::flow(clock_layers) Metal3-TopMetal1
-set ::flow(pin_layer_horizontal) Metal3
-set ::flow(pin_layer_vertical) Metal4
-set ::flow(west_ports) {cmd_ res_ clk rst_n}
-set ::flow(east_ports) {dst_ apb_ pclk presetn tck tms tdi tdo trst_n scan_}
 
 # POWER GRID
 set ::flow(rail_width) 0.44

@@ -135,6 +135,27 @@ proc flow::ports_with_prefix {prefixes} {
     return [lsort -dictionary $names]
 }
 
+# Every signal pin from the level's pin table, at its place and fixed there. A port that the table leaves out, or a
+# row that names no port, stops the stage.
+proc flow::place_pin_table {path} {
+    set file [open $path]
+    set placed {}
+    foreach line [split [read $file] "\n"] {
+        if {$line eq "" || [string index $line 0] eq "#" || [string match pin,* $line]} continue
+        lassign [split $line ,] name edge layer x y width height
+        flow::require {[[flow::block] findBTerm $name] ne "NULL"} "pin table names no port $name"
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+        lappend placed $name
+    }
+    close $file
+    set missing {}
+    foreach name [flow::signal_ports] {
+        if {$name ni $placed} { lappend missing $name }
+    }
+    flow::require {[llength $missing] == 0} "ports missing from the pin table: $missing"
+    puts "pins: [llength $placed] placed from [file tail $path]"
+}
+
 proc flow::signal_ports {} {
     flow::ports_with_prefix {""}
 }

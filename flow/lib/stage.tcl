@@ -30,6 +30,7 @@ foreach {key variable} {
 file mkdir $::flow(reports)
 
 source [file join [file dirname $flow_lib] $::flow(top) setup.tcl]
+set ::flow(pin_table) [file join [file dirname $flow_lib] pins $::flow(top).csv]
 
 # Stages behind the tree repair and time at the slow and fast corners, with propagated clocks.
 if {![info exists ::env(FLOW_CORNERS)] && $::flow(stage) in $::flow(corner_stages)} {
