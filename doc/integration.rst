@@ -32,31 +32,43 @@ the top's logic and all signal pins.
 Pins
 ----
 
-All 353 signal pins are on Metal3, 0.72 um deep and 0.20 um wide. The layout keeps them on the west and east edges
-between y 724.42 and 1,018.16 um, 10 um inside the bank rows, and packs each group on a 0.84 um pitch (every second
-Metal3 track). The order inside that band comes from the pin placer and can change with a layout, so the position
-of each bit is taken from the LEF of the release. Buses start with bit 0 at the south end, except ``apb_addr``.
+All 353 signal pins are on Metal3, 0.72 um deep and 0.20 um wide, on the west and east edges between y 724.50 and
+1,017.66 um, 10 um inside the bank rows. They stand on a 0.84 um pitch (every second Metal3 track) in the bands of
+release 1.0. From release 1.1 on, every pin is placed from the pin table ``flow/pins/emap_top.csv``, so its place no
+longer depends on the layout. Each interface runs from south to north, controls first and then each bus from bit 0.
+``clk`` and ``rst_n`` keep the places they had in release 1.0. The table gives the centre of each pin, and
+``make checks`` holds the released abstract to it (``check-pins``).
 
-.. list-table:: Signal pins, y in um (emap_top.lef of release 1.0)
+.. list-table:: Signal pins of emap_top, centres in um (flow/pins/emap_top.csv)
    :header-rows: 1
 
    * - Edge
-     - Ports and y span
-     - Pins
-   * - west, x = 0
-     - ``res_data`` 724.50 to 777.42, ``cmd_valid`` and ``cmd_ready`` 778.26 and 779.10, ``clk`` 861.42,
-       ``res_valid`` 882.42, ``res_ready`` 900.06, ``cmd_data`` 900.90 to 980.70, ``rst_n`` 1,003.38
+     - Pins and y
+     - Count
+   * - west, x = 0.36
+     - ``res_valid`` 724.50, ``res_ready`` 725.34, ``res_data[0]`` to ``[63]`` 726.18 to 779.10, ``clk`` 861.42,
+       ``cmd_valid`` 882.42, ``cmd_ready`` 900.06, ``cmd_data[0]`` to ``[95]`` 900.90 to 980.70, ``rst_n`` 1,003.38
      - 166
-   * - east, x = 2,957.76
-     - ``apb_rdata`` 724.50 to 750.54, ``dst_data`` 751.38 to 804.30, ``apb_addr`` 805.14 to 814.38,
-       ``apb_wdata`` 815.22 to 841.26, ``dst_ready`` and ``dst_valid`` 847.98 and 848.82, APB controls with
-       ``presetn`` and ``pclk`` 856.38 to 861.42, ``scan_en`` 866.46, ``tck`` and ``trst_n`` 933.66 and 934.50,
-       ``tdi`` 968.10, ``tms`` and ``tdo`` 1,002.54 and 1,003.38
-     - 155
-   * - east, scan chains
-     - ``scan_out`` 5, 7, 10, 11 and 13 to 15 at 842.10 to 847.14, ``scan_in`` 8 to 15 at 849.66 to 855.54,
-       ``scan_in`` 0 to 7 at 1,004.22 to 1,010.10, the other ``scan_out`` at 1,010.94 to 1,017.66
-     - 32
+   * - east, x = 2,957.40
+     - ``dst_valid`` 724.50, ``dst_ready`` 725.34, ``dst_data[0]`` to ``[63]`` 726.18 to 779.10, ``pclk`` 779.94,
+       ``presetn`` 780.78, ``apb_sel``, ``apb_enable`` and ``apb_write`` 781.62 to 783.30, ``apb_addr[0]`` to
+       ``[11]`` 784.14 to 793.38, ``apb_wdata[0]`` to ``[31]`` 794.22 to 820.26, ``apb_ready`` 821.10,
+       ``apb_slverr`` 821.94, ``apb_rdata[0]`` to ``[31]`` 822.78 to 848.82
+     - 149
+   * - east, TAP and scan
+     - ``tck`` 849.66, ``trst_n`` 850.50, ``tms`` 851.34, ``tdi`` 852.18, ``tdo`` 853.02, ``scan_en`` 853.86,
+       then ``scan_in[k]`` and ``scan_out[k]`` in chain order: chains 0 to 3 at 854.70 to 860.58, ``scan_in[4]``
+       861.42, ``scan_out[4]`` 866.46, chain 5 at 933.66 and 934.50, ``scan_in[6]`` 968.10, ``scan_out[6]``
+       1,002.54, chains 7 to 15 at 1,003.38 to 1,017.66
+     - 38
+
+A change to either pin table is a change to the interface, and the README lists it with the release.
+
+The bank's 262 signal pins are placed the same way from ``flow/pins/emap_bank.csv``, on Metal4 on its south edge at
+a 0.96 um pitch, in the groups of release 1.0: the victim port, the response, BIST and eviction controls, the
+statistics, ``idle`` and the request port, each bus with bit 0 at its west end. ``clk``, ``rst_n``, ``scan_en``,
+``test_mode`` and each segment's ``scan_in`` and ``scan_out`` keep their release 1.0 places, below the strip of
+flops that the segment serves.
 
 The north and south edges carry the supply taps only. The LEF gives the antenna gate area of each input that
 reaches a gate and the diffusion area of each output, for the chip's antenna check.
