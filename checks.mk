@@ -26,7 +26,7 @@ check_pnr = $(subst -threads $(THREADS),-threads $(CHECK_THREADS),$(PNR_CMD))
 
 checks:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k --no-print-directory check-timing-flat check-skew check-hold-area \
-	    check-chains check-outline check-power-idle check-drop check-taps check-pins
+	    check-chains check-outline check-power-idle check-drop check-taps check-density check-pins
 
 # FLAT TIMING AND SKEW
 # One session for each mode and corner, on both levels' netlists with the banks' parasitics under their instances.
@@ -170,6 +170,17 @@ TAP_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
 check-taps: check-drop
 	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/taps.py --results $(DROP) --lef $(TAP_LEF) --out $(CHECKS)/taps.txt
 
+# CURRENT DENSITY OF THE SUPPLY GRIDS
+# Every segment and via array of both levels' grids in the drop sessions, against the kit's average current density
+# of its layer at 1.25 times each load.
+DENSITY_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+DENSITY_CASE = $(CHECK_PYTHON) $(CHECK_SCRIPTS)/density.py --loads load --banks 1 --lef $(CASES)/tech_density.lef \
+	--results $(CASES)/density
+
+.PHONY: check-density
+check-density: check-drop
+	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/density.py --results $(DROP) --lef $(DENSITY_LEF) --out $(CHECKS)/density.txt
+
 # BAD CASES
 # Every check must fail on its bad case for the reason the case was made for. The activity, power and drop sessions
 # are covered by their judges alone, on results written by hand.
@@ -202,3 +213,4 @@ checks-bad:
 	@$(call bad_case,taps_limit,FAIL worst tap 312.50 mA,$(TAP_JUDGE) --results $(CASES)/taps_limit)
 	@$(call bad_case,pins,FAIL 1 of 4 pins of pins_moved,$(PINS_JUDGE) --level $(CASES)/pins_table.csv $(CASES)/pins_moved.lef)
 	@$(call bad_case,taps_missing,cannot run: no drop result,$(TAP_JUDGE) --results $(CASES)/absent)
+	@$(call bad_case,density,FAIL worst segment at 142.0% of its limit (Metal1$(comma) emap_bank$(comma) load load)$(comma) worst via array at 117.2%,$(DENSITY_CASE))

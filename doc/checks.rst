@@ -47,6 +47,10 @@ line that the script cannot read is a failure, never a pass.
      - ``check-taps``
      - the top's drop sessions
      - taps carry the loads' current; each tap under TopMetal1's current density times its width at 1.25 times the load
+   * - current density of the supply grids
+     - ``check-density``
+     - the drop sessions of both levels
+     - every segment and via array under its layer's average current density at 1.25 times each load
 
 Flat timing and skew
 --------------------
@@ -145,11 +149,42 @@ The supply is 1.2 V and the limit is 2% per rail, 24 mV for top and bank togethe
 Tap currents
 ------------
 
-The top's sessions also write the current of every grid segment. ``scripts/checks/taps.py`` takes a tap's current
-as the sum over the TopMetal1 segments that leave the tap's pin shape. The taps of a rail must together carry what the
-top and its banks draw (power over supply) within 2%, so a tap the solver missed fails. At 1.25 times each load every
-tap must stay under the layer's average current density from the technology LEF (``DCCURRENTDENSITY``, 15 mA/um
-on TopMetal1) times the tap's width. The trunks behind the taps and the vias below them are not checked.
+The sessions of both levels also write the current of every grid segment (``emap_bank0_bist_VDD.current.csv``, for
+example), and the top's sessions list the tap pins (``emap_top_bist_VDD.taps``). ``scripts/checks/taps.py`` takes a
+tap's current as the sum over the TopMetal1 segments that leave the tap's pin shape. The taps of a rail must
+together carry what the top and its banks draw (power over supply) within 2%, so a tap the solver missed fails. At
+1.25 times each load every tap must stay under the layer's average current density from the technology LEF
+(``DCCURRENTDENSITY``, 15 mA/um on TopMetal1) times the tap's width. The trunks behind the taps and the vias below
+them are judged by the current density check.
+
+Current density
+---------------
+
+Each drop session also writes the geometry of each rail (``emap_bank0_bist_VDD.grid``): every special wire, the
+metal and the cuts of every via array, and the supply pins of the SRAMs and, at the top, of the banks.
+``scripts/checks/density.py`` reads it with the segment currents of the same session. A metal segment takes the
+width across its current of the widest shape that holds both of its ends, and a via piece is given to the nearest
+array of its layer pair. A segment may carry the layer's ``DCCURRENTDENSITY AVERAGE`` from the technology LEF times
+its width, and an array the sum of its pieces up to the cut layer's value times its cuts, because the kit gives the
+values of the cut layers per via (SG13G2 Process Specification, section 2.15). Every session of both levels (the top
+and the four banks, under the workload and under BIST) is judged at 1.25 times its load, so the heavier load is
+covered whichever it is at each level. The check prints the worst segment of each layer and the worst array of each
+cut layer, with place, load and rail, and what the solver's model holds at each level.
+
+A segment that no shape holds, a via piece farther than 10 um from every array of its layer pair, a layer without a
+limit or a missing or cut-short file fails the check.
+
+- The solver joins nodes that lie close together on a shape, so one via piece can stand for several cuts (a 12-cut
+  Via1 array of a rail shows as three pieces), and the nodes of a piece can lie off its array. The check counts the
+  pieces that lie off their array, those within 1 um of a second array, and the arrays left without a piece of their
+  own, which would mean that another array's piece carries their current.
+- The cuts of an array are taken to share its current evenly, and a segment to carry it evenly across its width.
+  Crowding at the edge of an array or a wide wire is not modelled.
+- The solver links each instance to all of its pin shapes through one node and does not write those links out. The
+  current along an SRAM's Metal4 pins, and at the top along a bank's TopMetal1 pins, follows that model, and the
+  grids inside the macros are not seen. The banks' own straps are judged in the bank sessions.
+- The currents are averages at the typical corner from zero-delay simulation. Peak and RMS currents and signal wires
+  are not checked, because the kit's LEF gives no limit for them.
 
 Bad cases
 ---------
@@ -196,6 +231,9 @@ input was made for.
    * - tap currents
      - no drop result
      - cannot run
+   * - current density
+     - a bank whose 0.44 um rail carries 0.5 mA and whose two-cut Via1 array carries 0.75 mA
+     - worst segment at 142.0%, worst via array at 117.2%
 
 The activity, power and drop sessions themselves have no bad case of their own. Their judges fail on a missing or
 cut-short result, on a simulation that did not pass and on activity that does not cover the design.

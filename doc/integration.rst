@@ -165,6 +165,248 @@ block's. The specification allows 2% per rail at 1.25 times the heavier load. Th
 the top and 0.5% in a bank) and leave the chip 0.4% (4.8 mV). The block measured 0.974% under BIST (``runs/checks/checks.txt``, release 1.0), so the
 chip's grid must stay under 1.03% (12.3 mV) at 1.25 times the load in any case.
 
+Current density
+---------------
+
+Every segment and via array of both levels' supply grids is held to the kit's average current limits at 1.25 times
+each load (``make check-density``). A metal segment may carry the layer's ``DCCURRENTDENSITY AVERAGE`` in the
+technology LEF times its width, and a via array the cut layer's value times its cuts, because the kit's SG13G2
+Process Specification (section 2.15) gives the via values per cut and rates all of them for 11 years at 105 C. The
+check judges the workload and BIST of all 13 macros in every drop session, the top and each bank. BIST is the
+heavier load at both levels (139.2 mA at the top with its banks and 28.6 mA in each bank, against 94.2 mA and at
+most 18.1 mA under the workload), but the worst rail of a bank comes under the workload, which loads its logic more.
+
+The figures come from the run of 2026-12-23 on release 1.0's layout (the sign-off exports of bank_release_3 and
+top_release_3). Bank places are in the bank's own coordinates, and currents are at 1.25 times the load.
+
+.. list-table:: Worst segment of each layer and worst via array of each cut layer
+   :header-rows: 1
+
+   * - Level
+     - Layer
+     - Part
+     - Place (um)
+     - Width or cuts
+     - Load, rail
+     - mA
+     - Limit mA
+     - Share
+   * - ``u_bank1``
+     - Metal1
+     - row rail beside a via stack
+     - 1,214.06 to 1,215.49, y 7.56
+     - 0.44 um
+     - workload, VDD
+     - 0.064
+     - 0.44
+     - 14.5%
+   * - ``u_bank0``
+     - Metal2
+     - pad of a via stack
+     - 1,212.01 to 1,214.06, y 7.56
+     - 0.29 um
+     - workload, VDD
+     - 0.004
+     - 0.58
+     - 0.6%
+   * - ``u_bank1``
+     - Metal3
+     - pad of a via stack
+     - 1,212.01 to 1,214.06, y 7.56
+     - 0.20 um
+     - workload, VDD
+     - 0.0003
+     - 0.40
+     - 0.1%
+   * - ``u_bank0``
+     - Metal4
+     - SRAM supply pin
+     - x 408.96, y 420.68 to 440.68
+     - 2.81 um
+     - BIST, VDD
+     - 0.027
+     - 5.62
+     - 0.5%
+   * - ``u_bank0``
+     - Metal5
+     - strap over the SRAMs
+     - 77.91 to 78.18, y 420.68
+     - 2.20 um
+     - BIST, VDD
+     - 0.368
+     - 4.40
+     - 8.4%
+   * - ``u_bank0``
+     - TopMetal1
+     - strap (supply pin)
+     - x 79.44, y 500.68 to 507.50
+     - 5.00 um
+     - BIST, VDD
+     - 0.314
+     - 75.0
+     - 0.4%
+   * - ``u_bank0``
+     - Via1 to Via4
+     - stack from a rail to TopMetal1
+     - 1,289.04, 7.56
+     - 12 cuts each
+     - workload, VDD
+     - 0.078
+     - 4.80
+     - 1.6%
+   * - ``u_bank0``
+     - TopVia1
+     - SRAM strap to TopMetal1
+     - 79.44, 420.68
+     - 10 cuts
+     - BIST, VDD
+     - 0.512
+     - 14.0
+     - 3.7%
+   * - top
+     - Metal1
+     - row rail beside a via stack
+     - 1,270.21 to 1,271.65, y 880.74
+     - 0.44 um
+     - BIST, VDD
+     - 0.047
+     - 0.44
+     - 10.7%
+   * - top
+     - Metal2
+     - pad of a via stack
+     - 1,483.88 to 1,486.13, y 967.68
+     - 0.29 um
+     - workload, VSS
+     - 0.006
+     - 0.58
+     - 1.0%
+   * - top
+     - Metal3
+     - pad of a via stack
+     - 1,483.88 to 1,486.13, y 967.68
+     - 0.20 um
+     - workload, VSS
+     - 0.001
+     - 0.40
+     - 0.3%
+   * - top
+     - Metal4
+     - pad of a via stack under the west VSS trunk
+     - 39.58 to 40.00, y 869.40
+     - 0.29 um
+     - workload, VSS
+     - 0.023
+     - 0.58
+     - 4.0%
+   * - top
+     - Metal5
+     - strap over ``victim``
+     - 2,784.76 to 2,785.45, y 832.70
+     - 2.20 um
+     - BIST, VDD
+     - 0.330
+     - 4.40
+     - 7.5%
+   * - top
+     - TopMetal1
+     - centre trunk at the north tap
+     - x 1,485.72, y 1,719.52 to 1,723.68
+     - 10.00 um
+     - BIST, VSS
+     - 31.5
+     - 150
+     - 21.0%
+   * - top
+     - TopMetal2
+     - northmost VDD strap where it joins the east trunk
+     - 2,863.20 to 2,911.88, y 1,687.56
+     - 10.00 um
+     - BIST, VDD
+     - 10.7
+     - 160
+     - 6.7%
+   * - top
+     - Via1 to Via4
+     - stack from a rail to TopMetal1
+     - 1,307.40, 884.52
+     - 12 cuts each
+     - workload, VSS
+     - 0.082
+     - 4.80
+     - 1.7%
+   * - top
+     - TopVia1
+     - ``victim`` strap to TopMetal1
+     - 2,783.92, 832.70
+     - 10 cuts
+     - BIST, VDD
+     - 0.530
+     - 14.0
+     - 3.8%
+   * - top
+     - TopVia2
+     - centre trunk to the northmost VSS strap
+     - 1,485.72, 1,717.56
+     - 25 cuts
+     - BIST, VSS
+     - 15.4
+     - 250
+     - 6.2%
+
+The worst segment is the centre VSS trunk between its north tap and the first strap, which carries that tap's whole
+current, and the worst via array joins the same trunk to that strap. A Metal1 rail carries at most 14.5% of its limit,
+next to the via stack that takes it up to TopMetal1. The Metal2 and Metal3 rows, and the top's Metal4 row, are pads
+inside the stacked vias, which carry little current across their narrow width.
+
+The solver's model holds the Metal1 rails, the via stacks from the rails to TopMetal1 with their pads, the Metal5
+straps over the SRAMs with their Via4 and TopVia1 arrays, the SRAMs' Metal4 supply pins, the TopMetal1 straps and
+trunks, and the TopMetal2 straps with their TopVia2 arrays over the trunks, the spine straps and the banks' pins. The
+check left no segment unplaced and no via array without current. It does not cover the following.
+
+- The grids inside the SRAMs, and the cells' own pins.
+- The link from an instance to its pin shapes, which the solver makes through one node per instance and does not
+  write out. The current along an SRAM's Metal4 pins, and at the top along a bank's TopMetal1 pins, follows that
+  model rather than the macro's own grid. The banks' straps are judged again in the bank sessions, which feed them
+  at every TopMetal2 crossing.
+- Vias that the solver merges. It joins nodes that lie close together, so one via piece stands for several cuts, and
+  70 pieces of the top's VDD grid lie up to 3.4 um off their array. Each piece is given to the nearest array of its
+  layers. No piece lay within 1 um of a second array, and every array kept a piece of its own.
+- Crowding of current at the edges of an array or a wide wire. The cuts of an array share its current evenly.
+- Peak and RMS currents. The currents are averages at the typical corner from zero-delay simulation, like the drop.
+- The power of BIST one bank at a time and of scan shift.
+
+The kit's technology LEF gives only ``DCCURRENTDENSITY AVERAGE``, which applies to the one-way current of supply
+wires, no ``ACCURRENTDENSITY`` (peak, average or RMS) for signal wires and no non-default rule, and the process
+specification lists the same average values. Signal wires are therefore not checked. The largest clock cells are
+``sg13g2_buf_16`` and ``sg13g2_inv_16``, and the table names the one with the largest net at each level
+(``final.def`` and the typical SPEF of release 1.0). Both nets are routed with the clock tree's rule ``CTS_NDR_0``,
+which keeps each layer's minimum width and widens the spacing (to 0.44 or 0.56 um on Metal2 to Metal5), so the
+output wire is 0.20 um wide. Three of the four buffers of the spine's clock trunk (``clk_trunk_*``, also ``sg13g2_buf_16``) drive their
+wires of about 380 um without that rule, at the default width and spacing.
+
+.. list-table:: Clock driver with the largest net at each level (release 1.0)
+   :header-rows: 1
+
+   * - Level
+     - Instance
+     - Cell
+     - Net and its loads
+     - Net capacitance (pF)
+     - Output wire
+   * - bank
+     - ``clkbuf_3_2_0_clk``
+     - ``sg13g2_buf_16``
+     - ``clknet_3_2_0_clk``, 3 clock inverters (``sg13g2_inv_16``)
+     - 0.071
+     - 0.20 um, Metal2 to Metal4
+   * - top
+     - ``clkbuf_7_7_0_clk_trunk_16928``
+     - ``sg13g2_buf_16``
+     - ``clknet_7_7_0_clk_trunk_16928``, 4 clock buffers (``sg13g2_buf_8``)
+     - 0.125
+     - 0.20 um, Metal2 to Metal5
+
 Clocks
 ------
 
@@ -288,5 +530,6 @@ What the views leave unchecked
   Floorplanning uses the LEF.
 - The top's antenna check relies on the antenna values in the bank's abstract.
 - The three resets have a setup arc and no hold arc in the Liberty views, and the 39 unread inputs have no arc.
-- Current density is checked at the taps only, against TopMetal1's average limit. The trunks, straps and vias
-  behind them are not checked, and the power of BIST one bank at a time and of scan shift was not measured.
+- Current density is checked on the supply grids against the kit's average limits, but not inside the SRAMs, not
+  for peak or RMS current and not on signal wires, for which the kit gives no limit (see Current density). The power
+  of BIST one bank at a time and of scan shift was not measured.

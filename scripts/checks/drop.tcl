@@ -74,6 +74,82 @@ proc pin_feeds {net pitch} {
     return $feeds
 }
 
+# GRID GEOMETRY
+# Every special wire and via array of a rail, and the supply pins of the macros and banks, in microns. The density
+# check takes the width of each solver segment and the cuts of each array from it.
+proc write_grid {net path} {
+    set file [open $path w]
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia]} {
+                set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                puts $file "wire [[$box getTechLayer] getName] [microns $rect]"
+                continue
+            }
+            set via [$box getBlockVia]
+            if {$via eq "NULL"} {
+                set via [$box getTechVia]
+            } elseif {[$via isViaRotated]} {
+                error "rotated via [$via getName] on [$net getName]"
+            }
+            lassign [$box getViaXY] x y
+            set cuts {}
+            set metals {}
+            foreach shape [$via getBoxes] {
+                set layer [$shape getTechLayer]
+                set rect [list [expr {$x + [$shape xMin]}] [expr {$y + [$shape yMin]}] [expr {$x + [$shape xMax]}] \
+                    [expr {$y + [$shape yMax]}]]
+                if {[$layer getType] eq "CUT"} {
+                    dict lappend cuts [$layer getName] $rect
+                } else {
+                    dict lappend metals [$layer getName] $rect
+                }
+            }
+            if {[dict size $cuts] != 1} { error "via [$via getName] has [dict size $cuts] cut layers" }
+            dict for {layer rects} $cuts {
+                puts $file "via $layer [[$via getBottomLayer] getName] [[$via getTopLayer] getName] [llength $rects]\
+                    [microns [bounding_box $rects]]"
+            }
+            dict for {layer rects} $metals {
+                puts $file "pad $layer [microns [bounding_box $rects]]"
+            }
+        }
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![[$inst getMaster] isBlock]} continue
+        set transform [$inst getTransform]
+        foreach mpin [[$iterm getMTerm] getMPins] {
+            foreach shape [$mpin getGeometry] {
+                if {[$shape getTechLayer] eq "NULL"} continue
+                set rect [odb::Rect x [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+                $transform apply $rect
+                puts $file "pin [[$inst getMaster] getName] [[$shape getTechLayer] getName]\
+                    [microns [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]]"
+            }
+        }
+    }
+    puts $file end
+    close $file
+}
+
+proc bounding_box {rects} {
+    lassign [lindex $rects 0] left bottom right top
+    foreach rect $rects {
+        lassign $rect x0 y0 x1 y1
+        set left [expr {min($left, $x0)}]
+        set bottom [expr {min($bottom, $y0)}]
+        set right [expr {max($right, $x1)}]
+        set top [expr {max($top, $y1)}]
+    }
+    return [list $left $bottom $right $top]
+}
+
+proc microns {values} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [join [lmap value $values {format %.3f [expr {double($value) / $dbu}]}]]
+}
+
 # DROP OF EACH RAIL
 file delete -force $::env(CHECK_OUT)
 set result [open $::env(CHECK_OUT).new w]
@@ -92,6 +168,8 @@ foreach {name role} {VDD power VSS ground} {
     set volts [expr {$role eq "power" ? $::env(CHECK_SUPPLY) : 0.0}]
     set stem [file join [file dirname $::env(CHECK_OUT)] [file rootname [file tail $::env(CHECK_OUT)]]_$name]
     set voltages $stem.csv
+    file delete -force $stem.current.csv $stem.grid
+    write_grid $net $stem.grid
     set_pdnsim_net_voltage -net $name -voltage $volts
     if {$level eq "emap_top"} {
         # The solver feeds the net over its pins, which are the six taps. It also writes the current of every grid
@@ -109,7 +187,7 @@ foreach {name role} {VDD power VSS ground} {
         set file [open $stem.vsrc w]
         foreach source $sources { puts $file [join [concat $source $volts] ", "] }
         close $file
-        analyze_power_grid -net $name -vsrc $stem.vsrc -voltage_file $voltages
+        analyze_power_grid -net $name -vsrc $stem.vsrc -voltage_file $voltages -enable_em -em_outfile $stem.current.csv
     }
 
     # Worst drop from the voltage at every instance pin of the rail.
