@@ -20,13 +20,13 @@ FLAT_CORNERS := slow fast
 CHECK_THREADS := 4
 
 .PHONY: checks checks-bad check-timing-flat check-skew check-hold-area check-chains check-outline check-power-idle \
-	check-drop check-taps check-pins flat-sessions drop-load drop-bist
+	check-drop check-taps check-pins check-test-power flat-sessions drop-load drop-bist
 
 check_pnr = $(subst -threads $(THREADS),-threads $(CHECK_THREADS),$(PNR_CMD))
 
 checks:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k --no-print-directory check-timing-flat check-skew check-hold-area \
-	    check-chains check-outline check-power-idle check-drop check-taps check-density check-pins
+	    check-chains check-outline check-power-idle check-drop check-taps check-density check-pins check-test-power
 
 # FLAT TIMING AND SKEW
 # One session for each mode and corner, on both levels' netlists with the banks' parasitics under their instances.
@@ -181,6 +181,65 @@ DENSITY_CASE = $(CHECK_PYTHON) $(CHECK_SCRIPTS)/density.py --loads load --banks 
 check-density: check-drop
 	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/density.py --results $(DROP) --lef $(DENSITY_LEF) --out $(CHECKS)/density.txt
 
+# TEST-MODE POWER
+# Scan shift, capture, BIST one bank at a time and the TAP alone, from the bench of the idle and BIST loads. A
+# simulation main of its own writes the activity of consecutive windows of a load, several simulations at once, and
+# the busiest windows by toggles are analysed beside the average. A test load whose heaviest window draws more than
+# BIST of every macro at once gets the drop and tap analysis at that window.
+WINDOW_SIM := $(POWER)/windows/sim
+WINDOW_SIM_OPTIONS := $(filter-out --binary,$(NETLIST_SIM_OPTIONS)) --cc --exe --build --prefix Vstimulus
+WINDOW_BENCH := tests/power/emap_power_tb.sv tests/power/activity_windows.cpp
+WINDOW_SCOPE := TOP/emap_power_tb/dut
+TEST_POWER_JOBS := 4                   # simulations or power sessions at once, one thread each
+WINDOW_RANKS := 1 2                    # busiest windows of each load that are analysed
+WINDOWED_LOADS := shift bist1 tap bist0
+TEST_POWER_SESSIONS := capture $(foreach load,$(WINDOWED_LOADS),$(load) $(addprefix $(load)_peak,$(WINDOW_RANKS)))
+TEST_POWER_JUDGE := $(CHECK_PYTHON) $(CHECK_SCRIPTS)/test_power.py
+
+$(POWER)/windows/inputs.sum: FORCE | $(POWER)/cells.v
+	$(call stamp,$(WINDOW_BENCH) $(NETLIST_SIM_FILES),$(WINDOW_SIM_OPTIONS))
+
+$(WINDOW_SIM): $(POWER)/windows/inputs.sum
+	@test -n "$(SIM_VERILATE_CMD)" || { echo "no command for the netlist simulation (SIM_VERILATE_CMD)"; exit 1; }
+	@rm -rf $(@D)/obj; mkdir -p $(@D)/obj
+	$(SIM_VERILATE_CMD) $(WINDOW_SIM_OPTIONS) --Mdir $(@D)/obj -o ../sim $(WINDOW_BENCH) $(NETLIST_SIM_FILES) \
+	    > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
+
+# $(1) load, $(2) windows kept
+window_files = $(POWER)/$(1).saif $(POWER)/$(1)_windows.txt \
+	$(foreach rank,$(wordlist 1,$(2),$(WINDOW_RANKS)),$(POWER)/$(1)_peak$(rank).saif)
+
+# $(1) load, $(2) phase of the bench, $(3) and $(4) FIGUREs of its start and end, $(5) FIGURE of the clock period,
+# $(6) cycles a window, $(7) windows kept
+define windowed_load
+$(call window_files,$(1),$(7)) &: $(WINDOW_SIM)
+	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/windows.py --sim $(WINDOW_SIM) --plusargs +phase=$(2) --start $(3) --end $(4) \
+	    --cycle $(5) --window-cycles $(6) --keep $(7) --runs $(TEST_POWER_JOBS) --passed "POWER RUN PASS" \
+	    --out $(POWER)/$(1)
+endef
+$(eval $(call windowed_load,shift,shift,shift_start_ns,shift_end_ns,shift_period_ns,64,$(words $(WINDOW_RANKS))))
+$(eval $(call windowed_load,capture,capture,capture_start_ns,capture_end_ns,clk_period_ns,1,0))
+$(eval $(call windowed_load,bist1,bist1,bist1_start_ns,bist1_end_ns,clk_period_ns,352,$(words $(WINDOW_RANKS))))
+$(eval $(call windowed_load,tap,tap,tap_start_ns,tap_end_ns,tck_period_ns,50,$(words $(WINDOW_RANKS))))
+$(eval $(call windowed_load,bist0,bist,bist_start_ns,bist_end_ns,clk_period_ns,352,$(words $(WINDOW_RANKS))))
+$(foreach session,$(TEST_POWER_SESSIONS),$(eval $(call power_session,$(session),$(WINDOW_SCOPE))))
+$(foreach session,capture $(foreach load,shift bist1 tap,$(addprefix $(load)_peak,$(WINDOW_RANKS))),\
+    $(eval $(call drop_sessions,$(session),$(WINDOW_SCOPE))))
+
+# The sessions run several at once with one thread each. Only their command changes, because the stamp of the
+# simulation holds CHECK_THREADS and a new value would redo every load.
+TEST_POWER_RESULTS := $(foreach session,$(TEST_POWER_SESSIONS),$(POWER)/$(session).txt)
+$(TEST_POWER_RESULTS): check_pnr = $(subst -threads $(THREADS),-threads 1,$(PNR_CMD))
+
+check-test-power:
+	rm -f $(TEST_POWER_RESULTS)
+	-$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k --no-print-directory $(POWER)/load.txt $(POWER)/idle.txt \
+	    $(POWER)/bist.txt $(TEST_POWER_RESULTS:.txt=.saif)
+	-$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k -j $(TEST_POWER_JOBS) --no-print-directory $(TEST_POWER_RESULTS)
+	-for load in $$($(TEST_POWER_JUDGE) --results $(POWER) --heavier); do \
+	    $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory drop-$$load; done
+	$(TEST_POWER_JUDGE) --results $(POWER) --drop $(DROP) --lef $(TAP_LEF) --out $(CHECKS)/test_power.txt
+
 # BAD CASES
 # Every check must fail on its bad case for the reason the case was made for. The activity, power and drop sessions
 # are covered by their judges alone, on results written by hand.
@@ -196,6 +255,8 @@ POWER_JUDGE := $(CHECK_PYTHON) $(CHECK_SCRIPTS)/power_idle.py
 DROP_JUDGE := $(CHECK_PYTHON) $(CHECK_SCRIPTS)/drop.py
 PINS_JUDGE := $(CHECK_PYTHON) $(CHECK_SCRIPTS)/pins.py
 TAP_JUDGE := $(CHECK_PYTHON) $(CHECK_SCRIPTS)/taps.py --loads load --lef $(CASES)/tech_taps.lef
+TEST_POWER_CASE := $(TEST_POWER_JUDGE) --results $(CASES)/test_power --drop $(CASES)/test_power/drop \
+	--lef $(CASES)/tech_taps.lef
 # $(1) name, $(2) expected words, $(3) command
 bad_case = ! $(3) > $(BAD)/$(1).txt 2>&1 && grep -q '$(2)' $(BAD)/$(1).txt && echo "$(1): fails as it must";
 
@@ -214,3 +275,4 @@ checks-bad:
 	@$(call bad_case,pins,FAIL 1 of 4 pins of pins_moved,$(PINS_JUDGE) --level $(CASES)/pins_table.csv $(CASES)/pins_moved.lef)
 	@$(call bad_case,taps_missing,cannot run: no drop result,$(TAP_JUDGE) --results $(CASES)/absent)
 	@$(call bad_case,density,FAIL worst segment at 142.0% of its limit (Metal1$(comma) emap_bank$(comma) load load)$(comma) worst via array at 117.2%,$(DENSITY_CASE))
+	@$(call bad_case,test_power,FAIL static drop 2.312%,$(TEST_POWER_CASE))

@@ -51,6 +51,10 @@ line that the script cannot read is a failure, never a pass.
      - ``check-density``
      - the drop sessions of both levels
      - every segment and via array under its layer's average current density at 1.25 times each load
+   * - test-mode power
+     - ``check-test-power``
+     - final netlists, parasitics, simulated activity of each test load
+     - drop and tap limits as above at 1.25 times every test load that draws more than BIST of all macros at once
 
 Flat timing and skew
 --------------------
@@ -186,6 +190,33 @@ limit or a missing or cut-short file fails the check.
 - The currents are averages at the typical corner from zero-delay simulation. Peak and RMS currents and signal wires
   are not checked, because the kit's LEF gives no limit for them.
 
+Test-mode power
+---------------
+
+The bench of the idle and BIST loads also drives four test loads: scan shift, one capture cycle, BIST one bank at a
+time and the TAP alone. The test note gives their conditions and windows. They run through a simulation main of
+our own, ``tests/power/activity_windows.cpp``, in place of the generated one. It runs the bench without activity up
+to a given time, because recording slows the simulation several times over, and from there writes one activity
+file for each window of a given length until the load ends.
+
+``windows.py`` runs the bench once to read the load's start, end and clock period, then four simulations at once,
+each writing a share of the windows. It counts the toggles of every window, sums all windows into the activity file
+of the whole load and keeps the two busiest windows of full length. The load and both windows go to the power
+session of the idle check, four sessions at once with one thread each, and the larger window is the load's peak.
+BIST of all macros at once runs through both mains, and its windows must sum to within 1% of the drop check's file
+over the same 2,400 cycles.
+
+The simulator's activity file counts a toggle on every net that is high at its first dump, as if the net had been
+low before. That is negligible over the drop check's windows, but it more than doubled the power of the 7.272 ns
+capture window. The main therefore dumps each window once at its boundary, ahead of any event there, and also writes
+a file of that single dump, whose toggles ``windows.py`` takes off. It then requires that the nets high at the end of
+each window follow from those high at its start and the window's own toggles.
+
+``test_power.py`` tabulates the average and peak of every load. A test load whose peak exceeds BIST of all macros
+at once, as the drop check analyses it, gets the drop sessions at its heaviest window, and the drop and tap judges
+then judge it at 1.25 times that load. The check fails on a missing or cut-short result, on BIST windows that do not
+sum to the whole load, and on any drop or tap failure of a heavier load.
+
 Bad cases
 ---------
 
@@ -234,6 +265,9 @@ input was made for.
    * - current density
      - a bank whose 0.44 um rail carries 0.5 mA and whose two-cut Via1 array carries 0.75 mA
      - worst segment at 142.0%, worst via array at 117.2%
+   * - test-mode power
+     - results in which the capture cycle draws 300 mW and its drop sums to 2.3% at 1.25 times
+     - 2.312%
 
 The activity, power and drop sessions themselves have no bad case of their own. Their judges fail on a missing or
 cut-short result, on a simulation that did not pass and on activity that does not cover the design.
@@ -242,6 +276,10 @@ Limits of the method
 --------------------
 
 - The netlist simulation has no delays, so glitches are not counted in the activity.
+- The activity files of the workload, idle and BIST loads keep the extra toggle of their first dump, which adds 0.7%
+  to the idle figure and 0.03% to the BIST figure (``runs/test_power_1.rst``).
+- Windows are ranked by their toggle count, which weighs neither the load of a net nor the energy of a macro
+  access, so the highest power can lie in a window that ranks lower than second.
 - The bank drop assumes that the top's straps feed every bank pin at the strap pitch. The top's own analysis covers
   the drop up to the bank pins, so the two together follow the real path from the taps to each cell.
 - Power and drop are computed at the typical corner, as the sign-off power check does. The memory models are the

@@ -165,6 +165,10 @@ block's. The specification allows 2% per rail at 1.25 times the heavier load. Th
 the top and 0.5% in a bank) and leave the chip 0.4% (4.8 mV). The block measured 0.974% under BIST (``runs/checks/checks.txt``, release 1.0), so the
 chip's grid must stay under 1.03% (12.3 mV) at 1.25 times the load in any case.
 
+A scan capture cycle draws more than BIST for the length of that cycle: 183.05 mW at the typical corner, a drop of
+1.102% (VSS) at 1.25 times and 34.0 mA on the busiest tap (the test note's Test-mode power, run of 2026-12-23 23:59
+on release 1.0's layout). During capture the chip's grid must therefore stay under 0.898% (10.8 mV).
+
 Current density
 ---------------
 

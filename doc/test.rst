@@ -340,11 +340,10 @@ bank's table is undefined and ``rst_n`` must be pulsed.
 The extra cycles are the crossing of the start request into ``clk``, the wait for an idle engine and the quiet
 cycles around ``BIST_EN``. A start from APB also passes the settings handshake of the register file.
 
-BIST of all 13 macros at once (schedule 0) is the peak test load that has been measured. It draws 167.0 mW at the
-typical corner, cells and macros together, against 113.0 mW for the host workload in the same analysis, and its
+BIST of all 13 macros at once (schedule 0) draws 167.0 mW at the typical corner, cells and macros together, and its
 static drop is 0.974% of the supply at 1.25 times that load (drop check over 2,400 cycles of March C-,
-``runs/checks/checks.txt``, release 1.0). The worst supply tap then carries 31.5 mA. Schedule 1 runs one engine at a
-time and scan shift runs every flop at 25 MHz with every root gate open. Neither load has been measured.
+``runs/checks/checks.txt``, release 1.0). The worst supply tap then carries 31.5 mA. One bank at a time (schedule 1)
+has the lower peak. Both schedules and the scan and TAP loads are compared under Test-mode power below.
 
 .. list-table:: Result registers
    :header-rows: 1
@@ -412,6 +411,115 @@ A failing macro is read back the same way over either path. Its bit is 1 in ``fa
 register, or ``BIST_FAIL``), and the macro table above names the instance. Both paths show the results of the last
 start, whichever path started it, until the next start clears them. BIST ends by itself, and the MBIST instruction
 may stay in the TAP, because only SCAN_MODE raises ``test_mode``.
+
+Test-mode power
+---------------
+
+We measure each test load with the analysis of the idle and drop checks (``make check-test-power``): the final
+netlists of both levels with their typical parasitics at the typical corner, and switching activity from a
+zero-delay simulation of those netlists. The bench (``tests/power/emap_power_tb.sv``) drives only the chip's pins,
+as a tester would, and its random bits come from a fixed xorshift sequence.
+
+.. list-table:: Test loads
+   :header-rows: 1
+
+   * - Load
+     - Conditions
+     - Average over
+     - Peak window
+   * - scan shift
+     - SCAN_MODE over the TAP, which opens every root gate, then ``tck`` stopped, ``clk`` and ``pclk`` in phase at
+       25 MHz, ``scan_en`` high and random bits on all 16 ``scan_in``
+     - the unload of a captured response while the next random pattern loads, 1,119 shift cycles (44.76 us)
+     - 64 shift cycles (2.56 us)
+   * - capture
+     - after a random load, ``scan_en`` low for 40 ns, then one ``clk`` pulse of the functional period with ``pclk``
+       and ``tck`` held low
+     - one ``clk`` period around the pulse (7.272 ns)
+     - the same cycle
+   * - BIST, schedule 1
+     - all 13 macros one bank at a time, started over APB, with ``pclk`` and ``tck`` running
+     - start to the end of BIST, 23,089 ``clk`` cycles (168 us)
+     - 352 ``clk`` cycles (2.56 us)
+   * - TAP alone
+     - an IDCODE read, 64 random bits through BYPASS and an MBIST register read, with the engine idle after reset
+       and ``clk`` and ``pclk`` running
+     - 180 ``tck`` cycles (9 us)
+     - 50 ``tck`` cycles (2.5 us)
+   * - BIST, schedule 0
+     - all 13 macros at once, started over APB, as in the drop check
+     - 2,400 ``clk`` cycles of March C- (17.45 us)
+     - 352 ``clk`` cycles (2.56 us)
+
+The peak is the largest power over windows of the stated length. The windows tile each load from its start, and
+the shorter window left at its end is not searched. We count the toggles of every window in the simulation,
+analyse the two busiest, and take the larger result as the peak. Windows of about 2.5 us are short against the loads
+and long against the time constants of the supply grid, so a static drop analysis applies to them. Capture runs at
+speed for one cycle, so that cycle is its window, and its average and peak are the same figure. A static analysis
+treats the cycle as a steady current, which overstates its drop.
+
+Figures below are from the run of 2026-12-23 23:59 on release 1.0's layout (``runs/test_power_1.rst``).
+
+.. list-table:: Power of each load at the typical corner, cells and macros together
+   :header-rows: 1
+
+   * - Load
+     - Average (mW)
+     - Macros in the average (mW)
+     - Peak (mW)
+     - Macros at the peak (mW)
+   * - host workload
+     - 112.95
+     - 6.14
+     - not analysed
+     - not analysed
+   * - idle, hands parked
+     - 7.31
+     - 0.02
+     - not analysed
+     - not analysed
+   * - BIST, schedule 0
+     - 167.04
+     - 77.49
+     - 169.14
+     - 78.87
+   * - scan shift
+     - 59.40
+     - 10.29
+     - 61.28
+     - 11.57
+   * - capture
+     - 183.05
+     - 9.96
+     - 183.05
+     - 9.96
+   * - BIST, schedule 1
+     - 94.64
+     - 7.97
+     - 105.14
+     - 18.09
+   * - TAP alone
+     - 7.22
+     - 0.00
+     - 7.22
+     - 0.00
+
+- Capture is the heaviest test load. Its cycle draws 183.05 mW, 10% more than BIST of schedule 0, because every
+  flop takes its functional next state from a random one at the core clock with every root gate open. At 1.25 times
+  that load the static drop is 1.102% of the supply on VSS and 1.075% on VDD, top and bank together, and the most
+  loaded supply tap carries 34.0 mA against 150 mA for its width. No other test load draws more than BIST of
+  schedule 0, so no other was analysed for drop.
+- Scan shift at 25 MHz draws 59.40 mW. The macros take 10.29 mW of it, because their enables and addresses come
+  from scan flops and follow the shifted bits. The busiest windows come late in the load, once the random pattern has
+  replaced most of the captured response on the chains.
+- One bank at a time lowers the peak of BIST from 169.14 to 105.14 mW (62%). The saving is in the macros and the
+  engines that wait. BIST holds every root gate open in both schedules, so the clock trees and the flops' clock pins
+  draw about 86 mW in either. Schedule 1 runs 4.5 times as long, at 94.64 mW on average.
+- The TAP alone draws 7.22 mW, about as much as the idle engine (7.31 mW), whose clocks run in the same way. The
+  116 flops on ``tck`` add nothing visible.
+
+The figures hold for random patterns. ATPG patterns whose unspecified bits are filled with repeated values toggle
+fewer flops in shift and capture and draw less.
 
 Netlist simulations
 -------------------

@@ -49,11 +49,14 @@ def rewrite_window(path, start_ns, end_ns):
     states = re.findall(r"\(T0 (\d+)\) \(T1 (\d+)\) \(TZ (\d+)\) \(TX (\d+)\)", text)
     if not states or any(sum(int(value) for value in state) != end - start for state in states):
         raise CheckError(f"the states of the nets in {path} do not add up to the window")
-    # Flattened names keep their brackets, which the timer would read as bus bits.
-    text = re.sub(r"^(\s*\((?:INSTANCE\s+)?)(\S+)", lambda match: match.group(1) + ESCAPE.sub(r"\\\1", match.group(2)),
-                  text, flags=re.M)
     with open(path, "w") as file:
-        file.write(text)
+        file.write(escape_names(text))
+
+
+def escape_names(text):
+    """Flattened names keep their brackets, which the timer would read as bus bits."""
+    return re.sub(r"^(\s*\((?:INSTANCE\s+)?)(\S+)", lambda match: match.group(1) + ESCAPE.sub(r"\\\1", match.group(2)),
+                  text, flags=re.M)
 
 
 def main():
@@ -86,4 +89,5 @@ def main():
     print(f"activity: {arguments.out} from {start:.0f} to {end:.0f} ns")
 
 
-main()
+if __name__ == "__main__":
+    main()

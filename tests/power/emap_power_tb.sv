@@ -1,10 +1,18 @@
-// Stimulus of the idle and memory BIST loads for the power and drop checks.
+// Stimulus of the idle, memory BIST, scan and TAP loads for the power and drop checks.
 `timescale 1ns / 1ps
 
 module emap_power_tb;
   localparam real CLK_PERIOD = 7.2727;
   localparam real PCLK_PERIOD = 20.0;
   localparam real TCK_PERIOD = 50.0;
+  localparam real SHIFT_PERIOD = 40.0;
+  localparam real CAPTURE_LEAD = 1.818;  // capture window opens a quarter period ahead of the pulse
+  localparam int CHAIN_LENGTH = 1119;
+  localparam bit [3:0] IR_IDCODE = 4'b0001;
+  localparam bit [3:0] IR_SCAN_MODE = 4'b0100;
+  localparam bit [3:0] IR_MBIST = 4'b0101;
+  localparam bit [3:0] IR_BYPASS = 4'b1111;
+  localparam bit [31:0] IDCODE = 32'h1E3A0001;
   localparam int OP_MAP = 1;
   localparam int STATUS_DONE = 2;
   localparam bit [11:0] REG_WATERMARK = 12'h008;
@@ -52,9 +60,25 @@ module emap_power_tb;
   emap_top dut (.*);
 
   // CLOCKS
-  always #(CLK_PERIOD / 2) clk = ~clk;
-  always #(PCLK_PERIOD / 2) pclk = ~pclk;
-  always #(TCK_PERIOD / 2) tck = ~tck;
+  // Scan stops all three after a falling edge and then drives clk and pclk itself.
+  bit clk_run = 1;
+  bit pclk_run = 1;
+  bit tck_run = 1;
+
+  initial forever #(CLK_PERIOD / 2) if (clk_run) clk = ~clk;
+  initial forever #(PCLK_PERIOD / 2) if (pclk_run) pclk = ~pclk;
+  initial forever #(TCK_PERIOD / 2) if (tck_run) tck = ~tck;
+
+  // RANDOM DATA
+  // A fixed xorshift sequence, so that every run of a load applies the same bits.
+  bit [31:0] random_state = 32'h1E3A_0001;
+
+  function automatic bit [31:0] next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
 
   // OUTPUT PORTS
   always @(posedge clk) begin
@@ -181,6 +205,185 @@ module emap_power_tb;
     end
   endtask
 
+  // TAP
+  // tms and tdi change on the falling edge of tck, and tdo is read on the rising edge.
+  task automatic tap_step(bit tms_value, bit tdi_value, output logic tdo_value);
+    @(negedge tck);
+    tms = tms_value;
+    tdi = tdi_value;
+    @(posedge tck);
+    tdo_value = tdo;
+  endtask
+
+  task automatic tap_reset();
+    logic ignored;
+    repeat (5) tap_step(1, 0, ignored);
+    tap_step(0, 0, ignored);
+  endtask
+
+  // From Run-Test/Idle through one instruction or data scan back to Run-Test/Idle.
+  task automatic tap_scan(bit instruction, int length, bit [63:0] value, output logic [63:0] captured);
+    logic ignored;
+    captured = '0;
+    tap_step(1, 0, ignored);
+    if (instruction) begin
+      tap_step(1, 0, ignored);
+    end
+    tap_step(0, 0, ignored);
+    tap_step(0, 0, ignored);
+    for (int i = 0; i < length; i++) begin
+      tap_step(i == length - 1, value[i], captured[i]);
+    end
+    tap_step(1, 0, ignored);
+    tap_step(0, 0, ignored);
+  endtask
+
+  task automatic tap_instruction(bit [3:0] code);
+    logic [63:0] captured;
+    tap_scan(1, 4, 64'(code), captured);
+    if (captured[3:0] !== 4'b0001) begin
+      fail($sformatf("instruction register captured %b", captured[3:0]));
+    end
+  endtask
+
+  // SCAN SHIFT AND CAPTURE
+  // One pattern: a random load, one capture pulse of clk, then the unload of the response while the next random
+  // pattern loads. The shift window holds exactly one rising and one falling edge of each shift cycle.
+  logic [15:0] scan_last;
+  logic [15:0] scan_moved;
+
+  task automatic shift_cycle();
+    scan_in = 16'(next_random());
+    #(SHIFT_PERIOD / 2);
+    scan_moved |= scan_out ^ scan_last;
+    scan_last = scan_out;
+    clk = 1;
+    pclk = 1;
+    #(SHIFT_PERIOD / 2);
+    clk = 0;
+    pclk = 0;
+  endtask
+
+  task automatic scan_phase();
+    logic [63:0] captured;
+    int length;
+    if (!$value$plusargs("shift_cycles=%d", length)) begin
+      length = CHAIN_LENGTH;
+    end
+
+    // Test mode over the TAP, then every clock stopped low
+    tap_reset();
+    tap_scan(0, 32, 64'd0, captured);
+    if (captured[31:0] !== IDCODE) begin
+      fail($sformatf("IDCODE reads %h", captured[31:0]));
+    end
+    tap_instruction(IR_SCAN_MODE);
+    @(negedge tck) tck_run = 0;
+    @(negedge clk) clk_run = 0;
+    @(negedge pclk) pclk_run = 0;
+    #(SHIFT_PERIOD);
+    scan_en = 1;
+    #(SHIFT_PERIOD);
+    if (cmd_ready !== 1'b0 || apb_ready !== 1'b0) begin
+      fail("the outputs are not held in shift, so test mode is not on");
+    end
+
+    // Load
+    repeat (length) shift_cycle();
+
+    // Capture
+    scan_en = 0;
+    #(SHIFT_PERIOD);
+    $display("FIGURE capture_start_ns %.3f", $realtime);
+    #(CAPTURE_LEAD);
+    clk = 1;
+    #(CLK_PERIOD / 2);
+    clk = 0;
+    #(CLK_PERIOD / 2 - CAPTURE_LEAD);
+    $display("FIGURE capture_end_ns %.3f", $realtime);
+    #(SHIFT_PERIOD);
+    scan_en = 1;
+    #(SHIFT_PERIOD);
+
+    // Unload and load
+    $display("FIGURE shift_start_ns %.3f", $realtime + SHIFT_PERIOD / 4);
+    scan_last = scan_out;
+    scan_moved = '0;
+    repeat (length) shift_cycle();
+    if (scan_moved !== 16'hFFFF) begin
+      fail($sformatf("scan_out did not change on every chain in the unload (%h)", scan_moved));
+    end
+    #(SHIFT_PERIOD / 4);
+    $display("FIGURE shift_end_ns %.3f", $realtime);
+    $display("FIGURE shift_cycles %0d", length);
+    $display("FIGURE shift_period_ns %.3f", SHIFT_PERIOD);
+    scan_en = 0;
+  endtask
+
+  // MEMORY BIST OF ONE BANK AT A TIME
+  task automatic bist1_phase();
+    bit [31:0] value;
+    int cycles = 0;
+    apb_write_reg(REG_BIST_CTRL, 32'h0001_1FFF);
+    apb_write_reg(REG_BIST_START, 32'h1);
+    wait_cycles(20);
+    if (cmd_ready !== 1'b0) begin
+      fail("BIST did not start");
+    end
+    #(CLK_PERIOD / 4);
+    $display("FIGURE bist1_start_ns %.3f", $realtime);
+    while (cmd_ready !== 1'b1 && cycles < 30000) begin
+      wait_cycles(1);
+      cycles++;
+    end
+    if (cmd_ready !== 1'b1) begin
+      fail("BIST ran past 30,000 cycles");
+    end
+    #(CLK_PERIOD / 4);
+    $display("FIGURE bist1_end_ns %.3f", $realtime);
+    $display("FIGURE bist1_cycles %0d", cycles);
+    wait_cycles(20);
+    apb_read_reg(REG_BIST_DONE, value);
+    if (value[12:0] !== 13'h1FFF) begin
+      fail($sformatf("BIST_DONE reads %h", value));
+    end
+    apb_read_reg(REG_BIST_FAIL, value);
+    if (value[12:0] !== 13'h0) begin
+      fail($sformatf("BIST_FAIL reads %h", value));
+    end
+  endtask
+
+  // TAP ALONE
+  // The engine idles with clk and pclk running while the TAP reads IDCODE, passes random bits through BYPASS and
+  // reads the BIST status.
+  task automatic tap_phase();
+    logic [63:0] captured;
+    bit [63:0] bits;
+    @(negedge tck);
+    #(TCK_PERIOD / 4);
+    $display("FIGURE tap_start_ns %.3f", $realtime);
+    tap_reset();
+    tap_scan(0, 32, 64'd0, captured);
+    if (captured[31:0] !== IDCODE) begin
+      fail($sformatf("IDCODE reads %h", captured[31:0]));
+    end
+    tap_instruction(IR_BYPASS);
+    bits = {next_random(), next_random()};
+    tap_scan(0, 64, bits, captured);
+    if (captured[63:1] !== bits[62:0]) begin
+      fail("BYPASS does not pass the bits through one stage");
+    end
+    tap_instruction(IR_MBIST);
+    tap_scan(0, 32, 64'd0, captured);
+    if (captured[31:0] !== 32'h0) begin
+      fail($sformatf("MBIST register reads %h on an idle engine", captured[31:0]));
+    end
+    tap_instruction(IR_IDCODE);
+    @(negedge tck);
+    #(TCK_PERIOD / 4);
+    $display("FIGURE tap_end_ns %.3f", $realtime);
+  endtask
+
   initial begin
     if (!$value$plusargs("phase=%s", phase)) begin
       phase = "idle";
@@ -194,6 +397,9 @@ module emap_power_tb;
     case (phase)
       "idle": idle_phase();
       "bist": bist_phase();
+      "shift", "capture": scan_phase();
+      "bist1": bist1_phase();
+      "tap": tap_phase();
       default: fail($sformatf("no phase %s", phase));
     endcase
     if (errors == 0) begin
@@ -202,6 +408,19 @@ module emap_power_tb;
       $display("POWER RUN FAIL");
     end
     $finish;
+  end
+
+  // Clock periods as simulated, for windows of whole cycles
+  initial begin
+    realtime rise;
+    @(posedge clk) rise = $realtime;
+    @(posedge clk) $display("FIGURE clk_period_ns %.3f", $realtime - rise);
+  end
+
+  initial begin
+    realtime rise;
+    @(posedge tck) rise = $realtime;
+    @(posedge tck) $display("FIGURE tck_period_ns %.3f", $realtime - rise);
   end
 
   initial begin
