@@ -8,7 +8,7 @@ FLOW_LIB := flow/lib/stage.tcl flow/lib/common.tcl flow/lib/scan.tcl
 
 .PHONY: all synth-bank place-bank clock-bank route-bank final-bank abstract-bank synth-top place-top clock-top route-top \
 	final-top abstract-top gds handoff pictures check-floorplan check-floorplan-case \
-	equivalence-bank equivalence-top early-bank early-top ci signoff model clean FORCE
+	equivalence-bank equivalence-top early-bank early-top ci signoff drc-full-top model clean FORCE
 .DEFAULT_GOAL := all
 all: place-top
 
@@ -221,6 +221,10 @@ signoff: handoff
 	$(MAKE) checks || touch $(BUILD)/signoff.failed
 	$(MAKE) sims || touch $(BUILD)/signoff.failed
 	@test ! -f $(BUILD)/signoff.failed
+
+# The top's DRC with the kit's extra rules, which make signoff leaves out for time (about 90 minutes at 4 jobs).
+drc-full-top: $(BUILD)/emap_top/final.gds $(BUILD)/signoff/emap_bank/report.json
+	signoff run signoff/emap_top_full_deck.toml -j 4 --only drc --out $(BUILD)/signoff_runs/top_full_deck
 
 # PICTURES
 doc/images/%_placed.png: $(BUILD)/%/place.def flow/lib/picture.tcl
