@@ -259,6 +259,7 @@ ci:
 	signoff run signoff/emap_bank.toml -j 4 --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_runs/ci_bank
 	$(MAKE) place-bank
 	$(MAKE) check-floorplan check-floorplan-case checks-bad
+	$(MAKE) proof-survivor6 proof-survivor6-cases
 	$(MAKE) equivalence-bank
 	$(MAKE) early-bank
 	$(MAKE) place-top
@@ -268,3 +269,4 @@ ci:
 include checks.mk
 include simchecks.mk
 include handoff.mk
+include proofs.mk

@@ -592,7 +592,8 @@ Run-Test/Idle. In test mode:
 Resets
 ------
 
-Each reset asserts asynchronously and is released through a synchronizer of its own clock domain.
+Each reset asserts asynchronously. ``rst_n`` and ``presetn`` are released through a synchronizer of their own clock
+domain, and ``trst_n`` is released while ``tms`` is high, so that the TAP stays in Test-Logic-Reset.
 
 .. list-table:: Resets
    :header-rows: 1
@@ -619,6 +620,45 @@ Each reset asserts asynchronously and is released through a synchronizer of its 
 A reset of one domain does not disturb the others: host traffic continues through a ``presetn`` or ``trst_n``
 reset, and an APB access to a register-file register completes during ``rst_n``. After ``rst_n`` the table is empty
 and every bank's free count is 512. The first command accepted after the sweep is handled normally.
+
+``trst_n`` across a TAP start
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The TAP takes an MBIST start at the rising ``tck`` edge that leaves Update-DR, called the start edge here. The
+start request, mask and schedule then cross into the ``clk`` domain, and ``trst_n`` returns all three to zero in the
+TAP. A start that ``trst_n`` cuts has one of these outcomes, by the time at which ``trst_n`` asserts at the pins:
+
+.. list-table:: TAP start cut by ``trst_n``
+   :header-rows: 1
+
+   * - ``trst_n`` asserts
+     - Start
+   * - before the start edge
+     - lost
+   * - from the start edge to 4 ``clk`` cycles (29.1 ns) after it
+     - free: it runs or is lost
+   * - 4 ``clk`` cycles or more after the start edge
+     - runs once, with its mask and schedule
+
+The outcome in the window is free because ``clk`` and ``tck`` are asynchronous. The start is lost when ``trst_n``
+clears the request and mask before the ``clk`` edge that follows the first edge at which the first stage of their
+two-stage synchronizer samples the request. That edge comes at most three ``clk`` cycles after the start edge, one of
+them for a first stage that resolves late, and the crossing path may add one more. Where it falls depends on the
+phase of ``clk`` against the start edge. Where ``trst_n`` clears the mask while a synchronizer stage samples it,
+single bits can be taken as zero, so a start in the window can also run on part of its mask, and with schedule 0 in
+place of 1. A ``trst_n`` that asserts together with the start edge, within the skew between the two pins' paths to
+the TAP, belongs to the window.
+
+Once a start has been taken, ``trst_n`` does not touch it: a BIST that waits or runs goes on to its end with the mask
+of its start, and its results stay readable. ``trst_n`` never starts or repeats a BIST, also when it comes long after
+a start whose request is still set in the TAP. The times above hold while ``clk`` runs and a start can be taken (no
+BIST running or waiting, and more than three ``clk`` cycles after ``rst_n``). Otherwise the start is ignored as
+described under Memory BIST.
+
+Software or a tester that may have cut a start in the window reads the status after the reset. The first MBIST
+capture after the reset shows ``busy`` for a start that was taken, because every BIST lasts far longer than the
+scans that lead to that capture. Once ``busy`` falls, the done bits name the macros tested. A start that was lost,
+or that ran on part of its mask, is given again.
 
 Bank partition ports
 --------------------

@@ -400,7 +400,8 @@ Memory BIST over the TAP:
 3. Shift ``{17'b0, 1'b1, schedule, mask[12:0]}`` into the data register. Update-DR starts BIST.
 4. Stay in Run-Test/Idle for at least two ``tck`` cycles, because the start crosses into ``clk`` and ``busy``
    crosses back before a capture shows it. Then poll by shifting 32 zeros until bit 0 (``busy``) reads 0, or wait the
-   time in the table above.
+   time in the table above. A ``trst_n`` soon after Update-DR can lose the start. The interface specification gives
+   the times (Resets), and a capture after the reset shows whether the start was taken.
 5. Read ``fail`` from bits 31:19 and ``done`` from bits 18:6 of the last capture.
 
 Memory BIST over APB: write the mask and schedule to ``BIST_CTRL``, write 1 to ``BIST_START``, poll

@@ -17,7 +17,10 @@ Runs
 Every run ends with ``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog. The sign-off takes at most twelve runs and
 all twelve are in use, so the hand races and the reset cases below joined the ``victim`` and ``resets`` runs. One
 after another the runs took 4.5 s in the Verilator build of the top sign-off's bench check of commit 89ac853, of which
-``victim`` took 0.8 s and ``resets`` 1.0 s.
+``victim`` took 0.8 s and ``resets`` 1.0 s. With the ``trst_n`` cases below, the runs of the top's bench check
+``verif_bench_top`` (this bench on commit 4fda346) took 7.7 s on a busy machine, of which ``victim`` took 1.1 s and
+``resets`` 3.3 s (1.47 ms of simulated time against a watchdog of 2.5 ms). Every run passed there and in the bank's
+bench check ``verif_bench_bank``.
 
 .. list-table::
    :header-rows: 1
@@ -51,8 +54,8 @@ after another the runs took 4.5 s in the Verilator build of the top sign-off's b
      - each reset alone in mid-traffic at its minimum length with an access in the first cycle after it, all resets
        together, each reset in each cycle of an APB transfer, ``rst_n`` during a core-register read, each reset and
        all three from a random state (traffic with stalls, running hands, a waiting or running BIST), each reset
-       during a BIST, and ``trst_n`` and ``rst_n`` in each cycle of the transfer of a TAP start and of the MBIST
-       status
+       during a BIST, ``trst_n`` before, during and after the transfer of a TAP start, ``rst_n`` in each cycle of
+       that transfer, and both resets across the capture of the MBIST status
    * - ``bist``
      - BIST of good macros over the TAP and over APB in both schedules, a start while records wait and while a hand
        evicts, a faulty macro of each type named exactly, and a mask change during a run
@@ -88,13 +91,34 @@ evict exactly the four extents that the watermark asks for.
 Resets across a TAP start
 -------------------------
 
-A TAP start of the ``victim`` macro alone is scanned in, and ``trst_n`` (in each half ``tck`` cycle from two cycles
-before the edge into Update-DR to two after) or ``rst_n`` (once a ``tck`` cycle before that edge, then in each ``clk``
-cycle from just before it until the start has been taken) cuts across its transfer. The checks are:
+The interface specification gives the outcome of a TAP start that ``trst_n`` cuts, counted from the rising ``tck``
+edge that leaves Update-DR (the start edge): lost before that edge, free for 4 ``clk`` cycles after it, and run
+from then on. The ``resets`` run cuts a TAP start of the ``victim`` macro alone with ``trst_n`` at 23 offsets from
+the start edge:
 
-- the first scan after ``trst_n`` reads IDCODE, and ``BIST_DONE`` then holds the victim bit, from this start or an
-  earlier one. A start that lost its mask would have cleared it;
-- ``trst_n`` before the edge into Update-DR starts nothing;
+- before it, at 150, 75, 49, 25, 1 and 0.3 ns (Shift-DR, Exit1-DR, Update-DR and just before the edge). Nothing may
+  run;
+- in the free window, at 0.3 ns and at every third of a ``clk`` cycle from 1/3 to 11/3 cycles. Either outcome
+  passes, but the start must run once with its own mask or not at all. The run notes how many of the 12 cases went
+  each way, and a design that lets every one of them run passes too;
+- after the window, at 4 cycles and 0.3 ns, and at 40, 150, 400 and 3000 ns, which reach the start about when it is
+  taken, while it waits for the engine to drain and while it runs. It must run once.
+
+Each case first clears ``BIST_DONE`` with an APB start of an empty mask, and counts the falls of ``cmd_ready``, so
+that a run shows in both. After the cut, the first scan must read IDCODE, ``BIST_STATUS`` and ``BIST_FAIL`` must read
+zero, and ``BIST_DONE`` must hold the victim bit exactly when ``cmd_ready`` fell once. A new TAP start must then run
+once, with ``BIST_DONE`` and the MBIST register showing the victim macro. After every other case, ``trst_n`` comes
+once more with the engine idle and the start toggle set by that new start, and must start nothing. The next cut
+start then clears the toggle where the others set it. With one macro in the mask, a start that kept only part of
+its mask would be an empty start, which is ignored, so lost and run are the only outcomes that the bench can see.
+
+The RTL itself has no free window: a start runs when ``trst_n`` asserts after the second rising ``clk`` edge that
+follows the start edge, where the request reaches the second synchronizer stage, and is lost before it. The window
+of the specification adds the sampling edge that a metastable first stage can cost, and the crossing path.
+
+``rst_n`` (once a ``tck`` cycle before the edge into Update-DR, then in each ``clk`` cycle from just before that
+edge until the start has been taken) and a late ``trst_n`` keep their checks:
+
 - the first core reads after ``rst_n`` give zero, the first command after the sweep sees an empty table, and a BIST
   then runs at most once: never again after a start whose ``cmd_ready`` fell before the reset, and always after a
   reset that ended before Update-DR;
@@ -102,10 +126,11 @@ cycle from just before it until the start has been taken) cuts across its transf
   with an empty mask clears ``BIST_DONE`` first, so that a second run of the old mask would show on ``cmd_ready``,
   ``BIST_STATUS``, ``BIST_DONE`` and the first MBIST capture.
 
-In the ``resets`` run of commit 89ac853, ``trst_n`` up to 53 ns after the edge into Update-DR lost the start and later
-ones let it run. ``rst_n`` starting from 1 to 12 ``clk`` cycles after that edge lost it, and from 13 cycles on the
-start had been taken before the reset. The same run also cuts ``rst_n`` and ``trst_n`` across the capture of the
-MBIST status while a BIST runs.
+In the ``resets`` run of the top sign-off's bench check ``verif_bench_top`` (this bench on commit 4fda346), the
+five window cases up to 9.70 ns after the start edge lost the start and the seven from 12.12 ns on let it run, and
+every case outside the window gave its required outcome. ``rst_n`` starting from 1 to 12 ``clk`` cycles after the
+edge into Update-DR lost the start, and from 13 cycles on the start had been taken before the reset. The same run
+also cuts ``rst_n`` and ``trst_n`` across the capture of the MBIST status while a BIST runs.
 
 Reset faults in the TAP start transfer
 --------------------------------------
@@ -113,7 +138,11 @@ Reset faults in the TAP start transfer
 These checks had never been seen failing, so we probed them with small reset faults in the transfer, put one at a
 time into copies of the RTL that do not land, and ran the top's ``resets`` run on each. Every fault was switched on by a plusarg in
 one Verilator build of the copy, so all of them ran on the same bench, once without and once with the late
-``trst_n`` case above, which was added for the fourth fault.
+``trst_n`` case above, which was added for the fourth fault. The four ``trst_n`` faults were run again in the same
+way on a copy of commit 4fda346 with the ``trst_n`` sweep, and their rows give that result. That build still failed a
+sweep whose window cases did not hold both outcomes, which only the fault that clears neither the toggle nor the mask
+did. The final bench notes that count instead, because the specification allows it. The ``rst_n`` rows are those of
+commit 89ac853.
 
 .. list-table::
    :header-rows: 1
@@ -133,15 +162,16 @@ one Verilator build of the copy, so all of them ran on the same bench, once with
      - The synchronizer is cleared, so the last toggle seen reads zero after the first edge, before the settle counter
        lets a request through
    * - ``trst_n`` does not clear the TAP's mask and schedule
-     - only with the late ``trst_n`` case
-     - ``cmd_ready low 0 cycles after a trst_n that followed a finished TAP start``, then ``BIST_STATUS`` reads 1
+     - yes
+     - ``a TAP start ran, trst_n -75.00 ns from the start edge, before the start edge``. The case before left the
+       start toggle set, and the reset clears it while the old mask stays, which sends a request with that mask
    * - ``trst_n`` does not clear the TAP's start toggle
      - no
      - The mask is cleared with it, so any toggle that the reset causes or fails to cause is ignored
    * - ``trst_n`` clears neither the start toggle nor the mask
      - no
-     - A start cut by ``trst_n`` 53 ns after the edge into Update-DR ran, where the real RTL lost it. The
-       specification allows either outcome in that window
+     - Every start cut in the free window ran (12 of 12, where the released RTL lost 5 and ran 7), which the
+       specification allows
    * - ``trst_n`` does not clear the status synchronizer into ``tck``
      - no
      - After ``trst_n`` the instruction is IDCODE, and reaching an MBIST capture takes more than two ``tck`` edges,
@@ -151,15 +181,15 @@ one Verilator build of the copy, so all of them ran on the same bench, once with
      - ``BIST_DONE after rst_n from a random state: register 01c reads 00001000``, and the first core read of every
        ``rst_n`` case across a TAP start
 
-Without the late ``trst_n`` case the bench missed the uncleared mask. In every earlier ``trst_n`` of the run the
-TAP's toggle was clear or a BIST was running, so the stale request that the fault leaves behind was always ignored.
-The interface specification says that a TAP reset returns the mask and the start request to zero together, so the
-case now pulses ``trst_n`` with the engine idle and the toggle set.
+Without the late ``trst_n`` case the bench of commit 89ac853 missed the uncleared mask. In every earlier ``trst_n``
+of that run the TAP's toggle was clear or a BIST was running, so the stale request that the fault leaves behind was
+always ignored. The late case pulses ``trst_n`` with the engine idle and the toggle set, and the sweep now does the
+same in every other case, where its first cut before the start edge catches the fault.
 
 Of the five misses, four change no value that a port can show, for the reasons given in the table. The fifth, a TAP
-whose ``trst_n`` clears neither the toggle nor the mask, only lets a start through where the real RTL loses it. The
-specification does not say whether a start that ``trst_n`` cuts during its transfer runs or is lost, so the bench
-cannot catch that fault, and we list it as a weakness.
+whose ``trst_n`` clears neither the toggle nor the mask, only lets through starts that ``trst_n`` cuts in the window
+that the interface specification leaves free. It changes nothing that the specification rules on, so no bench at
+the ports can catch it.
 
 SRAM models
 -----------
@@ -200,8 +230,15 @@ On the bench before the hand races (commit 3c2ed37) the same draw left the bank 
 hand's bookkeeping are now caught by the ``victim`` run: the inverted bucket interlock by the MAP and TRIM races,
 and the hand term of the pending flag and the hand flag of a popped victim entry by the full-buffer case.
 
-The surviving mutants follow. Each cause below is reasoned from the RTL and the bench. The sixth was also checked
-by a proof on a scratch copy, which is described with it and is not kept in the repository.
+The top's mutant check was repeated alone on commit 4fda346, before (run ``verif_mutants``, 1,301 s) and after
+(``verif_mutants_new``, 1,297 s) the ``trst_n`` cases above. Both gave the figures of the table, with the same three
+survivors. On the new cases the bank's mutant check (``verif_mutants_bank``, 609 s) gave 28 of 30 and 17 of 20
+with the same five survivors, and the coverage checks of both levels (``verif_coverage_top``,
+``verif_coverage_bank``) still reach 100% of lines and branches. These three runs used the bench before its check
+that the window cases hold both outcomes became a note. No mutant was caught by that check.
+
+The surviving mutants follow. Each cause below is reasoned from the RTL and the bench. The sixth is also proved to
+change no output, by the proof described after the list.
 
 - bank, the second stage of the reset synchronizer without its reset. The bank then enters reset one clock edge
   later, and every reset in the bench lasts several running clock cycles, so no port shows it.
@@ -217,15 +254,49 @@ by a proof on a scratch copy, which is described with it and is not kept in the 
 - top, bank 3's victim buffer writing the hand flag of a pushed record one place off (bit 0 of the place index
   stuck at 1). The mutated compare is the one that puts the third record of a push into place 11. It now also
   fires when the third record lands in place 10, and then writes that record's hand flag into place 11 as well.
-  Only a MAP or TRIM split pushes three records at once, and their flag is 0, because a hand visit pushes two
-  records at most. Place 11 then lies above the new count of 11, and every flag above the count is already clear,
-  because a push sets flags only below the new count and a pop clears the top place. The credits keep the buffer
-  within its 12 places. The mutant therefore never changes a register, and no traffic can show it at a port. A
-  k-induction proof (SymbiYosys) of that invariant on a scratch copy of ``emap_bank_victim``, with the 12-place
-  bound and the two-record hand push as assumptions, passed, and failed once the hand-push assumption was dropped.
-  The proof is not kept in the repository.
+  The new count is then 11, so the extra flag sits at the place of the count. A pop moves it down together with
+  the count, and the next push writes its first record over it, so it never reaches a valid place. This holds for
+  any flag value and any number of places in use, but only while records are pushed packed from slot 0.
 - top, bank 3's idle output reduced to its hand term. The top holds the gate open while any result or victim credit
   is out, which covers every command and record.
 - top, the unreset first stage of the TAP start synchronizer. The stage takes the TAP's value at the first edge
   after ``rst_n``, and the settle counter holds requests off for three edges, so no port shows it. The reset probe
   above found the same with both stages unreset.
+
+Proof of top survivor 6
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make proof-survivor6`` (in ``proofs.mk``, with its files in ``tests/proofs/survivor6/``) copies
+``emap_bank_victim.sv`` under ``build/proofs/survivor6/``, applies the mutant to the copy as a patch
+(``mutant.patch``), and runs two SymbiYosys proofs on the RTL as ``read_slang`` reads it:
+
+- ``equivalence.sby`` sets the released and the changed buffer side by side on the same inputs (``miter.sv``) and
+  asserts in every cycle that all five outputs are equal. The first cycle is in reset. Every later input is free,
+  ``rst_n`` included, except that ``push_valid`` is 000, 001, 011 or 111. The 12 record words, which have no reset,
+  start at free values of their own in each copy. The ``abc pdr`` engine proves it.
+- ``packed.sby`` proves that assumption on the whole bank. From reset, with every bank input and every macro output
+  free, the buffer's ``push_valid`` is packed from slot 0 in every cycle (k-induction, ``smtbmc``). The macros are
+  cut out, and the reset synchronizer's kit multiplexer is replaced by a one-line model (``cells.sv``).
+
+Since the changed buffer gives the same outputs as the released one for every input sequence that the bank can give
+it, no signal of the bank or of the top differs from reset on. Without the packing assumption the first proof fails
+within three cycles, where a push of slot 2 alone leaves record words unwritten that differ between the copies.
+
+``make proof-survivor6-cases`` runs the same two proofs on bad inputs and passes only when each ends in a
+counterexample. ``visible.patch`` moves the same compare to place 10 in the record data, so that the third record
+of a push never lands there, which shows on ``vic_data``. ``unpacked.patch`` makes the pipeline send a record in
+slot 1 alone in every cycle without records. Both targets read the verdict from the status file of SymbiYosys, so a
+time-out (540 s for the equivalence, 120 s for the packing), an error or an undecided proof fails them. Both run in
+``make ci``.
+
+In the last of three runs on commit 4fda346 with these files, ``make proof-survivor6`` took 127 s (the equivalence
+124 s, the packing 2 s) and ``make proof-survivor6-cases`` 45 s, with counterexamples at cycle 16 (``vic_data``) and
+at cycle 2 (the packing). The two runs before it, whose job files lacked only two comment lines, took 160 s and
+184 s, and 63 s and 58 s, on a busier machine. A copy of the equivalence job with a 5 s time-out ended in TIMEOUT,
+which the targets' verdict rule turned into a failure.
+
+The proof leaves three steps to reasoning. The patch renders at the source a change that the sign-off made in its
+flattened netlist, and the match was checked by reading that netlist (``mutants/mutated.v``, where bit 0 of
+``count_after_pop + 2`` is ORed with the mutant's enable before the compare with 11 in ``u_bank3.u_victim``).
+SymbiYosys takes the asynchronous resets at clock edges (``async2sync``). The step from the buffer's outputs to the
+bank's and the top's ports is the argument above, not a proof.

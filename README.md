@@ -25,13 +25,14 @@ checks' tables and simulation lines in [runs/checks/](runs/checks/).
   are built, not committed.
 - The RTL is frozen at commit `a5740c4`. The layouts of release 1.0 come from the clock, reset-pin and antenna
   changes of commit `63726d1` ([runs/closure_1.rst](runs/closure_1.rst)).
-- After the release, the testbench gained one reset case (`trst_n` with the TAP's start toggle set) and the
-  verification note a reset-fault probe. These change no design file, and every testbench run passes on them at both
-  levels in the sign-off's bench check; the release's own bench, coverage and mutant figures are those below.
+- After the release, the interface specification gained the outcome of a TAP start that `trst_n` cuts, the
+  testbench checks it before, within and after its free window, and `make proof-survivor6` proves that top survivor
+  6 changes no output. These change no design file, and every testbench run passes on them at both levels in the
+  sign-off's bench check; the release's own bench, coverage and mutant figures are those below.
 - Open, and listed in the [verification note](doc/verification.rst): 2 surviving mutants over all logic and 3 in
-  control logic at the bank, 3 at the top, each with its reason; the reset faults that no port shows; a possible
-  specification gap on a TAP start that `trst_n` cuts. Power comes from simulation without delays, so it has no
-  glitches. Current density is checked at the supply taps only. The top's DRC runs without the kit's extra rules.
+  control logic at the bank, 3 at the top, each with its reason; the reset faults that no port shows. Power comes
+  from simulation without delays, so it has no glitches. Current density is checked at the supply taps only. The
+  top's DRC runs without the kit's extra rules.
 
 The figures below come from the release run of commit `342c66d` (`bank_release_3`, `top_release_3`, `make checks`,
 `make sims`).
@@ -65,8 +66,8 @@ tools named in [tools/README.rst](tools/README.rst), with the IHP SG13G2 kit und
 need `rumur` (Debian package).
 
 - `make ci` is the test command. It runs the testbench, coverage and mutants at both levels through `signoff`, places
-  the bank, checks its floorplan, runs the bad cases of the project's checks, proves its placed netlist equal to the
-  RTL, and runs the early sign-off of both levels.
+  the bank, checks its floorplan, runs the bad cases of the project's checks, proves top survivor 6 and runs its bad
+  cases, proves the bank's placed netlist equal to the RTL, and runs the early sign-off of both levels.
 - `make signoff` builds both levels to GDS and their hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF,
   SDC), runs the whole sign-off at each level and then the project's own checks (`make checks`) and netlist
   simulations (`make sims`).
