@@ -51,10 +51,22 @@ line that the script cannot read is a failure, never a pass.
      - ``check-density``
      - the drop sessions of both levels
      - every segment and via array under its layer's average current density at 1.25 times each load
+   * - pin map
+     - ``check-pins``
+     - the abstract of each level (``emap_bank.lef``, ``emap_top.lef``)
+     - every signal pin at its layer, centre and size in ``flow/pins/LEVEL.csv``, and no pin beyond the table
    * - test-mode power
      - ``check-test-power``
      - final netlists, parasitics, simulated activity of each test load
      - drop and tap limits as above at 1.25 times every test load that draws more than BIST of all macros at once
+
+Pin map
+-------
+
+``scripts/checks/pins.py`` reads each pin of the abstract that is not a supply and requires one port rectangle on
+the table's layer, whose centre and size equal the table's within half a database unit. A pin in the table and not
+in the abstract, or the reverse, fails the same way. The bad case is a small abstract in which one of four pins
+stands 1.92 um east of its place (``tests/cases/checks/pins_moved.lef``).
 
 Flat timing and skew
 --------------------
@@ -262,6 +274,9 @@ input was made for.
    * - tap currents
      - no drop result
      - cannot run
+   * - pin map
+     - a table of four pins and an abstract with one of them moved
+     - 1 of 4 pins differ
    * - current density
      - a bank whose 0.44 um rail carries 0.5 mA and whose two-cut Via1 array carries 0.75 mA
      - worst segment at 142.0%, worst via array at 117.2%

@@ -527,7 +527,10 @@ What the views leave unchecked
 ------------------------------
 
 - The SRAM macros are black boxes in DRC and LVS at both levels, and so is the bank at the top.
-- The top's DRC runs without the kit's extra rules (``[decks] extra_rules = false`` in ``signoff/emap_top.toml``).
+- ``make signoff`` runs the top's DRC without the kit's extra rules (``[decks] extra_rules = false`` in
+  ``signoff/emap_top.toml``), because two parts of them run for about 90 minutes each on one core at this size.
+  ``make drc-full-top`` runs the whole deck. It found no marker on the layout of release 1.1 (5,413 s,
+  ``runs/top_full_deck_1.txt``). The banks' own sign-off runs the whole deck on each bank.
 - Metal density was not checked and the GDS holds no fill. Fill added over the block changes parasitics that the
   SPEF does not hold.
 - The Liberty area is not the LEF footprint (4,555,536.7 against 5,154,133.4 um2 in ``build/handoff/readback.txt``).
