@@ -40,3 +40,5 @@ top_release_3,emap_top,release,0.557,0.000,0.103,,0,424909,22387,,1160,release 1
 bank_pins_1,emap_bank,signoff,0.593,0.000,0.107,,0,373619,20381,51.6,2600,pin map from the pin table (efbcab6): 29 checks pass; record fails on the figures of release 1.0 in signoff.csv
 top_pins_1,emap_top,signoff,0.397,0.000,0.104,,0,423847,22211,,1460,pin map from the pin table (efbcab6): 29 checks pass; levels and record fail on the figures of release 1.0; make checks and make sims pass
 top_full_deck_1,emap_top,drc,,,,,0,,,,5413,the kit's whole deck with the extra rules on the layout of release 1.1: no marker
+bank_release_4,emap_bank,release,0.593,0.000,0.107,,0,373619,20381,51.6,2232,release 1.1: make signoff from a fresh clone of 14ca1c3: SIGNOFF PASS 29 checks
+top_release_4,emap_top,release,0.397,0.000,0.104,,0,423847,22211,,1717,release 1.1: make signoff from a fresh clone of 14ca1c3: SIGNOFF PASS 30 checks; make checks (11) and 18 sims pass; 6887 s in all
