@@ -10,52 +10,77 @@ TAP.
 
 ## Status
 
-**Release 1.0 is signed off at both levels.** It is commit `342c66d`, tagged `v1.0`. Its release run (a fresh clone,
-an empty build folder and one `make signoff`, 4,354 s) ended SIGNOFF PASS for `emap_bank` (29 checks,
-`bank_release_3`) and `emap_top` (30 checks, `top_release_3`), and the project's checks (`make checks`) and all 18
-final-netlist simulations (`make sims`) passed. The record is [runs/release_2.txt](runs/release_2.txt), with the
-checks' tables and simulation lines in [runs/checks/](runs/checks/).
+**Release 1.1 is signed off at both levels.** It is commit `14ca1c3`, tagged `v1.1`. Its release run (a fresh clone,
+an empty build folder and one `make signoff`, 6,887 s) ended SIGNOFF PASS for `emap_bank` (29 checks,
+`bank_release_4`) and `emap_top` (30 checks, `top_release_4`), and the project's checks (`make checks`, 11 checks)
+and all 18 final-netlist simulations (`make sims`) passed. The record is [runs/release_3.txt](runs/release_3.txt),
+with the checks' tables and simulation lines in [runs/checks/](runs/checks/). Release 1.0 stays at commit `342c66d`
+(tag `v1.0`), from which it builds as before.
 
-- For the chip team: [doc/integration.rst](doc/integration.rst) (outline, pins, taps and their currents, clocks,
-  resets, budgets, test pins and what the views leave unchecked). For the test engineers:
-  [doc/test.rst](doc/test.rst) and the scan chain description.
+Changes from release 1.0:
+
+- **Interface: pin map.** Every signal pin of both levels is now placed from a committed pin table
+  ([flow/pins/emap_top.csv](flow/pins/emap_top.csv), [flow/pins/emap_bank.csv](flow/pins/emap_bank.csv)). The
+  pins keep release 1.0's bands, layer (Metal3 at the top) and 0.84 um pitch, but inside each band they now run by
+  interface and bit, so most pins of the top stand at other places than in release 1.0; only `clk` and `rst_n` keep
+  theirs. A chip routed to release 1.0's pins must be routed again. From this release on, any change to a pin table
+  is a change to the interface and is listed here. `make checks` holds the released abstracts to the tables.
+- **Layout.** Both levels are rebuilt with the pin tables (the first global placement, which served only the pin
+  placer, is gone). There is no logic change and no ECO. The RTL stays frozen at commit `a5740c4`.
+- **New analyses.** Test-mode power of scan shift, capture, BIST one bank at a time and the TAP, with the drop and
+  tap currents of the one test load heavier than BIST of all macros (capture) ([doc/test.rst](doc/test.rst));
+  current density of every segment and via array of both supply grids
+  ([doc/integration.rst](doc/integration.rst)); the top's DRC with the kit's extra rules (`make drc-full-top`).
+- **Verification.** The interface specification states what happens to a TAP start that `trst_n` cuts before,
+  within and after its free window, and the testbench checks exactly that. `make proof-survivor6` proves that top
+  survivor 6 changes no output, and its bad cases must end in a counterexample (both run in `make ci`).
+
+Open:
+
+- Surviving mutants: 2 over all logic and 3 in control logic at the bank, 3 at the top, each with its reason in the
+  [verification note](doc/verification.rst), which also lists the reset faults that no port shows and the steps of
+  the survivor 6 proof that rest on reasoning.
+- `make signoff` runs the top's DRC without the kit's extra rules, because they take about 90 minutes at this size.
+  They ran on the layout of release 1.1 by `make drc-full-top` and found no marker
+  ([runs/top_full_deck_1.txt](runs/top_full_deck_1.txt)). Metal density and fill were not checked.
+- Power comes from simulation without delays, so it has no glitches, and from random test patterns rather than ATPG
+  patterns. Current density is checked for average current on the supply grids; the kit gives no limit for signal
+  wires, and the grids inside the SRAMs are not seen. The simulator's activity files count one toggle on every net
+  that is high when a file opens. The test-mode windows correct for it; the workload, idle and BIST loads keep it,
+  which adds about 0.7% to the idle figure and 0.03% to BIST.
+- `make sim-cases` and the survivor 6 proof are not part of `make signoff`; CI runs the proof.
+
+- For the chip team: [doc/integration.rst](doc/integration.rst) (outline, pin map, taps and their currents, current
+  density, clocks, resets, budgets, test pins and what the views leave unchecked). For the test engineers:
+  [doc/test.rst](doc/test.rst) (with test-mode power) and the scan chain description.
 - Hand-off views: `make handoff` builds GDS, LEF, Liberty at each corner, the netlist, SPEF at each corner and the
   SDC of each mode for both levels under `build/`, writes the scan chain description to `build/handoff/`, and reads
-  every view back ([runs/handoff_1.txt](runs/handoff_1.txt) records what was read and seen in the release run). Views
-  are built, not committed.
-- The RTL is frozen at commit `a5740c4`. The layouts of release 1.0 come from the clock, reset-pin and antenna
-  changes of commit `63726d1` ([runs/closure_1.rst](runs/closure_1.rst)).
-- After the release, the interface specification gained the outcome of a TAP start that `trst_n` cuts, the
-  testbench checks it before, within and after its free window, and `make proof-survivor6` proves that top survivor
-  6 changes no output. These change no design file, and every testbench run passes on them at both levels in the
-  sign-off's bench check; the release's own bench, coverage and mutant figures are those below.
-- Open, and listed in the [verification note](doc/verification.rst): 2 surviving mutants over all logic and 3 in
-  control logic at the bank, 3 at the top, each with its reason; the reset faults that no port shows. Power comes
-  from simulation without delays, so it has no glitches. Current density is checked at the supply taps only. The
-  top's DRC runs without the kit's extra rules.
+  every view back. Views are built, not committed.
 
-The figures below come from the release run of commit `342c66d` (`bank_release_3`, `top_release_3`, `make checks`,
+The figures below come from the release run of commit `14ca1c3` (`bank_release_4`, `top_release_4`, `make checks`,
 `make sims`).
 
 | Target | Specification | Measured | State |
 | --- | --- | --- | --- |
-| Core clock, setup | 137.5 MHz, slow corner, 5% OCV, 0.22 ns uncertainty, every mode | slack bank +0.409 ns, top +0.557 ns; flat across both levels +0.143 ns | met |
-| Hold | slow and fast corners, 50 ps uncertainty | slack bank +0.103 ns, top +0.103 ns; flat +0.060 ns | met |
-| Port skew at port registers | within the command's bound (0.5 ns for clk with macros) | top clk 0.218 ns slow, 0.096 ns fast, pclk 0.011, tck 0.006; bank clk 0.052 ns | met |
+| Core clock, setup | 137.5 MHz, slow corner, 5% OCV, 0.22 ns uncertainty, every mode | slack bank +0.593 ns, top +0.397 ns; flat across both levels +0.417 ns | met |
+| Hold | slow and fast corners, 50 ps uncertainty | slack bank +0.107 ns, top +0.104 ns; flat +0.066 ns | met |
+| Port skew at port registers | within the command's bound (0.5 ns for clk with macros) | top clk 0.126 ns slow, 0.071 ns fast, pclk 0.015, tck 0.002; bank clk 0.090 ns | met |
+| Pin map | every pin at its place in the pin table | 353 pins of the top and 262 of the bank at their places | met |
 | Outline goals | bank at most 988,000 um2, top at most 5,200,000 um2 | 983,412 and 5,154,133 um2 | met |
 | Lookup latency | at most 9 cycles | 8 cycles | met |
 | Throughput, spread traffic | one command per cycle | 100%, also with every command of a bank on one bucket | met |
-| Cells, bank | about 17,000 (ceiling 34,000) | 16,470 synthesized, 20,263 placed | met |
-| Cells, top's own logic | about 14,000 (ceiling 28,000) | 17,243 synthesized, 22,387 placed | above the estimate, under the ceiling |
-| Skew within a domain | at most 0.7 ns across the hierarchy | 0.274 ns (clk, func, slow) | met |
-| Hold buffers | under 10% of cell area | bank 1.85%, top 1.08% | met |
+| Cells, bank | about 17,000 (ceiling 34,000) | 16,470 synthesized, 20,381 placed | met |
+| Cells, top's own logic | about 14,000 (ceiling 28,000) | 17,167 synthesized, 22,211 placed | above the estimate, under the ceiling |
+| Skew within a domain | at most 0.7 ns across the hierarchy | 0.210 ns (clk, func, slow) | met |
+| Hold buffers | under 10% of cell area | bank 1.62%, top 1.08% | met |
 | Scan | 16 chains, each within 1% of the longest | 16 chains of 1,118 and 1,119 flops with 35 lockup latches; every chain shifts in netlist simulation at both corners | met |
 | Memory BIST | March C- on 13 macros, names a faulty macro | passes good macros over TAP and APB in both schedules; names a faulty way, status (either port) and victim macro, in netlist simulation at both corners | met |
-| Bank outline | 2:1 at 52% utilization | 1,391.04 x 695.52 um core (1.989), 51.3% | met |
+| Bank outline | 2:1 at 52% utilization | 1,391.04 x 695.52 um core (1.989), 51.6% | met |
 | Top channels | at most 40 um | 39.84 um | met |
-| Idle power | at most 15% of full load | 6.8% (7.29 of 106.81 mW) | met |
-| Static drop | within 2% per rail at 1.25 times the heavier load | 0.974% (BIST is the heavier load); sign-off `ir` 0.43% at the top | met |
-| DRC, LVS, antennas | clean | clean at both levels (the top's DRC without the kit's extra rules) | met |
+| Idle power | at most 15% of full load | 6.5% (7.17 of 109.73 mW) | met |
+| Static drop | within 2% per rail at 1.25 times the heavier load | 1.014% under BIST of all macros (170.1 mW); 1.288% in a scan capture cycle (202.3 mW), the heaviest test load; sign-off `ir` 0.43% at the top | met |
+| Current density | kit's average limits at 1.25 times the load | worst segment 21.4% of its limit, worst via array 6.3% (BIST); worst tap 37.6 of 150 mA (capture) | met |
+| DRC, LVS, antennas | clean | clean at both levels (the top's extra rules in a run of their own) | met |
 | Testbench, coverage | every run passes; 90% of lines and branches | 12 of 12 runs at both levels; 100% of lines and branches | met |
 | Mutants | 85% of 30, 70% of 20 in control logic | bank 28 of 30 and 17 of 20; top 27 of 30 and 20 of 20 | met |
 
