@@ -291,8 +291,10 @@ Limits of the method
 --------------------
 
 - The netlist simulation has no delays, so glitches are not counted in the activity.
-- The activity files of the workload, idle and BIST loads keep the extra toggle of their first dump, which adds 0.7%
-  to the idle figure and 0.03% to the BIST figure (``runs/test_power_1.rst``).
+- The activity files of the workload, idle and BIST loads keep the extra toggle of their first dump. It adds 0.03%
+  to the BIST figure in the release run of release 1.1 (170.14 mW from the drop check's file against 170.10 mW summed
+  over the windows). The idle load has no windowed run, so its share (0.7%) is still the one measured on release
+  1.0's layout (``runs/test_power_1.rst``).
 - Windows are ranked by their toggle count, which weighs neither the load of a net nor the energy of a macro
   access, so the highest power can lie in a window that ranks lower than second.
 - The bank drop assumes that the top's straps feed every bank pin at the strap pitch. The top's own analysis covers

@@ -138,22 +138,24 @@ The scan rows are the tightest. They carry data only in shift, at 40 ns, but the
 period, so the chain's first and last flops of each segment must lie within about 1.3 mm of the bank's scan pins.
 ``scan_out`` of the banks furthest from the east edge needs 5.6 ns outside against the 5.45 ns given, and is left to
 the top's flat timing. The flat sessions of ``make checks`` write the worst path to any top ``scan_out`` pin, which
-runs through a bank's ``scan_out``, to ``*.scan_out.rpt`` for each mode and corner. In the release run
-(``runs/release_2.txt``) every such path starts in a bank's victim buffer (``u_victim.entry[0][54]``, the last
-flop of its segment) and meets its bound with room:
+runs through a bank's ``scan_out``, to ``*.scan_out.rpt`` for each mode and corner. In the release run of release
+1.1 (``runs/release_3.txt``, on the sign-off exports of bank_release_4 and top_release_4) every such path starts at
+the last flop of a bank segment and meets its bound with room:
 
 =========================  ===================  ===================  ==========================================
 Modes                      Slow                 Fast                 Worst path
 =========================  ===================  ===================  ==========================================
-func, capture, bist, tap   1.173 ns             2.844 ns             ``u_bank2`` to ``scan_out[8]`` (slow),
-                                                                     ``u_bank0`` to ``scan_out[0]`` (fast)
-shift                      20.809 ns            22.480 ns            the same flops, at the 40 ns shift period
+func, capture, bist, tap   0.986 ns             2.922 ns             ``u_bank2/u_input.queue_id[0][7]`` to
+                                                                     ``scan_out[11]`` (slow),
+                                                                     ``u_bank0/u_victim.entry[9][38]`` to
+                                                                     ``scan_out[1]`` (fast)
+shift                      20.621 ns            22.559 ns            the same flops, at the 40 ns shift period
 =========================  ===================  ===================  ==========================================
 
-At the slow corner the path reaches the top pin 2.71 ns after its flop's clock edge, and 1.99 ns of that lie
-outside the bank (two inverters and two buffers across the spine to the east edge). With the top's 40% pin budget
-(2.91 ns) the bank's ``scan_out`` sees 4.90 ns outside against the 5.45 ns given, so the budget holds on the
-released outline and stays as derived above.
+At the slow corner the path reaches the top pin 2.92 ns after its flop's clock edge, and 2.22 ns of that lie
+outside the bank (three buffers across the spine to the east edge). With the top's 40% pin budget (2.91 ns) the
+bank's ``scan_out`` sees 5.13 ns outside against the 5.45 ns given, so the budget holds on the released outline and
+stays as derived above.
 
 Crossings and asynchronous inputs
 ---------------------------------
@@ -195,7 +197,8 @@ What was run
   reset of 77 ``pclk`` registers through a hazard term beside the test-mode multiplexer of ``u_rst_apb``. That
   multiplexer is now a kit cell, and the crossings check passes at both levels in the whole sign-off runs.
 - The whole sign-off runs pass ``sdc``, ``constrained``, ``exceptions``, ``slack`` and ``clocks`` at both levels, and
-  the project's flat timing across the hierarchy reads +0.368 ns of setup and +0.052 ns of hold over every mode.
+  the project's flat timing across the hierarchy reads +0.417 ns of setup and +0.066 ns of hold over every mode in the
+  release run of release 1.1.
 
 The bank's budgets were derived from the slow-corner Liberty tables and the flow's wire model. The flat timing of the
 routed levels confirms them.

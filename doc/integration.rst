@@ -5,8 +5,8 @@ Integration notes
 the ``victim`` SRAM, the host, destage and APB logic, the TAP and the test controller, with one supply pair
 (``VDD``, ``VSS``) and no pads. The chip team places it from the views of ``make handoff``.
 
-The figures come from the release run of release 1.0 (commit 342c66d, ``runs/release_2.txt``), whose whole
-sign-off runs are bank_release_3 and top_release_3, and from the reports named beside them.
+The figures come from the release run of release 1.1 (commit 14ca1c3, ``runs/release_3.txt``), whose whole
+sign-off runs are bank_release_4 and top_release_4, and from the reports named beside them.
 
 Outline
 -------
@@ -37,7 +37,8 @@ All 353 signal pins are on Metal3, 0.72 um deep and 0.20 um wide, on the west an
 release 1.0. From release 1.1 on, every pin is placed from the pin table ``flow/pins/emap_top.csv``, so its place no
 longer depends on the layout. Each interface runs from south to north, controls first and then each bus from bit 0.
 ``clk`` and ``rst_n`` keep the places they had in release 1.0. The table gives the centre of each pin, and
-``make checks`` holds the released abstract to it (``check-pins``).
+``make checks`` holds the released abstract to it (``check-pins``). In the release run of release 1.1 all 353 pins
+of the top and all 262 of the bank stood at their places in the tables.
 
 .. list-table:: Signal pins of emap_top, centres in um (flow/pins/emap_top.csv)
    :header-rows: 1
@@ -98,8 +99,8 @@ tree uses Metal3 to TopMetal1. TopMetal1 also carries the trunks and the spine's
 TopMetal2 carries power only. Its 57 horizontal straps, 10 um wide, alternate between the rails every 30 um, cross
 the whole die and join the trunks and the banks' TopMetal1 supply pins.
 
-The routing check of top_release_3 found no signal net above TopMetal1 and no supply net above TopMetal2. Its
-signal wire is 292,587 um on Metal2, 756,392 um on Metal3, 314,224 um on Metal4, 811,195 um on Metal5 and 19,456 um
+The routing check of top_release_4 found no signal net above TopMetal1 and no supply net above TopMetal2. Its
+signal wire is 297,756 um on Metal2, 694,716 um on Metal3, 277,193 um on Metal4, 856,768 um on Metal5 and 18,357 um
 on TopMetal1.
 
 No layer is left for the chip to route over the block, because TopMetal2, the only one the banks leave free, holds
@@ -122,11 +123,11 @@ VSS    x 32.00, 1,480.72 and 2,929.76 um            16, 10 and 16
 
 The tap currents below come from the project's drop sessions (``make checks``, ``check-taps``), which feed each
 rail over its six tap pins and give each bank the power of the flat analysis. Under the sustained workload the top
-and its banks drew 113.0 mW at the typical corner, and under BIST of all 13 macros at once 167.0 mW. The sign-off
-power check, with each bank at the power of its own run, gives 117.03 mW for the workload, and its ir check puts 12.6
-to 21.3 mA on the VDD taps.
+and its banks drew 116.0 mW at the typical corner, and under BIST of all 13 macros at once 170.1 mW. The sign-off
+power check, with each bank at the power of its own run, gives 119.14 mW for the workload, and its ir check puts 12.9
+to 21.7 mA on the VDD taps (summed over the TopMetal1 segments that leave each tap, as ``check-taps`` does).
 
-.. list-table:: Current per tap, mA (``runs/checks/checks.txt``, release 1.0)
+.. list-table:: Current per tap, mA (``runs/checks/checks.txt``, release 1.1)
    :header-rows: 1
 
    * - Tap
@@ -135,39 +136,41 @@ to 21.3 mA on the VDD taps.
      - VSS, workload
      - VSS, BIST
    * - west, south and north
-     - 14.8, 16.2
-     - 21.7, 23.2
-     - 15.7, 15.9
-     - 22.7, 23.0
+     - 15.16, 16.59
+     - 22.13, 23.61
+     - 16.06, 16.25
+     - 23.14, 23.45
    * - centre, south and north
-     - 14.7, 16.7
-     - 22.0, 24.4
-     - 16.1, 17.0
-     - 23.9, 25.2
+     - 15.09, 17.05
+     - 22.43, 24.79
+     - 16.54, 17.44
+     - 24.32, 25.69
    * - east, south and north
-     - 15.2, 16.6
-     - 23.1, 24.8
-     - 14.7, 14.8
-     - 22.1, 22.3
+     - 15.64, 17.03
+     - 23.55, 25.28
+     - 15.06, 15.21
+     - 22.47, 22.71
    * - all six
-     - 94.2
-     - 139.2
-     - 94.1
-     - 139.2
+     - 96.56
+     - 141.79
+     - 96.56
+     - 141.78
 
-At 1.25 times the BIST load the worst tap carries 31.5 mA (VSS, centre north). TopMetal1 allows 15 mA/um on average
+At 1.25 times the BIST load the worst tap carries 32.1 mA (VSS, centre north). TopMetal1 allows 15 mA/um on average
 (``DCCURRENTDENSITY`` in the kit's technology LEF), which is 150 mA for a centre tap and 240 mA for an outer one. The
 north taps carry a little more than the south ones because the ``victim`` SRAM and the spine's logic stand north of
 the middle.
 
 Both the ir check and the project's drop check treat the taps as ideal sources, so the chip's grid drop adds to the
 block's. The specification allows 2% per rail at 1.25 times the heavier load. The block's budgets take 1.6% (1.1% at
-the top and 0.5% in a bank) and leave the chip 0.4% (4.8 mV). The block measured 0.974% under BIST (``runs/checks/checks.txt``, release 1.0), so the
-chip's grid must stay under 1.03% (12.3 mV) at 1.25 times the load in any case.
+the top and 0.5% in a bank) and leave the chip 0.4% (4.8 mV). The block measured 1.014% under BIST (VDD,
+``runs/checks/checks.txt``, release 1.1), so the chip's grid must stay under 0.99% (11.8 mV) at 1.25 times the load
+in any case.
 
-A scan capture cycle draws more than BIST for the length of that cycle: 183.05 mW at the typical corner, a drop of
-1.102% (VSS) at 1.25 times and 34.0 mA on the busiest tap (the test note's Test-mode power, run of 2026-12-23 23:59
-on release 1.0's layout). During capture the chip's grid must therefore stay under 0.898% (10.8 mV).
+A scan capture cycle draws more than BIST for the length of that cycle: 202.25 mW at the typical corner, a drop of
+1.288% (VDD) at 1.25 times and 37.6 mA on the busiest tap, the centre VSS tap on the south edge (the test note's
+Test-mode power, ``make checks`` in the release run of release 1.1). During capture the chip's grid must therefore
+stay under 0.71% (8.5 mV).
 
 Current density
 ---------------
@@ -177,11 +180,11 @@ each load (``make check-density``). A metal segment may carry the layer's ``DCCU
 technology LEF times its width, and a via array the cut layer's value times its cuts, because the kit's SG13G2
 Process Specification (section 2.15) gives the via values per cut and rates all of them for 11 years at 105 C. The
 check judges the workload and BIST of all 13 macros in every drop session, the top and each bank. BIST is the
-heavier load at both levels (139.2 mA at the top with its banks and 28.6 mA in each bank, against 94.2 mA and at
-most 18.1 mA under the workload), but the worst rail of a bank comes under the workload, which loads its logic more.
+heavier load at both levels (141.8 mA at the top with its banks and 29.4 mA in each bank, against 96.6 mA and at
+most 18.8 mA under the workload), but the worst rail of a bank comes under the workload, which loads its logic more.
 
-The figures come from the run of 2026-12-23 on release 1.0's layout (the sign-off exports of bank_release_3 and
-top_release_3). Bank places are in the bank's own coordinates, and currents are at 1.25 times the load.
+The figures come from ``make checks`` in the release run of release 1.1 (the sign-off exports of bank_release_4 and
+top_release_4). Bank places are in the bank's own coordinates, and currents are at 1.25 times the load.
 
 .. list-table:: Worst segment of each layer and worst via array of each cut layer
    :header-rows: 1
@@ -201,31 +204,31 @@ top_release_3). Bank places are in the bank's own coordinates, and currents are 
      - 1,214.06 to 1,215.49, y 7.56
      - 0.44 um
      - workload, VDD
-     - 0.064
+     - 0.068
      - 0.44
-     - 14.5%
+     - 15.4%
    * - ``u_bank0``
      - Metal2
      - pad of a via stack
-     - 1,212.01 to 1,214.06, y 7.56
+     - 1,287.61 to 1,289.65, y 7.56
      - 0.29 um
      - workload, VDD
      - 0.004
      - 0.58
-     - 0.6%
-   * - ``u_bank1``
+     - 0.7%
+   * - ``u_bank0``
      - Metal3
      - pad of a via stack
-     - 1,212.01 to 1,214.06, y 7.56
+     - 1,287.61 to 1,289.65, y 7.56
      - 0.20 um
      - workload, VDD
-     - 0.0003
+     - 0.0004
      - 0.40
      - 0.1%
    * - ``u_bank0``
      - Metal4
      - SRAM supply pin
-     - x 408.96, y 420.68 to 440.68
+     - x 408.95, y 420.68 to 440.68
      - 2.81 um
      - BIST, VDD
      - 0.027
@@ -255,9 +258,9 @@ top_release_3). Bank places are in the bank's own coordinates, and currents are 
      - 1,289.04, 7.56
      - 12 cuts each
      - workload, VDD
-     - 0.078
+     - 0.112
      - 4.80
-     - 1.6%
+     - 2.3%
    * - ``u_bank0``
      - TopVia1
      - SRAM strap to TopMetal1
@@ -270,39 +273,39 @@ top_release_3). Bank places are in the bank's own coordinates, and currents are 
    * - top
      - Metal1
      - row rail beside a via stack
-     - 1,270.21 to 1,271.65, y 880.74
+     - 1,481.83 to 1,483.88, y 861.84
      - 0.44 um
-     - BIST, VDD
-     - 0.047
+     - workload, VSS
+     - 0.053
      - 0.44
-     - 10.7%
+     - 12.0%
    * - top
      - Metal2
      - pad of a via stack
-     - 1,483.88 to 1,486.13, y 967.68
+     - 1,483.88 to 1,486.13, y 861.84
      - 0.29 um
      - workload, VSS
-     - 0.006
+     - 0.008
      - 0.58
-     - 1.0%
+     - 1.3%
    * - top
      - Metal3
      - pad of a via stack
-     - 1,483.88 to 1,486.13, y 967.68
+     - 1,483.88 to 1,486.13, y 861.84
      - 0.20 um
      - workload, VSS
-     - 0.001
+     - 0.002
      - 0.40
-     - 0.3%
+     - 0.4%
    * - top
      - Metal4
      - pad of a via stack under the west VSS trunk
-     - 39.58 to 40.00, y 869.40
+     - 39.58 to 40.00, y 945.00
      - 0.29 um
      - workload, VSS
-     - 0.023
+     - 0.020
      - 0.58
-     - 4.0%
+     - 3.5%
    * - top
      - Metal5
      - strap over ``victim``
@@ -318,25 +321,25 @@ top_release_3). Bank places are in the bank's own coordinates, and currents are 
      - x 1,485.72, y 1,719.52 to 1,723.68
      - 10.00 um
      - BIST, VSS
-     - 31.5
+     - 32.1
      - 150
-     - 21.0%
+     - 21.4%
    * - top
      - TopMetal2
      - northmost VDD strap where it joins the east trunk
      - 2,863.20 to 2,911.88, y 1,687.56
      - 10.00 um
      - BIST, VDD
-     - 10.7
+     - 10.9
      - 160
-     - 6.7%
+     - 6.8%
    * - top
      - Via1 to Via4
      - stack from a rail to TopMetal1
-     - 1,307.40, 884.52
+     - 1,649.92, 797.58
      - 12 cuts each
-     - workload, VSS
-     - 0.082
+     - workload, VDD
+     - 0.080
      - 4.80
      - 1.7%
    * - top
@@ -354,12 +357,12 @@ top_release_3). Bank places are in the bank's own coordinates, and currents are 
      - 1,485.72, 1,717.56
      - 25 cuts
      - BIST, VSS
-     - 15.4
+     - 15.7
      - 250
-     - 6.2%
+     - 6.3%
 
 The worst segment is the centre VSS trunk between its north tap and the first strap, which carries that tap's whole
-current, and the worst via array joins the same trunk to that strap. A Metal1 rail carries at most 14.5% of its limit,
+current, and the worst via array joins the same trunk to that strap. A Metal1 rail carries at most 15.4% of its limit,
 next to the via stack that takes it up to TopMetal1. The Metal2 and Metal3 rows, and the top's Metal4 row, are pads
 inside the stacked vias, which carry little current across their narrow width.
 
@@ -378,18 +381,23 @@ check left no segment unplaced and no via array without current. It does not cov
   layers. No piece lay within 1 um of a second array, and every array kept a piece of its own.
 - Crowding of current at the edges of an array or a wide wire. The cuts of an array share its current evenly.
 - Peak and RMS currents. The currents are averages at the typical corner from zero-delay simulation, like the drop.
-- The power of BIST one bank at a time and of scan shift.
+- The test loads other than BIST of all macros at once. Scan shift, BIST one bank at a time and the TAP draw less
+  (the test note's Test-mode power). The capture cycle draws more for one cycle, and the check does not judge its
+  drop sessions. ``scripts/checks/density.py``, run on those sessions of the release run outside ``make checks``
+  (``--loads capture``), puts the worst segment at 25.1% of its limit (37.6 mA on the centre VSS trunk at its south
+  tap) and the worst via array at 7.4% (TopVia2 on the same trunk), at 1.25 times the capture load.
 
 The kit's technology LEF gives only ``DCCURRENTDENSITY AVERAGE``, which applies to the one-way current of supply
 wires, no ``ACCURRENTDENSITY`` (peak, average or RMS) for signal wires and no non-default rule, and the process
 specification lists the same average values. Signal wires are therefore not checked. The largest clock cells are
 ``sg13g2_buf_16`` and ``sg13g2_inv_16``, and the table names the one with the largest net at each level
-(``final.def`` and the typical SPEF of release 1.0). Both nets are routed with the clock tree's rule ``CTS_NDR_0``,
-which keeps each layer's minimum width and widens the spacing (to 0.44 or 0.56 um on Metal2 to Metal5), so the
-output wire is 0.20 um wide. Three of the four buffers of the spine's clock trunk (``clk_trunk_*``, also ``sg13g2_buf_16``) drive their
-wires of about 380 um without that rule, at the default width and spacing.
+(``final.def`` and the typical SPEF of top_release_4 and bank_release_4). The top's net is routed with the clock
+tree's rule ``CTS_NDR_0``, which keeps each layer's minimum width and widens the spacing (to 0.44 or 0.56 um on
+Metal2 to Metal5). The bank's net, like every net of the third level of the bank's tree, has no rule and is routed at
+the default width and spacing. Both output wires are therefore 0.20 um wide. Three of the four buffers of the spine's
+clock trunk (``clk_trunk_*``, also ``sg13g2_buf_16``) drive their wires of 376 to 396 um without the rule as well.
 
-.. list-table:: Clock driver with the largest net at each level (release 1.0)
+.. list-table:: Clock driver with the largest net at each level (release 1.1)
    :header-rows: 1
 
    * - Level
@@ -397,18 +405,21 @@ wires of about 380 um without that rule, at the default width and spacing.
      - Cell
      - Net and its loads
      - Net capacitance (pF)
+     - Routing rule
      - Output wire
    * - bank
-     - ``clkbuf_3_2_0_clk``
+     - ``clkbuf_3_5_0_clk``
      - ``sg13g2_buf_16``
-     - ``clknet_3_2_0_clk``, 3 clock inverters (``sg13g2_inv_16``)
-     - 0.071
+     - ``clknet_3_5_0_clk``, 6 clock inverters (``sg13g2_inv_4``)
+     - 0.086
+     - default
      - 0.20 um, Metal2 to Metal4
    * - top
-     - ``clkbuf_7_7_0_clk_trunk_16928``
+     - ``clkbuf_8_11__f_clk_trunk_16908``
      - ``sg13g2_buf_16``
-     - ``clknet_7_7_0_clk_trunk_16928``, 4 clock buffers (``sg13g2_buf_8``)
-     - 0.125
+     - ``clknet_8_11__f_clk_trunk_16908``, 5 clock buffers (4 ``sg13g2_buf_4``, 1 ``sg13g2_buf_8``)
+     - 0.139
+     - ``CTS_NDR_0``
      - 0.20 um, Metal2 to Metal5
 
 Clocks
@@ -421,25 +432,26 @@ that uncertainty.
 =========  =========================================  ===========  ===========  ==============
 Clock      Source at the chip                         Slow (ns)    Fast (ns)    Skew (ns)
 =========  =========================================  ===========  ===========  ==============
-``clk``    core clock, 137.5 MHz                      2.029        0.871        0.218, 0.096
-``pclk``   APB clock, 50 MHz                          0.638        0.267        0.011, 0.009
-``tck``    JTAG clock, 20 MHz                         0.946        0.392        0.006, 0.009
+``clk``    core clock, 137.5 MHz                      2.200        0.927        0.126, 0.071
+``pclk``   APB clock, 50 MHz                          0.691        0.297        0.015, 0.007
+``tck``    JTAG clock, 20 MHz                         0.859        0.351        0.002, 0.005
 =========  =========================================  ===========  ===========  ==============
 
 The insertion is the mean arrival at the port registers and the skew is theirs at slow and fast, from the clocks
-check of top_release_3. ``scripts/checks/clock_root.tcl`` gives the late arrival at each top
-register on ``clk`` as 2.104 to 2.383 ns (mean 2.173) at slow and 0.891 to 1.027 ns (mean 0.943) at fast, with the
-bank registers at about 2.14 and 0.93 ns. The Liberty views carry the insertion as clock tree path arcs (``clk`` 1.80
-and 2.14 ns at slow, 0.77 and 0.94 ns at fast, at a sharp input edge) for the chip's tree builder.
+check of top_release_4. ``scripts/checks/clock_root.tcl``, run on the same layout and parasitics, gives the late
+arrival at each top register on ``clk`` as 2.280 to 2.494 ns (mean 2.345) at slow and 0.957 to 1.075 ns (mean 0.995)
+at fast, with the bank registers at about 2.31 to 2.34 and 0.98 to 0.99 ns. The Liberty views carry the insertion as
+clock tree path arcs (``clk`` 2.00 and 2.28 ns at slow, 0.85 and 0.99 ns at fast, at a sharp input edge) for the
+chip's tree builder.
 
 - The port budgets count from the mean arrival at the port registers. The chip's registers on the host and
-  destage ports must be clocked then, 2.03 ns after the edge at the ``clk`` pin at slow and 0.87 ns at fast, or the
+  destage ports must be clocked then, 2.20 ns after the edge at the ``clk`` pin at slow and 0.93 ns at fast, or the
   difference comes out of the budget.
 - The specification allows 0.7 ns of skew within a domain across the hierarchy. If the chip holds its ``clk``
-  registers to that limit, they must be clocked between 1.68 and 2.80 ns after the block's ``clk`` pin at slow, and
-  between 0.33 and 1.59 ns at fast.
+  registers to that limit, they must be clocked between 1.79 and 2.98 ns after the block's ``clk`` pin at slow, and
+  between 0.38 and 1.66 ns at fast.
 - In shift, ``clk`` and ``pclk`` run at 25 MHz from one tester clock and must arrive in phase at their pins. The
-  paths and lockup latches between the branches were timed that way, with the 1.4 ns difference of insertion inside.
+  paths and lockup latches between the branches were timed that way, with the 1.5 ns difference of insertion inside.
 
 Resets
 ------
@@ -487,7 +499,7 @@ Test pins
 ---------
 
 The scan pins and ``scan_en`` go straight to chip test pins that the tester drives and strobes. The 16 chains hold
-1,118 or 1,119 flops each, with 35 lockup latches in the chain description of release 1.0. The TAP pins go to the chip's JTAG
+1,118 or 1,119 flops each, with 35 lockup latches in the chain description of release 1.1. The TAP pins go to the chip's JTAG
 pins or into a chip TAP chain. The production test note gives the procedures.
 
 - ``scan_en`` selects the scan input of every flop even outside test mode, so the chip must hold it low in
@@ -533,10 +545,11 @@ What the views leave unchecked
   ``runs/top_full_deck_1.txt``). The banks' own sign-off runs the whole deck on each bank.
 - Metal density was not checked and the GDS holds no fill. Fill added over the block changes parasitics that the
   SPEF does not hold.
-- The Liberty area is not the LEF footprint (4,555,536.7 against 5,154,133.4 um2 in ``build/handoff/readback.txt``).
+- The Liberty area is not the LEF footprint (4,555,477.5 against 5,154,133.4 um2 in ``build/handoff/readback.txt``).
   Floorplanning uses the LEF.
 - The top's antenna check relies on the antenna values in the bank's abstract.
 - The three resets have a setup arc and no hold arc in the Liberty views, and the 39 unread inputs have no arc.
 - Current density is checked on the supply grids against the kit's average limits, but not inside the SRAMs, not
-  for peak or RMS current and not on signal wires, for which the kit gives no limit (see Current density). The power
-  of BIST one bank at a time and of scan shift was not measured.
+  for peak or RMS current and not on signal wires, for which the kit gives no limit (see Current density). Of the
+  test loads, only the capture cycle draws more than BIST of all macros at once, and only its drop and tap currents
+  are judged by ``make checks``.

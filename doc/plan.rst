@@ -276,8 +276,9 @@ Memory BIST runs March C- on all 13 macros through their BIST ports, with both p
 turn. A BIST engine in each bank serves its three macros and one in the top serves ``victim``. The test controller
 starts them from the TAP or APB with a 13-bit mask and a schedule. All at once takes 5,120 cycles (two ports of the
 status macro, 2,560 cycles each) and one bank at a time about 23,000 cycles. One bank at a time has the lower peak
-test power, about 60% of all at once. It saves only the macros and engines that wait, because BIST holds every root
-gate open and the clock trees draw the same in both schedules. The test note gives the power of every test load.
+test power, 63% of all at once in the release run of release 1.1 (108.17 against 172.27 mW). It saves only the macros
+and engines that wait, because BIST holds every root gate open and the clock trees draw the same in both schedules.
+The test note gives the power of every test load.
 
 Sizes
 -----

@@ -113,7 +113,7 @@ Chain ``k`` runs from ``scan_in[k]`` through a segment of top flops, then throug
 ``k div 4``, and leaves at ``scan_out[k]``. The four segments of a bank are the same in every bank copy. The chains
 are ordered by placement, so their order changes with each layout. The order of every flop is given by the chain
 description file (below), which ``make handoff-chains`` writes from the routed netlists. The figures in this section
-come from that file for the layouts of release 1.0 (commit 342c66d).
+come from that file for the layouts of release 1.1 (commit 14ca1c3, release run ``runs/release_3.txt``).
 
 .. list-table:: Chain lengths
    :header-rows: 1
@@ -171,7 +171,7 @@ branch for another, and is clocked by the branch that it leaves. It holds the la
 rising edge, so a late edge on the next branch cannot take the new value. The latches add no shift cycle. Each is
 named ``chainK_lockupN`` and follows the first ``N`` flops of the top segment of chain ``K``, so ``N`` equal to the
 segment length marks the latch at the end of the segment. The banks have one clock branch each and need none inside.
-The layouts of release 1.0 have 35:
+The layouts of release 1.1 have 35:
 
 .. list-table:: Lockup latches
    :header-rows: 1
@@ -216,9 +216,9 @@ arrival of ``clk`` at its registers, so the tester edge stands for the middle of
      - held at 1 in ``shift`` and at 0 in ``capture``; the layout bounds its tree to 16 ns
      - rises one 40 ns period ahead of the first shift edge
 
-The project's flat timing of the signed-off layouts (``runs/checks/checks.txt``, runs bank_signoff_7 and
-top_signoff_6) gives the ``shift`` mode 6.428 ns of setup slack at the slow corner (2.112 ns at the ports) and
-0.052 ns of hold slack at the fast corner.
+The project's flat timing of the layouts of release 1.1 (``make checks`` in the release run, on the sign-off exports
+of bank_release_4 and top_release_4, ``runs/checks/checks.txt``) gives the ``shift`` mode 6.555 ns of setup slack at
+the slow corner (2.200 ns at the ports) and 0.066 ns of hold slack at the fast corner.
 
 Capture runs at the functional periods (``capture`` mode): ``clk`` at 7.2727 ns and ``pclk`` at 20 ns, asynchronous
 to each other, with ``scan_en`` low. The tester leaves one whole 40 ns period after it lowers ``scan_en`` and before
@@ -324,7 +324,7 @@ after the other (bank 0 to 3, then ``victim``) to lower the peak test power. Whe
 tests. A bank whose status macro was tested ends with an empty table, but after a BIST of a way macro alone the
 bank's table is undefined and ``rst_n`` must be pulsed.
 
-.. list-table:: BIST time in ``clk`` cycles, all 13 macros (``make sims`` in the release run of release 1.0)
+.. list-table:: BIST time in ``clk`` cycles, all 13 macros (``make sims`` in the release run of release 1.1)
    :header-rows: 1
 
    * - Schedule
@@ -340,10 +340,11 @@ bank's table is undefined and ``rst_n`` must be pulsed.
 The extra cycles are the crossing of the start request into ``clk``, the wait for an idle engine and the quiet
 cycles around ``BIST_EN``. A start from APB also passes the settings handshake of the register file.
 
-BIST of all 13 macros at once (schedule 0) draws 167.0 mW at the typical corner, cells and macros together, and its
-static drop is 0.974% of the supply at 1.25 times that load (drop check over 2,400 cycles of March C-,
-``runs/checks/checks.txt``, release 1.0). The worst supply tap then carries 31.5 mA. One bank at a time (schedule 1)
-has the lower peak. Both schedules and the scan and TAP loads are compared under Test-mode power below.
+BIST of all 13 macros at once (schedule 0) draws 170.1 mW at the typical corner, cells and macros together, and its
+static drop is 1.014% of the supply at 1.25 times that load (drop check over 2,400 cycles of March C-, ``make checks``
+in the release run of release 1.1, ``runs/checks/checks.txt``). The worst supply tap then carries 32.1 mA. One bank
+at a time (schedule 1) has the lower peak. Both schedules and the scan and TAP loads are compared under Test-mode
+power below.
 
 .. list-table:: Result registers
    :header-rows: 1
@@ -459,7 +460,8 @@ and long against the time constants of the supply grid, so a static drop analysi
 speed for one cycle, so that cycle is its window, and its average and peak are the same figure. A static analysis
 treats the cycle as a steady current, which overstates its drop.
 
-Figures below are from the run of 2026-12-23 23:59 on release 1.0's layout (``runs/test_power_1.rst``).
+Figures below are from ``make check-test-power`` in the release run of release 1.1 (``make checks`` of
+``runs/release_3.txt``, on the sign-off exports of bank_release_4 and top_release_4, ``runs/checks/checks.txt``).
 
 .. list-table:: Power of each load at the typical corner, cells and macros together
    :header-rows: 1
@@ -470,53 +472,53 @@ Figures below are from the run of 2026-12-23 23:59 on release 1.0's layout (``ru
      - Peak (mW)
      - Macros at the peak (mW)
    * - host workload
-     - 112.95
-     - 6.14
+     - 115.86
+     - 6.13
      - not analysed
      - not analysed
    * - idle, hands parked
-     - 7.31
+     - 7.18
      - 0.02
      - not analysed
      - not analysed
    * - BIST, schedule 0
-     - 167.04
+     - 170.14
      - 77.49
-     - 169.14
+     - 172.27
      - 78.87
    * - scan shift
-     - 59.40
-     - 10.29
-     - 61.28
-     - 11.57
+     - 59.27
+     - 9.78
+     - 61.63
+     - 11.51
    * - capture
-     - 183.05
-     - 9.96
-     - 183.05
-     - 9.96
+     - 202.25
+     - 23.34
+     - 202.25
+     - 23.34
    * - BIST, schedule 1
-     - 94.64
+     - 97.65
      - 7.97
-     - 105.14
+     - 108.17
      - 18.09
    * - TAP alone
-     - 7.22
+     - 7.10
      - 0.00
-     - 7.22
+     - 7.10
      - 0.00
 
-- Capture is the heaviest test load. Its cycle draws 183.05 mW, 10% more than BIST of schedule 0, because every
+- Capture is the heaviest test load. Its cycle draws 202.25 mW, 19% more than BIST of schedule 0, because every
   flop takes its functional next state from a random one at the core clock with every root gate open. At 1.25 times
-  that load the static drop is 1.102% of the supply on VSS and 1.075% on VDD, top and bank together, and the most
-  loaded supply tap carries 34.0 mA against 150 mA for its width. No other test load draws more than BIST of
+  that load the static drop is 1.288% of the supply on VDD and 1.247% on VSS, top and bank together, and the most
+  loaded supply tap carries 37.6 mA against 150 mA for its width. No other test load draws more than BIST of
   schedule 0, so no other was analysed for drop.
-- Scan shift at 25 MHz draws 59.40 mW. The macros take 10.29 mW of it, because their enables and addresses come
+- Scan shift at 25 MHz draws 59.27 mW. The macros take 9.78 mW of it, because their enables and addresses come
   from scan flops and follow the shifted bits. The busiest windows come late in the load, once the random pattern has
   replaced most of the captured response on the chains.
-- One bank at a time lowers the peak of BIST from 169.14 to 105.14 mW (62%). The saving is in the macros and the
+- One bank at a time lowers the peak of BIST from 172.27 to 108.17 mW (63%). The saving is in the macros and the
   engines that wait. BIST holds every root gate open in both schedules, so the clock trees and the flops' clock pins
-  draw about 86 mW in either. Schedule 1 runs 4.5 times as long, at 94.64 mW on average.
-- The TAP alone draws 7.22 mW, about as much as the idle engine (7.31 mW), whose clocks run in the same way. The
+  draw about 90 mW in either. Schedule 1 runs 4.5 times as long, at 97.65 mW on average.
+- The TAP alone draws 7.10 mW, about as much as the idle engine (7.18 mW), whose clocks run in the same way. The
   116 flops on ``tck`` add nothing visible.
 
 The figures hold for random patterns. ATPG patterns whose unspecified bits are filled with repeated values toggle
@@ -530,9 +532,9 @@ start state (``make sims``, or ``sim-scan``, ``sim-bist`` and ``sim-xcheck`` alo
 and, for scan and BIST, with the delays of the extracted parasitics at the slow corner (late delays) and at the fast
 corner (early delays). The delays of both levels are written together, with every bank expanded from its own
 netlist and parasitics. In a timed run a timing violation at a cell makes its state unknown, and any violation at a
-cell after the check has begun fails the run. At the slow corner each run of release 1.0 logged 1,044 violations in the first
-5.45 ns of simulated time, at the first clock edge while the netlist settles from its unknown start, and none
-after that. Results and logs go to ``build/sims``.
+cell after the check has begun fails the run. At the slow corner each run of release 1.1 logged 359 setup violations
+in the first 5.88 ns of simulated time, at the first clock edge while the netlist settles from its unknown start, and
+none after that. The fast runs logged none. Results and logs go to ``build/sims``.
 
 - **Scan shift** enters test mode through the TAP as in the procedure above, checks IDCODE, and shifts a random
   stream of 1,375 bits (the longest chain plus 256) through all 16 chains. It measures each chain's length as the
@@ -546,7 +548,7 @@ after that. Results and logs go to ``build/sims``.
   ``res_valid``, ``dst_valid``, ``apb_ready``, ``apb_slverr`` and ``tdo`` on every edge of their clocks through the
   status sweep, an APB read, an IDCODE read and one LOOKUP. No sample may be unknown.
 
-.. list-table:: Results on the final netlists of release 1.0 (``make sims`` in the release run)
+.. list-table:: Results on the final netlists of release 1.1 (``make sims`` in the release run, ``runs/checks/sims.txt``)
    :header-rows: 1
 
    * - Check
@@ -605,8 +607,8 @@ Some things are not covered by these runs:
 - The first stage of every synchronizer (52 of them) has its checks on D removed from the delay file, because it
   samples an asynchronous input by design and the simulation would otherwise carry an unknown into the handshake
   behind it.
-- The delay file gives the arcs that the timer leaves out (reset to output and arcs from tied inputs, about 20,700
-  of 415,000) a delay of zero.
+- The delay file gives the arcs that the timer leaves out (reset to output and arcs from tied inputs, 20,610 of
+  416,049 in the release run) a delay of zero.
 - The reset check is run in zero delay only.
 
 Hand-off checks
@@ -655,7 +657,7 @@ time in a linked copy of the views (``tests/cases/handoff/readback.json``): a re
 renamed Liberty pin at one corner, a GDS label taken out, a D_NET taken out, an SDC line that names no port, and a
 missing timing view. Each must fail with its own message.
 
-.. list-table:: Hand-off checks in the release run of release 1.0
+.. list-table:: Hand-off checks in the release run of release 1.1 (``runs/release_3.txt``)
    :header-rows: 1
 
    * - Target
@@ -665,14 +667,14 @@ missing timing view. Each must fail with its own message.
    * - ``handoff-chains-case``
      - PASS, the reordered and the broken chain both fail
    * - ``handoff-readback``
-     - PASS, every view of both levels reads back without a mismatch (20 s)
+     - PASS, every view of both levels reads back without a mismatch (24 s)
    * - ``handoff-readback-cases``
      - PASS, 7 of 7 spoiled views caught
 
 An earlier layout failed the read-back at the top on three repair buffers that drove no load, so their nets had no
 D_NET in either SPEF. The flow now removes such buffers at global routing and after each ECO round.
 
-The read-back also reports what it does not judge. The area in each level's Liberty is not its LEF footprint (928,670
-um2 against 983,412 um2 for the bank, 4,555,537 um2 against 5,154,133 um2 for the top). ``rst_n`` and ``test_mode`` of
+The read-back also reports what it does not judge. The area in each level's Liberty is not its LEF footprint (928,648
+um2 against 983,412 um2 for the bank, 4,555,478 um2 against 5,154,133 um2 for the top). ``rst_n`` and ``test_mode`` of
 the bank, and ``rst_n``, ``presetn`` and ``trst_n`` of the top, have a setup arc and no hold arc, and the 39 unread
 inputs of the top have no arc at all.

@@ -209,9 +209,10 @@ Mutants
 -------
 
 The sign-off mutant check draws 30 mutants over all the logic and 20 more in control logic at each level. The
-figures below come from the sign-off's bench, coverage and mutant checks, run alone at each level. Both rows come
-from the bench with the late ``trst_n`` case (commit 89ac853); the bank draw left the same five survivors as on the
-bench before it. Both levels reach 100% of lines and branches.
+figures below come from the bench, coverage and mutant checks of the whole sign-off runs of release 1.1
+(bank_release_4 and top_release_4, commit 14ca1c3, ``runs/release_3.txt``). Both levels reach 100% of lines and
+branches (692 lines and 223 branches at the bank, 1,290 and 514 at the top), and the survivors are the eight listed
+below.
 
 .. list-table::
    :header-rows: 1
