@@ -48,7 +48,8 @@ Open:
   wires, and the grids inside the SRAMs are not seen. The simulator's activity files count one toggle on every net
   that is high when a file opens. The test-mode windows correct for it; the workload, idle and BIST loads keep it,
   which adds about 0.7% to the idle figure and 0.03% to BIST.
-- `make sim-cases` and the survivor 6 proof are not part of `make signoff`; CI runs the proof.
+- `make sim-cases` and the survivor 6 proof are not part of `make signoff`. The bad cases of the netlist
+  simulations ran on the release build afterwards and fail as they must; CI runs the proof.
 
 - For the chip team: [doc/integration.rst](doc/integration.rst) (outline, pin map, taps and their currents, current
   density, clocks, resets, budgets, test pins and what the views leave unchecked). For the test engineers:
