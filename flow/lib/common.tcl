@@ -271,8 +271,8 @@ proc flow::detach_macro_clocks {masters} {
     return $detached
 }
 
-# Each macro gets a copy of the nearest leaf cell of the tree, fed from that leaf's own input, so that it sits at
-# the registers' depth. A parent that would pass the fanout limit is skipped.
+# Each macro gets a copy of the nearest leaf cell of the tree that clocks registers, fed from that leaf's own input,
+# so that it sits at the registers' depth. A parent that would pass the fanout limit is skipped.
 proc flow::hang_macro_clocks {detached fanout_limit} {
     set leaves {}
     foreach inst [[flow::block] getInsts] {
@@ -291,6 +291,7 @@ proc flow::hang_macro_clocks {detached fanout_limit} {
             set input [flow::leaf_input $leaf]
             if {![flow::fed_from [$input getNet] $source]} continue
             if {[llength [[$input getNet] getITerms]] > $fanout_limit} continue
+            if {[flow::drives_gate $leaf]} continue
             lassign [$leaf getLocation] lx ly
             set distance [expr {abs($lx - $x) + abs($ly - $y)}]
             if {$best eq "" || $distance < $best_distance} {
@@ -314,6 +315,17 @@ proc flow::hang_macro_clocks {detached fanout_limit} {
         $copy setPlacementStatus PLACED
         puts "clock: [$macro getName] ($pins) hangs on a copy of [$best getName]"
     }
+}
+
+# A leaf that feeds leaf gates sees the clock a gate and a tree earlier than the registers do.
+proc flow::drives_gate {leaf} {
+    foreach iterm [$leaf getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        foreach sink [[$iterm getNet] getITerms] {
+            if {[string match sg13g2_*gcp_* [[[$sink getInst] getMaster] getName]]} { return 1 }
+        }
+    }
+    return 0
 }
 
 # Whether a clock net lies below another through buffers and inverters of the tree.
