@@ -135,9 +135,11 @@ of the top-level testbench (``+test=NAME``) or checks of the sign-off configurat
      - A mutant that sets a leaf gate's enable to 1 only adds loads, as release 1.1 did on every edge, so the
        testbench cannot see it.
      - moderate
-     - Sign-off's proof replaces a mutant that changes no output. A survivor whose proof does not finish gets an
-       assertion in a bind file under ``tests/``, added to the testbench's file list.
-     - the mutant runs of both levels
+     - Sign-off's proof replaces a mutant that changes no output. The planned assertion in a bind file under
+       ``tests/`` could not be used: sign-off's design check refuses a bind file as a place where the bench reaches
+       inside the design, and an extra bench does not count at a release. Survivors that only add loads stay listed
+       with their reasons in the verification document; the design is not changed to remove them.
+     - the mutant runs of both levels (bank survivors 10 and 95 only add loads)
    * - R15
      - Each root gate's tree gains a leaf gate stage, so the root gate sees the clock earlier against the registers
        that compute its enable, and its setup is no longer shown.

@@ -781,4 +781,10 @@ Each bank's clock and the clock of the top's command queue, result buffers and v
 a bank's gate one cycle before it issues a command to the bank, on any change of the bank's evictor settings and on
 a BIST start. The gate stays open while a result or victim credit is out to the bank and while ``idle`` reads low.
 It closes after the top has read ``idle`` high for three consecutive cycles with no credit out, counting only cycles
-at least six cycles after the gate last opened. In test mode and during BIST every gate is open.
+at least six cycles after the gate last opened. In test mode and during BIST every root gate is open.
+
+Leaf gates inside each bank and in the top's own logic (instances ``u_leaf_*``) are not opened by test mode alone.
+Their test enable is ``test_mode && scan_en`` (``scan_hold`` at the top), so they are open during
+shift, and in capture and BIST they follow their functional enables. A memory output register's enable includes
+every read of its macro (pipeline, hand, reset sweep and BIST), so a BIST read loads it although the test enable
+is low. None of this is visible at the pins.
