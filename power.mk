@@ -6,7 +6,7 @@ BREAKDOWN := $(BUILD)/power
 BREAKDOWN_SCRIPTS := scripts/power
 BREAKDOWN_PYTHON := python3 -B
 BREAKDOWN_THREADS := 2
-BREAKDOWN_RUNS ?= /var/cache/emap-release-build-r11/signoff
+BREAKDOWN_RUNS ?= $(LOADS_SOURCE)/build/signoff
 BREAKDOWN_CASES := tests/cases/power
 BREAKDOWN_TOOL = $(BREAKDOWN_PYTHON) $(BREAKDOWN_SCRIPTS)/breakdown.py
 bank_instances = $(1)/emap_bank/power/instances.tsv
@@ -16,10 +16,16 @@ top_instances = $(1)/emap_top/power/instances.tsv
 
 # SOURCES OF RELEASE 1.1
 # The load shares are measured on the RTL and bench of the release, taken from its commit into a folder of their own.
+# By default the sign-off folders of release 1.1 are that folder's own build, which release-1.1-signoff makes with
+# the release's own make signoff (about two hours). BREAKDOWN_RUNS and LOADS_RUNS may name any other run of it.
 LOADS_RELEASE := 14ca1c3
-LOADS_SOURCE ?= /var/cache/emap-power-r11
+LOADS_SOURCE ?= $(abspath $(BUILD))/release-1.1
 LOADS := $(BREAKDOWN)/loads
-LOADS_RUNS ?= /var/cache/emap-release-build-r11/signoff
+LOADS_RUNS ?= $(LOADS_SOURCE)/build/signoff
+
+.PHONY: release-1.1-signoff
+release-1.1-signoff: $(LOADS_SOURCE)/design.json
+	$(MAKE) -C $(LOADS_SOURCE) signoff
 
 $(LOADS_SOURCE)/design.json:
 	mkdir -p $(LOADS_SOURCE)
@@ -97,7 +103,7 @@ power-compare:
 
 # FOUR-PART SPLIT
 # The load session of the idle-power check, run again on the exports and activity of the release run.
-SPLIT_CHECKS ?= /var/cache/emap-release-build-r11/checks
+SPLIT_CHECKS ?= $(LOADS_SOURCE)/build/checks
 SPLIT_SOURCE ?= $(LOADS_SOURCE)
 
 $(BREAKDOWN)/split/load.txt: | $(SPLIT_SOURCE)/design.json

@@ -1,11 +1,14 @@
 Power breakdown 1: release 1.1 by unit and register group
 =========================================================
 
-We split the sign-off power of release 1.1 by component, unit and register group, and measured how often each
-register group takes new data under the workload. The power comes from the release run of commit 14ca1c3, whose
+This record splits the sign-off power of release 1.1 by component, unit and register group, and gives how often
+each register group takes new data under the workload. The power comes from the release run of commit 14ca1c3, whose
 sign-off runs are bank_release_4 and top_release_4 (``instances.tsv`` of each level's power check, in
 ``/var/cache/emap-release-build-r11/signoff/emap_bank/power`` and ``.../emap_top/power``). ``make power-breakdown``
-made every table below with ``scripts/power/breakdown.py`` and ``scripts/power/loads.py``, at 2 threads.
+made every table below with ``scripts/power/breakdown.py`` and ``scripts/power/loads.py``, at 2 threads, with
+``BREAKDOWN_RUNS``, ``LOADS_RUNS`` and ``LOADS_SOURCE`` naming those local folders. The defaults of ``power.mk`` now
+name a rebuild of release 1.1 under ``build/release-1.1`` instead, which ``make release-1.1-signoff`` makes; the
+tables were not made again from that rebuild.
 
 How it was made
 ---------------
