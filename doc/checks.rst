@@ -2,7 +2,7 @@ Own checks of the final layout
 ==============================
 
 The sign-off run judges each level on its own. A few targets of the statement of work span both levels or are not
-measured there, so we check them with short scripts of our own on the final views that the sign-off run exports
+measured there, so short scripts of the project check them on the final views that the sign-off run exports
 (``layout/final.v``, ``layout/final.def`` and ``parasitics/CORNER.spef`` of each level under ``build/signoff``).
 ``make checks`` runs them all and ``make check-NAME`` one of them. Each prints PASS or FAIL with its figure, keeps
 its result in ``build/checks`` and exits non-zero on a failure. A missing file, a missing section of a report or a
@@ -78,14 +78,14 @@ Flat timing and skew
 One session for each mode and corner reads the bank's netlist and the top's netlist, links the top and reads the
 top's parasitics and the bank's parasitics under each of the four instances (``read_spef -path``). The top's mode
 constraints are read with the clocks propagated, so paths run through the bank registers and the bank's timing view
-is never used. We judge the worst setup and hold slack of the paths between registers and macros. Paths from and to
+is never used. The check judges the worst setup and hold slack of the paths between registers and macros. Paths from and to
 the top's ports are reported beside them but not judged, because their budgets count from the mean clock arrival at
 the registers, which in a flat session takes in the banks' registers too. The sign-off run of the top judges those
 paths against its own registers. The sessions run the router's timing engine because it reads the flat design
 several times faster than ``sta``. Every driver with a load must carry parasitics, since a net without them would be
 timed as a bare pin. A driver without a load is passed over, because repair can leave a buffer that drives nothing.
 
-Skew is taken from the same sessions. For each clock we collect the clock arrival at every sink (registers, lockup
+Skew is taken from the same sessions. For each clock the check collects the clock arrival at every sink (registers, lockup
 latches and macro clock pins, with clock gates left out as part of the tree). Each sink counts midway between its
 early and late arrival, so that the 5% derates do not widen the spread, and a sink behind an inverter counts the
 arrival of the clock's rising edge. The skew is the latest sink less the earliest, and the worst clock over all modes
@@ -119,7 +119,7 @@ Hold cells, chains and outline
   every scan flop of the flat design must lie on exactly one chain, and the shortest chain must hold at least 99% of
   the flops of the longest. Lockup latches are counted but not included in the length.
 - The bank outline is the die of its DEF and the core is the bounding box of its rows. Utilization is standard-cell
-  area over core area less macro area. We accept an aspect within 1% of 2.0 and a utilization within one point of
+  area over core area less macro area. The check accepts an aspect within 1% of 2.0 and a utilization within one point of
   52%, which allows for the rounding of the outline to rows and sites.
 - At the top, every pair of banks that face each other with no bank between them leaves a gap. A gap that holds no
   standard cell is a plain channel and must be at most 40 um wide. The gap between the rows holds the spine's logic
@@ -169,8 +169,8 @@ Static drop
 -----------
 
 The drops of the two levels add, so each level is analysed on its own final DEF and the worst drops are summed per
-rail. The drop of a static grid is linear in the current, so we analyse each load at its simulated power and scale
-the sum by 1.25. Both loads are analysed, and the larger sum counts, which covers the heavier of the two.
+rail. The drop of a static grid is linear in the current, so each load is analysed at its simulated power and
+the sum is scaled by 1.25. Both loads are analysed, and the larger sum counts, which covers the heavier of the two.
 
 - The top is fed over its supply pins, which the power grid script makes at both ends of each of the rail's three
   TopMetal1 trunks: six taps per rail. A rail with other than six pin shapes, or a pin off TopMetal1, fails. Each
@@ -227,7 +227,7 @@ Test-mode power
 
 The bench of the idle and BIST loads also drives four test loads: scan shift, one capture cycle, BIST one bank at a
 time and the TAP alone. The test note gives their conditions and windows. They run through a simulation main of
-our own, ``tests/power/activity_windows.cpp``, in place of the generated one. It runs the bench without activity up
+the project's own, ``tests/power/activity_windows.cpp``, in place of the generated one. It runs the bench without activity up
 to a given time, because recording slows the simulation several times over, and from there writes one activity
 file for each window of a given length until the load ends.
 

@@ -39,7 +39,7 @@ Modes
 
 The banks have the first four modes and no ``tck``. At the top, ``test_mode`` is the output of the TAP's
 ``test_mode_q`` register and "BIST running" is the test controller's ``active_q``, which opens every root clock gate.
-In a bank, ``test_mode`` is a port and "BIST running" is the engine's ``busy_q``. We hold these at their register
+In a bank, ``test_mode`` is a port and "BIST running" is the engine's ``busy_q``. These are held at their register
 outputs, so that the gates, reset multiplexers and output holds behind them see a constant. The leaf clock gates
 take ``test_mode && scan_en`` as their test enable, which is 1 in ``shift`` and 0 in every other mode, so they are
 open in ``shift`` and follow their functional enables in the other modes.
@@ -97,7 +97,7 @@ repeats them for shift.
 Bank port budgets
 -----------------
 
-The bank's budgets are not in the specification. We derive them from the top floorplan, in which every bank port is
+The bank's budgets are not in the specification. They are derived from the top floorplan, in which every bank port is
 registered on both sides and the boundary wire runs from a top register in the spine to a bank register near the
 bank's south edge.
 
@@ -106,8 +106,8 @@ high. The router and the result arbiter sit in the middle of the spine, so the l
 whole bank edge and across half the spine, about 1,399 + 157 um, or 1.55 mm. At the slow
 corner a ``sg13g2_dfrbpq_1`` has a clock-to-output time of 0.29 ns, and a ``sg13g2_buf_4`` that drives 300 um of
 Metal3 or Metal4 (52 fF) takes 0.23 ns, with about 0.02 ns more in the wire itself. A buffered wire therefore costs
-about 0.82 ns/mm, and 1.55 mm with the 5% derate about 1.33 ns, which we round to 1.3 ns as before. Port registers lie within 0.3 ns of the mean arrival at
-each level, and we allow that much between the two levels' means.
+about 0.82 ns/mm, and 1.55 mm with the 5% derate about 1.33 ns, rounded to 1.3 ns as before. Port registers lie within 0.3 ns of the mean arrival at
+each level, and that much is allowed between the two levels' means.
 
 .. list-table::
    :header-rows: 1
@@ -164,7 +164,7 @@ stays as derived above.
 Crossings and asynchronous inputs
 ---------------------------------
 
-Every crossing keeps a bound. We use ``set_max_delay -ignore_clock_latency`` for setup and ``set_false_path -hold``,
+Every crossing keeps a bound, by ``set_max_delay -ignore_clock_latency`` for setup and ``set_false_path -hold``,
 and no clock groups or full false paths. The bound is one core period (7.2727 ns) throughout:
 
 - ``clk`` and ``pclk``, both ways: two-flop synchronizers of the four-phase settings and read handshakes, and the

@@ -24,7 +24,7 @@ queue while ``vic_ready`` is high, or at most two more after it fell. A record o
 charge has reached the router, which is the order the design gives (see finding 1). The destage port may stall for
 any time. Each accepted record with ``destage`` set returns a ``vic_done`` pulse.
 
-We check the data with a record of the newest page of every sector and whether the disk holds it. A MAP sets it,
+The model checks the data with a record of the newest page of every sector and whether the disk holds it. A MAP sets it,
 TRIM clears it, and a CLEAN or an accepted record with ``destage`` set marks the sector saved when its pages are
 the newest. The checks are:
 
@@ -100,8 +100,8 @@ the bank's input queue of four, and results wait in the top's result buffer of f
 them.
 
 Every command, and every hand visit, is treated as a write of the status word, even when it changes nothing. This
-is stricter than the design, which masks out the fields that a command leaves unchanged. We track the data of each
-bucket as two version numbers, one for the ways and one for the status word. Each command records at E2 the
+is stricter than the design, which masks out the fields that a command leaves unchanged. The data of each
+bucket is tracked as two version numbers, one for the ways and one for the status word. Each command records at E2 the
 versions that all older commands will leave. At E5 the newest window entry of its bucket, or else the SRAM word read
 at E3, must give exactly those versions. A status word read at the edge of a write to the same address is
 undefined, and using it is an error. The checks are:

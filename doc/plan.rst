@@ -16,7 +16,7 @@ different banks. Each bank has 256 buckets of two ways: way 0 in SRAM ``way0``, 
 ``RM_IHPSG13_1P_256x64_c2_bm_bist``), and the status word in ``status`` (``RM_IHPSG13_2P_256x16_c2_bm_bist``). A bank
 therefore holds 512 extents and the engine 2,048.
 
-We keep the way macros' bit masks (``A_BM``) tied high, because a way is always written whole. The status macro's
+The way macros' bit masks (``A_BM``) stay tied high, because a way is always written whole. The status macro's
 mask is driven per way field, so that a command writes only the fields of the ways it changes. ``A_DLY`` and
 ``B_DLY`` are tied to 1 as the macro datasheet asks.
 
@@ -116,7 +116,7 @@ Result credits
 
 A command holds one of its bank's result credits from issue (E1) to the cycle its result leaves the arbiter. The loop
 is nine cycles when uncontended. Spread traffic brings a command to each bank every fourth cycle, so
-``ceil(9 / 4) = 3`` credits would just keep up and we use four. Each bank therefore has an input FIFO of four commands
+``ceil(9 / 4) = 3`` credits would just keep up, and the design uses four. Each bank therefore has an input FIFO of four commands
 (no more can be outstanding) and the top a result buffer of four per bank.
 
 Victim credits
@@ -324,7 +324,7 @@ scan):
      - 23,800
 
 A queue entry costs about 350 cells. Within the least depth of 8 and the allowed range of 8 to 24, the depth that
-brings the top nearest its estimate is 8, which we use. The top stays 23% above its estimate, mostly in the result
+brings the top nearest its estimate is 8, which the design uses. The top stays 23% above its estimate, mostly in the result
 buffers and victim skid buffers that the credit scheme needs, and well under the ceiling of 28,000.
 
 RTL freeze
@@ -390,7 +390,7 @@ Power
 
 The static drop must stay within 2% per rail at 1.25 times the heavier of the sustained host workload and BIST on
 all 13 macros at once. At the sign-off workload this is ``2% / 1.25 = 1.6%``, and because the drops of the two levels
-add, we give 1.1% to the top's grid and 0.5% to a bank's. Idle standard-cell power (no host traffic, hands parked)
+add, 1.1% goes to the top's grid and 0.5% to a bank's. Idle standard-cell power (no host traffic, hands parked)
 must be at most 15% of full-load standard-cell power.
 
 The bank's grid is Metal1 rails, Metal5 straps across the SRAMs' Metal4 supply pins, and TopMetal1 straps, which
@@ -497,8 +497,8 @@ Top register group                    Flops    mW  Loads (%)     Clock on (%)  S
 smaller groups                          677  3.04
 ====================================  =====  ====  ============  ============  ===========  =======================
 
-The saving of a group is estimated as its power times ``1 - loads / clock on``, less 5 uW for each leaf gate. We
-assume one gate for each entry of an array and one for any other group, and none for a group of fewer than eight
+The saving of a group is estimated as its power times ``1 - loads / clock on``, less 5 uW for each leaf gate. The estimate
+assumes one gate for each entry of an array and one for any other group, and none for a group of fewer than eight
 flops. The estimate rests on the following:
 
 - Nearly all of a flop's power is its clock pin at these rates. A BIST capture flop that never loads draws 4.4 uW and

@@ -440,7 +440,7 @@ may stay in the TAP, because only SCAN_MODE raises ``test_mode``.
 Test-mode power
 ---------------
 
-We measure each test load with the analysis of the idle and drop checks (``make check-test-power``): the final
+Each test load is measured with the analysis of the idle and drop checks (``make check-test-power``): the final
 netlists of both levels with their typical parasitics at the typical corner, and switching activity from a
 zero-delay simulation of those netlists. The bench (``tests/power/emap_power_tb.sv``) drives only the chip's pins,
 as a tester would, and its random bits come from a fixed xorshift sequence.
@@ -477,8 +477,8 @@ as a tester would, and its random bits come from a fixed xorshift sequence.
      - 352 ``clk`` cycles (2.56 us)
 
 The peak is the largest power over windows of the stated length. The windows tile each load from its start, and
-the shorter window left at its end is not searched. We count the toggles of every window in the simulation,
-analyse the two busiest, and take the larger result as the peak. Windows of about 2.5 us are short against the loads
+the shorter window left at its end is not searched. The toggles of every window are counted in the simulation,
+the two busiest are analysed, and the larger result is the peak. Windows of about 2.5 us are short against the loads
 and long against the time constants of the supply grid, so a static drop analysis applies to them. Capture runs at
 speed for one cycle, so that cycle is its window, and its average and peak are the same figure. A static analysis
 treats the cycle as a steady current, which overstates its drop.
@@ -554,7 +554,7 @@ while shift still clocks every flop. Test-mode power of release 1.2 comes from t
 Netlist simulations
 -------------------
 
-We run three checks on the final netlists of both levels with the kit's cell and SRAM models, from an unknown
+Three checks run on the final netlists of both levels with the kit's cell and SRAM models, from an unknown
 start state (``make sims``, or ``sim-scan``, ``sim-bist`` and ``sim-xcheck`` alone). Each check runs in zero delay
 and, for scan and BIST, with the delays of the extracted parasitics at the slow corner (late delays) and at the fast
 corner (early delays). The delays of both levels are written together, with every bank expanded from its own

@@ -135,8 +135,8 @@ also cuts ``rst_n`` and ``trst_n`` across the capture of the MBIST status while 
 Reset faults in the TAP start transfer
 --------------------------------------
 
-These checks had never been seen failing, so we probed them with small reset faults in the transfer, put one at a
-time into copies of the RTL that do not land, and ran the top's ``resets`` run on each. Every fault was switched on by a plusarg in
+These checks had never been seen failing, so they were probed with small reset faults in the transfer, put one at a
+time into copies of the RTL that do not land, with the top's ``resets`` run on each. Every fault was switched on by a plusarg in
 one Verilator build of the copy, so all of them ran on the same bench, once without and once with the late
 ``trst_n`` case above, which was added for the fourth fault. The four ``trst_n`` faults were run again in the same
 way on a copy of commit 4fda346 with the ``trst_n`` sweep, and their rows give that result. That build still failed a

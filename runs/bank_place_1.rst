@@ -15,7 +15,7 @@ rails, so the grid builder found no crossing at which to join them and stopped::
     [WARNING PDN-0178] Remaining channel (3.8400, 3.5600) - (1364.6400, 15.3400) on Metal1 for nets: VDD
     [ERROR PDN-0179] Unable to repair all channels.
 
-Placing each strap on a rail of its own net (a pitch of 14 rows) gave the same result. We kept Metal5 over the
+Placing each strap on a rail of its own net (a pitch of 14 rows) gave the same result. Metal5 stays over the
 SRAMs, where it crosses their Metal4 supply pins, and let the rails join the TopMetal1 straps directly. The grid's
 own check then read ``All shapes on net VDD are connected`` and the same for VSS.
 

@@ -32,7 +32,7 @@ The same run also settled three settings of the tree:
   and hang on a copy of the nearest register leaf, so that they sit at the registers' depth (0.90 to 1.11 ns at
   the slow corner, against 0.88 to 1.14 ns at the registers).
 - A buffer distance of 160 um gave 19 levels and 2.3 ns of latency, 200 um gave 14 levels and 1.6 ns, and 400 um
-  gives 7 levels and 1.1 ns with 93 ps of skew. We keep 400 um, because every nanosecond of latency in the bank
+  gives 7 levels and 1.1 ns with 93 ps of skew. The flow keeps 400 um, because every nanosecond of latency in the bank
   must be matched by the top's tree and costs 5% of derate on both sides.
 - Signals route on Metal2 to TopMetal1. Metal1 stays for pin access and the rails.
 

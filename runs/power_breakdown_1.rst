@@ -35,7 +35,7 @@ The whole workload run (7,589 cycles, 55.2 us) is the window of the sign-off pow
 from it. The load phase alone (5,200 cycles, from 2,175 to 39,990 ns) has every root gate open and higher shares.
 Its shares are listed after the full tables. The command queue, the result buffers, the victim head buffer and the
 bank input queue never load in this run, because the workload keeps both output ports ready and no command has to
-wait. To be sure that the trace sees these arrays, we ran ``+test=random`` through the same simulation
+wait. To be sure that the trace sees these arrays, ``+test=random`` ran through the same simulation
 once, and there ``u_router.queue_q[0]`` changed 266 times, ``u_results.buffer_q[0][0]`` 156 times and
 ``u_bank0.u_input.queue_cmd[0]`` 37 times.
 

@@ -1,7 +1,7 @@
 Test-mode power 1: scan, capture, both BIST schedules and the TAP
 =================================================================
 
-We ran ``make check-test-power`` on the sign-off exports of release 1.0 (``bank_release_3`` and ``top_release_3``:
+``make check-test-power`` ran on the sign-off exports of release 1.0 (``bank_release_3`` and ``top_release_3``:
 final netlists, DEFs, typical parasitics and the bank's views), copied into an empty build folder, at 4 threads. The
 run of 2026-12-23 23:59 made the workload, idle and BIST loads of the other power checks first, because the folder
 held none, and then the new loads. The run of 2026-12-24 00:49 repeated the new loads alone, after a change to the

@@ -9,7 +9,7 @@ Cause
 -----
 
 At placement the spine held 498,973 um2, 1.35 times the synthesized area. The scan swap of 4,548 flops added
-about 17% and repair the rest, so the spine was 58.4% full before the clock tree. We sized the spine from the
+about 17% and repair the rest, so the spine was 58.4% full before the clock tree. The spine is now sized from the
 measured 1.35 instead. The spine is now 366.66 um and the die 2882.88 x 1750.14 um.
 
 .. list-table::

@@ -19,8 +19,8 @@ flow constraints had no bound between ``tck`` and ``pclk``, so the path was time
 Fix
 ---
 
-``test_mode`` changes only when the TAP updates its instruction, and the APB is not read across that update. We
-bound the paths from ``tck`` through ``test_mode_q`` into ``pclk`` by one APB period with
+``test_mode`` changes only when the TAP updates its instruction, and the APB is not read across that update. The
+constraints bound the paths from ``tck`` through ``test_mode_q`` into ``pclk`` by one APB period with
 ``set_max_delay -ignore_clock_latency`` and cut their hold check. The 9 ns output budget still counts, which
 leaves 11 ns for the path::
 
