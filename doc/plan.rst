@@ -242,7 +242,10 @@ In the bank, ``clk`` and ``rst_n`` enter in the middle of the south edge, 9.6 um
 the clock pin through the leaf gates, with leaves of at most eight sinks, which the library's fanout limit sets, and
 root wires of up to 400 um. The tree builder would give the three macros a tree of their own from the pin, which
 reaches them before the registers, so their clock pins (functional and BIST, both ports of ``status``) leave the net
-while the tree is built and each macro then hangs on a copy of the leaf buffer nearest its pins. With the pin in the
+while the tree is built and each macro then hangs on a copy of the nearest leaf buffer that clocks registers. A leaf
+that feeds leaf gates is passed over, since it sees the clock a gate and a tree stage earlier than the registers
+behind the gates: hung there, the macros of the first leaf-gate layouts were clocked about 0.7 ns before those
+registers, and skew within ``clk`` reached 0.904 ns (flat, slow). With the pin in the
 middle the bank's registers see 0.60 to 0.82 ns of latency at the slow corner, against 1.04 to 1.18 ns with the pin
 near the west end.
 
