@@ -11,16 +11,6 @@ proc cut_even {items count} {
     return $pieces
 }
 
-# A chain must not end on a synchronizer's first stage.
-proc keep_meta_off_end {segment} {
-    for {set i [expr {[llength $segment] - 1}]} {$i > 0} {incr i -1} {
-        if {![string match *meta_q* [[lindex $segment $i 0] getName]]} break
-    }
-    if {$i == [llength $segment] - 1} { return $segment }
-    set last [lindex $segment $i]
-    return [concat [lreplace $segment $i $i] [list $last]]
-}
-
 # PINS
 # Every signal pin faces the spine on the south edge, grouped by interface, with each segment's scan ports below its
 # strip of flops.
@@ -34,7 +24,7 @@ set flops [lsort -integer -index 1 [flow::scan_flops]]
 set strips [cut_even $flops $::flow(scan_segments)]
 set chains {}
 for {set k 0} {$k < $::flow(scan_segments)} {incr k} {
-    set segment [keep_meta_off_end [flow::order_strip [lindex $strips $k] [flow::dbu 40]]]
+    set segment [flow::keep_meta_off_end [flow::order_strip [lindex $strips $k] [flow::dbu 40]]]
     set lockups [flow::stitch_segment segment$k [flow::port_net $::flow(scan_in)\[$k\]] $segment \
         [list port $::flow(scan_out)\[$k\]] 0]
     lappend chains [list segment$k $::flow(scan_in)\[$k\] $::flow(scan_out)\[$k\] $segment $lockups]

@@ -85,7 +85,7 @@ for {set k 0} {$k < $::flow(scan_segments)} {incr k} {
     set piece {}
     foreach {branch last} [lsort -integer -stride 2 -index 1 [lsort -stride 2 -index 0 $branches]] {
         set group [lsearch -all -inline -index 3 -exact [dict get $pieces $k] $branch]
-        lappend piece {*}[flow::order_strip $group [flow::dbu 40]]
+        lappend piece {*}[flow::keep_meta_off_end [flow::order_strip $group [flow::dbu 40]]]
     }
     set lockups [flow::stitch_segment chain$k [flow::port_net $::flow(scan_in)\[$k\]] $piece \
         [list pin [$bank getName] $::flow(scan_in)\[$segment\]] 1]

@@ -165,6 +165,18 @@ proc flow::order_strip {flops band} {
     return $ordered
 }
 
+# A synchronizer's first stage (*meta_q*) must feed its second stage and nothing but flops of its own clock, so it
+# never ends a segment, which goes to a port, or a clock group, which goes to a lockup latch. The last first stage
+# moves behind the last flop of another kind.
+proc flow::keep_meta_off_end {segment} {
+    for {set i [expr {[llength $segment] - 1}]} {$i > 0} {incr i -1} {
+        if {![string match *meta_q* [[lindex $segment $i 0] getName]]} break
+    }
+    if {$i == [llength $segment] - 1} { return $segment }
+    set last [lindex $segment $i]
+    return [concat [lreplace $segment $i $i] [list $last]]
+}
+
 # STITCH
 proc flow::add_lockup {after_net clock_net near name} {
     variable lockup_master
