@@ -5,35 +5,35 @@ emap_bank,bench_load_end_ns,39990
 emap_bank,bench_load_start_ns,2175
 emap_bank,bench_lookup_latency_cycles,8
 emap_bank,bench_spread_accept_pct,100
-emap_bank,cell_area_um2,373177
+emap_bank,cell_area_um2,381565
 emap_bank,core_area_um2,967496
 emap_bank,die_area_um2,983412
 emap_bank,excepted_endpoints,3680
 emap_bank,exceptions,12
-emap_bank,hold_slack_ns,0.071949
+emap_bank,hold_slack_ns,0.06653
 emap_bank,max_delays_ns,3.63635
 emap_bank,period_ns,7.2727
-emap_bank,power_mw,8.36993
-emap_bank,setup_slack_ns,0.443064
+emap_bank,power_mw,8.42741
+emap_bank,setup_slack_ns,0.398793
 emap_bank,synth_cells,16342
 emap_bank,timed_endpoints,33407
-emap_bank,wire_length_um,1.37488e+06
+emap_bank,wire_length_um,1.38367e+06
 emap_top,bench_idle_end_ns,55196
 emap_top,bench_idle_start_ns,44288
 emap_top,bench_load_end_ns,39990
 emap_top,bench_load_start_ns,2175
 emap_top,bench_lookup_latency_cycles,8
 emap_top,bench_spread_accept_pct,100
-emap_top,cell_area_um2,439110
+emap_top,cell_area_um2,445522
 emap_top,core_area_um2,5.11893e+06
 emap_top,die_area_um2,5.16531e+06
 emap_top,excepted_endpoints,9770
 emap_top,exceptions,23
-emap_top,hold_slack_ns,0.098779
+emap_top,hold_slack_ns,0.106541
 emap_top,max_delays_ns,10.9091
 emap_top,period_ns,7.2727
-emap_top,power_mw,47.5844
-emap_top,setup_slack_ns,0.596486
-emap_top,synth_cells,17447
-emap_top,timed_endpoints,49151
-emap_top,wire_length_um,2.23221e+06
+emap_top,power_mw,47.9508
+emap_top,setup_slack_ns,0.279538
+emap_top,synth_cells,17550
+emap_top,timed_endpoints,49146
+emap_top,wire_length_um,2.25847e+06
