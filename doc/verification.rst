@@ -209,8 +209,8 @@ Mutants
 -------
 
 The sign-off mutant check draws 30 mutants over all the logic and 20 more in control logic at each level. A mutant
-that sign-off's proof shows to change no output is redrawn. Release 1.2 figures: bank 26 of 30 and 16 of 20 in
-control logic, top 27 of 30 and 20 of 20.
+that sign-off's proof shows to change no output is redrawn. Release 1.2 figures, from its release run
+(``runs/release_4.txt``): bank 26 of 30 and 16 of 20 in control logic, top 27 of 30 and 19 of 20.
 
 .. list-table::
    :header-rows: 1
@@ -222,21 +222,23 @@ control logic, top 27 of 30 and 20 of 20.
    * - ``emap_bank``
      - 26 of 30
      - 16 of 20
-     - ``final_mutants``, commit d065a1b (coverage and mutants, 835 s for the mutants)
+     - ``bank_release_5`` (release run of release 1.2)
    * - ``emap_top``
-     - 27 of 30 (one more proved equivalent)
-     - 20 of 20 (one more proved equivalent)
-     - ``top_full_2``, top RTL of commit f848e47 (bench, coverage and mutants, 1,276 s for the mutants)
+     - 27 of 30
+     - 19 of 20
+     - ``top_release_5`` (release run of release 1.2)
 
 Both levels reach 100% of lines and branches (743 lines and 242 branches at the bank, 1,291 and 521 at the top).
 All twelve bench runs pass in ``top_full_2`` and in the bank's pre-release run. The bank's run is of the final bank
 RTL, with the top of release 1.1 around it in the bench. The pre-release sign-off run of the bank, on the final RTL
 of both levels (commit 2590eaa), left the same survivors except bank survivor 105 below, which its proof showed
 equivalent, so it gave 26 of 30 and 17 of 20. The top's run had the banks of release 1.1 inside, so its mutants in
-bank logic (top survivors 6 and 12) are drawn from that RTL. The top's check on the final RTL of both levels is part
-of its pre-release sign-off run.
+bank logic (top survivors 6 and 12) are drawn from that RTL. On the final RTL of both levels the top's check gave 27
+of 30 and 20 of 20 in that pre-release run (top_pre12_1). The runs of the released layouts (bank_pre12_2 and
+top_pre12_2, then the release run) drew the same bank mutants, but bank survivor 105's proof stopped at its
+conflict limit again, and the top's control draw kept top survivor 98 below.
 
-Release 1.1 gave 28 of 30 and 17 of 20 at the bank and the same figures as now at the top (bank_release_4 and
+Release 1.1 gave 28 of 30 and 17 of 20 at the bank and 27 of 30 and 20 of 20 at the top (bank_release_4 and
 top_release_4, commit 14ca1c3). On that release's bench before the hand races (commit 3c2ed37) the same draw left
 the bank at 28 of 30 and 14 of 20. The three mutants of the hand's bookkeeping were then caught by the ``victim``
 run: the inverted bucket interlock by the MAP and TRIM races, and the hand term of the pending flag and the hand flag
@@ -272,7 +274,8 @@ RTL and the bench. Top survivor 6 is also proved to change no output, by the pro
   steady for the whole run, so the mutant is equivalent in the engine. A bank used on its own would show it.
 - bank 105 (control, as in release 1.1): the split unit's left-remnant flag set for every command with a left
   overlap, not only for MAP and TRIM. Every use of the placement result is gated by the split opcode again, so no
-  port shows it. Its proof stopped at its conflict limit in ``final_mutants`` and finished in the pre-release run.
+  port shows it. Its proof stopped at its conflict limit in ``final_mutants`` and in the runs of the released
+  layouts, and finished in bank_pre12_1.
 - bank 108 (control, as in release 1.1): the idle output ignoring stage 5. The mutated net is ``stage5.valid``, which
   is also the enable of ``u_pipe.u_leaf_stage6``, so the mutant carries that gate's name. The bank's ``idle`` rises
   one cycle early, which a monitor at the bank's own ports caught in a trial run, but the top's three-cycle idle
@@ -286,9 +289,16 @@ RTL and the bench. Top survivor 6 is also proved to change no output, by the pro
   slot 0.
 - top 12 (all logic, as in release 1.1): bank 3's idle output reduced to its hand term. The top holds the gate open
   while any result or victim credit is out, which covers every command and record.
-- top 17 (all logic, as in release 1.1): the unreset first stage of the TAP start synchronizer. The stage takes the
+- top 16 (all logic, as in release 1.1, where it was numbered 17): the unreset first stage of the TAP start
+  synchronizer. The stage takes the
   TAP's value at the first edge after ``rst_n``, and the settle counter holds requests off for three edges, so no
   port shows it. The reset probe above found the same with both stages unreset.
+- top 98 (control, new with the leaf gates): the enable of bank 3's victim buffer entry 6 leaf gate stuck at 1. The
+  entry's record registers then take every edge, as in release 1.1. Their logic holds them unless a pop or a push
+  addresses the entry, and the gate's enable already covers every such cycle (a pop needs a filled head, and a push
+  opens the window of entries around the count), so they take the same values as before and only power changes.
+  Like bank survivor 10, the mutant only adds loads, which the locked bench cannot see, and sign-off's proof compares
+  the gate cell's ``GATE`` pin, so it cannot replace it.
 
 Bank survivors 10 and 95 only add loads, which the locked bench cannot see. The registers they load were loaded on
 every edge in release 1.1, or hold no valid command. The fix that the design review gives for R14, an assertion in a
