@@ -95,6 +95,7 @@ power-breakdown: power-loads
 
 power-compare:
 	@test -n "$(BREAKDOWN_BEFORE)" || { echo "BREAKDOWN_BEFORE must name the sign-off folder of the earlier run"; exit 1; }
+	@mkdir -p $(BREAKDOWN)
 	$(BREAKDOWN_TOOL) $(call bank_instances,$(BREAKDOWN_RUNS)) --level emap_bank \
 	    --before $(call bank_instances,$(BREAKDOWN_BEFORE)) --out $(BREAKDOWN)/emap_bank_compare.rst
 	$(BREAKDOWN_TOOL) $(call top_instances,$(BREAKDOWN_RUNS)) --level emap_top \
