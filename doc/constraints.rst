@@ -143,22 +143,20 @@ period, so the chain's first and last flops of each segment must lie within abou
 ``scan_out`` of the banks furthest from the east edge needs 5.6 ns outside against the 5.45 ns given, and is left to
 the top's flat timing. The flat sessions of ``make checks`` write the worst path to any top ``scan_out`` pin, which
 runs through a bank's ``scan_out``, to ``*.scan_out.rpt`` for each mode and corner. In the release run of release
-1.1 (``runs/release_3.txt``, on the sign-off exports of bank_release_4 and top_release_4) every such path starts at
+1.2 (``runs/release_4.txt``), whose sign-off runs are bank_release_5 and top_release_5, every such path starts at
 the last flop of a bank segment and meets its bound with room:
 
 =========================  ===================  ===================  ==========================================
 Modes                      Slow                 Fast                 Worst path
 =========================  ===================  ===================  ==========================================
-func, capture, bist, tap   0.986 ns             2.922 ns             ``u_bank2/u_input.queue_id[0][7]`` to
-                                                                     ``scan_out[11]`` (slow),
-                                                                     ``u_bank0/u_victim.entry[9][38]`` to
-                                                                     ``scan_out[1]`` (fast)
-shift                      20.621 ns            22.559 ns            the same flops, at the 40 ns shift period
+func, capture, bist, tap   0.438 ns             2.819 ns             ``u_bank2/u_victim.g_entry[1].record[46]``
+                                                                     to ``scan_out[9]`` (both corners)
+shift                      20.074 ns            22.456 ns            the same flop, at the 40 ns shift period
 =========================  ===================  ===================  ==========================================
 
-At the slow corner the path reaches the top pin 2.92 ns after its flop's clock edge, and 2.22 ns of that lie
+At the slow corner the path reaches the top pin 3.41 ns after its flop's clock edge, and 2.30 ns of that lie
 outside the bank (three buffers across the spine to the east edge). With the top's 40% pin budget (2.91 ns) the
-bank's ``scan_out`` sees 5.13 ns outside against the 5.45 ns given, so the budget holds on the released outline and
+bank's ``scan_out`` sees 5.21 ns outside against the 5.45 ns given, so the budget holds on the released outline and
 stays as derived above.
 
 Crossings and asynchronous inputs

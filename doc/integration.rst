@@ -5,8 +5,9 @@ Integration notes
 the ``victim`` SRAM, the host, destage and APB logic, the TAP and the test controller, with one supply pair
 (``VDD``, ``VSS``) and no pads. The chip team places it from the views of ``make handoff``.
 
-The figures come from the release run of release 1.1 (commit 14ca1c3, ``runs/release_3.txt``), whose whole
-sign-off runs are bank_release_4 and top_release_4, and from the reports named beside them.
+The figures come from the release run of release 1.2 (``runs/release_4.txt``), whose sign-off runs are
+bank_release_5 and top_release_5, and from the reports named beside them. A few figures that were not measured again
+are marked as those of release 1.1 (top_release_4).
 
 Outline
 -------
@@ -18,27 +19,29 @@ The core covers the die less one site on the west and east and two rows on the n
 Item            Value                                                       Source
 ==============  ==========================================================  =============
 LEF macro       ``CLASS BLOCK``, ``FOREIGN emap_top 0 0``,                  emap_top.lef
-                ``SIZE 2957.76 BY 1742.58`` (5.154 mm2)
-Die             (0, 0) to (2,957.76, 1,742.58) um                           final.def
-Core            (0.48, 7.56) to (2,957.28, 1,735.02) um, ``CoreSite`` rows  floorplan.log
-Banks           x 60.00 and 1,498.56, north row at y 1,028.16 (R0),         final.def
+                ``SIZE 2957.76 BY 1746.36`` (5.165 mm2)
+Die             (0, 0) to (2,957.76, 1,746.36) um                           final.def
+Core            (0.48, 7.56) to (2,957.28, 1,738.80) um, ``CoreSite`` rows  floorplan.log
+Banks           x 60.00 and 1,498.56, north row at y 1,031.94 (R0),         final.def
                 south row at y 11.34 (MX)
 ``victim``      (2,073.12, 812.70), R0                                      final.def
 ==============  ==========================================================  =============
 
-The SRAM bands lie on the north and south edges. The spine between the bank rows (y 714.42 to 1,028.16 um) holds
-the top's logic and all signal pins.
+The SRAM bands lie on the north and south edges. The spine between the bank rows (y 714.42 to 1,031.94 um) holds
+the top's logic and all signal pins. Release 1.2 widened it by 3.78 um for the leaf gates.
 
 Pins
 ----
 
 All 353 signal pins are on Metal3, 0.72 um deep and 0.20 um wide, on the west and east edges between y 724.50 and
-1,017.66 um, 10 um inside the bank rows. They stand on a 0.84 um pitch (every second Metal3 track) in the bands of
-release 1.0. From release 1.1 on, every pin is placed from the pin table ``flow/pins/emap_top.csv``, so its place no
-longer depends on the layout. Each interface runs from south to north, controls first and then each bus from bit 0.
+1,017.66 um, at least 10 um inside the bank rows. They stand on a 0.84 um pitch (every second Metal3 track) in the
+bands of release 1.0. From release 1.1 on, every pin is placed from the pin table ``flow/pins/emap_top.csv``, so
+its place no longer depends on the layout. Each interface runs from south to north, controls first and then each bus
+from bit 0.
 ``clk`` and ``rst_n`` keep the places they had in release 1.0. The table gives the centre of each pin, and
-``make checks`` holds the released abstract to it (``check-pins``). In the release run of release 1.1 all 353 pins
-of the top and all 262 of the bank stood at their places in the tables.
+``make checks`` holds the released abstract to it (``check-pins``). In the release run of release 1.2 all 353 pins
+of the top and all 262 of the bank stood at their places in the tables (make checks in that run,
+``runs/checks/checks.txt``).
 
 .. list-table:: Signal pins of emap_top, centres in um (flow/pins/emap_top.csv)
    :header-rows: 1
@@ -78,7 +81,7 @@ Keep-outs
 ~~~~~~~~~
 
 No cell stands beside the banks. Two placement blockages in ``final.def`` cover the bank rows across the whole width,
-(0, 7.56) to (2,957.76, 714.42) um and (0, 1,028.16) to (2,957.76, 1,735.02) um, and the rows around ``victim`` are
+(0, 7.56) to (2,957.76, 714.42) um and (0, 1,031.94) to (2,957.76, 1,738.80) um, and the rows around ``victim`` are
 cut with a 10 um halo. ``final.def`` holds no routing blockage. The bank's abstract obstructs Metal1 to TopMetal1
 over each bank, so the top crosses a bank only on TopMetal2.
 
@@ -88,7 +91,7 @@ Area            Extent (um)                            Contents
 west margin     x 0 to 60.00                           trunks, cells only at the spine's height
 centre channel  x 1,458.72 to 1,498.56 (39.84 wide)    trunks, no cells beside the banks
 east margin     x 2,897.28 to 2,957.76                 trunks, cells only at the spine's height
-edge margins    y 0 to 11.34, 1,731.24 to 1,742.58     no cells
+edge margins    y 0 to 11.34, 1,735.02 to 1,746.36     no cells
 ==============  =====================================  ============================================
 
 Routing layers
@@ -99,8 +102,8 @@ tree uses Metal3 to TopMetal1. TopMetal1 also carries the trunks and the spine's
 TopMetal2 carries power only. Its 57 horizontal straps, 10 um wide, alternate between the rails every 30 um, cross
 the whole die and join the trunks and the banks' TopMetal1 supply pins.
 
-The routing check of top_release_4 found no signal net above TopMetal1 and no supply net above TopMetal2. Its
-signal wire is 297,756 um on Metal2, 694,716 um on Metal3, 277,193 um on Metal4, 856,768 um on Metal5 and 18,357 um
+The routing check of top_release_5 found no signal net above TopMetal1 and no supply net above TopMetal2. Its
+signal wire is 308,386 um on Metal2, 711,003 um on Metal3, 310,452 um on Metal4, 910,187 um on Metal5 and 18,444 um
 on TopMetal1.
 
 No layer is left for the chip to route over the block, because TopMetal2, the only one the banks leave free, holds
@@ -112,7 +115,7 @@ Supply taps
 
 Each rail enters at six taps, the north and south ends of its three TopMetal1 trunks. The power grid script makes
 these the only supply pins, so the chip's grid must reach all twelve. Each tap is 2 um deep, at y 0 to 2 and
-1,740.58 to 1,742.58 um.
+1,744.36 to 1,746.36 um.
 
 =====  ===========================================  ===============
 Rail   Left edges of the west, centre and east tap  Widths (um)
@@ -123,11 +126,14 @@ VSS    x 32.00, 1,480.72 and 2,929.76 um            16, 10 and 16
 
 The tap currents below come from the project's drop sessions (``make checks``, ``check-taps``), which feed each
 rail over its six tap pins and give each bank the power of the flat analysis. Under the sustained workload the top
-and its banks drew 116.0 mW at the typical corner, and under BIST of all 13 macros at once 170.1 mW. The sign-off
-power check, with each bank at the power of its own run, gives 119.14 mW for the workload, and its ir check puts 12.9
-to 21.7 mA on the VDD taps (summed over the TopMetal1 segments that leave each tap, as ``check-taps`` does).
+and its banks drew 55.6 mW at the typical corner, and under BIST of all 13 macros at once 101.4 mW (make checks in
+the release run of release 1.2, ``runs/checks/checks.txt``). The leaf gates brought these down from 116.0 and
+170.1 mW in release 1.1, and the tap currents with them. The sign-off power check of top_release_5, with each bank
+at the power of its own run, gives 47.95 mW for the workload (119.14 mW in release 1.1). The ir check of release 1.1
+(top_release_4, not measured again) put 12.9 to 21.7 mA on the VDD taps (summed over the TopMetal1 segments that
+leave each tap, as ``check-taps`` does).
 
-.. list-table:: Current per tap, mA (``runs/checks/checks.txt``, release 1.1)
+.. list-table:: Current per tap, mA (``runs/checks/checks.txt``, release 1.2)
    :header-rows: 1
 
    * - Tap
@@ -136,41 +142,42 @@ to 21.7 mA on the VDD taps (summed over the TopMetal1 segments that leave each t
      - VSS, workload
      - VSS, BIST
    * - west, south and north
-     - 15.16, 16.59
-     - 22.13, 23.61
-     - 16.06, 16.25
-     - 23.14, 23.45
+     - 7.60, 7.65
+     - 13.40, 13.53
+     - 7.73, 7.78
+     - 13.63, 13.75
    * - centre, south and north
-     - 15.09, 17.05
-     - 22.43, 24.79
-     - 16.54, 17.44
-     - 24.32, 25.69
+     - 7.52, 7.73
+     - 13.79, 14.21
+     - 7.93, 8.22
+     - 14.58, 15.14
    * - east, south and north
-     - 15.64, 17.03
-     - 23.55, 25.28
-     - 15.06, 15.21
-     - 22.47, 22.71
+     - 7.84, 7.92
+     - 14.70, 14.85
+     - 7.27, 7.32
+     - 13.64, 13.75
    * - all six
-     - 96.56
-     - 141.79
-     - 96.56
-     - 141.78
+     - 46.26
+     - 84.48
+     - 46.26
+     - 84.49
 
-At 1.25 times the BIST load the worst tap carries 32.1 mA (VSS, centre north). TopMetal1 allows 15 mA/um on average
-(``DCCURRENTDENSITY`` in the kit's technology LEF), which is 150 mA for a centre tap and 240 mA for an outer one. The
-north taps carry a little more than the south ones because the ``victim`` SRAM and the spine's logic stand north of
-the middle.
+At 1.25 times the BIST load the worst tap carries 18.9 mA (VSS, centre north), against 32.1 mA in release 1.1.
+TopMetal1 allows 15 mA/um on average (``DCCURRENTDENSITY`` in the kit's technology LEF), which is 150 mA for a centre
+tap and 240 mA for an outer one. The north taps carry a little more than the south ones because the ``victim`` SRAM
+and the spine's logic stand north of the middle.
 
 Both the ir check and the project's drop check treat the taps as ideal sources, so the chip's grid drop adds to the
 block's. The specification allows 2% per rail at 1.25 times the heavier load. The block's budgets take 1.6% (1.1% at
-the top and 0.5% in a bank) and leave the chip 0.4% (4.8 mV). The block measured 1.014% under BIST (VDD,
-``runs/checks/checks.txt``, release 1.1), so the chip's grid must stay under 0.99% (11.8 mV) at 1.25 times the load
+the top and 0.5% in a bank) and leave the chip 0.4% (4.8 mV). The block measured 0.680% under BIST (VDD,
+``runs/checks/checks.txt``, release 1.2), so the chip's grid must stay under 1.32% (15.8 mV) at 1.25 times the load
 in any case.
 
-A scan capture cycle draws more than BIST for the length of that cycle: 202.25 mW at the typical corner, a drop of
-1.288% (VDD) at 1.25 times and 37.6 mA on the busiest tap, the centre VSS tap on the south edge (the test note's
-Test-mode power, ``make checks`` in the release run of release 1.1). During capture the chip's grid must therefore
-stay under 0.71% (8.5 mV).
+A scan capture cycle draws more than BIST for the length of that cycle: 134.17 mW at the typical corner, a drop of
+1.181% (VDD) at 1.25 times and 25.7 mA on the busiest tap, the centre VSS tap on the north edge (the test note's
+Test-mode power, ``make checks`` in the release run of release 1.2). During capture the chip's grid must therefore
+stay under 0.82% (9.8 mV). In release 1.1 capture drew 202.25 mW, with a drop of 1.288% and 37.6 mA on the busiest
+tap.
 
 Current density
 ---------------
@@ -180,11 +187,12 @@ each load (``make check-density``). A metal segment may carry the layer's ``DCCU
 technology LEF times its width, and a via array the cut layer's value times its cuts, because the kit's SG13G2
 Process Specification (section 2.15) gives the via values per cut and rates all of them for 11 years at 105 C. The
 check judges the workload and BIST of all 13 macros in every drop session, the top and each bank. BIST is the
-heavier load at both levels (141.8 mA at the top with its banks and 29.4 mA in each bank, against 96.6 mA and at
-most 18.8 mA under the workload), but the worst rail of a bank comes under the workload, which loads its logic more.
+heavier load at both levels (84.5 mA at the top with its banks and 18.3 mA in each bank, against 46.3 mA and at
+most 8.5 mA under the workload), but the worst rail of a bank comes under the workload, which loads its logic more.
 
-The figures come from ``make checks`` in the release run of release 1.1 (the sign-off exports of bank_release_4 and
-top_release_4). Bank places are in the bank's own coordinates, and currents are at 1.25 times the load.
+The figures come from the release run of release 1.2 (``runs/release_4.txt``), whose sign-off runs are
+bank_release_5 and top_release_5, through make checks in that run (``runs/checks/checks.txt``). Bank places are in
+the bank's own coordinates, and currents are at 1.25 times the load.
 
 .. list-table:: Worst segment of each layer and worst via array of each cut layer
    :header-rows: 1
@@ -198,15 +206,15 @@ top_release_4). Bank places are in the bank's own coordinates, and currents are 
      - mA
      - Limit mA
      - Share
-   * - ``u_bank1``
+   * - ``u_bank0``
      - Metal1
      - row rail beside a via stack
      - 1,214.06 to 1,215.49, y 7.56
      - 0.44 um
      - workload, VDD
-     - 0.068
+     - 0.076
      - 0.44
-     - 15.4%
+     - 17.4%
    * - ``u_bank0``
      - Metal2
      - pad of a via stack
@@ -219,10 +227,10 @@ top_release_4). Bank places are in the bank's own coordinates, and currents are 
    * - ``u_bank0``
      - Metal3
      - pad of a via stack
-     - 1,287.61 to 1,289.65, y 7.56
+     - 1,212.01 to 1,214.06, y 7.56
      - 0.20 um
      - workload, VDD
-     - 0.0004
+     - below 0.001
      - 0.40
      - 0.1%
    * - ``u_bank0``
@@ -258,9 +266,9 @@ top_release_4). Bank places are in the bank's own coordinates, and currents are 
      - 1,289.04, 7.56
      - 12 cuts each
      - workload, VDD
-     - 0.112
+     - 0.099
      - 4.80
-     - 2.3%
+     - 2.1%
    * - ``u_bank0``
      - TopVia1
      - SRAM strap to TopMetal1
@@ -273,39 +281,39 @@ top_release_4). Bank places are in the bank's own coordinates, and currents are 
    * - top
      - Metal1
      - row rail beside a via stack
-     - 1,481.83 to 1,483.88, y 861.84
+     - 1,268.16 to 1,270.21, y 948.78
      - 0.44 um
-     - workload, VSS
-     - 0.053
+     - workload, VDD
+     - 0.048
      - 0.44
-     - 12.0%
+     - 11.0%
    * - top
      - Metal2
      - pad of a via stack
-     - 1,483.88 to 1,486.13, y 861.84
+     - 1,483.88 to 1,486.13, y 876.96
      - 0.29 um
      - workload, VSS
-     - 0.008
+     - 0.005
      - 0.58
-     - 1.3%
+     - 0.8%
    * - top
      - Metal3
      - pad of a via stack
-     - 1,483.88 to 1,486.13, y 861.84
+     - 1,483.88 to 1,486.13, y 876.96
      - 0.20 um
      - workload, VSS
-     - 0.002
+     - 0.001
      - 0.40
-     - 0.4%
+     - 0.2%
    * - top
      - Metal4
-     - pad of a via stack under the west VSS trunk
-     - 39.58 to 40.00, y 945.00
+     - pad of a via stack under the west VDD trunk
+     - 19.58 to 20.00, y 910.98
      - 0.29 um
-     - workload, VSS
-     - 0.020
+     - workload, VDD
+     - 0.016
      - 0.58
-     - 3.5%
+     - 2.8%
    * - top
      - Metal5
      - strap over ``victim``
@@ -321,34 +329,34 @@ top_release_4). Bank places are in the bank's own coordinates, and currents are 
      - x 1,485.72, y 1,719.52 to 1,723.68
      - 10.00 um
      - BIST, VSS
-     - 32.1
+     - 18.9
      - 150
-     - 21.4%
+     - 12.6%
    * - top
      - TopMetal2
      - northmost VDD strap where it joins the east trunk
      - 2,863.20 to 2,911.88, y 1,687.56
      - 10.00 um
      - BIST, VDD
-     - 10.9
+     - 6.43
      - 160
-     - 6.8%
+     - 4.0%
    * - top
      - Via1 to Via4
      - stack from a rail to TopMetal1
-     - 1,649.92, 797.58
+     - 2,405.92, 790.02
      - 12 cuts each
-     - workload, VDD
-     - 0.080
+     - BIST, VDD
+     - 0.067
      - 4.80
-     - 1.7%
+     - 1.4%
    * - top
      - TopVia1
      - ``victim`` strap to TopMetal1
      - 2,783.92, 832.70
      - 10 cuts
      - BIST, VDD
-     - 0.530
+     - 0.526
      - 14.0
      - 3.8%
    * - top
@@ -357,13 +365,15 @@ top_release_4). Bank places are in the bank's own coordinates, and currents are 
      - 1,485.72, 1,717.56
      - 25 cuts
      - BIST, VSS
-     - 15.7
+     - 9.28
      - 250
-     - 6.3%
+     - 3.7%
 
-The worst segment is the centre VSS trunk between its north tap and the first strap, which carries that tap's whole
-current, and the worst via array joins the same trunk to that strap. A Metal1 rail carries at most 15.4% of its limit,
-next to the via stack that takes it up to TopMetal1. The Metal2 and Metal3 rows, and the top's Metal4 row, are pads
+The worst segment is a Metal1 rail of a bank at 17.4% of its limit, next to the via stack that takes it up to
+TopMetal1, under the workload. At the top the worst segment is the centre VSS trunk between its north tap and the
+first strap, which carries that tap's whole current, and the worst via arrays are the ``victim`` strap's TopVia1
+(3.8%) and the TopVia2 array that joins the same trunk to that strap (3.7%). In release 1.1 that trunk was the worst
+segment of both levels, at 21.4%. The Metal2 and Metal3 rows, and the top's Metal4 row, are pads
 inside the stacked vias, which carry little current across their narrow width.
 
 The solver's model holds the Metal1 rails, the via stacks from the rails to TopMetal1 with their pads, the Metal5
@@ -376,28 +386,31 @@ check left no segment unplaced and no via array without current. It does not cov
   write out. The current along an SRAM's Metal4 pins, and at the top along a bank's TopMetal1 pins, follows that
   model rather than the macro's own grid. The banks' straps are judged again in the bank sessions, which feed them
   at every TopMetal2 crossing.
-- Vias that the solver merges. It joins nodes that lie close together, so one via piece stands for several cuts, and
-  70 pieces of the top's VDD grid lie up to 3.4 um off their array. Each piece is given to the nearest array of its
-  layers. No piece lay within 1 um of a second array, and every array kept a piece of its own.
+- Vias that the solver merges. It joins nodes that lie close together, so one via piece stands for several cuts and
+  can lie off its array. Each piece is given to the nearest array of its layers. In release 1.2 no piece lay off its
+  array (70 pieces of the top's VDD grid lay up to 3.4 um off in release 1.1), no piece lay within 1 um of a second
+  array, and every array kept a piece of its own.
 - Crowding of current at the edges of an array or a wide wire. The cuts of an array share its current evenly.
 - Peak and RMS currents. The currents are averages at the typical corner from zero-delay simulation, like the drop.
 - The test loads other than BIST of all macros at once. Scan shift, BIST one bank at a time and the TAP draw less
   (the test note's Test-mode power). The capture cycle draws more for one cycle, and the check does not judge its
-  drop sessions. ``scripts/checks/density.py``, run on those sessions of the release run outside ``make checks``
-  (``--loads capture``), puts the worst segment at 25.1% of its limit (37.6 mA on the centre VSS trunk at its south
-  tap) and the worst via array at 7.4% (TopVia2 on the same trunk), at 1.25 times the capture load.
+  drop sessions. ``scripts/checks/density.py``, run on those sessions of the release run of release 1.1 outside
+  ``make checks`` (``--loads capture``, not measured again), put the worst segment at 25.1% of its limit (37.6 mA on
+  the centre VSS trunk at its south tap) and the worst via array at 7.4% (TopVia2 on the same trunk), at 1.25 times
+  the capture load. In release 1.2 the capture load draws 25.7 mA at 1.25 times from its busiest tap.
 
 The kit's technology LEF gives only ``DCCURRENTDENSITY AVERAGE``, which applies to the one-way current of supply
 wires, no ``ACCURRENTDENSITY`` (peak, average or RMS) for signal wires and no non-default rule, and the process
 specification lists the same average values. Signal wires are therefore not checked. The largest clock cells are
 ``sg13g2_buf_16`` and ``sg13g2_inv_16``, and the table names the one with the largest net at each level
-(``final.def`` and the typical SPEF of top_release_4 and bank_release_4). The top's net is routed with the clock
-tree's rule ``CTS_NDR_0``, which keeps each layer's minimum width and widens the spacing (to 0.44 or 0.56 um on
-Metal2 to Metal5). The bank's net, like every net of the third level of the bank's tree, has no rule and is routed at
-the default width and spacing. Both output wires are therefore 0.20 um wide. Three of the four buffers of the spine's
-clock trunk (``clk_trunk_*``, also ``sg13g2_buf_16``) drive their wires of 376 to 396 um without the rule as well.
+(``final.def`` and the typical SPEF of top_release_4 and bank_release_4, of release 1.1, not measured again). The
+top's net is routed with the clock tree's rule ``CTS_NDR_0``, which keeps each layer's minimum width and widens the
+spacing (to 0.44 or 0.56 um on Metal2 to Metal5). The bank's net, like every net of the third level of the bank's
+tree, has no rule and is routed at the default width and spacing. Both output wires are therefore 0.20 um wide. Three
+of the four buffers of the spine's clock trunk (``clk_trunk_*``, also ``sg13g2_buf_16``) drive their wires of 376 to
+396 um without the rule as well.
 
-.. list-table:: Clock driver with the largest net at each level (release 1.1)
+.. list-table:: Clock driver with the largest net at each level (release 1.1, not measured again)
    :header-rows: 1
 
    * - Level
@@ -433,26 +446,33 @@ and leaf gates (``u_leaf_*``) for register groups behind them and on the free-ru
 =========  =========================================  ===========  ===========  ==============
 Clock      Source at the chip                         Slow (ns)    Fast (ns)    Skew (ns)
 =========  =========================================  ===========  ===========  ==============
-``clk``    core clock, 137.5 MHz                      2.200        0.927        0.126, 0.071
-``pclk``   APB clock, 50 MHz                          0.691        0.297        0.015, 0.007
-``tck``    JTAG clock, 20 MHz                         0.859        0.351        0.002, 0.005
+``clk``    core clock, 137.5 MHz                      2.810        1.170        0.363, 0.097
+``pclk``   APB clock, 50 MHz                          0.941        0.395        0.005, 0.011
+``tck``    JTAG clock, 20 MHz                         1.056        0.437        0.004, 0.001
 =========  =========================================  ===========  ===========  ==============
 
-The insertion is the mean arrival at the port registers and the skew is theirs at slow and fast, from the clocks
-check of top_release_4. ``scripts/checks/clock_root.tcl``, run on the same layout and parasitics, gives the late
-arrival at each top register on ``clk`` as 2.280 to 2.494 ns (mean 2.345) at slow and 0.957 to 1.075 ns (mean 0.995)
-at fast, with the bank registers at about 2.31 to 2.34 and 0.98 to 0.99 ns. The Liberty views carry the insertion as
-clock tree path arcs (``clk`` 2.00 and 2.28 ns at slow, 0.85 and 0.99 ns at fast, at a sharp input edge) for the
-chip's tree builder.
+The insertion is the mean arrival at the port registers and the skew is theirs at slow and fast, from the clocks check
+of top_release_5. In release 1.1 ``clk`` arrived at 2.200 and 0.927 ns with a skew of 0.126 and 0.071 ns.
+``scripts/checks/clock_root.tcl``, run on the layout and parasitics of release 1.1 (top_release_4, not measured
+again), gave the late arrival at each top register on ``clk`` as 2.280 to 2.494 ns (mean 2.345) at slow and 0.957 to
+1.075 ns (mean 0.995) at fast, with the bank registers at about 2.31 to 2.34 and 0.98 to 0.99 ns. The Liberty views
+carry the insertion as clock tree path arcs (``clk`` 2.46 to 3.08 ns at slow and 1.04 to 1.25 ns at fast over the
+minimum and maximum arcs of both edges, at a sharp input edge, in the views of release 1.2) for the chip's tree
+builder. The flat skew check of release 1.2 (make checks in that run, ``runs/checks/checks.txt``) puts the skew over
+all 17,886 ``clk`` sinks of both levels at 0.451 ns at slow and 0.172 ns at fast, against 0.210 and 0.109 ns in
+release 1.1, so the arrival and the skew on ``clk`` have grown with the leaf gates.
 
 - The port budgets count from the mean arrival at the port registers. The chip's registers on the host and
-  destage ports must be clocked then, 2.20 ns after the edge at the ``clk`` pin at slow and 0.93 ns at fast, or the
+  destage ports must be clocked then, 2.81 ns after the edge at the ``clk`` pin at slow and 1.17 ns at fast, or the
   difference comes out of the budget.
 - The specification allows 0.7 ns of skew within a domain across the hierarchy. If the chip holds its ``clk``
   registers to that limit, they must be clocked between 1.79 and 2.98 ns after the block's ``clk`` pin at slow, and
-  between 0.38 and 1.66 ns at fast.
+  between 0.38 and 1.66 ns at fast. These bounds come from the arrivals of release 1.1 and were not measured again.
+  The port registers of release 1.2 are clocked 0.61 ns later at slow (mean 2.810 against 2.200 ns), so the bounds
+  must be measured again before the chip uses them.
 - In shift, ``clk`` and ``pclk`` run at 25 MHz from one tester clock and must arrive in phase at their pins. The
-  paths and lockup latches between the branches were timed that way, with the 1.5 ns difference of insertion inside.
+  paths and lockup latches between the branches were timed that way, with the 1.9 ns difference of insertion inside
+  (1.5 ns in release 1.1).
 
 Resets
 ------
@@ -500,11 +520,13 @@ Test pins
 ---------
 
 The scan pins and ``scan_en`` go straight to chip test pins that the tester drives and strobes. The 16 chains hold
-1,118 or 1,119 flops each, with 35 lockup latches in the chain description of release 1.1. The TAP pins go to the chip's JTAG
-pins or into a chip TAP chain. The production test note gives the procedures.
+1,121 or 1,122 flops each, with 34 lockup latches in the chain description of release 1.2. The TAP pins go to the
+chip's JTAG pins or into a chip TAP chain. The production test note gives the procedures.
 
 - ``scan_en`` selects the scan input of every flop even outside test mode, so the chip must hold it low in
-  functional operation and while the TAP is in use. In test mode it also opens every leaf clock gate.
+  functional operation and while the TAP is in use. In test mode it also opens every leaf clock gate (test enable
+  ``test_mode && scan_en``), so shift clocks every flop. In capture and BIST ``scan_en`` is low and the leaf gates
+  follow their functional enables.
 - ``test_mode`` is not a pin. It rises with the SCAN_MODE instruction and stays high while ``tck`` is stopped in
   Run-Test/Idle.
 - The instruction register is 4 bits long, and IDCODE reads 0x1E3A0001 with a manufacturer field of 0.
@@ -546,7 +568,7 @@ What the views leave unchecked
   ``runs/top_full_deck_1.txt``). The banks' own sign-off runs the whole deck on each bank.
 - Metal density was not checked and the GDS holds no fill. Fill added over the block changes parasitics that the
   SPEF does not hold.
-- The Liberty area is not the LEF footprint (4,555,477.5 against 5,154,133.4 um2 in ``build/handoff/readback.txt``).
+- The Liberty area is not the LEF footprint (4,567,640.5 against 5,165,313.8 um2 in ``build/handoff/readback.txt``).
   Floorplanning uses the LEF.
 - The top's antenna check relies on the antenna values in the bank's abstract.
 - The three resets have a setup arc and no hold arc in the Liberty views, and the 39 unread inputs have no arc.

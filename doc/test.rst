@@ -118,7 +118,8 @@ Chain ``k`` runs from ``scan_in[k]`` through a segment of top flops, then throug
 ``k div 4``, and leaves at ``scan_out[k]``. The four segments of a bank are the same in every bank copy. The chains
 are ordered by placement, so their order changes with each layout. The order of every flop is given by the chain
 description file (below), which ``make handoff-chains`` writes from the routed netlists. The figures in this section
-come from that file for the layouts of release 1.1 (commit 14ca1c3, release run ``runs/release_3.txt``).
+come from that file for the layouts of release 1.2, from the release run of release 1.2 (``runs/release_4.txt``),
+whose sign-off runs are bank_release_5 and top_release_5.
 
 .. list-table:: Chain lengths
    :header-rows: 1
@@ -127,56 +128,33 @@ come from that file for the layouts of release 1.1 (commit 14ca1c3, release run 
      - Top segment
      - Bank segment
      - Length
-   * - 0
+   * - 0, 4, 8, 12
      - 246
-     - 872 (segment 0)
-     - 1,118
-   * - 1
+     - 875 (segment 0)
+     - 1,121
+   * - 1, 5, 9, 13
+     - 246
+     - 876 (segment 1)
+     - 1,122
+   * - 2, 6, 10, 14
      - 245
-     - 873 (segment 1)
-     - 1,118
-   * - 2
+     - 876 (segment 2)
+     - 1,121
+   * - 3, 7, 11, 15
      - 246
-     - 873 (segment 2)
-     - 1,119
-   * - 3
-     - 245
-     - 873 (segment 3)
-     - 1,118
-   * - 4
-     - 247
-     - 872
-     - 1,119
-   * - 5, 7
-     - 245
-     - 873
-     - 1,118
-   * - 6
-     - 246
-     - 873
-     - 1,119
-   * - 8, 12
-     - 246
-     - 872
-     - 1,118
-   * - 9, 11, 13, 15
-     - 246
-     - 873
-     - 1,119
-   * - 10, 14
-     - 245
-     - 873
-     - 1,118
+     - 876 (segment 3)
+     - 1,122
 
-The longest chain is 1,119 flops and the shortest 1,118 (0.09% apart). A full load or unload therefore takes 1,119
-shift cycles. No chain has an inverter on it, so every flop holds the value that was shifted in.
+The longest chain is 1,122 flops and the shortest 1,121 (0.09% apart). A full load or unload therefore takes 1,122
+shift cycles. In release 1.1 the chains held 1,118 or 1,119 flops. No chain has an inverter on it, so every flop
+holds the value that was shifted in.
 
 A lockup latch (``sg13g2_dllrq_1``, transparent while its clock is low) sits wherever a chain leaves one clock
 branch for another, and is clocked by the branch that it leaves. It holds the last bit of the branch through the
 rising edge, so a late edge on the next branch cannot take the new value. The latches add no shift cycle. Each is
 named ``chainK_lockupN`` and follows the first ``N`` flops of the top segment of chain ``K``, so ``N`` equal to the
 segment length marks the latch at the end of the segment. The banks have one clock branch each and need none inside.
-The layouts of release 1.1 have 35:
+The layouts of release 1.2 have 34 (release 1.1 had 35):
 
 .. list-table:: Lockup latches
    :header-rows: 1
@@ -188,13 +166,14 @@ The layouts of release 1.1 have 35:
      - all
      - 16
    * - leaving a root-gated branch of ``clk`` (command queue, result buffer, victim queue or skid buffers) for ``clk``
-     - all
-     - 16
+     - all but 6
+     - 15
    * - leaving ``pclk`` (register file) for the root-gated branch of the victim queue
      - 13, 14, 15
      - 3
 
-Of the 35 latches, 32 are clocked from ``clk`` and 3 from ``pclk``. The ``tck`` domain is not scanned, and no chain
+Chain 6 reaches the bank without leaving a root-gated branch, so its only latch is the one at the bank boundary. Of
+the 34 latches, 31 are clocked from ``clk`` and 3 from ``pclk``. The ``tck`` domain is not scanned, and no chain
 ends on the first stage of a synchronizer. ``scan_en`` is a chip pin that reaches the scan enable of every scan flop
 in both levels through a buffer tree, and through ``test_mode && scan_en`` the test enable of every leaf gate.
 
@@ -227,9 +206,10 @@ arrival of ``clk`` at its registers, so the tester edge stands for the middle of
      - held at 1 in ``shift`` and at 0 in ``capture``; the layout bounds its tree to 16 ns
      - rises one 40 ns period ahead of the first shift edge
 
-The project's flat timing of the layouts of release 1.1 (``make checks`` in the release run, on the sign-off exports
-of bank_release_4 and top_release_4, ``runs/checks/checks.txt``) gives the ``shift`` mode 6.555 ns of setup slack at
-the slow corner (2.200 ns at the ports) and 0.066 ns of hold slack at the fast corner.
+The project's flat timing of the layouts of release 1.2 (``make checks`` in the release run of release 1.2
+(``runs/release_4.txt``), whose sign-off runs are bank_release_5 and top_release_5, ``runs/checks/checks.txt``) gives
+the ``shift`` mode 6.553 ns of setup slack at the slow corner (1.253 ns at the ports) and 0.046 ns of hold slack at
+the fast corner.
 
 Capture runs at the functional periods (``capture`` mode): ``clk`` at 7.2727 ns and ``pclk`` at 20 ns, asynchronous
 to each other, with ``scan_en`` low. The tester leaves one whole 40 ns period after it lowers ``scan_en`` and before
@@ -238,7 +218,9 @@ it raises it again, because the enable is bounded to 16 ns and not timed as a pa
 Since the leaf gates take ``scan_en`` on their test enable, the bound covers them too. ``make check-scan-enable``
 times ``scan_en`` flat across both levels at the slow corner, from its pin to the test enable of every leaf gate (205:
 39 in each bank and 49 at the top) and to the scan enable of every flop (17,944), against the 16 ns bound of the
-layout constraints (``constraints/emap_top/flow.sdc``). The checks note describes it
+layout constraints (``constraints/emap_top/flow.sdc``). In the release run of release 1.2 the latest arrival is
+14.711 ns at a leaf gate and 14.603 ns at a flop, and the worst slack 0.992 ns (``make checks`` in that run,
+``runs/checks/checks.txt``). The checks note describes it
 (``scripts/checks/scan_enable.py`` and ``scan_enable.tcl``).
 
 Chain description file
@@ -347,7 +329,7 @@ after the other (bank 0 to 3, then ``victim``) to lower the peak test power. Whe
 tests. A bank whose status macro was tested ends with an empty table, but after a BIST of a way macro alone the
 bank's table is undefined and ``rst_n`` must be pulsed.
 
-.. list-table:: BIST time in ``clk`` cycles, all 13 macros (``make sims`` in the release run of release 1.1)
+.. list-table:: BIST time in ``clk`` cycles, all 13 macros (``make sims`` in the release run of release 1.1, not measured again)
    :header-rows: 1
 
    * - Schedule
@@ -363,9 +345,11 @@ bank's table is undefined and ``rst_n`` must be pulsed.
 The extra cycles are the crossing of the start request into ``clk``, the wait for an idle engine and the quiet
 cycles around ``BIST_EN``. A start from APB also passes the settings handshake of the register file.
 
-BIST of all 13 macros at once (schedule 0) draws 170.1 mW at the typical corner, cells and macros together, and its
-static drop is 1.014% of the supply at 1.25 times that load (drop check over 2,400 cycles of March C-, ``make checks``
-in the release run of release 1.1, ``runs/checks/checks.txt``). The worst supply tap then carries 32.1 mA. One bank
+BIST of all 13 macros at once (schedule 0) draws 101.4 mW at the typical corner, cells and macros together, and its
+static drop is 0.680% of the supply at 1.25 times that load (drop check over 2,400 cycles of March C-, ``make checks``
+in the release run of release 1.2 (``runs/release_4.txt``), ``runs/checks/checks.txt``). The worst supply tap then
+carries 18.9 mA. In release 1.1, with every register behind an open root gate clocked, BIST drew 170.1 mW, with a
+drop of 1.014% and 32.1 mA on the worst tap. One bank
 at a time (schedule 1) has the lower peak. Both schedules and the scan and TAP loads are compared under Test-mode
 power below.
 
@@ -406,11 +390,11 @@ Scan shift and capture:
 2. Read IDCODE (shift 32 bits in Shift-DR) and compare it with 0x1E3A0001.
 3. Shift 0100 into the instruction register and go through Update-IR to Run-Test/Idle. ``tck`` may then stop.
 4. Stop ``clk`` and ``pclk`` low and raise ``scan_en``. Drive ``scan_in`` while the clocks are low, strobe
-   ``scan_out`` before each rising edge, and give 1,119 rising edges of ``clk`` and ``pclk`` together at 25 MHz to
+   ``scan_out`` before each rising edge, and give 1,122 rising edges of ``clk`` and ``pclk`` together at 25 MHz to
    load every chain.
 5. Lower ``scan_en``, wait one 40 ns period and give the capture pulses at the functional periods. ``clk`` and
    ``pclk`` are asynchronous in capture, so a pattern pulses one of them, or masks the flops behind the crossings.
-6. Raise ``scan_en``, wait one 40 ns period and shift 1,119 cycles to unload, loading the next pattern at the same
+6. Raise ``scan_en``, wait one 40 ns period and shift 1,122 cycles to unload, loading the next pattern at the same
    time.
 7. To leave test mode, lower ``scan_en``, restart ``tck`` and shift any other instruction into the instruction
    register (or take the TAP to Test-Logic-Reset). ``test_mode`` falls at Update-IR. Then run ``clk`` and ``pclk``
@@ -455,7 +439,8 @@ as a tester would, and its random bits come from a fixed xorshift sequence.
    * - scan shift
      - SCAN_MODE over the TAP, which opens every root gate, then ``tck`` stopped, ``clk`` and ``pclk`` in phase at
        25 MHz, ``scan_en`` high and random bits on all 16 ``scan_in``
-     - the unload of a captured response while the next random pattern loads, 1,119 shift cycles (44.76 us)
+     - the unload of a captured response while the next random pattern loads, 1,119 shift cycles (44.76 us), three
+       fewer than the chains of release 1.2 hold
      - 64 shift cycles (2.56 us)
    * - capture
      - after a random load, ``scan_en`` low for 40 ns, then one ``clk`` pulse of the functional period with ``pclk``
@@ -483,8 +468,8 @@ and long against the time constants of the supply grid, so a static drop analysi
 speed for one cycle, so that cycle is its window, and its average and peak are the same figure. A static analysis
 treats the cycle as a steady current, which overstates its drop.
 
-Figures below are from ``make check-test-power`` in the release run of release 1.1 (``make checks`` of
-``runs/release_3.txt``, on the sign-off exports of bank_release_4 and top_release_4, ``runs/checks/checks.txt``).
+Figures below are from ``make check-test-power`` in the release run of release 1.2 (``runs/release_4.txt``), whose
+sign-off runs are bank_release_5 and top_release_5 (make checks in that run, ``runs/checks/checks.txt``).
 
 .. list-table:: Power of each load at the typical corner, cells and macros together
    :header-rows: 1
@@ -495,53 +480,55 @@ Figures below are from ``make check-test-power`` in the release run of release 1
      - Peak (mW)
      - Macros at the peak (mW)
    * - host workload
-     - 115.86
+     - 55.51
      - 6.13
      - not analysed
      - not analysed
    * - idle, hands parked
-     - 7.18
+     - 3.73
      - 0.02
      - not analysed
      - not analysed
    * - BIST, schedule 0
-     - 170.14
+     - 101.38
      - 77.49
-     - 172.27
+     - 103.53
      - 78.87
    * - scan shift
-     - 59.27
-     - 9.78
-     - 61.63
-     - 11.51
+     - 61.89
+     - 10.42
+     - 62.64
+     - 10.75
    * - capture
-     - 202.25
-     - 23.34
-     - 202.25
-     - 23.34
+     - 134.17
+     - 28.87
+     - 134.17
+     - 28.87
    * - BIST, schedule 1
-     - 97.65
+     - 24.64
      - 7.97
-     - 108.17
-     - 18.09
+     - 35.62
+     - 18.27
    * - TAP alone
-     - 7.10
+     - 3.66
      - 0.00
-     - 7.10
+     - 3.67
      - 0.00
 
-- Capture is the heaviest test load. Its cycle draws 202.25 mW, 19% more than BIST of schedule 0, because every
-  flop takes its functional next state from a random one at the core clock with every root gate open. At 1.25 times
-  that load the static drop is 1.288% of the supply on VDD and 1.247% on VSS, top and bank together, and the most
-  loaded supply tap carries 37.6 mA against 150 mA for its width. No other test load draws more than BIST of
+- Capture is the heaviest test load. Its cycle draws 134.17 mW, 32% more than BIST of schedule 0, because the
+  flops take their functional next state from a random one at the core clock with every root gate open, and each
+  leaf gate opens wherever the loaded pattern sets its enable. At 1.25 times that load the static drop is 1.181% of
+  the supply on VDD and 1.059% on VSS, top and bank together, and the most loaded supply tap carries 25.7 mA against
+  150 mA for its width. No other test load draws more than BIST of
   schedule 0, so no other was analysed for drop.
-- Scan shift at 25 MHz draws 59.27 mW. The macros take 9.78 mW of it, because their enables and addresses come
+- Scan shift at 25 MHz draws 61.89 mW. The macros take 10.42 mW of it, because their enables and addresses come
   from scan flops and follow the shifted bits. The busiest windows come late in the load, once the random pattern has
   replaced most of the captured response on the chains.
-- One bank at a time lowers the peak of BIST from 172.27 to 108.17 mW (63%). The saving is in the macros and the
-  engines that wait. BIST holds every root gate open in both schedules, so the clock trees and the flops' clock pins
-  draw about 90 mW in either. Schedule 1 runs 4.5 times as long, at 97.65 mW on average.
-- The TAP alone draws 7.10 mW, about as much as the idle engine (7.18 mW), whose clocks run in the same way. The
+- One bank at a time lowers the peak of BIST from 103.53 to 35.62 mW (34%). The saving is mostly in the macros and
+  the engines that wait. BIST holds every root gate open in both schedules, but the leaf gates of idle registers stay
+  closed, so the clock trees draw 11.87 mW in schedule 0 and 9.82 mW in schedule 1 on average. Schedule 1 runs 4.5
+  times as long, at 24.64 mW on average.
+- The TAP alone draws 3.66 mW, about as much as the idle engine (3.73 mW), whose clocks run in the same way. The
   116 flops on ``tck`` add nothing visible.
 
 The figures hold for random patterns. ATPG patterns whose unspecified bits are filled with repeated values toggle
@@ -549,7 +536,29 @@ fewer flops in shift and capture and draw less.
 
 In release 1.1 every register behind an open root gate was clocked on every edge, in capture and in BIST as in shift.
 The leaf gates of release 1.2 leave capture and BIST to the functional enables, so those loads clock fewer flops,
-while shift still clocks every flop. Test-mode power of release 1.2 comes from the same check in its release run.
+while shift still clocks every flop.
+
+.. list-table:: Average power at the typical corner, release 1.1 (``runs/release_3.txt``) and 1.2 (``runs/release_4.txt``)
+   :header-rows: 1
+
+   * - Load
+     - Release 1.1 (mW)
+     - Release 1.2 (mW)
+   * - host workload
+     - 115.86
+     - 55.51
+   * - BIST, schedule 0
+     - 170.14
+     - 101.38
+   * - scan shift
+     - 59.27
+     - 61.89
+   * - capture
+     - 202.25
+     - 134.17
+   * - BIST, schedule 1
+     - 97.65
+     - 24.64
 
 Netlist simulations
 -------------------
@@ -561,7 +570,8 @@ corner (early delays). The delays of both levels are written together, with ever
 netlist and parasitics. In a timed run a timing violation at a cell makes its state unknown, and any violation at a
 cell after the check has begun fails the run. At the slow corner each run of release 1.1 logged 359 setup violations
 in the first 5.88 ns of simulated time, at the first clock edge while the netlist settles from its unknown start, and
-none after that. The fast runs logged none. Results and logs go to ``build/sims``.
+none after that. The fast runs logged none. Results and logs go to ``build/sims``. The figures of this section
+are of release 1.1 (``runs/release_3.txt``) and were not measured again on the layouts of release 1.2.
 
 - **Scan shift** enters test mode through the TAP as in the procedure above, checks IDCODE, and shifts a random
   stream of 1,375 bits (the longest chain plus 256) through all 16 chains. It measures each chain's length as the
@@ -575,7 +585,7 @@ none after that. The fast runs logged none. Results and logs go to ``build/sims`
   ``res_valid``, ``dst_valid``, ``apb_ready``, ``apb_slverr`` and ``tdo`` on every edge of their clocks through the
   status sweep, an APB read, an IDCODE read and one LOOKUP. No sample may be unknown.
 
-.. list-table:: Results on the final netlists of release 1.1 (``make sims`` in the release run, ``runs/checks/sims.txt``)
+.. list-table:: Results on the final netlists of release 1.1 (``make sims`` in the release run, ``runs/checks/sims.txt``), not measured again
    :header-rows: 1
 
    * - Check
@@ -684,24 +694,24 @@ time in a linked copy of the views (``tests/cases/handoff/readback.json``): a re
 renamed Liberty pin at one corner, a GDS label taken out, a D_NET taken out, an SDC line that names no port, and a
 missing timing view. Each must fail with its own message.
 
-.. list-table:: Hand-off checks in the release run of release 1.1 (``runs/release_3.txt``)
+.. list-table:: Hand-off checks in the release run of release 1.2 (``runs/release_4.txt``)
    :header-rows: 1
 
    * - Target
      - Result
    * - ``handoff-chains``
-     - PASS, 16 chains of 1,118 to 1,119 flops and 35 lockup latches agree with the flow's chain reports
+     - PASS, 16 chains of 1,121 to 1,122 flops and 34 lockup latches agree with the flow's chain reports
    * - ``handoff-chains-case``
      - PASS, the reordered and the broken chain both fail
    * - ``handoff-readback``
-     - PASS, every view of both levels reads back without a mismatch (24 s)
+     - PASS, every view of both levels reads back without a mismatch (30 s)
    * - ``handoff-readback-cases``
      - PASS, 7 of 7 spoiled views caught
 
 An earlier layout failed the read-back at the top on three repair buffers that drove no load, so their nets had no
 D_NET in either SPEF. The flow now removes such buffers at global routing and after each ECO round.
 
-The read-back also reports what it does not judge. The area in each level's Liberty is not its LEF footprint (928,648
-um2 against 983,412 um2 for the bank, 4,555,478 um2 against 5,154,133 um2 for the top). ``rst_n`` and ``test_mode`` of
+The read-back also reports what it does not judge. The area in each level's Liberty is not its LEF footprint (928,650
+um2 against 983,412 um2 for the bank, 4,567,641 um2 against 5,165,314 um2 for the top). ``rst_n`` and ``test_mode`` of
 the bank, and ``rst_n``, ``presetn`` and ``trst_n`` of the top, have a setup arc and no hold arc, and the 39 unread
 inputs of the top have no arc at all.
