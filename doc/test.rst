@@ -329,7 +329,7 @@ after the other (bank 0 to 3, then ``victim``) to lower the peak test power. Whe
 tests. A bank whose status macro was tested ends with an empty table, but after a BIST of a way macro alone the
 bank's table is undefined and ``rst_n`` must be pulsed.
 
-.. list-table:: BIST time in ``clk`` cycles, all 13 macros (``make sims`` in the release run of release 1.1, not measured again)
+.. list-table:: BIST time in ``clk`` cycles, all 13 macros (``make sims`` in the release run of release 1.2, ``runs/release_4.txt``)
    :header-rows: 1
 
    * - Schedule
@@ -337,10 +337,10 @@ bank's table is undefined and ``rst_n`` must be pulsed.
      - Measured from the start access to ``cmd_ready`` high
    * - 0, all at once
      - 5,120
-     - 5,144 from the TAP, 5,147 to 5,149 from APB (37.4 us)
+     - 5,144 or 5,145 from the TAP, 5,149 to 5,161 from APB (37.5 us)
    * - 1, one bank at a time
      - 23,040 (4 x 5,120 + 2,560)
-     - 23,107 to 23,109 from APB (168 us)
+     - 23,109 to 23,121 from APB (168 us)
 
 The extra cycles are the crossing of the start request into ``clk``, the wait for an idle engine and the quiet
 cycles around ``BIST_EN``. A start from APB also passes the settings handshake of the register file.
@@ -568,13 +568,13 @@ start state (``make sims``, or ``sim-scan``, ``sim-bist`` and ``sim-xcheck`` alo
 and, for scan and BIST, with the delays of the extracted parasitics at the slow corner (late delays) and at the fast
 corner (early delays). The delays of both levels are written together, with every bank expanded from its own
 netlist and parasitics. In a timed run a timing violation at a cell makes its state unknown, and any violation at a
-cell after the check has begun fails the run. At the slow corner each run of release 1.1 logged 359 setup violations
-in the first 5.88 ns of simulated time, at the first clock edge while the netlist settles from its unknown start, and
-none after that. The fast runs logged none. Results and logs go to ``build/sims``. The figures of this section
-are of release 1.1 (``runs/release_3.txt``) and were not measured again on the layouts of release 1.2.
+cell after the check has begun fails the run. At the slow corner each run of release 1.2 logged 197 timing
+violations (359 in release 1.1), all before the check began, while the netlist settles from its unknown start. The
+fast runs logged none. Results and logs go to ``build/sims``. The figures of this section come from ``make sims`` in
+the release run of release 1.2 (``runs/release_4.txt``, ``runs/checks/sims.txt``).
 
 - **Scan shift** enters test mode through the TAP as in the procedure above, checks IDCODE, and shifts a random
-  stream of 1,375 bits (the longest chain plus 256) through all 16 chains. It measures each chain's length as the
+  stream of 1,378 bits (the longest chain plus 256) through all 16 chains. It measures each chain's length as the
   delay at which ``scan_out`` follows ``scan_in``, and compares it with the chain report. It also checks that the
   functional outputs stay low at every strobe.
 - **Memory BIST** runs all 13 macros from the TAP (schedule 0) and from APB (schedule 1), and checks ``done``,
@@ -585,7 +585,7 @@ are of release 1.1 (``runs/release_3.txt``) and were not measured again on the l
   ``res_valid``, ``dst_valid``, ``apb_ready``, ``apb_slverr`` and ``tdo`` on every edge of their clocks through the
   status sweep, an APB read, an IDCODE read and one LOOKUP. No sample may be unknown.
 
-.. list-table:: Results on the final netlists of release 1.1 (``make sims`` in the release run, ``runs/checks/sims.txt``), not measured again
+.. list-table:: Results on the final netlists of release 1.2 (``make sims`` in the release run, ``runs/checks/sims.txt``)
    :header-rows: 1
 
    * - Check
@@ -593,8 +593,8 @@ are of release 1.1 (``runs/release_3.txt``) and were not measured again on the l
      - Result
    * - scan shift
      - zero delay, slow, fast
-     - all 16 chains at their reported length (1,118 or 1,119), 256 or 257 bits compared on each, outputs low in
-       1,375 of 1,375 strobes
+     - all 16 chains at their reported length (1,121 or 1,122), 256 or 257 bits compared on each, outputs low in
+       1,378 of 1,378 strobes
    * - BIST, good macros
      - TAP schedule 0 and APB schedule 1, each in zero delay, slow and fast
      - ``done`` 0x1FFF, ``fail`` 0x0000 over APB and the TAP, ``busy`` 0

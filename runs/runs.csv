@@ -42,3 +42,11 @@ top_pins_1,emap_top,signoff,0.397,0.000,0.104,,0,423847,22211,,1460,pin map from
 top_full_deck_1,emap_top,drc,,,,,0,,,,5413,the kit's whole deck with the extra rules on the layout of release 1.1: no marker
 bank_release_4,emap_bank,release,0.593,0.000,0.107,,0,373619,20381,51.6,2232,release 1.1: make signoff from a fresh clone of 14ca1c3: SIGNOFF PASS 29 checks
 top_release_4,emap_top,release,0.397,0.000,0.104,,0,423847,22211,,1717,release 1.1: make signoff from a fresh clone of 14ca1c3: SIGNOFF PASS 30 checks; make checks (11) and 18 sims pass; 6887 s in all
+bank_pre12_1,emap_bank,signoff,0.443,0.000,0.072,,0,373177,,,,leaf gates (layouts of 2590eaa): SIGNOFF PASS 29 checks; make checks fails skew 0.904 ns
+top_pre12_1,emap_top,signoff,0.596,0.000,0.099,,0,439110,,,,leaf gates (layouts of 2590eaa): SIGNOFF PASS 30 checks
+top_pre12_2a,emap_top,signoff,0.143,0.000,0.099,,0,436960,,,1296,SRAM clock on a register leaf (b1ca277): crossings fails where a synchronizer's first stage feeds a lockup latch
+top_pre12_2b,emap_top,signoff,0.280,0.000,0.107,,,445522,23894,,3333,scan rule (a9b89c8): levels drc and lvs fail because no bank run had judged the bank GDS rewritten by make handoff; bank then signed off again
+bank_pre12_2,emap_bank,signoff,0.399,0.000,0.067,,0,381565,20842,52.7,2719,layouts of a9b89c8: SIGNOFF PASS 29 checks; figures recorded
+top_pre12_2,emap_top,signoff,0.280,0.000,0.107,,0,445522,23894,,1333,layouts of a9b89c8: SIGNOFF PASS 30 checks; figures recorded; make checks (12) and 18 sims pass
+bank_release_5,emap_bank,release,0.399,0.000,0.067,,0,381565,20842,52.7,2756,release 1.2: make signoff from a fresh clone of d37f365: SIGNOFF PASS 29 checks
+top_release_5,emap_top,release,0.280,0.000,0.107,,0,445522,23894,,1516,release 1.2: make signoff from a fresh clone of d37f365: SIGNOFF PASS 30 checks; make checks (12) and 18 sims pass; 7558 s in all
