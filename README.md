@@ -10,75 +10,87 @@ TAP.
 
 ## Status
 
-**Work toward release 1.2 (leaf clock gates) has landed but is not released.** The RTL of both levels now clocks
-each register group that loads on a condition from a leaf gate (39 in each bank, 49 in the top's own logic), and the
-RTL freeze of `a5740c4` is lifted for that change only (new RTL at `d065a1b` and `f848e47`). On the layouts of commit
-`2590eaa`, built in the work folder at 8 threads, the whole sign-off ended SIGNOFF PASS for `emap_bank` (29 checks,
-`bank_pre12_1`) and `emap_top` (30 checks, `top_pre12_1`), and all 18 final-netlist simulations passed. Full-load
-power fell from 22.25 to 8.37 mW in a bank (goal 16.7) and from 119.14 to 47.58 mW at the top (goal 89.0), see
-[runs/power_compare_1.rst](runs/power_compare_1.rst). `make checks` passed 11 of its 12 checks: skew within the
-`clk` domain is 0.904 ns against 0.7 ns, because the SRAMs of each bank hang on a tree leaf that feeds leaf gates
-and are clocked about 0.7 ns before the registers behind the gates. That miss stands in
-[signoff/pending](signoff/pending), so release 1.2 is not signed off. The fresh-clone release run and the tag
-`v1.2` have not been made. The figures in the table below are still those of release 1.1; the sign-off figures of
-the work build are in [runs/signoff.csv](runs/signoff.csv) and the power record.
+**Release 1.2 is signed off at both levels.** It is commit `d37f365`, tagged `v1.2`. Its release run (a fresh clone,
+an empty build folder and one `make signoff`, 7,558 s) ended SIGNOFF PASS for `emap_bank` (29 checks,
+`bank_release_5`) and `emap_top` (30 checks, `top_release_5`), and the project's checks (`make checks`, 12 checks)
+and all 18 final-netlist simulations (`make sims`) passed. The record is [runs/release_4.txt](runs/release_4.txt),
+with the checks' tables and simulation lines in [runs/checks/](runs/checks/). The RTL is frozen at commit `f848e47`.
+Releases 1.1 and 1.0 still build from their own commits.
 
-Figures of the work build (layouts of `2590eaa`, runs `bank_pre12_1`, `top_pre12_1`, `make checks`, `make sims`):
+Changes from release 1.1:
+
+- **Leaf clock gates.** Each register group that loads on a condition is clocked from a leaf gate behind the clock
+  gate wrapper: 39 in each bank (commit `d065a1b`) and 49 in the top's own logic (`f848e47`). A gate's enable comes
+  from a register or one level of logic after it, and no enable logic sits on the one-cycle update path. Memory
+  output registers open on any read of their macro (pipeline, hand, reset sweep and BIST), and hardware-set fields
+  open on their update. The test enable is `test_mode && scan_en`, so capture runs on the functional enables. The
+  choice of groups follows the power table in the specification's power section
+  ([doc/plan.rst](doc/plan.rst)), made from release 1.1's sign-off power
+  ([runs/power_breakdown_1.rst](runs/power_breakdown_1.rst)). Nothing changes at the pins: the pin tables, the
+  bank view's pins and every port budget stay as in release 1.1.
+- **Power.** Full-load sign-off power fell from 22.25 to 8.43 mW in a bank and from 119.14 to 47.95 mW at the top,
+  nearly all of it in flop clock pins and the clock tree
+  ([runs/power_compare_2.rst](runs/power_compare_2.rst)).
+- **Layout.** The clock scripts place each leaf gate at the centroid of its registers before the tree, match the
+  top's root gates by name, and hang each SRAM on a copy of a tree leaf that clocks registers. Scan branches are
+  traced through the leaf gates, and no clock group of a chain ends on a synchronizer's first stage.
+- **Checks.** `make checks` times `scan_en` flat at the slow corner to the test enable of all 205 leaf gates and the
+  scan enable of all 17,944 flops (`check-scan-enable`). `make ci` runs its four lanes side by side.
+
+The figures below come from the release run of commit `d37f365` (`bank_release_5`, `top_release_5`, `make checks`,
+`make sims`).
 
 | Target | Specification | Measured | State |
 | --- | --- | --- | --- |
-| Full-load power | bank at most 16.7 mW, top at most 89.0 mW | bank 8.37 mW, top 47.58 mW | met |
-| Setup, hold | every mode, both corners | bank +0.443 / +0.072 ns, top +0.596 / +0.099 ns; flat +0.555 / +0.056 ns | met |
-| Port skew | within the command's bound | top clk 0.154 ns slow, bank clk 0.052 ns | met |
-| Skew within a domain | at most 0.7 ns | 0.904 ns (clk, every mode, slow) | **open** |
-| Idle power | at most 15% of full load | 7.7% (3.77 of 48.85 mW) | met |
-| Static drop, taps | within 2% at 1.25 times the heaviest load | capture (116.3 mW) 0.957%, worst tap 22.1 mA; BIST 0.703% | met |
-| Test-mode power | measured | BIST schedule 0 101.2 mW (peak 103.3), schedule 1 24.7 (35.7), shift 61.1, capture 116.3, TAP 3.7 | measured |
-| Scan | 16 chains within 1% | 16 chains of 1,121 and 1,122 flops, 35 lockup latches; scan_en reaches all 205 leaf gates and 17,944 flops with 0.952 ns to spare | met |
-| Hold buffers | under 10% of cell area | bank 0.69%, top 1.39% | met |
-| Mutants | 85% of 30, 70% of 20 | bank 26 of 30, 17 of 20; top 27 of 30, 19 of 20 | met |
-| Coverage | 90% | 100% of lines and branches at both levels | met |
-
-**Release 1.1 is signed off at both levels.** It is commit `14ca1c3`, tagged `v1.1`. Its release run (a fresh clone,
-an empty build folder and one `make signoff`, 6,887 s) ended SIGNOFF PASS for `emap_bank` (29 checks,
-`bank_release_4`) and `emap_top` (30 checks, `top_release_4`), and the project's checks (`make checks`, 11 checks)
-and all 18 final-netlist simulations (`make sims`) passed. The record is [runs/release_3.txt](runs/release_3.txt),
-with the checks' tables and simulation lines in [runs/checks/](runs/checks/). Release 1.0 stays at commit `342c66d`
-(tag `v1.0`), from which it builds as before.
-
-Changes from release 1.0:
-
-- **Interface: pin map.** Every signal pin of both levels is now placed from a committed pin table
-  ([flow/pins/emap_top.csv](flow/pins/emap_top.csv), [flow/pins/emap_bank.csv](flow/pins/emap_bank.csv)). The
-  pins keep release 1.0's bands, layer (Metal3 at the top) and 0.84 um pitch, but inside each band they now run by
-  interface and bit, so most pins of the top stand at other places than in release 1.0; only `clk` and `rst_n` keep
-  theirs. A chip routed to release 1.0's pins must be routed again. From this release on, any change to a pin table
-  is a change to the interface and is listed here. `make checks` holds the released abstracts to the tables.
-- **Layout.** Both levels are rebuilt with the pin tables (the first global placement, which served only the pin
-  placer, is gone). There is no logic change and no ECO. The RTL stays frozen at commit `a5740c4`.
-- **New analyses.** Test-mode power of scan shift, capture, BIST one bank at a time and the TAP, with the drop and
-  tap currents of the one test load heavier than BIST of all macros (capture) ([doc/test.rst](doc/test.rst));
-  current density of every segment and via array of both supply grids
-  ([doc/integration.rst](doc/integration.rst)); the top's DRC with the kit's extra rules (`make drc-full-top`).
-- **Verification.** The interface specification states what happens to a TAP start that `trst_n` cuts before,
-  within and after its free window, and the testbench checks exactly that. `make proof-survivor6` proves that top
-  survivor 6 changes no output, and its bad cases must end in a counterexample (both run in `make ci`).
+| Full-load power | bank at most 16.7 mW, top at most 89.0 mW | bank 8.43 mW, top 47.95 mW (22.25 and 119.14 in release 1.1) | met |
+| Core clock, setup | 137.5 MHz, slow corner, 5% OCV, 0.22 ns uncertainty, every mode | slack bank +0.399 ns, top +0.280 ns; flat across both levels +0.197 ns | met |
+| Hold | slow and fast corners, 50 ps uncertainty | slack bank +0.067 ns, top +0.107 ns; flat +0.046 ns | met |
+| Skew within a domain | at most 0.7 ns across the hierarchy | 0.451 ns (clk, func, slow) | met |
+| Port skew at port registers | within the command's bound (0.5 ns for clk with macros) | top clk 0.363 ns slow, 0.097 ns fast, pclk 0.005, tck 0.004; bank clk 0.092 ns | met |
+| Pin map | every pin at its place in the pin table | 353 pins of the top and 262 of the bank at their places | met |
+| Outline goals | bank at most 988,000 um2, top at most 5,200,000 um2 | 983,412 and 5,165,314 um2 | met |
+| Idle power | at most 15% of full load | 7.5% (3.71 of 49.38 mW) | met |
+| Static drop | within 2% per rail at 1.25 times the heaviest load | 1.181% in a scan capture cycle (134.2 mW), the heaviest load; 0.680% under BIST of all macros (101.4 mW) | met |
+| Current density, taps | kit's average limits at 1.25 times the load | worst segment 17.4% of its limit, worst via array 3.8%; worst tap 25.7 of 150 mA (capture) | met |
+| Test-mode power | every load measured | workload 55.5 mW, idle 3.7, BIST schedule 0 101.4 (peak 103.5), schedule 1 24.6 (peak 35.6, 34% of schedule 0), shift 61.9, capture 134.2, TAP 3.7 | measured |
+| Scan | 16 chains, each within 1% of the longest | 16 chains of 1,121 and 1,122 flops with 34 lockup latches; scan_en reaches all 205 leaf gates and 17,944 flops with 0.992 ns to spare; every chain shifts in netlist simulation at both corners | met |
+| Memory BIST | March C- on 13 macros, names a faulty macro | passes good macros over TAP and APB in both schedules; names a faulty way, status (either port) and victim macro, in netlist simulation at both corners | met |
+| Hold buffers | under 10% of cell area | bank 1.75%, top 1.92% | met |
+| DRC, LVS, antennas | clean | clean at both levels (the top's extra rules not run, see below) | met |
+| Testbench, coverage | every run passes; 90% of lines and branches | every run of the locked testbench at both levels; 100% of lines and branches | met |
+| Mutants | 85% of 30, 70% of 20 in control logic | bank 26 of 30 and 16 of 20; top 27 of 30 and 19 of 20 | met |
+| Lookup latency, throughput | at most 9 cycles; one command per cycle | 8 cycles; 100% of spread traffic accepted | met |
 
 Open:
 
-- Surviving mutants: 2 over all logic and 3 in control logic at the bank, 3 at the top, each with its reason in the
-  [verification note](doc/verification.rst), which also lists the reset faults that no port shows and the steps of
-  the survivor 6 proof that rest on reasoning.
+- Surviving mutants: 4 over all logic and 4 in control logic at the bank, 3 and 1 at the top, each with its reason in the [verification note](doc/verification.rst). Two bank
+  survivors only add loads behind a leaf gate, which the locked testbench cannot see. The design review's answer, an
+  assertion in a bind file under `tests/`, could not be used, because sign-off's design check refuses a bind file as
+  a place where the bench reaches inside the design and an extra bench does not count at a release.
 - `make signoff` runs the top's DRC without the kit's extra rules, because they take about 90 minutes at this size.
-  They ran on the layout of release 1.1 by `make drc-full-top` and found no marker
-  ([runs/top_full_deck_1.txt](runs/top_full_deck_1.txt)). Metal density and fill were not checked.
+  They last ran on the layout of release 1.1 (`make drc-full-top`, [runs/top_full_deck_1.txt](runs/top_full_deck_1.txt))
+  and were not run on release 1.2. Metal density and fill were not checked.
 - Power comes from simulation without delays, so it has no glitches, and from random test patterns rather than ATPG
   patterns. Current density is checked for average current on the supply grids; the kit gives no limit for signal
-  wires, and the grids inside the SRAMs are not seen. The simulator's activity files count one toggle on every net
-  that is high when a file opens. The test-mode windows correct for it; the workload, idle and BIST loads keep it,
-  which adds about 0.7% to the idle figure and 0.03% to BIST.
-- `make sim-cases` and the survivor 6 proof are not part of `make signoff`. The bad cases of the netlist
-  simulations ran on the release build afterwards and fail as they must; CI runs the proof.
+  wires, and the grids inside the SRAMs are not seen.
+- Five reset faults that no port shows, and the steps of the survivor 6 proof that rest on reasoning, are listed in
+  the verification note.
+- `make sim-cases` and the survivor 6 proof are not part of `make signoff`; CI runs the proof.
+- The tagged commit still lists the skew miss of the earlier leaf-gate layouts in `signoff/pending`; the release
+  run measured 0.451 ns, and the list is empty from commit `5b940d5` on.
+- The header comment of `rtl/common/emap_clock_gate.sv` still calls the wrapper a root clock gate, although it now
+  serves the leaf gates too. The RTL is frozen, so the comment was left.
+- The test-power bench shifts 1,119 cycles per load, a count fixed for the chains of release 1.1, so the shift
+  load of `make checks` covers three cycles fewer than the 1,122-flop chains of this release. The shift peak, taken
+  over 64-cycle windows, is not affected.
+- A few figures in the integration and test notes were not measured again on release 1.2 and are marked there as
+  release 1.1's: the sign-off drop's tap currents, capture current density, the clock driver table and the
+  arrivals from `scripts/checks/clock_root.tcl`.
+- CI (`.ci/run` on a fresh clone with an empty HOME) passed in 1,103 s on commit `8df6cbc`, the last commit before the release records, against about 20 minutes aimed at and 2,945 s on release 1.1's commit `50fb4f4`. It ran alone on the machine, with `make ci`'s four lanes side by side.
+
+Release 1.1 (commit `14ca1c3`, tag `v1.1`) was signed off by its own release run
+([runs/release_3.txt](runs/release_3.txt)): 119.14 mW at the top, with the pin map of the interface. Release 1.0 is
+commit `342c66d` (tag `v1.0`).
 
 - For the chip team: [doc/integration.rst](doc/integration.rst) (outline, pin map, taps and their currents, current
   density, clocks, resets, budgets, test pins and what the views leave unchecked). For the test engineers:
@@ -86,33 +98,6 @@ Open:
 - Hand-off views: `make handoff` builds GDS, LEF, Liberty at each corner, the netlist, SPEF at each corner and the
   SDC of each mode for both levels under `build/`, writes the scan chain description to `build/handoff/`, and reads
   every view back. Views are built, not committed.
-
-The figures below come from the release run of commit `14ca1c3` (`bank_release_4`, `top_release_4`, `make checks`,
-`make sims`).
-
-| Target | Specification | Measured | State |
-| --- | --- | --- | --- |
-| Core clock, setup | 137.5 MHz, slow corner, 5% OCV, 0.22 ns uncertainty, every mode | slack bank +0.593 ns, top +0.397 ns; flat across both levels +0.417 ns | met |
-| Hold | slow and fast corners, 50 ps uncertainty | slack bank +0.107 ns, top +0.104 ns; flat +0.066 ns | met |
-| Port skew at port registers | within the command's bound (0.5 ns for clk with macros) | top clk 0.126 ns slow, 0.071 ns fast, pclk 0.015, tck 0.002; bank clk 0.090 ns | met |
-| Pin map | every pin at its place in the pin table | 353 pins of the top and 262 of the bank at their places | met |
-| Outline goals | bank at most 988,000 um2, top at most 5,200,000 um2 | 983,412 and 5,154,133 um2 | met |
-| Lookup latency | at most 9 cycles | 8 cycles | met |
-| Throughput, spread traffic | one command per cycle | 100%, also with every command of a bank on one bucket | met |
-| Cells, bank | about 17,000 (ceiling 34,000) | 16,470 synthesized, 20,381 placed | met |
-| Cells, top's own logic | about 14,000 (ceiling 28,000) | 17,167 synthesized, 22,211 placed | above the estimate, under the ceiling |
-| Skew within a domain | at most 0.7 ns across the hierarchy | 0.210 ns (clk, func, slow) | met |
-| Hold buffers | under 10% of cell area | bank 1.62%, top 1.08% | met |
-| Scan | 16 chains, each within 1% of the longest | 16 chains of 1,118 and 1,119 flops with 35 lockup latches; every chain shifts in netlist simulation at both corners | met |
-| Memory BIST | March C- on 13 macros, names a faulty macro | passes good macros over TAP and APB in both schedules; names a faulty way, status (either port) and victim macro, in netlist simulation at both corners | met |
-| Bank outline | 2:1 at 52% utilization | 1,391.04 x 695.52 um core (1.989), 51.6% | met |
-| Top channels | at most 40 um | 39.84 um | met |
-| Idle power | at most 15% of full load | 6.5% (7.17 of 109.73 mW) | met |
-| Static drop | within 2% per rail at 1.25 times the heavier load | 1.014% under BIST of all macros (170.1 mW); 1.288% in a scan capture cycle (202.3 mW), the heaviest test load; sign-off `ir` 0.43% at the top | met |
-| Current density | kit's average limits at 1.25 times the load | worst segment 21.4% of its limit, worst via array 6.3% (BIST); worst tap 37.6 of 150 mA (capture) | met |
-| DRC, LVS, antennas | clean | clean at both levels (the top's extra rules in a run of their own) | met |
-| Testbench, coverage | every run passes; 90% of lines and branches | 12 of 12 runs at both levels; 100% of lines and branches | met |
-| Mutants | 85% of 30, 70% of 20 in control logic | bank 28 of 30 and 17 of 20; top 27 of 30 and 20 of 20 | met |
 
 ## Using the repository
 
