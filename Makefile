@@ -319,3 +319,4 @@ include simchecks.mk
 include handoff.mk
 include proofs.mk
 include power.mk
+include eco.mk
