@@ -316,6 +316,7 @@ ci:
 # OWN CHECKS
 include checks.mk
 include simchecks.mk
+include heat.mk
 include handoff.mk
 include proofs.mk
 include power.mk
