@@ -1,20 +1,36 @@
+# DESIGN UNDER CHECK
+# Release 1.2 by default. LEVEL_SUFFIX=_eco takes the ECO'd design of release 1.3 instead: its sign-off exports,
+# views, patched bench and IDCODE. The ECO adds no flop, so both designs shift by the chain reports of release 1.2.
+LEVEL_SUFFIX ?=
+ifneq ($(filter-out _eco,$(LEVEL_SUFFIX)),)
+$(error LEVEL_SUFFIX is empty for release 1.2 or _eco for the ECO'd design, not $(LEVEL_SUFFIX))
+endif
+BANK_LEVEL := emap_bank$(LEVEL_SUFFIX)
+TOP_LEVEL := emap_top$(LEVEL_SUFFIX)
+LEVEL_SOURCES := $(if $(LEVEL_SUFFIX),$(BUILD)/eco/)
+IDCODE_VERSION := $(if $(LEVEL_SUFFIX),2,1)
+IDCODE := $(IDCODE_VERSION)E3A0001
+TOP_CHAINS := $(BUILD)/emap_top/scan_chains.json
+longest_chain = $(shell python3 -c 'import json, sys; print(max(chain["length"] for chain in json.load(open(sys.argv[1]))))' \
+	$(TOP_CHAINS) 2> /dev/null)
+
 # FINAL VIEWS OF BOTH LEVELS
-CHECKS := $(BUILD)/checks
+CHECKS := $(BUILD)/checks$(LEVEL_SUFFIX)
 CHECK_SCRIPTS := scripts/checks
 CHECK_PYTHON := python3 -B
 CHECK_LEVELS := $(BUILD)/signoff
 SLOW_CORNER := slow_1p08V_125C
 FAST_CORNER := fast_1p32V_m40C
 
-BANK_FINAL_NETLIST ?= $(CHECK_LEVELS)/emap_bank/layout/final.v
-TOP_FINAL_NETLIST ?= $(CHECK_LEVELS)/emap_top/layout/final.v
-BANK_FINAL_DEF ?= $(CHECK_LEVELS)/emap_bank/layout/final.def
-TOP_FINAL_DEF ?= $(CHECK_LEVELS)/emap_top/layout/final.def
-BANK_SPEF_slow ?= $(CHECK_LEVELS)/emap_bank/parasitics/$(SLOW_CORNER).spef
-BANK_SPEF_fast ?= $(CHECK_LEVELS)/emap_bank/parasitics/$(FAST_CORNER).spef
-TOP_SPEF_slow ?= $(CHECK_LEVELS)/emap_top/parasitics/$(SLOW_CORNER).spef
-TOP_SPEF_fast ?= $(CHECK_LEVELS)/emap_top/parasitics/$(FAST_CORNER).spef
-BANK_LEF ?= $(BUILD)/emap_bank/emap_bank.lef
+BANK_FINAL_NETLIST ?= $(CHECK_LEVELS)/$(BANK_LEVEL)/layout/final.v
+TOP_FINAL_NETLIST ?= $(CHECK_LEVELS)/$(TOP_LEVEL)/layout/final.v
+BANK_FINAL_DEF ?= $(CHECK_LEVELS)/$(BANK_LEVEL)/layout/final.def
+TOP_FINAL_DEF ?= $(CHECK_LEVELS)/$(TOP_LEVEL)/layout/final.def
+BANK_SPEF_slow ?= $(CHECK_LEVELS)/$(BANK_LEVEL)/parasitics/$(SLOW_CORNER).spef
+BANK_SPEF_fast ?= $(CHECK_LEVELS)/$(BANK_LEVEL)/parasitics/$(FAST_CORNER).spef
+TOP_SPEF_slow ?= $(CHECK_LEVELS)/$(TOP_LEVEL)/parasitics/$(SLOW_CORNER).spef
+TOP_SPEF_fast ?= $(CHECK_LEVELS)/$(TOP_LEVEL)/parasitics/$(FAST_CORNER).spef
+BANK_LEF ?= $(BUILD)/$(BANK_LEVEL)/emap_bank.lef
 FLAT_MODES := func shift capture bist tap
 FLAT_CORNERS := slow fast
 CHECK_THREADS := 4
@@ -72,7 +88,7 @@ check-chains:
 
 # PIN MAP
 # The abstracts of the hand-off hold every signal pin at its place in the level's pin table.
-TOP_LEF ?= $(BUILD)/emap_top/emap_top.lef
+TOP_LEF ?= $(BUILD)/$(TOP_LEVEL)/emap_top.lef
 
 check-pins:
 	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/pins.py --level flow/pins/emap_bank.csv $(BANK_LEF) \
@@ -85,8 +101,8 @@ check-outline:
 # ACTIVITY FROM SIMULATION OF THE FINAL NETLISTS
 # The cells are modelled from the typical Liberty file, the clock gates by hand and the memories by the kit's models.
 TYP_CORNER := typ_1p20V_25C
-BANK_SPEF_typ ?= $(CHECK_LEVELS)/emap_bank/parasitics/$(TYP_CORNER).spef
-TOP_SPEF_typ ?= $(CHECK_LEVELS)/emap_top/parasitics/$(TYP_CORNER).spef
+BANK_SPEF_typ ?= $(CHECK_LEVELS)/$(BANK_LEVEL)/parasitics/$(TYP_CORNER).spef
+TOP_SPEF_typ ?= $(CHECK_LEVELS)/$(TOP_LEVEL)/parasitics/$(TYP_CORNER).spef
 POWER := $(CHECKS)/power
 SRAM_MODELS := $(foreach model,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_core_behavioral_bm_bist \
 	RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal,$(SRAM)/verilog/$(model).v)
@@ -100,21 +116,27 @@ $(POWER)/cells.v:
 	yosys -q -p "read_liberty -ignore_miss_func $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(TYP_CORNER).lib; \
 	    write_verilog -noattr $@"
 
-# $(1) name, $(2) bench files
+# The stimulus shifts as many cycles as the longest chain has flops, and reads the IDCODE of the design.
+STIMULUS_DEFINES = -DSHIFT_CYCLES=$(longest_chain) -DIDCODE_VERSION=$(IDCODE_VERSION)
+stimulus_guard = @test -n "$(longest_chain)" || { echo "no chain lengths in $(TOP_CHAINS)"; exit 1; }
+
+# $(1) name, $(2) bench files, $(3) variable with further options, $(4) files made first
 # The build is redone when the content of its inputs changes. It names no rule of the layout as a prerequisite, so
-# that a check never starts a layout stage.
+# that a check never starts a layout stage. The patched bench of revision 2 is applied first.
 define netlist_sim
-$(POWER)/$(1)/inputs.sum: FORCE | $(POWER)/cells.v
-	$$(call stamp,$(2) $$(NETLIST_SIM_FILES),$(NETLIST_SIM_OPTIONS))
+$(POWER)/$(1)/inputs.sum: FORCE | $(POWER)/cells.v $(4)
+	$$(call stamp,$(2) $$(NETLIST_SIM_FILES),$(NETLIST_SIM_OPTIONS)$(if $(3), $$($(3))))
 
 $(POWER)/$(1)/sim: $(POWER)/$(1)/inputs.sum
 	@test -n "$$(SIM_VERILATE_CMD)" || { echo "no command for the netlist simulation (SIM_VERILATE_CMD)"; exit 1; }
+	$(if $(3),$$(stimulus_guard))
 	@rm -rf $$(@D)/obj; mkdir -p $$(@D)/obj
-	$$(SIM_VERILATE_CMD) $(NETLIST_SIM_OPTIONS) --Mdir $$(@D)/obj -o ../sim $(2) $$(NETLIST_SIM_FILES) > $$(@D)/build.log 2>&1 \
-	    || { tail -20 $$(@D)/build.log; exit 1; }
+	$$(SIM_VERILATE_CMD) $(NETLIST_SIM_OPTIONS)$(if $(3), $$($(3))) --Mdir $$(@D)/obj -o ../sim $(2) $$(NETLIST_SIM_FILES) \
+	    > $$(@D)/build.log 2>&1 || { tail -20 $$(@D)/build.log; exit 1; }
 endef
-$(eval $(call netlist_sim,bench,model/emap_ref_pkg.sv tb/emap_bench_pkg.sv tb/emap_tb.sv))
-$(eval $(call netlist_sim,stimulus,tests/power/emap_power_tb.sv))
+$(eval $(call netlist_sim,bench,$(addprefix $(LEVEL_SOURCES),model/emap_ref_pkg.sv tb/emap_bench_pkg.sv tb/emap_tb.sv),,\
+    $(if $(LEVEL_SOURCES),$(LEVEL_SOURCES)applied)))
+$(eval $(call netlist_sim,stimulus,tests/power/emap_power_tb.sv,STIMULUS_DEFINES))
 
 $(POWER)/load.saif: $(POWER)/bench/sim
 	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/activity.py --sim $< --plusargs +test=workload --start load_start_ns --end load_end_ns \
@@ -150,7 +172,7 @@ check-power-idle:
 # Each level on its own layout, with the activity of the host workload and of BIST of every macro at once. The
 # banks draw at the top what the flat analysis gave each instance.
 DROP := $(CHECKS)/drop
-BANK_LIB_typ ?= $(BUILD)/emap_bank/emap_bank_typ.lib
+BANK_LIB_typ ?= $(BUILD)/$(BANK_LEVEL)/emap_bank_typ.lib
 FEED_PITCH_UM := 60.0                  # the top's TopMetal2 strap pitch
 SUPPLY_V := 1.2                        # typical corner
 
@@ -211,13 +233,14 @@ TEST_POWER_SESSIONS := capture $(foreach load,$(WINDOWED_LOADS),$(load) $(addpre
 TEST_POWER_JUDGE := $(CHECK_PYTHON) $(CHECK_SCRIPTS)/test_power.py
 
 $(POWER)/windows/inputs.sum: FORCE | $(POWER)/cells.v
-	$(call stamp,$(WINDOW_BENCH) $(NETLIST_SIM_FILES),$(WINDOW_SIM_OPTIONS))
+	$(call stamp,$(WINDOW_BENCH) $(NETLIST_SIM_FILES),$(WINDOW_SIM_OPTIONS) $(STIMULUS_DEFINES))
 
 $(WINDOW_SIM): $(POWER)/windows/inputs.sum
 	@test -n "$(SIM_VERILATE_CMD)" || { echo "no command for the netlist simulation (SIM_VERILATE_CMD)"; exit 1; }
+	$(stimulus_guard)
 	@rm -rf $(@D)/obj; mkdir -p $(@D)/obj
-	$(SIM_VERILATE_CMD) $(WINDOW_SIM_OPTIONS) --Mdir $(@D)/obj -o ../sim $(WINDOW_BENCH) $(NETLIST_SIM_FILES) \
-	    > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
+	$(SIM_VERILATE_CMD) $(WINDOW_SIM_OPTIONS) $(STIMULUS_DEFINES) --Mdir $(@D)/obj -o ../sim $(WINDOW_BENCH) \
+	    $(NETLIST_SIM_FILES) > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
 
 # $(1) load, $(2) windows kept
 window_files = $(POWER)/$(1).saif $(POWER)/$(1)_windows.txt \
@@ -253,6 +276,51 @@ check-test-power:
 	-for load in $$($(TEST_POWER_JUDGE) --results $(POWER) --heavier); do \
 	    $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory drop-$$load; done
 	$(TEST_POWER_JUDGE) --results $(POWER) --drop $(DROP) --lef $(TAP_LEF) --out $(CHECKS)/test_power.txt
+
+# FIGURES OF THE NOTES
+# Figures that the integration note quotes and no check judges. None is part of make checks. The tap currents of
+# the sign-off ir analysis take the tap list of the top's drop session, and capture current density the capture
+# load's drop sessions, which check-test-power writes when capture draws more than BIST.
+FIGURES := $(CHECKS)/figures
+CLOCK_ROOT_CORNERS := slow fast
+
+.PHONY: figures figure-ir-taps figure-capture-density figure-clock-drivers figure-clock-root
+
+figures: figure-ir-taps figure-capture-density figure-clock-drivers figure-clock-root
+
+figure-ir-taps:
+	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/ir_taps.py --ir $(CHECK_LEVELS)/$(TOP_LEVEL)/ir --taps $(DROP)/emap_top_load \
+	    --out $(FIGURES)/ir_taps.txt
+
+figure-capture-density:
+	test -f $(DROP)/emap_top_capture.txt || $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory drop-capture
+	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/density.py --results $(DROP) --loads capture --lef $(DENSITY_LEF) \
+	    --out $(FIGURES)/density_capture.txt
+
+figure-clock-drivers:
+	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/clock_drivers.py --level bank $(BANK_FINAL_DEF) $(BANK_SPEF_typ) \
+	    --level top $(TOP_FINAL_DEF) $(TOP_SPEF_typ) --lef $(DENSITY_LEF) --out $(FIGURES)/clock_drivers.txt
+
+# Late arrivals on clk at the top's registers, root gates and trunk, one corner to a session with the bank's views
+# of that corner. The session reads the layout's own database, because the sign-off export is written in a schema
+# that the layout tool does not read, and the sign-off parasitics of the same layout.
+figure-clock-root:
+	@mkdir -p $(FIGURES)
+	@status=0; for corner in $(CLOCK_ROOT_CORNERS); do rm -f $(FIGURES)/clock_root_$$corner.txt; \
+	    spef=$(CHECK_LEVELS)/$(TOP_LEVEL)/parasitics/$$(case $$corner in slow) echo $(SLOW_CORNER);; \
+	        *) echo $(FAST_CORNER);; esac).spef; \
+	    CLOCK_DB=$(BUILD)/$(TOP_LEVEL)/final.odb CLOCK_CORNER=$$corner CLOCK_SPEF=$$spef \
+	    CLOCK_BANK_VIEWS=$(BUILD)/$(BANK_LEVEL) CLOCK_OUT=$(FIGURES)/clock_root_$$corner.txt \
+	    $(check_pnr) -log $(FIGURES)/clock_root_$$corner.log $(CHECK_SCRIPTS)/clock_root.tcl > /dev/null 2>&1 \
+	    && grep '^top registers' $(FIGURES)/clock_root_$$corner.txt \
+	    || { echo "clock root session at $$corner failed, see $(FIGURES)/clock_root_$$corner.log"; status=1; }; \
+	done; exit $$status
+
+# FULL DECK OF THE ECO'D TOP
+# The top's DRC with the kit's extra rules, which sign-off leaves out for time (about 90 minutes at 4 jobs).
+.PHONY: drc-full-top-eco
+drc-full-top-eco: $(BUILD)/emap_top_eco/final.gds $(BUILD)/signoff/emap_bank_eco/report.json
+	signoff run signoff/emap_top_eco_full_deck.toml -j 4 --only drc --out $(BUILD)/signoff_runs/top_eco_full_deck
 
 # BAD CASES
 # Every check must fail on its bad case for the reason the case was made for. The activity, power and drop sessions
@@ -291,3 +359,5 @@ checks-bad:
 	@$(call bad_case,taps_missing,cannot run: no drop result,$(TAP_JUDGE) --results $(CASES)/absent)
 	@$(call bad_case,density,FAIL worst segment at 142.0% of its limit (Metal1$(comma) emap_bank$(comma) load load)$(comma) worst via array at 117.2%,$(DENSITY_CASE))
 	@$(call bad_case,test_power,FAIL static drop 2.312%,$(TEST_POWER_CASE))
+	@$(call bad_case,ir_taps_missing,cannot run: no segment currents,$(CHECK_PYTHON) $(CHECK_SCRIPTS)/ir_taps.py --ir $(CASES)/absent --taps $(CASES)/taps_sum/emap_top_load)
+	@$(call bad_case,clock_drivers,no sg13g2_buf_16 or sg13g2_inv_16 drives a clock net,$(CHECK_PYTHON) $(CHECK_SCRIPTS)/clock_drivers.py --level bank $(CASES)/hold_area.def $(CASES)/absent.spef --lef $(CASES)/absent.lef)

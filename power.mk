@@ -1,16 +1,19 @@
 # POWER BREAKDOWN
 # The sign-off power of a release by component, unit and register group, and the share of workload cycles in which
 # each register group of release 1.1 takes new data. None of this is part of make checks. BREAKDOWN_RUNS names the
-# sign-off folders of both levels, BREAKDOWN_BEFORE those of an earlier run for a before-and-after table.
-BREAKDOWN := $(BUILD)/power
+# sign-off folders of both levels, BREAKDOWN_BEFORE those of an earlier run for a before-and-after table. The
+# levels of BREAKDOWN_RUNS follow LEVEL_SUFFIX, and those of BREAKDOWN_BEFORE follow BREAKDOWN_BEFORE_SUFFIX, so that
+# the ECO'd design of release 1.3 can be set against release 1.2 in the same sign-off folder.
+BREAKDOWN := $(BUILD)/power$(LEVEL_SUFFIX)
 BREAKDOWN_SCRIPTS := scripts/power
 BREAKDOWN_PYTHON := python3 -B
 BREAKDOWN_THREADS := 2
 BREAKDOWN_RUNS ?= $(LOADS_SOURCE)/build/signoff
 BREAKDOWN_CASES := tests/cases/power
 BREAKDOWN_TOOL = $(BREAKDOWN_PYTHON) $(BREAKDOWN_SCRIPTS)/breakdown.py
-bank_instances = $(1)/emap_bank/power/instances.tsv
-top_instances = $(1)/emap_top/power/instances.tsv
+BREAKDOWN_BEFORE_SUFFIX ?=
+bank_instances = $(1)/emap_bank$(2)/power/instances.tsv
+top_instances = $(1)/emap_top$(2)/power/instances.tsv
 
 .PHONY: power-breakdown power-compare power-loads power-split power-breakdown-cases
 
@@ -96,11 +99,13 @@ power-breakdown: power-loads
 power-compare:
 	@test -n "$(BREAKDOWN_BEFORE)" || { echo "BREAKDOWN_BEFORE must name the sign-off folder of the earlier run"; exit 1; }
 	@mkdir -p $(BREAKDOWN)
-	$(BREAKDOWN_TOOL) $(call bank_instances,$(BREAKDOWN_RUNS)) --level emap_bank \
-	    --before $(call bank_instances,$(BREAKDOWN_BEFORE)) --out $(BREAKDOWN)/emap_bank_compare.rst
-	$(BREAKDOWN_TOOL) $(call top_instances,$(BREAKDOWN_RUNS)) --level emap_top \
-	    --block emap_bank=$(call bank_instances,$(BREAKDOWN_RUNS)) --before $(call top_instances,$(BREAKDOWN_BEFORE)) \
-	    --before-block emap_bank=$(call bank_instances,$(BREAKDOWN_BEFORE)) --out $(BREAKDOWN)/emap_top_compare.rst
+	$(BREAKDOWN_TOOL) $(call bank_instances,$(BREAKDOWN_RUNS),$(LEVEL_SUFFIX)) --level emap_bank \
+	    --before $(call bank_instances,$(BREAKDOWN_BEFORE),$(BREAKDOWN_BEFORE_SUFFIX)) --out $(BREAKDOWN)/emap_bank_compare.rst
+	$(BREAKDOWN_TOOL) $(call top_instances,$(BREAKDOWN_RUNS),$(LEVEL_SUFFIX)) --level emap_top \
+	    --block emap_bank=$(call bank_instances,$(BREAKDOWN_RUNS),$(LEVEL_SUFFIX)) \
+	    --before $(call top_instances,$(BREAKDOWN_BEFORE),$(BREAKDOWN_BEFORE_SUFFIX)) \
+	    --before-block emap_bank=$(call bank_instances,$(BREAKDOWN_BEFORE),$(BREAKDOWN_BEFORE_SUFFIX)) \
+	    --out $(BREAKDOWN)/emap_top_compare.rst
 
 # FOUR-PART SPLIT
 # The load session of the idle-power check, run again on the exports and activity of the release run.

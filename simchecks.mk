@@ -1,13 +1,14 @@
 # NETLIST SIMULATIONS
 # Scan shift, memory BIST and the four-state reset check run on the hand-off netlists of both levels, or on the
 # netlists of an earlier stage with SIM_STAGE=place. Timed runs take their delays from the extracted parasitics of
-# both levels, so they exist only for the final stage. SIM_VIEWS can name a copy of the two level folders, so that
-# a run sees one consistent set of netlists, chain reports and parasitics while the layout goes on.
+# both levels, so they exist only for the final stage. SIM_VIEWS can name a copy of the level folders, so that
+# a run sees one consistent set of netlists, chain reports and parasitics while the layout goes on. LEVEL_SUFFIX
+# selects the design as for make checks, and the chain reports stay those of release 1.2.
 SIM_STAGE ?= final
 SIM_VIEWS ?= $(BUILD)
-SIM_BUILD := $(BUILD)/sims
+SIM_BUILD := $(BUILD)/sims$(LEVEL_SUFFIX)
 SIM_THREADS ?= 4
-sim_netlist = $(SIM_VIEWS)/$(1)/$(if $(filter final,$(SIM_STAGE)),$(1),$(SIM_STAGE)).v
+sim_netlist = $(SIM_VIEWS)/$(1)$(LEVEL_SUFFIX)/$(if $(filter final,$(SIM_STAGE)),$(1),$(SIM_STAGE)).v
 SIM_TOP_NETLIST := $(call sim_netlist,emap_top)
 SIM_BANK_NETLIST := $(call sim_netlist,emap_bank)
 SIM_TOP_CHAINS := $(SIM_VIEWS)/emap_top/scan_chains.json
@@ -49,11 +50,12 @@ $(SIM_BUILD)/files/faulty.f: $(SIM_TOP_NETLIST) $(SIM_BANK_NETLIST) $(SIM_BUILD)
 
 # DELAYS
 $(SIM_BUILD)/sdf/emap_top_%.raw.sdf: THREADS = $(SIM_THREADS)
-$(SIM_BUILD)/sdf/emap_top_%.raw.sdf: $(SIM_TOP_NETLIST) $(SIM_BANK_NETLIST) $(SIM_VIEWS)/emap_top/emap_top_%.spef \
-    $(SIM_VIEWS)/emap_bank/emap_bank_%.spef scripts/sim/sdf.tcl
+$(SIM_BUILD)/sdf/emap_top_%.raw.sdf: $(SIM_TOP_NETLIST) $(SIM_BANK_NETLIST) $(SIM_VIEWS)/$(TOP_LEVEL)/emap_top_%.spef \
+    $(SIM_VIEWS)/$(BANK_LEVEL)/emap_bank_%.spef scripts/sim/sdf.tcl
 	@mkdir -p $(@D)
 	SDF_CORNER=$* SDF_TOP_NETLIST=$(SIM_TOP_NETLIST) SDF_BANK_NETLIST=$(SIM_BANK_NETLIST) \
-	SDF_TOP_SPEF=$(SIM_VIEWS)/emap_top/emap_top_$*.spef SDF_BANK_SPEF=$(SIM_VIEWS)/emap_bank/emap_bank_$*.spef SDF_OUT=$@ \
+	SDF_TOP_SPEF=$(SIM_VIEWS)/$(TOP_LEVEL)/emap_top_$*.spef SDF_BANK_SPEF=$(SIM_VIEWS)/$(BANK_LEVEL)/emap_bank_$*.spef \
+	SDF_OUT=$@ \
 	$(PNR_CMD) -log $(@D)/emap_top_$*.log scripts/sim/sdf.tcl > /dev/null 2>&1 \
 	|| { rm -f $@; tail -20 $(@D)/emap_top_$*.log; exit 1; }
 
@@ -77,7 +79,7 @@ $(SIM_BUILD)/scan/chains.args: $(SIM_TOP_CHAINS) $(SIM_BANK_CHAINS) $(SIM_TOP_NE
 sim-scan: $(SIM_BUILD)/files/good.f $(SIM_BUILD)/scan/chains.args $(call sim_sdf,$(SIM_TIMINGS))
 	@status=0; \
 	$(foreach timing,$(SIM_TIMINGS),$(call sim_one,scan_$(timing),$(timing),good,scan,pass,\
-	    $$(cat $(SIM_BUILD)/scan/chains.args)) || status=1;) \
+	    $$(cat $(SIM_BUILD)/scan/chains.args) +idcode=$(IDCODE)) || status=1;) \
 	exit $$status
 
 # MEMORY BIST
@@ -110,7 +112,7 @@ sim-bist: $(SIM_BUILD)/files/good.f $(SIM_BUILD)/files/faulty.f $(call sim_sdf,$
 
 # FOUR-STATE RESET
 sim-xcheck: $(SIM_BUILD)/files/good.f
-	@$(call sim_one,xcheck,zero,good,xcheck,pass,)
+	@$(call sim_one,xcheck,zero,good,xcheck,pass,+idcode=$(IDCODE))
 
 # BAD INPUTS
 # Each check must fail on its own bad input with the message named here. The bypassed flop shortens its chain by
@@ -130,8 +132,10 @@ sim-cases: $(SIM_BUILD)/files/good.f $(SIM_BUILD)/files/faulty.f $(SIM_BUILD)/sc
 	length=$$(sed 's/^+chain_lengths=//' $(SIM_BUILD)/scan/chains.args | cut -d, -f$$((chain + 1))); \
 	$(call sim_one,case_chain_bypass,zero,chain_bypass,scan,chain $$chain: length $$((length - 1))$(comma) report $$length,\
 	    $$(cat $(SIM_BUILD)/scan/chains.args)) || status=1; \
-	$(call sim_one,case_idcode,zero,good,scan,IDCODE 0x1e3a0001$(comma) 0x1e3a0002 expected,\
+	$(call sim_one,case_idcode,zero,good,scan,IDCODE 0x$(IDCODE_VERSION)e3a0001$(comma) 0x1e3a0002 expected,\
 	    $$(cat $(SIM_BUILD)/scan/chains.args tests/cases/sim/idcode.args)) || status=1; \
+	$(call sim_one,case_idcode_reset,zero,good,xcheck,IDCODE 0x$(IDCODE_VERSION)e3a0001$(comma) 0x1e3a0002 expected,\
+	    $$(cat tests/cases/sim/idcode.args)) || status=1; \
 	$(call sim_one,case_bist_fault,zero,faulty,bist,BIST_FAIL 0x00000080$(comma) 0x00000000 expected,\
 	    $$(cat tests/cases/sim/bist_fault.args),SRAM_FAULTS) || status=1; \
 	$(call sim_one,case_reset,zero,good,xcheck,unknown samples$(comma) the first: cmd_ready,\

@@ -138,10 +138,11 @@ def check(folder, loads, lef):
     return passed, figure, lines
 
 
-parser = argparse.ArgumentParser()
-parser.add_argument("--results", required=True)
-parser.add_argument("--loads", nargs="+", default=["load", "bist"])
-parser.add_argument("--lef", required=True, help="technology LEF with the layers' current densities")
-parser.add_argument("--out")
-arguments = parser.parse_args()
-run("tap currents", lambda: check(arguments.results, arguments.loads, arguments.lef), arguments.out)
+if __name__ == "__main__":
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--results", required=True)
+    parser.add_argument("--loads", nargs="+", default=["load", "bist"])
+    parser.add_argument("--lef", required=True, help="technology LEF with the layers' current densities")
+    parser.add_argument("--out")
+    arguments = parser.parse_args()
+    run("tap currents", lambda: check(arguments.results, arguments.loads, arguments.lef), arguments.out)

@@ -7,12 +7,12 @@ module emap_power_tb;
   localparam real TCK_PERIOD = 50.0;
   localparam real SHIFT_PERIOD = 40.0;
   localparam real CAPTURE_LEAD = 1.818;  // capture window opens a quarter period ahead of the pulse
-  localparam int CHAIN_LENGTH = 1119;
+  localparam int CHAIN_LENGTH = `SHIFT_CYCLES;  // longest chain in the chain reports, set by make
   localparam bit [3:0] IR_IDCODE = 4'b0001;
   localparam bit [3:0] IR_SCAN_MODE = 4'b0100;
   localparam bit [3:0] IR_MBIST = 4'b0101;
   localparam bit [3:0] IR_BYPASS = 4'b1111;
-  localparam bit [31:0] IDCODE = 32'h1E3A0001;
+  localparam bit [31:0] IDCODE = {4'(`IDCODE_VERSION), 28'hE3A0001};
   localparam int OP_MAP = 1;
   localparam int STATUS_DONE = 2;
   localparam bit [11:0] REG_WATERMARK = 12'h008;

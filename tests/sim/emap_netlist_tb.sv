@@ -529,16 +529,18 @@ module emap_netlist_tb;
     string       skipped;
     logic [31:0] word;
     logic [31:0] captured;
+    logic [31:0] expected_idcode;
     int          cycles;
 
     if (!$value$plusargs("skip_reset=%s", skipped)) skipped = "";
+    if (!$value$plusargs("idcode=%h", expected_idcode)) expected_idcode = 32'h1E3A0001;
     watch = 1'b1;
     reset_all(skipped == "rst_n", skipped == "presetn", skipped == "trst_n");
 
     // Idle, a register read, an IDCODE read and one command
     tap_reset();
     tap_data(32'h0, captured);
-    if (captured !== 32'h1E3A0001) fail($sformatf("IDCODE 0x%08h", captured));
+    if (captured !== expected_idcode) fail($sformatf("IDCODE 0x%08h, 0x%08h expected", captured, expected_idcode));
     apb_read_check(ADDR_ID, word);
     if (word !== 32'h454D4150) fail($sformatf("ID 0x%08h", word));
     wait_ready(1000, cycles);
