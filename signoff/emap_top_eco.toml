@@ -167,11 +167,11 @@ except = ["_18838_", "_18839_", "_18840_", "_18841_", "_18842_", "_18843_", "_18
 reason = "the listed cells formed the capture value of IDCODE bits 28 and 29, which revision 2 replaces"
 
 # ECO SIZE
-# The netlist difference (build/emap_top_eco/difference.txt) adds 7 cells and leaves 7 without a load. Setup repair
+# The netlist difference (build/emap_top_eco/difference.txt) adds 9 cells and leaves 7 without a load. Setup repair
 # may add one buffer or size one new cell for each new cell, so at most twice the difference is added.
 [[goal]]
 figure = "cells_added"
-max = 14.0
+max = 18.0
 
 [[goal]]
 figure = "cells_removed"

@@ -699,6 +699,9 @@ class Builder:
         self.joins = {}
         self.added = []
         self.forbidden = set()
+        self.load_count = defaultdict(int)
+        for net, pins in loads_of(work).items():
+            self.load_count[net] = len(pins)
         self.by_signature = defaultdict(list)
         for net, words in work_simulation.values.items():
             if not net.startswith("1'b"):
@@ -714,6 +717,9 @@ class Builder:
         name = self.new_name('cell')
         self.work.instances[name] = (master, pins)
         self.added.append(name)
+        for pin, net in pins.items():
+            if self.work.direction(master, pin) == 'input':
+                self.load_count[net] += 1
         return name
 
     def build(self, net):
@@ -724,7 +730,7 @@ class Builder:
         words = self.new_simulation.values[net]
         for inverted, signature in ((False, words.tobytes()), (True, (~words).tobytes())):
             for level, candidate in self.by_signature.get(signature, [])[:8]:
-                if candidate in self.forbidden:
+                if candidate in self.forbidden or self.load_count[candidate] >= self.arguments.max_fanout:
                     continue
                 self.prover.define('new', self.new, self.new_simulation, net)
                 self.prover.define(self.tag, self.work, self.simulation, candidate)
@@ -779,6 +785,7 @@ def main():
     parser.add_argument('--timeout-ms', type=int, default=20000)
     parser.add_argument('--jobs', type=int, default=4)
     parser.add_argument('--trials', type=int, default=40)
+    parser.add_argument('--max-fanout', type=int, default=8, help='loads a joined start net may reach')
     parser.add_argument('--edits', required=True)
     parser.add_argument('--report', required=True)
     arguments = parser.parse_args()
