@@ -8,7 +8,7 @@ FLOW_LIB := flow/lib/stage.tcl flow/lib/common.tcl flow/lib/scan.tcl
 
 .PHONY: all synth-bank place-bank clock-bank route-bank final-bank abstract-bank synth-top place-top clock-top route-top \
 	final-top abstract-top gds handoff pictures check-floorplan check-floorplan-case \
-	equivalence-bank equivalence-top early-bank early-top ci signoff drc-full-top model clean FORCE
+	equivalence-bank equivalence-top early-bank early-top ci signoff release-1.2-signoff drc-full-top model clean FORCE
 .DEFAULT_GOAL := all
 all: place-top
 
@@ -214,9 +214,22 @@ handoff: $(call level_views,emap_bank) $(call level_views,emap_top) doc/images/e
 	doc/images/emap_top_routed.png $(BUILD)/emap_top/emap_top.lef
 	$(MAKE) --no-print-directory handoff-checks
 
-# Every level to GDS and its views, the sign-off command at each level, then the project's own checks and netlist
-# simulations. Each step runs even when an earlier one fails, and the target fails if any did.
-signoff: handoff
+# Release 1.3: release 1.2's layouts and views, the ECO of revision 2 on them, the sign-off command on both ECO
+# configurations, then the project's own checks and netlist simulations on the ECO'd design. Each step runs even
+# when an earlier one fails, and the target fails if any did.
+signoff: handoff eco-handoff
+	@rm -f $(BUILD)/signoff.failed
+	signoff run signoff/emap_bank_eco.toml -j 8 --out $(BUILD)/signoff/emap_bank_eco || touch $(BUILD)/signoff.failed
+	signoff run signoff/emap_top_eco.toml -j 8 --out $(BUILD)/signoff/emap_top_eco || touch $(BUILD)/signoff.failed
+	$(MAKE) checks LEVEL_SUFFIX=_eco || touch $(BUILD)/signoff.failed
+	$(MAKE) figures LEVEL_SUFFIX=_eco || touch $(BUILD)/signoff.failed
+	$(MAKE) sims LEVEL_SUFFIX=_eco || touch $(BUILD)/signoff.failed
+	$(MAKE) sim-tap TAP_TOP=emap_top_eco TAP_BANK=emap_bank_eco TAP_IDCODE=2E3A0001 || touch $(BUILD)/signoff.failed
+	$(MAKE) heat-rules equivalence-bank-eco equivalence-top-eco || touch $(BUILD)/signoff.failed
+	@test ! -f $(BUILD)/signoff.failed
+
+# Release 1.2 as it was signed off: both levels' own configurations, checks and simulations on release 1.2's layouts.
+release-1.2-signoff: handoff
 	@rm -f $(BUILD)/signoff.failed
 	signoff run signoff/emap_bank.toml -j 8 --out $(BUILD)/signoff/emap_bank || touch $(BUILD)/signoff.failed
 	signoff run signoff/emap_top.toml -j 8 --out $(BUILD)/signoff/emap_top || touch $(BUILD)/signoff.failed
@@ -256,17 +269,21 @@ check-floorplan-case:
 	grep -q 'FAIL (11 faults)' $(BUILD)/checks/check_floorplan_case.txt
 
 # CONTINUOUS INTEGRATION
-# The steps of make ci run in four lanes side by side, one step at a time in each lane. The lanes share the machine's
-# 15 cores by their pinned thread counts: 8 for the top's function run, which is the longest, 5 for the bank's, 1 for
-# the layout lane and 1 for the proof lane. The layout stages give the same databases at 1, 2, 4 and 8 threads, so
-# the layout lane keeps to one.
+# The steps of make ci run in five lanes side by side, one step at a time in each lane. The lanes share the machine's
+# 15 cores by their pinned thread counts: 7 for the top's function run, which is the longest, 4 for the bank's, 2 for
+# revision 2's lane, 1 for the layout lane and 1 for the proof lane. The layout stages give the same databases at 1,
+# 2, 4 and 8 threads, so the layout lane keeps to one. Revision 2's lane applies the patches of eco/ and runs the
+# patched bench with coverage at both levels; its mutants run in make signoff.
 CI_LOGS := $(BUILD)/ci
-CI_TOP_JOBS := 8
-CI_BANK_JOBS := 5
+CI_TOP_JOBS := 7
+CI_BANK_JOBS := 4
+CI_ECO_JOBS := 2
 CI_LANE_THREADS := 1
 CI_FUNCTION := lock,design,bench,coverage,mutants
+CI_ECO_FUNCTION := lock,design,bench,coverage
 CI_STEPS := function-top function-bank place-bank check-floorplan equivalence-bank place-top early-bank early-top \
-	proof-survivor6 proof-survivor6-cases checks-bad check-floorplan-case
+	proof-survivor6 proof-survivor6-cases checks-bad check-floorplan-case heat-rules heat-rules-case function-bank-eco \
+	function-top-eco
 
 # Within a step, make runs one recipe at a time.
 ifdef CI_STEP
@@ -278,12 +295,16 @@ ci_command_function-top = signoff run signoff/emap_top.toml -j $(CI_TOP_JOBS) --
 	--out $(BUILD)/signoff_runs/ci_top
 ci_command_function-bank = signoff run signoff/emap_bank.toml -j $(CI_BANK_JOBS) --only $(CI_FUNCTION) \
 	--out $(BUILD)/signoff_runs/ci_bank
+ci_command_function-bank-eco = $(MAKE) --no-print-directory eco-sources && signoff run signoff/emap_bank_eco.toml \
+	-j $(CI_ECO_JOBS) --only $(CI_ECO_FUNCTION) --out $(BUILD)/signoff_runs/ci_bank_eco
+ci_command_function-top-eco = $(MAKE) --no-print-directory eco-sources && signoff run signoff/emap_top_eco.toml \
+	-j $(CI_ECO_JOBS) --only $(CI_ECO_FUNCTION) --out $(BUILD)/signoff_runs/ci_top_eco
 $(foreach step,$(filter-out function-%,$(CI_STEPS)),$(eval ci_command_$(step) = $$(MAKE) --no-print-directory \
 	CI_STEP=1 THREADS=$$(CI_LANE_THREADS) EARLY_JOBS=$$(CI_LANE_THREADS) $(step)))
 
 # Each step writes its log and a line with its verdict and seconds.
 CI_RULES := $(addprefix ci-,$(CI_STEPS))
-.PHONY: ci ci-lanes ci-function ci-layout ci-proofs $(CI_RULES)
+.PHONY: ci ci-lanes ci-function ci-layout ci-proofs ci-revision2 $(CI_RULES)
 
 $(CI_RULES): ci-%:
 	@mkdir -p $(CI_LOGS); start=$$(date +%s); echo "$*: started"; \
@@ -300,12 +321,13 @@ ci-function: ci-function-top ci-function-bank
 ci-layout: ci-place-bank .WAIT ci-check-floorplan .WAIT ci-equivalence-bank .WAIT ci-place-top .WAIT ci-early-bank \
 	.WAIT ci-early-top
 ci-proofs: ci-proof-survivor6 .WAIT ci-proof-survivor6-cases .WAIT ci-checks-bad .WAIT ci-check-floorplan-case
-ci-lanes: ci-function ci-layout ci-proofs
+ci-revision2: ci-heat-rules .WAIT ci-heat-rules-case .WAIT ci-function-bank-eco .WAIT ci-function-top-eco
+ci-lanes: ci-function ci-layout ci-proofs ci-revision2
 
 # Every step runs even when another fails. The logs follow in the order of the steps, then a table of verdicts.
 ci:
 	@rm -rf $(CI_LOGS); mkdir -p $(CI_LOGS)
-	@start=$$(date +%s); $(MAKE) --no-print-directory -k -j 4 ci-lanes; status=$$?; \
+	@start=$$(date +%s); $(MAKE) --no-print-directory -k -j 5 ci-lanes; status=$$?; \
 	for step in $(CI_STEPS); do echo; echo "== $$step"; cat $(CI_LOGS)/$$step.log 2>/dev/null || echo "not run"; done; \
 	echo; printf '%-22s %-8s %8s\n' step verdict seconds; \
 	for step in $(CI_STEPS); do \
