@@ -1,0 +1,528 @@
+--- tb/emap_bench_pkg.sv
++++ tb/emap_bench_pkg.sv
+@@ -15,6 +15,17 @@
+   int fault_bit = 0;
+   bit fault_value = 0;
+ 
++  // RANDOM START
++  bit scramble_macros = 0;                       // the macro models fill themselves with random words at 1 ns
++  bit [31:0] scramble_state = 32'h1234_5679;
++
++  function automatic bit [31:0] scramble_word();
++    scramble_state = scramble_state ^ (scramble_state << 13);
++    scramble_state = scramble_state ^ (scramble_state >> 17);
++    scramble_state = scramble_state ^ (scramble_state << 5);
++    return scramble_state;
++  endfunction
++
+   // CLOCK EDGES
+   longint macro_edges[13];                       // rising edges at each macro's port A clock
+   bit macro_bound[13];
+--- tb/emap_sram_1p_model.sv
++++ tb/emap_sram_1p_model.sv
+@@ -62,6 +62,16 @@
+     end
+   end
+ 
++  // RANDOM START
++  initial begin
++    #1;
++    if (scramble_macros && number >= 0) begin
++      for (int address = 0; address < 256; address++) begin
++        i_SRAM_1P_behavioral_bm_bist.memory[address] = {scramble_word(), scramble_word()};
++      end
++    end
++  end
++
+   // STUCK CELL
+   // The cell is set again shortly after every clock edge, so a write cannot clear it and every read at a later
+   // edge sees it, whatever the phase of the clock.
+--- tb/emap_sram_2p_model.sv
++++ tb/emap_sram_2p_model.sv
+@@ -97,6 +97,16 @@
+     end
+   end
+ 
++  // RANDOM START
++  initial begin
++    #1;
++    if (scramble_macros && number >= 0) begin
++      for (int address = 0; address < 256; address++) begin
++        i_SRAM_2P_behavioral_bm_bist.mem_arr[address] = 16'(scramble_word());
++      end
++    end
++  end
++
+   // STUCK CELL
+   // set again shortly after every edge of either port's clock
+   always @(posedge clock_a or negedge clock_a or posedge clock_b or negedge clock_b) begin
+--- tb/emap_tb.sv
++++ tb/emap_tb.sv
+@@ -96,7 +96,7 @@
+   localparam bit [11:0] REG_CNT_DESTAGE = 12'h05C;
+ 
+   localparam bit [31:0] ID_VALUE = 32'h454D4150;
+-  localparam bit [31:0] IDCODE_VALUE = 32'h1E3A0001;
++  localparam bit [31:0] IDCODE_VALUE = TAP_IDCODE;
+   localparam int SWEEP_CYCLES = 256;
+   localparam int LATENCY_SPEC = 8;
+ 
+@@ -177,6 +177,10 @@
+   bit chase_on;
+   longint chase_hit_edge[256];         // last accepted LOOKUP of bank 3 that hit, by bucket
+   longint chase_evict_edge[256];       // last eviction record of bank 3, by bucket
++  bit visits_on[4];                    // evictions of the bank are held to the visit that the model gives
++  int visit_due[4][256][2];            // visit of the running hand that evicts the way; 0 kept, -1 unknown
++  int visit_bucket[4][$];              // evictions in their order on dst_
++  int visit_way[4][$];
+   event host_sampled;
+ 
+   // throughput and latency
+@@ -472,6 +476,9 @@
+                        result_text(entry.result)));
+       end
+       count_result(entry.cmd, int'(entry.result[10:8]));
++      if (visits_on[bank] && entry.result[10:8] == 3'(ST_HIT)) begin
++        unknown_visit(bank, entry.cmd[31:12], int'(entry.result[42:31]));
++      end
+       if (chase_on && bank == 3 && entry.result[10:8] == 3'(ST_HIT)) begin
+         chase_hit_edge[bucket_of(entry.cmd[31:12])] = entry.accept_edge;
+         if (chase_evict_edge[bucket_of(entry.cmd[31:12])] > entry.accept_edge) begin
+@@ -490,6 +497,7 @@
+ 
+   function automatic void check_record(bit [63:0] data, longint edge_number);
+     int bank;
++    int eviction_way;
+     bank = record_bank(data);
+     count_destage++;
+     if (trace_on) begin
+@@ -502,16 +510,21 @@
+       end
+       return;
+     end
++    eviction_way = model.way_of(data);
+     if (evict_allowed[bank] && model.take_eviction(data)) begin
+       evictions_seen[bank]++;
+       last_eviction_bucket[bank] = bucket_of(data[31:12]);
+-      // A hit sets the reference bit, so the hand's next visit clears it and only the visit a lap later may
+-      // evict. Nothing restarts the hand during the chase, and the hand visits every other bucket before it
+-      // returns, so a lap is at least 256 cycles.
++      if (visits_on[bank]) begin
++        visit_bucket[bank].push_back(last_eviction_bucket[bank]);
++        visit_way[bank].push_back(eviction_way);
++      end
++      // A hit sets the reference bit and leaves a heat of at least one, so the hand's next visit clears the bit,
++      // the one a lap later lowers the heat, and only a later one may evict. Nothing restarts the hand during the
++      // chase, and the hand visits every other bucket before it returns, so a lap is at least 256 cycles.
+       if (chase_on && bank == 3) begin
+         chase_evict_edge[last_eviction_bucket[bank]] = edge_number;
+       end
+-      if (chase_on && bank == 3 && edge_number - chase_hit_edge[last_eviction_bucket[bank]] < 256) begin
++      if (chase_on && bank == 3 && edge_number - chase_hit_edge[last_eviction_bucket[bank]] < 2 * 256) begin
+         fail($sformatf("bank 3 evicted %s %0d cycles after a LOOKUP hit it", record_text(data),
+                        edge_number - chase_hit_edge[last_eviction_bucket[bank]]));
+       end
+@@ -522,6 +535,115 @@
+                    expect_records[bank].size() ? record_text(expect_records[bank][0]) : "none of this bank"));
+   endfunction
+ 
++  // VISITS OF THE HAND
++  // From a known state and with nothing else restarting it, the hand evicts each clean, unpinned way on exactly
++  // its visit r + h + 1. The order of the records on dst_ then has to match the order of those visits for one
++  // first bucket and one direction of the hand.
++  function automatic void unknown_visit(int bank, bit [19:0] tag, int sector);
++    int bucket;
++    bucket = bucket_of(tag);
++    for (int way = 0; way < 2; way++) begin
++      way_t w;
++      w = model.table_ways[bank][bucket][way];
++      if (w.valid && w.tag == tag && int'(w.start) <= sector && sector <= int'(w.start) + int'(w.len_m1)) begin
++        visit_due[bank][bucket][way] = -1;
++      end
++    end
++  endfunction
++
++  function automatic int start_visits(int bank);
++    int total;
++    total = 0;
++    visit_bucket[bank].delete();
++    visit_way[bank].delete();
++    for (int bucket = 0; bucket < 256; bucket++) begin
++      for (int way = 0; way < 2; way++) begin
++        visit_due[bank][bucket][way] = model.visits_to_evict(model.table_ways[bank][bucket][way]);
++        if (visit_due[bank][bucket][way] != 0) begin
++          total++;
++        end
++      end
++    end
++    visits_on[bank] = 1;
++    return total;
++  endfunction
++
++  function automatic void check_visits(int bank, string what);
++    int fits;
++    int first_bucket;
++    int turn_found;
++    int last_due;
++    int checked;
++    visits_on[bank] = 0;
++    fits = 0;
++    first_bucket = -1;
++    turn_found = 0;
++    for (int turn = -1; turn <= 1; turn += 2) begin
++      for (int first = 0; first < 256; first++) begin
++        int last_key;
++        bit in_order;
++        last_key = -1;
++        in_order = 1;
++        foreach (visit_bucket[bank][index]) begin
++          int due;
++          int key;
++          due = visit_due[bank][visit_bucket[bank][index]][visit_way[bank][index]];
++          if (due > 0) begin
++            key = (due - 1) * 256 + (turn * (visit_bucket[bank][index] - first) + 512) % 256;
++            if (key < last_key) begin
++              in_order = 0;
++              break;
++            end
++            last_key = key;
++          end
++        end
++        if (in_order) begin
++          if (fits == 0) begin
++            first_bucket = first;
++            turn_found = turn;
++          end
++          fits++;
++        end
++      end
++    end
++    checked = 0;
++    last_due = 0;
++    foreach (visit_bucket[bank][index]) begin
++      int due;
++      due = visit_due[bank][visit_bucket[bank][index]][visit_way[bank][index]];
++      if (due > 0) begin
++        checked++;
++        if (due > last_due) begin
++          last_due = due;
++        end
++      end
++    end
++    if (fits == 0) begin
++      fail($sformatf("%s: bank %0d evicted %0d ways in an order that no running hand gives", what, bank, checked));
++      foreach (visit_bucket[bank][index]) begin
++        if (index < 60) begin
++          $display("  eviction %0d: bucket %0d way %0d due on visit %0d", index, visit_bucket[bank][index],
++                   visit_way[bank][index], visit_due[bank][visit_bucket[bank][index]][visit_way[bank][index]]);
++        end
++      end
++    end else begin
++      note($sformatf("%s: bank %0d evicted %0d ways each on its visit r + h + 1, up to visit %0d, first bucket %0d, direction %0d (%0d fits)",
++                     what, bank, checked, last_due, first_bucket, turn_found, fits));
++    end
++  endfunction
++
++  // The model learns of a hand run that met only pinned and dirty extents: each bucket was visited at least
++  // once, which cleared every reference bit and changed nothing else.
++  function automatic void aged_in_model(int bank);
++    for (int bucket = 0; bucket < 256; bucket++) begin
++      model.visit(bank, bucket);
++      if (model.records.size() != 0) begin
++        fail($sformatf("bank %0d bucket %0d: an ageing run met an evictable extent", bank, bucket));
++      end
++    end
++    model.records.delete();
++  endfunction
++
+   // HOST SIDE OF THE CLK DOMAIN
+   // Inputs are driven at the falling edge and outputs sampled 1 ns later, so every handshake is decided before
+   // the rising edge that carries it, in RTL and in zero-delay netlists alike.
+@@ -1873,10 +1995,12 @@
+     end
+     drain();
+     age_references(512, 1500);
++    aged_in_model(3);
+     for (int bucket = 0; bucket < 256; bucket++) begin
+       send_op(OP_UNPIN, chase_tag[bucket], 0, 4095);
+     end
+     drain();
++    void'(start_visits(3));
+ 
+     evict_allowed[3] = 1;
+     evict_base = evictions_seen[3];
+@@ -1912,6 +2036,7 @@
+     end
+     drain();
+     expect_evictions(3, 256, 256, 8000, 600, "hand chased by LOOKUPs", evict_base);
++    check_visits(3, "hand chased by LOOKUPs");
+     chase_on = 0;
+     note($sformatf("hand chase: %0d LOOKUPs, %0d missed because the hand went first", sent, raced_misses));
+     set_watermark(0);
+@@ -2067,8 +2192,8 @@
+       drain();
+       trials++;
+ 
+-      // A target that won is pinned again, which keeps its reference bit for the hand to clear. A lost one is
+-      // mapped again once its record is in, and like the marker it is aged by the hand's next pass.
++      // A target that won is mapped again over itself, because a hit leaves it heat that pinning would keep. Like
++      // a lost one, whose record is in by now, it is then aged by the hand's next pass as the marker is.
+       if (op == OP_LOOKUP) begin
+         wait_cycles(30);
+         won = model.holds(target_tag[slot], 0, 99);
+@@ -2081,11 +2206,7 @@
+           turn = gap;
+           coarse = 0;
+         end
+-        if (won) begin
+-          send_op(OP_PIN, target_tag[slot], 0, 4095);
+-        end else begin
+-          send_op(OP_MAP, target_tag[slot], 0, 99, 32'h2000 + slot, 0, 1);
+-        end
++        send_op(OP_MAP, target_tag[slot], 0, 99, 32'h2000 + slot, 0, 1);
+       end else if (op == OP_TRIM) begin
+         send_op(OP_MAP, target_tag[slot], 0, 999, 32'h3000 + slot, 1, 0);
+       end
+@@ -2508,12 +2629,231 @@
+     end
+   endtask
+ 
++  // HEAT
++  // Every bank starts from random macro contents, so the reset sweep must leave an empty table. Two MAPs in every
++  // bucket then find two free ways and send no record, and the hands evict them all on their second visits.
++  task automatic swept_table();
++    int target[4];
++    int evict_base[4];
++
++    for (int bucket = 0; bucket < 256; bucket++) begin
++      for (int bank = 0; bank < 4; bank++) begin
++        send_op(OP_MAP, make_tag(bank, bucket, 240), 0, 9, 32'h100 + bucket, 0, 0);
++        send_op(OP_MAP, make_tag(bank, bucket, 241), 10, 9, 32'h200 + bucket, 0, 0);
++      end
++    end
++    drain();
++    for (int bank = 0; bank < 4; bank++) begin
++      evict_allowed[bank] = 1;
++      evict_base[bank] = evictions_seen[bank];
++      target[bank] = start_visits(bank);
++    end
++    set_watermark(512);
++    for (int bank = 0; bank < 4; bank++) begin
++      expect_evictions(bank, target[bank], target[bank], 20000, 300, "table after random status words",
++                       evict_base[bank]);
++      check_visits(bank, "table after random status words");
++    end
++    set_watermark(0);
++    wait_cycles(100);
++    for (int bank = 0; bank < 4; bank++) begin
++      evict_allowed[bank] = 0;
++    end
++  endtask
++
++  // Bank 3's buckets hold extents of every reference bit and heat, aged ones (reference bit clear, heat from 0
++  // to 3) and fresh ones read 0 to 5 times after their MAP, so that each lap of the hand evicts some of them. The
++  // directed buckets take one extent through MAP, five LOOKUPs, a MAP over it and a splitting TRIM, and every way
++  // has to leave on the visit that its state in the model gives. Four subjects are hit between their first and
++  // second visits, once both neighbours, which go on the first visit, have left next to each other on dst_.
++  localparam int SUBJECTS = 4;
++
++  task automatic heat_chase();
++    bit [19:0] tag;
++    bit [19:0] other;
++    int subject[SUBJECTS];
++    bit subject_done[SUBJECTS];
++    int hits_done;
++    int target;
++    int evict_base;
++    int waited;
++
++    subject = '{60, 190, 100, 230};
++    pulse_rst_n(4);
++    wait_sweep();
++    set_watermark(0);
++    set_evict_ctrl(4'b1000);
++
++    // aged extents, pinned while the hand clears their reference bits
++    for (int bucket = 0; bucket < 256; bucket++) begin
++      int kind;
++      kind = bucket % 12;
++      for (int index = 0; index < SUBJECTS; index++) begin
++        if (bucket == subject[index] - 1 || bucket == subject[index] + 1) begin
++          kind = 1;
++        end
++        if (bucket == subject[index]) begin
++          kind = 6;
++        end
++      end
++      if (bucket >= 20 && bucket <= 31) begin
++        continue;
++      end
++      tag = make_tag(3, bucket, 250);
++      if (kind >= 1 && kind <= 5) begin
++        send_op(OP_MAP, tag, 0, 99, 32'h30000 + bucket, 0, 1);
++        for (int hit = 0; hit < kind - 1; hit++) begin
++          send_op(OP_LOOKUP, tag, 10 * hit, 0);
++        end
++      end
++    end
++    tag = make_tag(3, 30, 252);
++    send_op(OP_MAP, tag, 0, 999, 32'h31000, 0, 1);
++    send_op(OP_LOOKUP, tag, 0, 0);
++    send_op(OP_LOOKUP, tag, 999, 0);
++    drain();
++    age_references(512, 1500);
++    aged_in_model(3);
++    for (int bucket = 0; bucket < 256; bucket++) begin
++      send_op(OP_UNPIN, make_tag(3, bucket, 250), 0, 4095);
++    end
++    send_op(OP_UNPIN, tag, 0, 4095);
++    send_op(OP_TRIM, tag, 400, 99);
++
++    // fresh extents, and dirty or pinned ones that the hand keeps
++    for (int bucket = 0; bucket < 256; bucket++) begin
++      int kind;
++      kind = bucket % 12;
++      for (int index = 0; index < SUBJECTS; index++) begin
++        if (bucket == subject[index] - 1 || bucket == subject[index] + 1) begin
++          kind = 0;
++        end
++        if (bucket == subject[index]) begin
++          kind = (index < 2) ? 6 : 9;
++        end
++      end
++      if (bucket >= 20 && bucket <= 31) begin
++        continue;
++      end
++      tag = make_tag(3, bucket, 250);
++      if (kind >= 6) begin
++        send_op(OP_MAP, tag, 0, 99, 32'h30000 + bucket, 0, 0);
++        for (int hit = 0; hit < kind - 6; hit++) begin
++          send_op(OP_LOOKUP, tag, 10 * hit, 0);
++        end
++      end
++      if (kind != 0 && bucket % 7 == 3) begin
++        send_op(OP_MAP, make_tag(3, bucket, 251), 0, 9, 32'h32000 + bucket, 1, 0);
++        send_op(OP_LOOKUP, make_tag(3, bucket, 251), 0, 0);
++      end
++      if (kind != 0 && bucket % 7 == 5) begin
++        send_op(OP_MAP, make_tag(3, bucket, 251), 0, 9, 32'h32000 + bucket, 0, 1);
++      end
++    end
++
++    // directed buckets: the saturating raise, a MAP over a hot extent, and its remnants split by a TRIM
++    for (int step = 0; step < 5; step++) begin
++      tag = make_tag(3, 20 + 2 * step, 253);
++      send_op(OP_MAP, tag, 0, 999, 32'h33000 + 16 * step, 0, 0);
++      if (step == 4) begin
++        send_op(OP_MAP, make_tag(3, 28, 254), 0, 99, 32'h34000, 0, 0);
++        send_op(OP_LOOKUP, make_tag(3, 28, 254), 50, 0);
++      end
++      for (int hit = 0; hit < 5; hit++) begin
++        send_op(OP_LOOKUP, tag, 100 * hit, 0);
++      end
++      case (step)
++        1, 2, 3: send_op(OP_MAP, tag, 600, 599, 32'h33100 + 16 * step, 0, 0);
++        4: send_op(OP_MAP, tag, 0, 999, 32'h33200, 0, 0);
++        default: ;
++      endcase
++      if (step == 2) begin
++        send_op(OP_TRIM, tag, 200, 99);
++      end
++      if (step == 3) begin
++        send_op(OP_LOOKUP, tag, 700, 0);
++        send_op(OP_LOOKUP, tag, 1100, 0);
++        send_op(OP_TRIM, tag, 800, 99);
++      end
++    end
++    drain();
++
++    for (int bucket = 20; bucket <= 30; bucket += 2) begin
++      note($sformatf("heat bucket %0d: w0 %s | w1 %s", bucket, way_text(model.table_ways[3][bucket][0]),
++                     way_text(model.table_ways[3][bucket][1])));
++    end
++
++    // the chase
++    for (int bucket = 0; bucket < 256; bucket++) begin
++      chase_hit_edge[bucket] = -1000;
++      chase_evict_edge[bucket] = -1000;
++    end
++    chase_on = 1;
++    evict_allowed[3] = 1;
++    evict_base = evictions_seen[3];
++    target = start_visits(3);
++    subject_done = '{0, 0, 0, 0};
++    hits_done = 0;
++    apb_write_reg(REG_WATERMARK, 32'd512);
++    waited = 0;
++    while (evictions_seen[3] - evict_base < target && waited < 8000) begin
++      for (int index = 0; index < SUBJECTS; index++) begin
++        int left;
++        int right;
++        left = -1;
++        right = -1;
++        foreach (visit_bucket[3][position]) begin
++          if (visit_bucket[3][position] == subject[index] - 1) begin
++            left = position;
++          end
++          if (visit_bucket[3][position] == subject[index] + 1) begin
++            right = position;
++          end
++        end
++        if (!subject_done[index] && left >= 0 && right >= 0) begin
++          subject_done[index] = 1;
++          if (left - right == 1 || right - left == 1) begin
++            // the hand has just been at the subject, and comes back a lap later
++            model.visit(3, subject[index]);
++            model.records.delete();
++            send_op(OP_LOOKUP, make_tag(3, subject[index], 250), 99, 0);
++            drain();
++            visit_due[3][subject[index]][0] = 1 + model.visits_to_evict(model.table_ways[3][subject[index]][0]);
++            hits_done++;
++          end else begin
++            note($sformatf("heat chase: the hand started beside bucket %0d, which is not hit", subject[index]));
++          end
++        end
++      end
++      wait_cycles(1);
++      waited++;
++    end
++    expect_evictions(3, target, target, 8000, 600, "heat chase", evict_base);
++    check_visits(3, "heat chase");
++    note($sformatf("heat chase: %0d extents hit between two visits", hits_done));
++    if (hits_done < SUBJECTS - 1) begin
++      fail($sformatf("heat chase: only %0d extents were hit between two visits", hits_done));
++    end
++    chase_on = 0;
++    set_watermark(0);
++    wait_cycles(100);
++    evict_allowed[3] = 0;
++    probe_bucket(3, 26);
++    probe_bucket(3, 3);
++    drain();
++    set_evict_ctrl(4'b1111);
++  endtask
++
+   task automatic test_evictor();
+     bit [19:0] tag_a[4];
+     bit [19:0] tag_b[4];
+     bit [19:0] tag;
+     int free_count;
+ 
++    swept_table();
++    heat_chase();
++    pulse_rst_n(4);
++    wait_sweep();
+     reference_pair();
+ 
+     // reference bits: every A is read after the hand has aged the bucket, so only the Bs may go
+@@ -3956,6 +4296,10 @@
+     if (test_name == "random") begin
+       pre_reset_garbage();
+     end
++    if (test_name == "evictor") begin
++      scramble_state = rng_state;
++      scramble_macros = 1;
++    end
+     initial_reset();
+ 
+     case (test_name)
