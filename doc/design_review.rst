@@ -3,8 +3,10 @@ Design review
 
 The plan was reviewed against the statement of work before design work started, by reviewers who had no part in
 it. They worked concrete cases through it and reported the faults they could show. A second reading of the plan
-added the cases S1 to S5. This table keeps each case, what was done about it, and what covers it. Test names are runs
-of the top-level testbench (``+test=NAME``) or checks of the sign-off configuration.
+added the cases S1 to S5. The plan's sections for release 1.2 (leaf clock gates) and release 1.3 (revision 2 by
+ECO) were reviewed in the same way and gave R13 to R15 and R16 to R20. This table keeps each case, what was done
+about it, and what covers it. Test names are runs of the top-level testbench (``+test=NAME``) or checks of the
+sign-off configuration.
 
 .. list-table::
    :header-rows: 1
@@ -146,3 +148,47 @@ of the top-level testbench (``+test=NAME``) or checks of the sign-off configurat
      - moderate
      - The clock-gating checks of every root and leaf gate are timed again with the leaf level in place.
      - sign-off timing of every mode at the slow corner, clock-gating checks included
+   * - R16
+     - The hand's new terms share their fan-in with unchanged registers: the window compare and 128-bit select also
+       load the stage 5 view, and the cones of IDCODE bits 28 and 29 reach into the TAP's state and instruction
+       decode. An ECO that removes whole cones leaves the select undriven, and one that copies them puts a second,
+       newly placed copy on the one-cycle update path.
+     - serious
+     - The ECO is the logic difference. New logic joins the start netlist at register outputs and at internal nets
+       proved equal, only cells left with no load are removed, and the window compare and select and the TAP decode
+       are never removed or duplicated. The ``[frozen]`` cell goals are set from the size of the difference.
+     - sign-off ``equiv`` and ``frozen`` of ``emap_bank_eco`` and ``emap_top_eco``; a timing report of the one-cycle
+       path before and after the ECO, through the same cells; ``make sim-tap`` on the ECO'd top
+   * - R17
+     - The routed start database is filled, so with every start cell locked the first new cell cannot be legalized,
+       and a repair that moves or resizes a start cell fails the ``frozen`` placement check.
+     - moderate
+     - The ECO stage removes filler where the new cells go, places them with the start cells locked and refills.
+       Removed cells are listed under ``except`` with their reason (the ``frozen`` check does not judge filler), and
+       no repair after placement moves or resizes a start cell.
+     - the ECO stage's legalization report (no start cell displaced); sign-off ``frozen`` at both levels
+   * - R18
+     - A clean, unpinned, unreferenced way at heat 2 is lowered to 1 in the window, but a write mask that follows
+       only reference clears and evictions keeps 2 in the macro once the entry retires. Every lap lowers it again and
+       counts as progress, so the way never leaves, the hand never parks and the bank's root gate never closes.
+     - moderate
+     - The per-way status write mask is among the changed terms: a way is written on a decrement, a reference clear
+       or an eviction.
+     - the patched hand chase (eviction on exactly visit ``r + h + 1``); the idle-power check on the ECO'd layouts;
+       pipeline model variant ``pipeline_hand_mask``
+   * - R19
+     - No port of revision 1 depends on heat, so a raise that wraps instead of saturating, or a remnant that loses
+       its heat, went unseen. Under revision 2 a wrap makes the hottest extent the first to leave, and a remnant
+       without its heat leaves laps early.
+     - moderate
+     - Release 1.2's RTL is checked against the heat rules of the interface specification by directed cases before
+       the ECO, and a difference goes into the same patch.
+     - ``make heat-rules``: one bucket (MAP, five LOOKUPs, MAP over it, splitting TRIMs) against the model, and a run
+       from random status contents before reset; ``make heat-rules-case`` with a wrapping raise
+   * - R20
+     - A bound counted in hits misjudges the correct design: an extent hit four times has heat 3 and leaves on visit
+       5, and a fresh MAP (reference 1, heat 0) leaves on visit 2.
+     - moderate
+     - The bench takes the reference bit ``r`` and heat ``h`` from the model at the start of the chase. With nothing
+       hitting the way, it must be evicted on exactly visit ``r + h + 1`` of a running hand.
+     - the patched hand chase for 0 to 5 hits and with a hit between two visits

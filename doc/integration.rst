@@ -529,7 +529,8 @@ chip's JTAG pins or into a chip TAP chain. The production test note gives the pr
   follow their functional enables.
 - ``test_mode`` is not a pin. It rises with the SCAN_MODE instruction and stays high while ``tck`` is stopped in
   Run-Test/Idle.
-- The instruction register is 4 bits long, and IDCODE reads 0x1E3A0001 with a manufacturer field of 0.
+- The instruction register is 4 bits long, and IDCODE reads 0x2E3A0001 (version 2, release 1.3; 0x1E3A0001 on
+  release 1.2) with a manufacturer field of 0.
 - ``tdo`` has no output enable and reads 0 outside Shift-IR and Shift-DR, so a chip that shares its TDO pin must
   make the enable. The block has no boundary-scan register.
 

@@ -9,6 +9,10 @@ scan and memory BIST access.
 Everything in this note is seen at the ports of ``emap_top`` or at the ports of one ``emap_bank``. Numbers that a
 testbench needs are given here once.
 
+The note specifies revision 2 of the function, which release 1.3 implements. Revision 1 is the function of release
+1.2. The two differ only in the evictor's treatment of heat and in the IDCODE value, as listed under Revisions at the
+end of this note.
+
 Clocks and ports
 ----------------
 
@@ -372,14 +376,26 @@ Evictor
 
 Each bank has a clock hand over its 256 buckets. It runs while the bank's count of free ways is below the watermark
 and the evictor is enabled. It then visits one bucket in each cycle in which the bank's pipeline has a free slot and
-two places of the bank's victim buffer are free for it. At each visited bucket, for each way in turn: a valid way
-with the reference bit set has it cleared; a valid way that is neither pinned, dirty nor referenced is evicted with
-a record (``destage = 0``) and becomes free.
+two places of the bank's victim buffer are free for it. At each visited bucket, for each way in turn:
 
-The hand parks when the free count reaches the watermark, when the evictor is disabled, or after it has visited all
-256 buckets without evicting or clearing a reference bit. It starts again on a MAP, TRIM, PIN, UNPIN or CLEAN that
-reaches the bank and on any change of the bank's evictor settings. Which bucket it visits first after a restart, and
-in which cycles it visits, are free; a testbench judges its records by the rules above, not by their timing.
+- a valid way with the reference bit set has it cleared, and its heat is kept;
+- a valid way that is neither pinned, dirty nor referenced and whose heat is above zero has its heat lowered by one;
+- a valid way that is neither pinned, dirty nor referenced and whose heat is zero is evicted with a record
+  (``destage = 0``) and becomes free.
+
+Free, pinned and dirty ways are left as they are. A visit makes progress when it evicts, clears a reference bit or
+lowers a heat. Apart from the hand, only LOOKUP, MAP and TRIM change reference bits and heat, by the rules under
+Commands. PIN, UNPIN and CLEAN keep them.
+
+A way with reference bit ``r`` and heat ``h`` that no command changes in the meantime is therefore evicted on
+exactly the visit ``r + h + 1`` of the hand to its bucket, counted from the state ``(r, h)``. A newly mapped extent
+(``r = 1``, ``h = 0``) leaves on the second visit, and one hit three or more times since its MAP (``r = 1``,
+``h = 3``) on the fifth.
+
+The hand parks when the free count reaches the watermark, when the evictor is disabled, or after 256 visits in a row
+without progress. It starts again on a MAP, TRIM, PIN, UNPIN or CLEAN that reaches the bank and on any change of the
+bank's evictor settings. Which bucket it visits first after a restart, and in which cycles it visits, are free; a
+testbench judges its records by the rules above, not by their timing.
 
 Ordering
 --------
@@ -560,7 +576,7 @@ IEEE 1149.1 with a 4-bit instruction register. Test-Logic-Reset, entered by ``tr
      - Data register
    * - 0001
      - IDCODE
-     - 32 bits, 0x1E3A0001 (version 1, part 0xE3A0, manufacturer field 0, bit 0 one)
+     - 32 bits, 0x2E3A0001 (version 2, part 0xE3A0, manufacturer field 0, bit 0 one)
    * - 0100
      - SCAN_MODE
      - bypass; asserts ``test_mode`` while it is the current instruction
@@ -617,9 +633,10 @@ domain, and ``trst_n`` is released while ``tms`` is high, so that the TAP stays 
      - the TAP, to Test-Logic-Reset with IDCODE
      - ``tdo`` inactive, ``test_mode`` low
 
-A reset of one domain does not disturb the others: host traffic continues through a ``presetn`` or ``trst_n``
-reset, and an APB access to a register-file register completes during ``rst_n``. After ``rst_n`` the table is empty
-and every bank's free count is 512. The first command accepted after the sweep is handled normally.
+A reset of one domain does not disturb the others: host traffic continues through a ``presetn`` or ``trst_n`` reset, and
+an APB access to a register-file register completes during ``rst_n``. After ``rst_n`` every status word is zero,
+whatever the macro held before, so the table is empty and every bank's free count is 512. The first command accepted
+after the sweep is handled normally.
 
 ``trst_n`` across a TAP start
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -788,3 +805,33 @@ Their test enable is ``test_mode && scan_en`` (``scan_hold`` at the top), so the
 shift, and in capture and BIST they follow their functional enables. A memory output register's enable includes
 every read of its macro (pipeline, hand, reset sweep and BIST), so a BIST read loads it although the test enable
 is low. None of this is visible at the pins.
+
+Revisions
+---------
+
+Revision 1 is the function of release 1.2 and revision 2 that of release 1.3. Release 1.3 brings revision 2 into release
+1.2's layouts as a functional ECO. Commands with their results and records, registers, ports and timing are the same in
+both, and so is every rule that sets or keeps reference bits and heat. Because no port of revision 1 depends on heat, heat becomes
+visible only through the evictor of revision 2.
+
+.. list-table:: Differences between the revisions
+   :header-rows: 1
+
+   * - Item
+     - Revision 1 (release 1.2)
+     - Revision 2 (release 1.3)
+   * - hand at a valid, clean, unpinned way with the reference bit clear
+     - evicted
+     - heat above zero lowered by one, evicted at heat zero
+   * - progress of a visit, for parking
+     - an eviction or a cleared reference bit
+     - an eviction, a cleared reference bit or a lowered heat
+   * - visit that evicts a way left alone from state ``(r, h)``
+     - ``r + 1``
+     - ``r + h + 1``
+   * - IDCODE
+     - 0x1E3A0001 (version 1)
+     - 0x2E3A0001 (version 2)
+   * - APB ``ID``
+     - 0x454D4150
+     - 0x454D4150

@@ -125,6 +125,12 @@ Left out: the contents of entries (only their versions), the victim buffer place
 to one visit in flight (the model lets it visit in every free cycle), commands with a bad range or opcode, which
 write nothing, BIST and reset.
 
+Revision 2 adds nothing to this model's state: a visit of the heat-aged hand is a status writer as before. The
+patch of revision 2 (``eco/protocol.patch``) adds the variant ``pipeline_hand_mask``, in which a visit's change
+reaches the window but not the macro, as a write mask without the lowered heat would do (design review R18). It must
+stop with "status read without the effect of an older command". The message model holds no reference or heat bits
+and is not patched.
+
 Window size
 ~~~~~~~~~~~
 
@@ -162,6 +168,10 @@ Runs
      - under 1 s
 
 The times were measured while other jobs shared the machine, and a whole ``make model`` took about 4 minutes.
+On the patched copy (``make -C build/eco/model``, 4 threads, on a machine loaded to a load average of 7 to 10)
+``commands`` took 187 s and ``pipeline`` passed its 2,268,060 states only with the time limit raised to 600 s
+(377 s); at the default of 8 threads release 1.2's run took 101 to 112 s. ``pipeline_hand_mask`` stopped on its
+expected error after 1,555,237 states in 104 s.
 The broken variants are listed with their counterexamples below. Each stops within 4 seconds. The search runs
 on several threads, so the counterexample that a variant reports can change from run to run, and the findings give
 the shortest pattern behind each.

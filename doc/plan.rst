@@ -161,9 +161,48 @@ Evictor
 -------
 
 The hand's visit is an internal command through the same pipeline, published at E6 like a LOOKUP. It runs only while
-the bank's free count is below the watermark, and parks after 256 visits that neither evicted nor cleared a reference
-bit, so a bank full of dirty or pinned entries stops switching. A restart needs a MAP, TRIM, PIN, UNPIN, CLEAN or a
-settings change.
+the bank's free count is below the watermark, and parks after 256 visits without progress, so a bank full of dirty or
+pinned entries stops switching. A restart needs a MAP, TRIM, PIN, UNPIN, CLEAN or a settings change.
+
+The visit is decided in stage 5 from the status view (``stage5_view.status``), which the window select loaded at E5,
+and its outcome is registered at E6 with that of the other commands (``emap_bank_overlap``). For each way the terms
+of revision 2 are:
+
+.. list-table:: Hand terms of one way, from the stage 5 view
+   :header-rows: 1
+
+   * - Term
+     - Condition
+     - Effect on the way's field
+   * - reference clear
+     - visit allowed, valid, reference set
+     - reference bit cleared, heat kept
+   * - aging
+     - visit allowed, valid, not pinned, not dirty, reference clear
+     - none by itself
+   * - decrement
+     - aging and heat above zero
+     - heat lowered by one
+   * - evict
+     - aging and heat zero (``cold``)
+     - field cleared, record with ``destage = 0``
+
+Revision 1 evicted on the aging term alone. The next field of each way is compared with the old one, and that comparison
+is the way's bit of the status write mask (``status_a_mask``). A way is therefore written on a decrement, a reference
+clear or an eviction and on nothing else. This matters for the decrement. The window shows a lowered heat only until its
+entry retires, two edges after the write, so a mask that left the decrement out would keep the old heat in the macro,
+and the hand would lower the same heat on every lap and never park. The visit's progress flag (``visit_progress``) is
+set when either way is written.
+
+``hand_pending`` holds the next visit back while a visit in flight may still send records, because a visit can fill
+both of the hand's places in the victim buffer. A visit is pending until its view reaches stage 5, and from there
+only while it has an evictable way, which in revision 2 also needs heat zero. A visit that only lowers heats
+therefore frees the hand at stage 5, as one that only clears reference bits does.
+
+The new terms start at the outputs of the view registers, so the window compare and the 128-bit select ahead of those
+registers do not change, and the one-cycle update path is not lengthened. No flop, leaf gate, port or SRAM is added. A
+way that nothing hits is evicted on exactly the visit ``r + h + 1`` from reference bit ``r`` and heat ``h``, so a clean,
+unpinned way leaves within five visits of a running hand.
 
 Clocks, resets and modes
 ------------------------
@@ -781,3 +820,124 @@ Arrays with a gate for each entry are generate blocks (``g_*[i]``), and the old 
 read side.
 
 Sign-off power of release 1.2 is given in the power comparison record.
+
+Revision 2 by ECO (release 1.3)
+-------------------------------
+
+Release 1.3 brings revision 2 of the function (heat-aged eviction in each bank's hand and IDCODE version 2, see the
+interface specification, section Revisions) into the routed databases of release 1.2 as a functional ECO. The RTL,
+constraints and layout scripts of release 1.2 stay as they are, so that ``make`` still rebuilds the databases of
+commit d37f365, and those databases are the start of the ECO at both levels.
+
+Patches
+~~~~~~~
+
+Every change of revision 2 is a patch in ``eco/``: the RTL (``rtl.patch``), the testbench and reference model, and
+the pipeline model (``protocol.patch``). ``make eco-sources`` copies ``rtl/``, ``tb/`` and ``model/`` to
+``build/eco/`` and applies the patches there in the order of their names. Nothing under ``rtl/``, ``tb/`` or
+``model/`` changes.
+
+The RTL patch touches three modules:
+
+- ``emap_bank_overlap``: the aging, cold, decrement and evict terms of the table above. The status write mask and
+  the progress flag follow from the changed fields and need no edit;
+- ``emap_bank_pipe``: the evictable ways behind ``hand_pending`` also need heat zero;
+- ``emap_tap``: the IDCODE constant, 0x2E3A0001 in place of 0x1E3A0001. Only the capture values of bits 28 and 29
+  change.
+
+Before the patch, the heat rules that revision 1 could not show at a port (a LOOKUP raises heat by one, saturating at
+3; a MAP installs at heat 0 with the reference bit set; a remnant keeps its parent's heat and reference bit; the reset
+sweep and a BIST of the status macro leave every word zero) were checked on release 1.2's RTL by directed cases (test
+note, section Revision 2). A difference would have gone into the same patch, with its cones and timing in the ECO.
+The outcome is in runs/.
+
+ECO stage
+~~~~~~~~~
+
+An ECO script for each level, beside the layout scripts, runs these steps on the routed start database:
+
+1. Synthesis of the patched RTL with the same script and settings as release 1.2. This netlist is ``files.synth`` of
+   the ECO configuration, so equivalence is proved against the patched RTL.
+2. A netlist difference against the start netlist (``scripts/eco/netdiff.py``). Both netlists are simulated from
+   the same 131,072 random patterns on register outputs, macro outputs and ports, with ``scan_en`` held low; half of
+   the patterns hold most bits near one value, so that wide compares also match. Every input of a register, latch,
+   clock gate or macro whose value differs is changed. For every other one an SMT solver proves that it is
+   unchanged, so a change that no pattern shows is still found. A new net joins the start netlist only at a start
+   net that the solver proves equal to it, and only while that net stays within the fanout limit of 8. Where the
+   change starts inside the logic, as the hand's in-flight term does ahead of the issue select into stage 2, the
+   lowest new net takes the place of the start net that it replaces, as long as that leaves fewer changed inputs
+   and changes no other. The cones of the inputs still changed are then copied down to proved joins. Every start
+   cell whose output is unchanged is kept, and only start cells left with no load are removed. The window compare
+   and select, which also feed the unchanged view registers, and the TAP's state and instruction decode, which
+   BYPASS, MBIST and ``test_mode`` share, are never removed or duplicated.
+3. The edit of the routed database. Filler is removed where the new cells go, because the start is filled and a new
+   cell cannot be legalized among locked cells otherwise. The new cells are placed beside their loads with every start
+   cell locked, and filler is put back. The wires of every net whose pins changed are removed, and those nets are
+   routed again by incremental global and detailed routing, followed by antenna repair.
+4. Setup repair of the new logic. The joins load start nets whose drivers were sized for their old loads, so setup
+   is repaired with every start cell under ``dont_touch`` and locked: only new cells are sized, and the joins get
+   buffers in free sites. Hold is not repaired, because hold repair also pads start paths that the edit did not touch.
+   No repair after placement moves or resizes a start cell.
+5. The flow's final stages and the hand-off views (GDS, LEF, Liberty, netlist, SPEF and SDC).
+
+The bank's ECO runs first. The top's ECO reads the ECO'd bank's abstract and timing views, and its own difference is
+the IDCODE capture. The bank's outline, pins and clock tree are unchanged, so the top's floorplan, bank placement and
+pin balance buffers stay as they are.
+
+The ECO is judged by the bank's setup slack at the slow corner against release 1.2's +0.399 ns, and by a timing report
+of the one-cycle update path before and after the ECO, which must pass through the same cells. The run record in
+runs/ lists the cells added and removed, the nets routed again, the legalization report and both path reports.
+
+.. list-table:: Size of the difference (ECO stage of commit b127e76)
+   :header-rows: 1
+
+   * - Level
+     - Estimate
+     - Difference
+     - Cells added after repair
+     - Cells removed
+     - Nets routed again
+   * - ``emap_bank``
+     - a few dozen gates for the heat terms of two ways and ``hand_pending``
+     - 56 cells, 18 pins moved
+     - 93 (37 repair buffers)
+     - 10
+     - 114
+   * - ``emap_top``
+     - a few gates for the IDCODE capture of bits 28 and 29
+     - 9 cells, 2 pins moved
+     - 9
+     - 7
+     - 25
+
+The run record ``runs/eco_1.rst`` gives the attempts that led to this method and the figures of each.
+
+Sign-off
+~~~~~~~~
+
+Each level has its own configuration, ``signoff/emap_bank_eco.toml`` and ``signoff/emap_top_eco.toml``. They include
+the same locked limits as release 1.2 and every target of release 1.2 applies to them. Their ``[frozen]`` table starts
+from release 1.2's routed database of that level and keeps ports, pins, pin order, outline, placement and clock tree.
+The start cells removed by the difference are listed under ``except`` with their reason; the check does not judge
+filler. The goals allow at most twice the difference to be added (the repair adds at most one buffer or sizes one
+new cell for each new cell: 112 cells in a bank, 18 at the top), exactly the difference's cells to be removed (10 and
+7), and no start cell to be moved or resized. Equivalence (``equiv``) is proved against the synthesized patched RTL and ``rtl``
+against the patched RTL. These two configurations are the signed-off design of release 1.3.
+
+Protocol models
+~~~~~~~~~~~~~~~
+
+The message model (protocol models note) holds no reference or heat bits and no status write. Its hand evicts every
+valid, clean, unpinned way at each visit. Revision 2 only makes the hand leave such a way in place for more visits, and
+a visit that evicts one of two such ways gives the records and charges of a visit to a bucket with one such way, which
+the model covers. An evicted way is clean, so its record has ``destage`` clear and holds no unsaved data. The model is
+therefore not changed. It leaves out how many visits a way survives and how a hand that only lowers heats parks,
+which the testbench's hand chase and the idle-power check cover.
+
+The pipeline model holds the hand's status write, as the visit's write of the whole status word at E8, but not the
+word's contents or its mask. Revision 2 changes neither the edge at which a visit publishes nor the edge at which it
+writes, so the model of the design stays as it is. ``protocol.patch`` adds the constant ``HAND_MASK`` and a broken
+variant (``pipeline_hand_mask``) in which a visit's change is published into the window but left out of the macro,
+as a mask without the decrement would do. It must stop on a command of the visited bucket that reads the old word
+after the visit's entry has retired. Which field a mask covers is beyond the model, since it tracks versions only.
+``make -C build/eco/model``, after ``make eco-sources``, runs the patched models. See runs/ for the figures.

@@ -38,7 +38,7 @@ falling edge.
      - BYPASS, 1 bit
      - none
 
-.. list-table:: IDCODE register (0x1E3A0001)
+.. list-table:: IDCODE register (0x2E3A0001)
    :header-rows: 1
 
    * - Bits
@@ -46,7 +46,7 @@ falling edge.
      - Value
    * - 31:28
      - version
-     - 0x1
+     - 0x2
    * - 27:12
      - part number
      - 0xE3A0
@@ -56,6 +56,9 @@ falling edge.
    * - 0
      - fixed
      - 1
+
+The version field tells the revisions apart. Release 1.3 (revision 2) reads 0x2E3A0001, and release 1.2 (revision 1)
+reads 0x1E3A0001.
 
 The MBIST register captures the BIST status in Capture-DR and acts on the shifted value in Update-DR.
 
@@ -387,7 +390,7 @@ Scan shift and capture:
 
 1. Hold ``scan_en`` low, ``rst_n`` and ``presetn`` high, and start ``tck``. Pulse ``trst_n`` low for at least two
    ``tck`` cycles with ``tms`` high, then take the TAP to Run-Test/Idle.
-2. Read IDCODE (shift 32 bits in Shift-DR) and compare it with 0x1E3A0001.
+2. Read IDCODE (shift 32 bits in Shift-DR) and compare it with 0x2E3A0001 (0x1E3A0001 on release 1.2).
 3. Shift 0100 into the instruction register and go through Update-IR to Run-Test/Idle. ``tck`` may then stop.
 4. Stop ``clk`` and ``pclk`` low and raise ``scan_en``. Drive ``scan_in`` while the clocks are low, strobe
    ``scan_out`` before each rising edge, and give 1,122 rising edges of ``clk`` and ``pclk`` together at 25 MHz to
@@ -715,3 +718,116 @@ The read-back also reports what it does not judge. The area in each level's Libe
 um2 against 983,412 um2 for the bank, 4,567,641 um2 against 5,165,314 um2 for the top). ``rst_n`` and ``test_mode`` of
 the bank, and ``rst_n``, ``presetn`` and ``trst_n`` of the top, have a setup arc and no hold arc, and the 39 unread
 inputs of the top have no arc at all.
+
+Revision 2
+----------
+
+Release 1.3 changes the hand's eviction rule and the IDCODE value (interface specification, section Revisions). The
+testbench and reference model stay locked for release 1.2, and the locked bench still runs on release 1.2's RTL.
+Revision 2 is verified by a patched copy of both (``eco/``, applied under ``build/eco/`` by ``make eco-sources``),
+by the heat cases below, which ran on release 1.2's RTL before the ECO, and by a gate-level simulation of the TAP on the
+ECO'd top.
+
+Testbench of revision 2
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The patch changes the model's hand and the bench's evictor cases, and removes or weakens no other check. The model's
+hand clears a reference bit, lowers the heat of an unreferenced, clean, unpinned way, and evicts such a way only at
+heat zero, with a lowered heat counting as progress. The expected IDCODE is 0x2E3A0001. Sign-off runs at most twelve
+bench runs and all twelve are used, so the new cases open ``+test=evictor``.
+
+A running hand must evict a clean, unpinned way on exactly its visit ``r + h + 1``, where ``r`` is the reference bit
+and ``h`` the heat when the chase starts, as long as nothing hits the way. The bench takes ``r`` and ``h`` from the
+model, not from a count of hits (review case R20), and gives every way its due visit. When the chase ends, one first
+bucket and one direction of the hand must put every eviction record on ``dst_`` in order of its due visit, lap by
+lap. A way that a racing LOOKUP hits is left out of the order but must still leave exactly once, and not within 512
+cycles of the hit, because a hit leaves a heat of at least one.
+
+- Random start: every macro model is filled with random words before reset. Two MAPs in every bucket of every bank
+  must then find two free ways and send no record, and the four hands must evict all 2,048 ways on their second
+  visits, in ring order.
+- Heat chase: bank 3 holds aged extents (pinned while a hand run clears their reference bits, heat 0 to 3) and fresh
+  extents read 0 to 5 times after their MAP, with dirty and pinned extents mixed in that the hand must keep. Six
+  directed buckets take one extent through a MAP, five LOOKUPs, a MAP over it and a splitting TRIM, one of them with
+  remnants of an aged extent, so a raise must saturate at 3, a MAP over a hot extent must start at heat 0, and both
+  remnants must keep their parent's heat and reference bit. Four extents are hit between their first and second
+  visits, one of them at heat 3. The chase runs to visit 6.
+- Hand chase: every way that the chasing LOOKUPs did not hit is checked for its exact visit.
+- Hand race: a target that wins is mapped pinned again over itself instead of being pinned, because pinning keeps
+  the heat that the hit gave it.
+
+.. list-table:: Due visit of a way left alone
+   :header-rows: 1
+
+   * - State at the start of the chase
+     - Evicted on visit
+   * - after a MAP, no hit (``r = 1``, ``h = 0``)
+     - 2
+   * - after a MAP and 1, 2 or 3 hits (``r = 1``, ``h`` = 1 to 3)
+     - 3, 4 or 5
+   * - after a MAP and 4 or 5 hits (``r = 1``, ``h = 3``, saturated)
+     - 5
+   * - aged by a hand run (``r = 0``, ``h`` = 0 to 3)
+     - 1 to 4
+
+On release 1.2's RTL the patched bench fails, as it must: the evictor run with "heat chase: bank 3 evicted 235 ways
+in an order that no running hand gives", and the TAP and reset runs on the IDCODE.
+
+Heat rules on release 1.2's RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No port of revision 1 depends on heat, so neither the locked bench nor the mutant runs could tell a saturating
+raise from a wrap, or see whether a remnant keeps its parent's heat. Before the ECO, ``make heat-rules`` checked
+release 1.2's RTL against the heat rules of the interface specification. The bench (``tests/heat/emap_heat_tb.sv``)
+drives ``emap_top`` through its ports and reads the status and way macro arrays of the kit's models, because no port
+shows the bits. After each command it compares every way of the bucket (valid, pin, dirty, heat, reference) with the
+reference model. It runs in the four-state simulator and as a two-state binary (``heat-rules-four-state`` and
+``heat-rules-two-state``).
+
+.. list-table:: Heat cases, all on one bucket of one region
+   :header-rows: 1
+
+   * - Case
+     - Rule checked
+   * - random contents in all four status macros before ``rst_n``
+     - the reset sweep leaves every status word zero
+   * - MAP, then five LOOKUPs of one sector
+     - install at heat 0 with the reference bit set, raise by one, saturation at 3
+   * - MAP over the tail of the hot extent
+     - the left remnant keeps heat 3 and the reference bit
+   * - two LOOKUPs in consecutive cycles
+     - two raises
+   * - splitting TRIM of the hot extent
+     - both remnants keep the parent's heat, and the right one displaces the other way
+   * - a hand lap over pinned ways
+     - reference bits cleared, no record
+   * - splitting TRIMs of a pinned, unreferenced extent
+     - remnants keep the cleared reference bit
+   * - MAP over a whole hot extent, then four LOOKUPs
+     - the new extent takes the way with heat 0
+   * - one TRIM over both ways
+     - each remnant keeps the heat of its own parent
+   * - BIST of the status macro over random contents
+     - every word zero after the test
+
+The bad input (``make heat-rules-case``) is a copy of the RTL whose raise wraps from 3 to 0
+(``tests/heat/heat_wrap.patch``). It must fail with ``after LOOKUP 4 of [150,150]: way 0 heat 0, model 3``.
+On release 1.2's RTL every case passed in both simulators, and no difference from the rules was found, so the
+RTL patch carries no heat fix (``runs/heat_rules.rst``).
+
+TAP on the netlists
+~~~~~~~~~~~~~~~~~~~
+
+``make sim-tap`` runs ``tests/sim/emap_tap_gate_tb.sv`` on the final netlists of both levels through the chip's
+ports, in zero delay and with the delays of the extracted parasitics at the slow and fast corners. For the ECO'd design
+it takes ``TAP_TOP=emap_top_eco TAP_BANK=emap_bank_eco TAP_IDCODE=2E3A0001``. It checks, in this order:
+
+1. IDCODE after ``trst_n``, from Test-Logic-Reset;
+2. BYPASS and an unused code (0010), each as a one-bit register, then IDCODE after five ``tms`` ones;
+3. IDCODE after an instruction load of 0001;
+4. SCAN_MODE with the functional clocks stopped, seen at ``cmd_ready`` with ``scan_en`` high, and its end on a
+   BYPASS load and on five ``tms`` ones;
+5. MBIST on every macro at once, started and read back through the MBIST register.
+
+The bad input (``make sim-tap-case``) expects the IDCODE of the other release and must fail on the first read.
+Results on the ECO'd netlists: see runs/.

@@ -18,6 +18,25 @@ emap_bank,setup_slack_ns,0.398793
 emap_bank,synth_cells,16342
 emap_bank,timed_endpoints,33407
 emap_bank,wire_length_um,1.38367e+06
+emap_bank_eco,bench_idle_end_ns,55196
+emap_bank_eco,bench_idle_start_ns,44288
+emap_bank_eco,bench_load_end_ns,39990
+emap_bank_eco,bench_load_start_ns,2175
+emap_bank_eco,bench_lookup_latency_cycles,8
+emap_bank_eco,bench_spread_accept_pct,100
+emap_bank_eco,cell_area_um2,382278
+emap_bank_eco,core_area_um2,967496
+emap_bank_eco,die_area_um2,983412
+emap_bank_eco,excepted_endpoints,3680
+emap_bank_eco,exceptions,12
+emap_bank_eco,hold_slack_ns,0.066491
+emap_bank_eco,max_delays_ns,3.63635
+emap_bank_eco,period_ns,7.2727
+emap_bank_eco,power_mw,8.43546
+emap_bank_eco,setup_slack_ns,0.377147
+emap_bank_eco,synth_cells,16241
+emap_bank_eco,timed_endpoints,33407
+emap_bank_eco,wire_length_um,1.38803e+06
 emap_top,bench_idle_end_ns,55196
 emap_top,bench_idle_start_ns,44288
 emap_top,bench_load_end_ns,39990
@@ -37,3 +56,22 @@ emap_top,setup_slack_ns,0.279538
 emap_top,synth_cells,17550
 emap_top,timed_endpoints,49146
 emap_top,wire_length_um,2.25847e+06
+emap_top_eco,bench_idle_end_ns,55196
+emap_top_eco,bench_idle_start_ns,44288
+emap_top_eco,bench_load_end_ns,39990
+emap_top_eco,bench_load_start_ns,2175
+emap_top_eco,bench_lookup_latency_cycles,8
+emap_top_eco,bench_spread_accept_pct,100
+emap_top_eco,cell_area_um2,445533
+emap_top_eco,core_area_um2,5.11893e+06
+emap_top_eco,die_area_um2,5.16531e+06
+emap_top_eco,excepted_endpoints,9770
+emap_top_eco,exceptions,23
+emap_top_eco,hold_slack_ns,0.106541
+emap_top_eco,max_delays_ns,10.9091
+emap_top_eco,period_ns,7.2727
+emap_top_eco,power_mw,14.2413
+emap_top_eco,setup_slack_ns,0.279424
+emap_top_eco,synth_cells,17559
+emap_top_eco,timed_endpoints,49146
+emap_top_eco,wire_length_um,2.25891e+06
