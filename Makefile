@@ -272,8 +272,9 @@ check-floorplan-case:
 # The steps of make ci run in five lanes side by side, one step at a time in each lane. The lanes share the machine's
 # 15 cores by their pinned thread counts: 7 for the top's function run, which is the longest, 4 for the bank's, 2 for
 # revision 2's lane, 1 for the layout lane and 1 for the proof lane. The layout stages give the same databases at 1,
-# 2, 4 and 8 threads, so the layout lane keeps to one. Revision 2's lane applies the patches of eco/ and runs the
-# patched bench with coverage at both levels; its mutants run in make signoff.
+# 2, 4 and 8 threads, so the layout lane keeps to one. Revision 2's steps apply the patches of eco/ and run the
+# patched bench with coverage at each level, the bank's in its own lane and the top's after the proofs; their mutants
+# run in make signoff.
 CI_LOGS := $(BUILD)/ci
 CI_TOP_JOBS := 7
 CI_BANK_JOBS := 4
@@ -320,8 +321,9 @@ ci-early-top: ci-place-top
 ci-function: ci-function-top ci-function-bank
 ci-layout: ci-place-bank .WAIT ci-check-floorplan .WAIT ci-equivalence-bank .WAIT ci-place-top .WAIT ci-early-bank \
 	.WAIT ci-early-top
-ci-proofs: ci-proof-survivor6 .WAIT ci-proof-survivor6-cases .WAIT ci-checks-bad .WAIT ci-check-floorplan-case
-ci-revision2: ci-heat-rules .WAIT ci-heat-rules-case .WAIT ci-function-bank-eco .WAIT ci-function-top-eco
+ci-proofs: ci-proof-survivor6 .WAIT ci-proof-survivor6-cases .WAIT ci-checks-bad .WAIT ci-check-floorplan-case \
+	.WAIT ci-function-top-eco
+ci-revision2: ci-heat-rules .WAIT ci-heat-rules-case .WAIT ci-function-bank-eco
 ci-lanes: ci-function ci-layout ci-proofs ci-revision2
 
 # Every step runs even when another fails. The logs follow in the order of the steps, then a table of verdicts.
