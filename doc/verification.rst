@@ -307,6 +307,36 @@ file as a place where the bench reaches inside the design (``bench/inside``, "1 
 the design" at its ``bind emap_bank_pipe``), and a bench listed as ``[[extra_bench]]`` does not count at a
 release. These survivors therefore stay listed with their reasons, and the design is not changed to remove them.
 
+Mutants of revision 2
+~~~~~~~~~~~~~~~~~~~~~
+
+The ECO configurations draw their mutants from the patched RTL and judge them with the patched bench. Their mutant
+checks run in ``make signoff`` and not in CI, where the patched bench runs with coverage only, because CI would
+otherwise take well over its 20 minutes (the bank's mutant check alone took 1,268 s at 2 jobs).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All logic (bar 26 of 30)
+     - Control logic (bar 14 of 20)
+     - Run
+   * - ``emap_bank_eco``
+     - 26 of 30
+     - 17 of 20
+     - ``bank_eco_pre_1`` (SIGNOFF PASS, commit d024352)
+   * - ``emap_top_eco``
+     - 27 of 30
+     - 19 of 20
+     - ``top_eco_pre_1`` (SIGNOFF PASS, commit d024352)
+
+The bank's survivors are those of release 1.2 in the same draw: 10, 11 and 12 over all logic, and 95, 98 and 108 in
+control logic, with the causes given above. Release 1.2's survivor 23 (``status_a_mask[1]`` stuck at 1) is number
+21 in this draw. It touches the status write mask of review case R18, and the hand chase of revision 2 does not kill
+it, because the write data holds the way 1 field's current value whenever the mask would not select it, so the field
+is written with the value it already has. It was not proved equivalent. Bank survivor 105 of release 1.2 was not
+drawn. Both levels reach 100% of lines and branches with the patched bench.
+
 Proof of top survivor 6
 ~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -70,7 +70,7 @@ emap_top_eco,exceptions,23
 emap_top_eco,hold_slack_ns,0.106541
 emap_top_eco,max_delays_ns,10.9091
 emap_top_eco,period_ns,7.2727
-emap_top_eco,power_mw,14.2413
+emap_top_eco,power_mw,47.9831
 emap_top_eco,setup_slack_ns,0.279424
 emap_top_eco,synth_cells,17559
 emap_top_eco,timed_endpoints,49146
