@@ -82,3 +82,58 @@ stops if any pin of it is gone. The reports are ``function_eco_before_one_cycle_
 The ECO'd bank netlist is proved equal to the patched RTL by the equivalence check (EQUIVALENT, exit 0) and is not
 equal to release 1.2's RTL (NOT-EQUIVALENT, exit 1), and sign-off ``equiv``, ``rtl`` and ``frozen`` pass at both
 levels.
+
+Sign-off
+--------
+
+Whole sign-off runs of both ECO configurations on these layouts ended SIGNOFF PASS (``bank_eco_pre_1``, 31 checks,
+3,187 s at 8 jobs; ``top_eco_pre_1``, 31 checks, 1,499 s at 12 jobs), and their figures were recorded::
+
+    PASS  frozen       7 of 7 items passed, 278 s
+            note: placement: frozen.except allows 10 changes
+    PASS  mutants      2 of 2 items passed, 2165 s
+    SIGNOFF PASS emap_bank_eco: 31 passed; not applicable: rebuilt, levels, faults
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS emap_top_eco: 31 passed; not applicable: rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 bank
+     - ECO'd bank
+     - Release 1.2 top
+     - ECO'd top
+   * - Setup slack, slow (ns)
+     - +0.399
+     - +0.377
+     - +0.280
+     - +0.279
+   * - Hold slack (ns)
+     - +0.067
+     - +0.066
+     - +0.107
+     - +0.107
+   * - Power on the workload (mW)
+     - 8.43
+     - 8.44
+     - 47.95
+     - 47.98
+   * - Cells added / removed / moved / resized
+     -
+     - 93 / 10 / 0 / 0
+     -
+     - 9 / 7 / 0 / 0
+   * - Nets rerouted (sign-off count)
+     -
+     - 224
+     -
+     - 36
+
+The bank's worst path now runs in capture mode from ``u_pipe.stage9_view[8]`` through the hand's issue select to
+``u_pipe.way_addr[7]``. It holds no new cell, but passes ``_19466_``, one of the six start cells whose input the
+rectification moved to the new in-flight term, and nets that the router rewired around the new cells: it has 22 ps
+less than release 1.2's worst path. The one-cycle update path is not on the worst list and is unchanged.
+
+The first record of the top's figures came from a run without the ECO'd bank's passing report, so the banks' power
+was not counted and the top recorded 14.24 mW. The whole run above recorded 47.98 mW again.

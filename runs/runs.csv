@@ -50,3 +50,7 @@ bank_pre12_2,emap_bank,signoff,0.399,0.000,0.067,,0,381565,20842,52.7,2719,layou
 top_pre12_2,emap_top,signoff,0.280,0.000,0.107,,0,445522,23894,,1333,layouts of a9b89c8: SIGNOFF PASS 30 checks; figures recorded; make checks (12) and 18 sims pass
 bank_release_5,emap_bank,release,0.399,0.000,0.067,,0,381565,20842,52.7,2756,release 1.2: make signoff from a fresh clone of d37f365: SIGNOFF PASS 29 checks
 top_release_5,emap_top,release,0.280,0.000,0.107,,0,445522,23894,,1516,release 1.2: make signoff from a fresh clone of d37f365: SIGNOFF PASS 30 checks; make checks (12) and 18 sims pass; 7558 s in all
+bank_eco_1,emap_bank,function_eco,0.122,0.000,0.054,,0,382278,20925,52.8,60,revision 2 ECO on release 1.2's routed bank: 56-cell difference + 37 repair buffers; 10 removed; one-cycle path 1.511 -> 1.512 ns; flow figures
+top_eco_1,emap_top,function_eco,0.264,0.000,0.103,,0,445533,23896,40.8,40,revision 2 ECO on release 1.2's routed top with the ECO'd bank's views: 9 cells added; 7 removed; flow figures
+bank_eco_pre_1,emap_bank_eco,signoff,0.377,0.000,0.066,,0,382278,20925,52.8,3187,ECO'd bank (working tree at b127e76): SIGNOFF PASS 31 checks; 8.44 mW; mutants 26/30 17/20; figures recorded
+top_eco_pre_1,emap_top_eco,signoff,0.279,0.000,0.107,,0,445533,23896,,1499,ECO'd top (d024352): SIGNOFF PASS 31 checks; 47.98 mW; mutants 27/30 19/20; figures recorded
