@@ -5,9 +5,10 @@ Integration notes
 the ``victim`` SRAM, the host, destage and APB logic, the TAP and the test controller, with one supply pair
 (``VDD``, ``VSS``) and no pads. The chip team places it from the views of ``make handoff``.
 
-The figures come from the release run of release 1.2 (``runs/release_4.txt``), whose sign-off runs are
-bank_release_5 and top_release_5, and from the reports named beside them. A few figures that were not measured again
-are marked as those of release 1.1 (top_release_4).
+The figures are those of release 1.3, the ECO'd layouts of revision 2. They come from the sign-off runs
+bank_eco_pre_1 and top_eco_pre_1 and from make checks of release 1.3's pre-release runs (bank_eco_pre_1,
+top_eco_pre_1), which measured those layouts again. The ECO kept the outline, pins, placement and clock tree of
+release 1.2 (``frozen`` check of both runs), so the places below are release 1.2's.
 
 Outline
 -------
@@ -39,9 +40,8 @@ bands of release 1.0. From release 1.1 on, every pin is placed from the pin tabl
 its place no longer depends on the layout. Each interface runs from south to north, controls first and then each bus
 from bit 0.
 ``clk`` and ``rst_n`` keep the places they had in release 1.0. The table gives the centre of each pin, and
-``make checks`` holds the released abstract to it (``check-pins``). In the release run of release 1.2 all 353 pins
-of the top and all 262 of the bank stood at their places in the tables (make checks in that run,
-``runs/checks/checks.txt``).
+``make checks`` holds the released abstract to it (``check-pins``). In make checks of release 1.3's pre-release runs
+(bank_eco_pre_1, top_eco_pre_1) all 353 pins of the top and all 262 of the bank stood at their places in the tables.
 
 .. list-table:: Signal pins of emap_top, centres in um (flow/pins/emap_top.csv)
    :header-rows: 1
@@ -102,8 +102,8 @@ tree uses Metal3 to TopMetal1. TopMetal1 also carries the trunks and the spine's
 TopMetal2 carries power only. Its 57 horizontal straps, 10 um wide, alternate between the rails every 30 um, cross
 the whole die and join the trunks and the banks' TopMetal1 supply pins.
 
-The routing check of top_release_5 found no signal net above TopMetal1 and no supply net above TopMetal2. Its
-signal wire is 308,386 um on Metal2, 711,003 um on Metal3, 310,452 um on Metal4, 910,187 um on Metal5 and 18,444 um
+The routing check of top_eco_pre_1 found no signal net above TopMetal1 and no supply net above TopMetal2. Its
+signal wire is 308,428 um on Metal2, 711,247 um on Metal3, 310,525 um on Metal4, 910,267 um on Metal5 and 18,444 um
 on TopMetal1.
 
 No layer is left for the chip to route over the block, because TopMetal2, the only one the banks leave free, holds
@@ -126,14 +126,14 @@ VSS    x 32.00, 1,480.72 and 2,929.76 um            16, 10 and 16
 
 The tap currents below come from the project's drop sessions (``make checks``, ``check-taps``), which feed each
 rail over its six tap pins and give each bank the power of the flat analysis. Under the sustained workload the top
-and its banks drew 55.6 mW at the typical corner, and under BIST of all 13 macros at once 101.4 mW (make checks in
-the release run of release 1.2, ``runs/checks/checks.txt``). The leaf gates brought these down from 116.0 and
-170.1 mW in release 1.1, and the tap currents with them. The sign-off power check of top_release_5, with each bank
-at the power of its own run, gives 47.95 mW for the workload (119.14 mW in release 1.1). The ir check of release 1.1
-(top_release_4, not measured again) put 12.9 to 21.7 mA on the VDD taps (summed over the TopMetal1 segments that
-leave each tap, as ``check-taps`` does).
+and its banks drew 55.6 mW at the typical corner, and under BIST of all 13 macros at once 101.4 mW (make checks of
+release 1.3's pre-release runs, bank_eco_pre_1 and top_eco_pre_1). The sign-off power check of top_eco_pre_1, with
+each bank at the power of its own run (8.44 mW in bank_eco_pre_1), gives 47.98 mW for the workload (47.95 mW in
+release 1.2). Summed at each tap over the TopMetal1 segments that leave it, as ``check-taps`` does, the ir check
+of top_eco_pre_1 puts 5.9 to 7.4 mA on the VDD taps and 5.9 to 7.9 mA on the VSS taps, 40.0 mA on each rail
+(``make figures`` of release 1.3).
 
-.. list-table:: Current per tap, mA (``runs/checks/checks.txt``, release 1.2)
+.. list-table:: Current per tap, mA (make checks of release 1.3's pre-release runs)
    :header-rows: 1
 
    * - Tap
@@ -142,42 +142,44 @@ leave each tap, as ``check-taps`` does).
      - VSS, workload
      - VSS, BIST
    * - west, south and north
-     - 7.60, 7.65
+     - 7.61, 7.66
      - 13.40, 13.53
-     - 7.73, 7.78
+     - 7.74, 7.79
      - 13.63, 13.75
    * - centre, south and north
      - 7.52, 7.73
      - 13.79, 14.21
-     - 7.93, 8.22
+     - 7.94, 8.23
      - 14.58, 15.14
    * - east, south and north
-     - 7.84, 7.92
+     - 7.85, 7.93
      - 14.70, 14.85
-     - 7.27, 7.32
+     - 7.28, 7.32
      - 13.64, 13.75
    * - all six
-     - 46.26
+     - 46.30
      - 84.48
-     - 46.26
+     - 46.30
      - 84.49
 
-At 1.25 times the BIST load the worst tap carries 18.9 mA (VSS, centre north), against 32.1 mA in release 1.1.
+At 1.25 times the BIST load the worst tap carries 18.9 mA (VSS, centre north).
 TopMetal1 allows 15 mA/um on average (``DCCURRENTDENSITY`` in the kit's technology LEF), which is 150 mA for a centre
 tap and 240 mA for an outer one. The north taps carry a little more than the south ones because the ``victim`` SRAM
 and the spine's logic stand north of the middle.
 
 Both the ir check and the project's drop check treat the taps as ideal sources, so the chip's grid drop adds to the
 block's. The specification allows 2% per rail at 1.25 times the heavier load. The block's budgets take 1.6% (1.1% at
-the top and 0.5% in a bank) and leave the chip 0.4% (4.8 mV). The block measured 0.680% under BIST (VDD,
-``runs/checks/checks.txt``, release 1.2), so the chip's grid must stay under 1.32% (15.8 mV) at 1.25 times the load
-in any case.
+the top and 0.5% in a bank) and leave the chip 0.4% (4.8 mV). The sign-off ir checks measured 0.240% at the top
+(top_eco_pre_1) and 0.054% in a bank (bank_eco_pre_1). The block measured 0.680% under BIST (VDD, make checks of
+release 1.3's pre-release runs), so the chip's grid must stay under 1.32% (15.8 mV) at 1.25 times the load in any
+case.
 
-A scan capture cycle draws more than BIST for the length of that cycle: 134.17 mW at the typical corner, a drop of
-1.181% (VDD) at 1.25 times and 25.7 mA on the busiest tap, the centre VSS tap on the north edge (the test note's
-Test-mode power, ``make checks`` in the release run of release 1.2). During capture the chip's grid must therefore
-stay under 0.82% (9.8 mV). In release 1.1 capture drew 202.25 mW, with a drop of 1.288% and 37.6 mA on the busiest
-tap.
+A scan capture cycle draws more than BIST for the length of that cycle: 139.04 mW at the typical corner and a drop of
+1.049% (VDD) at 1.25 times (the test note's Test-mode power, make checks of release 1.3's pre-release runs). Release
+1.2's figure of 134.17 mW came from a bench that shifted three cycles fewer than the longest chain holds. At 1.25
+times the load, the centre VSS tap on the north edge is the most loaded against its limit, with 28.5 mA of 150 mA,
+and the east VDD tap on the north edge carries the most current, 31.4 mA of 240 mA. During capture the chip's grid
+must therefore stay under 0.95% (11.4 mV).
 
 Current density
 ---------------
@@ -187,12 +189,12 @@ each load (``make check-density``). A metal segment may carry the layer's ``DCCU
 technology LEF times its width, and a via array the cut layer's value times its cuts, because the kit's SG13G2
 Process Specification (section 2.15) gives the via values per cut and rates all of them for 11 years at 105 C. The
 check judges the workload and BIST of all 13 macros in every drop session, the top and each bank. BIST is the
-heavier load at both levels (84.5 mA at the top with its banks and 18.3 mA in each bank, against 46.3 mA and at
-most 8.5 mA under the workload), but the worst rail of a bank comes under the workload, which loads its logic more.
+heavier load at both levels (84.5 mA at the top with its banks and 18.3 mA in each bank, against 46.4 mA and at
+most 8.55 mA under the workload), but the worst rail of a bank comes under the workload, which loads its logic more.
 
-The figures come from the release run of release 1.2 (``runs/release_4.txt``), whose sign-off runs are
-bank_release_5 and top_release_5, through make checks in that run (``runs/checks/checks.txt``). Bank places are in
-the bank's own coordinates, and currents are at 1.25 times the load.
+The figures come from make checks of release 1.3's pre-release runs (bank_eco_pre_1, top_eco_pre_1). They are the
+same as release 1.2's to the last digit shown. Bank places are in the bank's own coordinates, and currents are at
+1.25 times the load.
 
 .. list-table:: Worst segment of each layer and worst via array of each cut layer
    :header-rows: 1
@@ -372,9 +374,8 @@ the bank's own coordinates, and currents are at 1.25 times the load.
 The worst segment is a Metal1 rail of a bank at 17.4% of its limit, next to the via stack that takes it up to
 TopMetal1, under the workload. At the top the worst segment is the centre VSS trunk between its north tap and the
 first strap, which carries that tap's whole current, and the worst via arrays are the ``victim`` strap's TopVia1
-(3.8%) and the TopVia2 array that joins the same trunk to that strap (3.7%). In release 1.1 that trunk was the worst
-segment of both levels, at 21.4%. The Metal2 and Metal3 rows, and the top's Metal4 row, are pads
-inside the stacked vias, which carry little current across their narrow width.
+(3.8%) and the TopVia2 array that joins the same trunk to that strap (3.7%). The Metal2 and Metal3 rows, and the
+top's Metal4 row, are pads inside the stacked vias, which carry little current across their narrow width.
 
 The solver's model holds the Metal1 rails, the via stacks from the rails to TopMetal1 with their pads, the Metal5
 straps over the SRAMs with their Via4 and TopVia1 arrays, the SRAMs' Metal4 supply pins, the TopMetal1 straps and
@@ -387,30 +388,29 @@ check left no segment unplaced and no via array without current. It does not cov
   model rather than the macro's own grid. The banks' straps are judged again in the bank sessions, which feed them
   at every TopMetal2 crossing.
 - Vias that the solver merges. It joins nodes that lie close together, so one via piece stands for several cuts and
-  can lie off its array. Each piece is given to the nearest array of its layers. In release 1.2 no piece lay off its
-  array (70 pieces of the top's VDD grid lay up to 3.4 um off in release 1.1), no piece lay within 1 um of a second
-  array, and every array kept a piece of its own.
+  can lie off its array. Each piece is given to the nearest array of its layers. In the runs of release 1.3 no piece
+  lay off its array, no piece lay within 1 um of a second array, and every array kept a piece of its own.
 - Crowding of current at the edges of an array or a wide wire. The cuts of an array share its current evenly.
 - Peak and RMS currents. The currents are averages at the typical corner from zero-delay simulation, like the drop.
 - The test loads other than BIST of all macros at once. Scan shift, BIST one bank at a time and the TAP draw less
   (the test note's Test-mode power). The capture cycle draws more for one cycle, and the check does not judge its
-  drop sessions. ``scripts/checks/density.py``, run on those sessions of the release run of release 1.1 outside
-  ``make checks`` (``--loads capture``, not measured again), put the worst segment at 25.1% of its limit (37.6 mA on
-  the centre VSS trunk at its south tap) and the worst via array at 7.4% (TopVia2 on the same trunk), at 1.25 times
-  the capture load. In release 1.2 the capture load draws 25.7 mA at 1.25 times from its busiest tap.
+  drop sessions. ``make figures`` runs ``scripts/checks/density.py`` on those sessions (``--loads capture``). On the
+  layouts of release 1.3 it put the worst segment at 21.5% of its limit (a bank's Metal1 rail beside a via stack, as
+  under the workload), the worst segment of the top at 19.0% (28.5 mA on the centre VSS trunk at its north tap) and
+  the worst via array at 5.6% (TopVia2 on the same trunk), at 1.25 times the capture load.
 
 The kit's technology LEF gives only ``DCCURRENTDENSITY AVERAGE``, which applies to the one-way current of supply
 wires, no ``ACCURRENTDENSITY`` (peak, average or RMS) for signal wires and no non-default rule, and the process
 specification lists the same average values. Signal wires are therefore not checked. The largest clock cells are
 ``sg13g2_buf_16`` and ``sg13g2_inv_16``, and the table names the one with the largest net at each level
-(``final.def`` and the typical SPEF of top_release_4 and bank_release_4, of release 1.1, not measured again). The
-top's net is routed with the clock tree's rule ``CTS_NDR_0``, which keeps each layer's minimum width and widens the
-spacing (to 0.44 or 0.56 um on Metal2 to Metal5). The bank's net, like every net of the third level of the bank's
-tree, has no rule and is routed at the default width and spacing. Both output wires are therefore 0.20 um wide. Three
-of the four buffers of the spine's clock trunk (``clk_trunk_*``, also ``sg13g2_buf_16``) drive their wires of 376 to
-396 um without the rule as well.
+(``final.def`` and the typical SPEF of the layouts of release 1.3, ``make figures``). Of these cells the bank has 12
+and the top 93 driving clock nets. Both nets in the table are routed with the clock tree's rule ``CTS_NDR_0``, which
+keeps each layer's minimum width and widens the spacing (to 0.44 or 0.56 um on Metal2 to Metal5). Both output wires
+are therefore 0.20 um wide. In the same ``final.def`` files, three of the four nets of the spine's clock trunk,
+driven by the ``clk_trunk_*`` buffers (also ``sg13g2_buf_16``), have no rule and are routed at the default width and
+spacing, and so are the nets of the third level of the bank's tree.
 
-.. list-table:: Clock driver with the largest net at each level (release 1.1, not measured again)
+.. list-table:: Clock driver with the largest net at each level (make figures of release 1.3)
    :header-rows: 1
 
    * - Level
@@ -421,19 +421,19 @@ of the four buffers of the spine's clock trunk (``clk_trunk_*``, also ``sg13g2_b
      - Routing rule
      - Output wire
    * - bank
-     - ``clkbuf_3_5_0_clk``
+     - ``clkbuf_leaf_3_clk``
      - ``sg13g2_buf_16``
-     - ``clknet_3_5_0_clk``, 6 clock inverters (``sg13g2_inv_4``)
-     - 0.086
-     - default
-     - 0.20 um, Metal2 to Metal4
-   * - top
-     - ``clkbuf_8_11__f_clk_trunk_16908``
-     - ``sg13g2_buf_16``
-     - ``clknet_8_11__f_clk_trunk_16908``, 5 clock buffers (4 ``sg13g2_buf_4``, 1 ``sg13g2_buf_8``)
-     - 0.139
+     - ``clknet_leaf_3_clk``, 7 leaf clock gates (``sg13g2_slgcp_1``)
+     - 0.152
      - ``CTS_NDR_0``
      - 0.20 um, Metal2 to Metal5
+   * - top
+     - ``clkbuf_leaf_1__00763_``
+     - ``sg13g2_buf_16``
+     - ``clknet_leaf_1__00763_``, 3 clock buffers (``sg13g2_buf_16``) and 1 leaf clock gate (``sg13g2_slgcp_1``)
+     - 0.095
+     - ``CTS_NDR_0``
+     - 0.20 um, Metal2 to Metal4
 
 Clocks
 ------
@@ -446,33 +446,33 @@ and leaf gates (``u_leaf_*``) for register groups behind them and on the free-ru
 =========  =========================================  ===========  ===========  ==============
 Clock      Source at the chip                         Slow (ns)    Fast (ns)    Skew (ns)
 =========  =========================================  ===========  ===========  ==============
-``clk``    core clock, 137.5 MHz                      2.810        1.170        0.363, 0.097
+``clk``    core clock, 137.5 MHz                      2.810        1.171        0.363, 0.097
 ``pclk``   APB clock, 50 MHz                          0.941        0.395        0.005, 0.011
-``tck``    JTAG clock, 20 MHz                         1.056        0.437        0.004, 0.001
+``tck``    JTAG clock, 20 MHz                         1.057        0.438        0.004, 0.001
 =========  =========================================  ===========  ===========  ==============
 
 The insertion is the mean arrival at the port registers and the skew is theirs at slow and fast, from the clocks check
-of top_release_5. In release 1.1 ``clk`` arrived at 2.200 and 0.927 ns with a skew of 0.126 and 0.071 ns.
-``scripts/checks/clock_root.tcl``, run on the layout and parasitics of release 1.1 (top_release_4, not measured
-again), gave the late arrival at each top register on ``clk`` as 2.280 to 2.494 ns (mean 2.345) at slow and 0.957 to
-1.075 ns (mean 0.995) at fast, with the bank registers at about 2.31 to 2.34 and 0.98 to 0.99 ns. The Liberty views
-carry the insertion as clock tree path arcs (``clk`` 2.46 to 3.08 ns at slow and 1.04 to 1.25 ns at fast over the
-minimum and maximum arcs of both edges, at a sharp input edge, in the views of release 1.2) for the chip's tree
-builder. The flat skew check of release 1.2 (make checks in that run, ``runs/checks/checks.txt``) puts the skew over
-all 17,886 ``clk`` sinks of both levels at 0.451 ns at slow and 0.172 ns at fast, against 0.210 and 0.109 ns in
-release 1.1, so the arrival and the skew on ``clk`` have grown with the leaf gates.
+of top_eco_pre_1. ``scripts/checks/clock_root.tcl``, run by ``make figures`` on the layout of release 1.3 with the
+sign-off parasitics of top_eco_pre_1, gives the late arrival at each of the 3,858 top registers on ``clk`` as 2.897 to
+3.365 ns (mean 2.981) at slow and 1.172 to 1.354 ns (mean 1.248) at fast. It puts the bank registers at about 2.90 to
+2.95 and 1.23 to 1.24 ns, taking each bank's ``clk`` pin plus the midpoint of the bank view's clock tree path (1.179
+to 1.403 ns at slow). The Liberty views carry the insertion as clock tree path arcs (``clk`` 2.46 to 3.08 ns at slow
+and 1.04 to 1.25 ns at fast over the minimum and maximum arcs of both edges, at a sharp input edge, in the views of
+release 1.3) for the chip's tree builder. The flat skew check (make checks of release 1.3's pre-release runs,
+bank_eco_pre_1 and top_eco_pre_1) puts the skew over all 17,886 ``clk`` sinks of both levels at 0.450 ns at slow and
+0.172 ns at fast.
 
 - The port budgets count from the mean arrival at the port registers. The chip's registers on the host and
   destage ports must be clocked then, 2.81 ns after the edge at the ``clk`` pin at slow and 1.17 ns at fast, or the
   difference comes out of the budget.
 - The specification allows 0.7 ns of skew within a domain across the hierarchy. If the chip holds its ``clk``
-  registers to that limit, they must be clocked between 1.79 and 2.98 ns after the block's ``clk`` pin at slow, and
-  between 0.38 and 1.66 ns at fast. These bounds come from the arrivals of release 1.1 and were not measured again.
-  The port registers of release 1.2 are clocked 0.61 ns later at slow (mean 2.810 against 2.200 ns), so the bounds
-  must be measured again before the chip uses them.
+  registers to that limit, they must be clocked between 2.67 and 3.60 ns after the block's ``clk`` pin at slow, and
+  between 0.65 and 1.87 ns at fast. These bounds are the latest top register less 0.7 ns and the earliest plus
+  0.7 ns, from the ``clock_root.tcl`` arrivals above. The bank registers are taken at their midpoint, so a bank
+  register that arrives before 2.897 ns at slow (1.172 ns at fast) lowers the upper bound by as much.
 - In shift, ``clk`` and ``pclk`` run at 25 MHz from one tester clock and must arrive in phase at their pins. The
-  paths and lockup latches between the branches were timed that way, with the 1.9 ns difference of insertion inside
-  (1.5 ns in release 1.1).
+  paths and lockup latches between the branches were timed that way, with the 1.9 ns difference of insertion
+  inside.
 
 Resets
 ------
@@ -520,8 +520,8 @@ Test pins
 ---------
 
 The scan pins and ``scan_en`` go straight to chip test pins that the tester drives and strobes. The 16 chains hold
-1,121 or 1,122 flops each, with 34 lockup latches in the chain description of release 1.2. The TAP pins go to the
-chip's JTAG pins or into a chip TAP chain. The production test note gives the procedures.
+1,121 or 1,122 flops each, with 34 lockup latches (chain check in make checks of release 1.3's pre-release runs). The
+TAP pins go to the chip's JTAG pins or into a chip TAP chain. The production test note gives the procedures.
 
 - ``scan_en`` selects the scan input of every flop even outside test mode, so the chip must hold it low in
   functional operation and while the TAP is in use. In test mode it also opens every leaf clock gate (test enable

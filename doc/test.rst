@@ -3,8 +3,8 @@ Production test
 
 The engine is tested through an IEEE 1149.1 TAP, 16 full-scan chains and a March C- memory BIST on all 13 SRAM
 macros. The TAP selects test mode and runs BIST, and the scan chains and their enable are plain chip pins. BIST can
-also be run by software over APB. Every flop on the ``clk`` and ``pclk`` branches is scanned, 17,944 in all in
-release 1.2 (3,932 at the top and 3,503 in each bank). The 116 flops of the TAP on ``tck`` are not.
+also be run by software over APB. Every flop on the ``clk`` and ``pclk`` branches is scanned, 17,944 in all (3,932 at
+the top and 3,503 in each bank). The 116 flops of the TAP on ``tck`` are not.
 
 TAP
 ---
@@ -120,9 +120,10 @@ Scan chains
 Chain ``k`` runs from ``scan_in[k]`` through a segment of top flops, then through segment ``k mod 4`` of bank
 ``k div 4``, and leaves at ``scan_out[k]``. The four segments of a bank are the same in every bank copy. The chains
 are ordered by placement, so their order changes with each layout. The order of every flop is given by the chain
-description file (below), which ``make handoff-chains`` writes from the routed netlists. The figures in this section
-come from that file for the layouts of release 1.2, from the release run of release 1.2 (``runs/release_4.txt``),
-whose sign-off runs are bank_release_5 and top_release_5.
+description file (below), which ``make handoff-chains`` writes from the routed netlists. The chain lengths and lockup
+latches in this section are those of the chain check in make checks of release 1.3's pre-release runs
+(bank_eco_pre_1, top_eco_pre_1). The ECO added no flop and moved no cell, so the split into top and bank segments is
+that of the chain description file of release 1.2 (release run ``runs/release_4.txt``).
 
 .. list-table:: Chain lengths
    :header-rows: 1
@@ -149,15 +150,14 @@ whose sign-off runs are bank_release_5 and top_release_5.
      - 1,122
 
 The longest chain is 1,122 flops and the shortest 1,121 (0.09% apart). A full load or unload therefore takes 1,122
-shift cycles. In release 1.1 the chains held 1,118 or 1,119 flops. No chain has an inverter on it, so every flop
-holds the value that was shifted in.
+shift cycles. No chain has an inverter on it, so every flop holds the value that was shifted in.
 
 A lockup latch (``sg13g2_dllrq_1``, transparent while its clock is low) sits wherever a chain leaves one clock
 branch for another, and is clocked by the branch that it leaves. It holds the last bit of the branch through the
 rising edge, so a late edge on the next branch cannot take the new value. The latches add no shift cycle. Each is
 named ``chainK_lockupN`` and follows the first ``N`` flops of the top segment of chain ``K``, so ``N`` equal to the
 segment length marks the latch at the end of the segment. The banks have one clock branch each and need none inside.
-The layouts of release 1.2 have 34 (release 1.1 had 35):
+The layouts have 34:
 
 .. list-table:: Lockup latches
    :header-rows: 1
@@ -209,10 +209,9 @@ arrival of ``clk`` at its registers, so the tester edge stands for the middle of
      - held at 1 in ``shift`` and at 0 in ``capture``; the layout bounds its tree to 16 ns
      - rises one 40 ns period ahead of the first shift edge
 
-The project's flat timing of the layouts of release 1.2 (``make checks`` in the release run of release 1.2
-(``runs/release_4.txt``), whose sign-off runs are bank_release_5 and top_release_5, ``runs/checks/checks.txt``) gives
-the ``shift`` mode 6.553 ns of setup slack at the slow corner (1.253 ns at the ports) and 0.046 ns of hold slack at
-the fast corner.
+The project's flat timing of the layouts of release 1.3 (make checks of release 1.3's pre-release runs,
+bank_eco_pre_1 and top_eco_pre_1) gives the ``shift`` mode 6.553 ns of setup slack at the slow corner (1.253 ns at
+the ports) and 0.046 ns of hold slack at the fast corner.
 
 Capture runs at the functional periods (``capture`` mode): ``clk`` at 7.2727 ns and ``pclk`` at 20 ns, asynchronous
 to each other, with ``scan_en`` low. The tester leaves one whole 40 ns period after it lowers ``scan_en`` and before
@@ -221,9 +220,9 @@ it raises it again, because the enable is bounded to 16 ns and not timed as a pa
 Since the leaf gates take ``scan_en`` on their test enable, the bound covers them too. ``make check-scan-enable``
 times ``scan_en`` flat across both levels at the slow corner, from its pin to the test enable of every leaf gate (205:
 39 in each bank and 49 at the top) and to the scan enable of every flop (17,944), against the 16 ns bound of the
-layout constraints (``constraints/emap_top/flow.sdc``). In the release run of release 1.2 the latest arrival is
-14.711 ns at a leaf gate and 14.603 ns at a flop, and the worst slack 0.992 ns (``make checks`` in that run,
-``runs/checks/checks.txt``). The checks note describes it
+layout constraints (``constraints/emap_top/flow.sdc``). In make checks of release 1.3's pre-release runs
+(bank_eco_pre_1, top_eco_pre_1) the latest arrival is 14.713 ns at a leaf gate and 14.605 ns at a flop, and the worst
+slack 0.990 ns, at the scan enable of a flop in bank 0. The checks note describes it
 (``scripts/checks/scan_enable.py`` and ``scan_enable.tcl``).
 
 Chain description file
@@ -349,10 +348,8 @@ The extra cycles are the crossing of the start request into ``clk``, the wait fo
 cycles around ``BIST_EN``. A start from APB also passes the settings handshake of the register file.
 
 BIST of all 13 macros at once (schedule 0) draws 101.4 mW at the typical corner, cells and macros together, and its
-static drop is 0.680% of the supply at 1.25 times that load (drop check over 2,400 cycles of March C-, ``make checks``
-in the release run of release 1.2 (``runs/release_4.txt``), ``runs/checks/checks.txt``). The worst supply tap then
-carries 18.9 mA. In release 1.1, with every register behind an open root gate clocked, BIST drew 170.1 mW, with a
-drop of 1.014% and 32.1 mA on the worst tap. One bank
+static drop is 0.680% of the supply at 1.25 times that load (drop check over 2,400 cycles of March C-, make checks of
+release 1.3's pre-release runs, bank_eco_pre_1 and top_eco_pre_1). The worst supply tap then carries 18.9 mA. One bank
 at a time (schedule 1) has the lower peak. Both schedules and the scan and TAP loads are compared under Test-mode
 power below.
 
@@ -442,8 +439,8 @@ as a tester would, and its random bits come from a fixed xorshift sequence.
    * - scan shift
      - SCAN_MODE over the TAP, which opens every root gate, then ``tck`` stopped, ``clk`` and ``pclk`` in phase at
        25 MHz, ``scan_en`` high and random bits on all 16 ``scan_in``
-     - the unload of a captured response while the next random pattern loads, 1,119 shift cycles (44.76 us), three
-       fewer than the chains of release 1.2 hold
+     - the unload of a captured response while the next random pattern loads, 1,122 shift cycles (44.88 us), the
+       longest chain in the chain reports
      - 64 shift cycles (2.56 us)
    * - capture
      - after a random load, ``scan_en`` low for 40 ns, then one ``clk`` pulse of the functional period with ``pclk``
@@ -471,8 +468,10 @@ and long against the time constants of the supply grid, so a static drop analysi
 speed for one cycle, so that cycle is its window, and its average and peak are the same figure. A static analysis
 treats the cycle as a steady current, which overstates its drop.
 
-Figures below are from ``make check-test-power`` in the release run of release 1.2 (``runs/release_4.txt``), whose
-sign-off runs are bank_release_5 and top_release_5 (make checks in that run, ``runs/checks/checks.txt``).
+Figures below are from ``make check-test-power`` in make checks of release 1.3's pre-release runs (bank_eco_pre_1,
+top_eco_pre_1). The bench takes the number of shift cycles from the chain reports (``scan_chains.json`` of the top),
+so every load and unload runs the length of the longest chain. Release 1.2's bench shifted a fixed 1,119 cycles,
+three fewer than the longest chain, and its capture cycle drew 134.2 mW.
 
 .. list-table:: Power of each load at the typical corner, cells and macros together
    :header-rows: 1
@@ -483,7 +482,7 @@ sign-off runs are bank_release_5 and top_release_5 (make checks in that run, ``r
      - Peak (mW)
      - Macros at the peak (mW)
    * - host workload
-     - 55.51
+     - 55.55
      - 6.13
      - not analysed
      - not analysed
@@ -498,70 +497,44 @@ sign-off runs are bank_release_5 and top_release_5 (make checks in that run, ``r
      - 103.53
      - 78.87
    * - scan shift
-     - 61.89
-     - 10.42
-     - 62.64
-     - 10.75
+     - 61.92
+     - 10.29
+     - 62.79
+     - 10.85
    * - capture
-     - 134.17
-     - 28.87
-     - 134.17
-     - 28.87
+     - 139.04
+     - 29.86
+     - 139.04
+     - 29.86
    * - BIST, schedule 1
      - 24.64
      - 7.97
      - 35.62
      - 18.27
    * - TAP alone
-     - 3.66
+     - 3.67
      - 0.00
      - 3.67
      - 0.00
 
-- Capture is the heaviest test load. Its cycle draws 134.17 mW, 32% more than BIST of schedule 0, because the
+- Capture is the heaviest test load. Its cycle draws 139.04 mW, 37% more than BIST of schedule 0, because the
   flops take their functional next state from a random one at the core clock with every root gate open, and each
-  leaf gate opens wherever the loaded pattern sets its enable. At 1.25 times that load the static drop is 1.181% of
-  the supply on VDD and 1.059% on VSS, top and bank together, and the most loaded supply tap carries 25.7 mA against
-  150 mA for its width. No other test load draws more than BIST of
-  schedule 0, so no other was analysed for drop.
-- Scan shift at 25 MHz draws 61.89 mW. The macros take 10.42 mW of it, because their enables and addresses come
+  leaf gate opens wherever the loaded pattern sets its enable. At 1.25 times that load the static drop is 1.049% of
+  the supply on VDD and 0.930% on VSS, top and bank together. The tap most loaded against its width, the centre VSS
+  tap on the north edge, carries 28.46 mA of its 150 mA. No other test load draws more than BIST of schedule 0, so
+  no other was analysed for drop.
+- Scan shift at 25 MHz draws 61.92 mW. The macros take 10.29 mW of it, because their enables and addresses come
   from scan flops and follow the shifted bits. The busiest windows come late in the load, once the random pattern has
   replaced most of the captured response on the chains.
 - One bank at a time lowers the peak of BIST from 103.53 to 35.62 mW (34%). The saving is mostly in the macros and
   the engines that wait. BIST holds every root gate open in both schedules, but the leaf gates of idle registers stay
-  closed, so the clock trees draw 11.87 mW in schedule 0 and 9.82 mW in schedule 1 on average. Schedule 1 runs 4.5
+  closed, so the clock trees draw 11.88 mW in schedule 0 and 9.82 mW in schedule 1 on average. Schedule 1 runs 4.5
   times as long, at 24.64 mW on average.
-- The TAP alone draws 3.66 mW, about as much as the idle engine (3.73 mW), whose clocks run in the same way. The
+- The TAP alone draws 3.67 mW, about as much as the idle engine (3.73 mW), whose clocks run in the same way. The
   116 flops on ``tck`` add nothing visible.
 
 The figures hold for random patterns. ATPG patterns whose unspecified bits are filled with repeated values toggle
 fewer flops in shift and capture and draw less.
-
-In release 1.1 every register behind an open root gate was clocked on every edge, in capture and in BIST as in shift.
-The leaf gates of release 1.2 leave capture and BIST to the functional enables, so those loads clock fewer flops,
-while shift still clocks every flop.
-
-.. list-table:: Average power at the typical corner, release 1.1 (``runs/release_3.txt``) and 1.2 (``runs/release_4.txt``)
-   :header-rows: 1
-
-   * - Load
-     - Release 1.1 (mW)
-     - Release 1.2 (mW)
-   * - host workload
-     - 115.86
-     - 55.51
-   * - BIST, schedule 0
-     - 170.14
-     - 101.38
-   * - scan shift
-     - 59.27
-     - 61.89
-   * - capture
-     - 202.25
-     - 134.17
-   * - BIST, schedule 1
-     - 97.65
-     - 24.64
 
 Netlist simulations
 -------------------
@@ -572,7 +545,7 @@ and, for scan and BIST, with the delays of the extracted parasitics at the slow 
 corner (early delays). The delays of both levels are written together, with every bank expanded from its own
 netlist and parasitics. In a timed run a timing violation at a cell makes its state unknown, and any violation at a
 cell after the check has begun fails the run. At the slow corner each run of release 1.2 logged 197 timing
-violations (359 in release 1.1), all before the check began, while the netlist settles from its unknown start. The
+violations, all before the check began, while the netlist settles from its unknown start. The
 fast runs logged none. Results and logs go to ``build/sims``. The figures of this section come from ``make sims`` in
 the release run of release 1.2 (``runs/release_4.txt``, ``runs/checks/sims.txt``).
 

@@ -13,6 +13,12 @@ gds = "build/emap_top_eco/final.gds"
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
 
 [[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+[[macro]]
 name = "emap_bank"
 lef = "build/emap_bank_eco/emap_bank.lef"
 gds = "build/emap_bank_eco/final.gds"
