@@ -803,4 +803,6 @@ it takes ``TAP_TOP=emap_top_eco TAP_BANK=emap_bank_eco TAP_IDCODE=2E3A0001``. It
 5. MBIST on every macro at once, started and read back through the MBIST register.
 
 The bad input (``make sim-tap-case``) expects the IDCODE of the other release and must fail on the first read.
-Results on the ECO'd netlists: see runs/.
+On the ECO'd netlists of the pre-release runs (bank_eco_pre_1, top_eco_pre_1) all three runs passed, in 3, 24 and
+25 s, with 0x2E3A0001 at every IDCODE read and MBIST reading fail 0x0000, done 0x1FFF. The bad case failed as it
+must, on the first read.

@@ -4,113 +4,121 @@ The extent map and eviction engine of a hybrid drive controller keeps the map fr
 pages. It answers lookups, splits and trims extents on overlapping writes, and evicts cold entries to the flash
 channel controller through a destage port. It is built in IHP SG13G2 at 137.5 MHz as a top level, `emap_top`, that
 holds four hardened bank partitions, `emap_bank`, and 13 SRAM macros, with full scan, memory BIST and an IEEE 1149.1
-TAP.
+TAP. Release 1.3 implements revision 2 of the function (heat-aged eviction in each bank's hand and IDCODE version 2)
+as a functional ECO on the routed databases of release 1.2.
 
-<img src="doc/images/emap_bank_routed.png" width="420" alt="Routed bank partition: SRAM band on the north edge">
+<img src="doc/images/emap_bank_eco_routed.png" width="420" alt="Routed bank partition after the ECO: SRAM band on the north edge">
 
 ## Status
 
-**Release 1.2 is signed off at both levels.** It is commit `d37f365`, tagged `v1.2`. Its release run (a fresh clone,
-an empty build folder and one `make signoff`, 7,558 s) ended SIGNOFF PASS for `emap_bank` (29 checks,
-`bank_release_5`) and `emap_top` (30 checks, `top_release_5`), and the project's checks (`make checks`, 12 checks)
-and all 18 final-netlist simulations (`make sims`) passed. The record is [runs/release_4.txt](runs/release_4.txt),
-with the checks' tables and simulation lines in [runs/checks/](runs/checks/). The RTL is frozen at commit `f848e47`.
-Releases 1.1 and 1.0 still build from their own commits.
+RELEASE_STATUS
 
-Changes from release 1.1:
+Revision 2 changes two things (the interface note's section Revisions). At a visited bucket the hand clears a set
+reference bit, lowers the heat of an unreferenced, clean, unpinned way by one, and evicts such a way only at heat
+zero; a lowered heat counts as progress for parking. The TAP's IDCODE reads 0x2E3A0001 (version 2); the APB `ID`
+register is unchanged.
 
-- **Leaf clock gates.** Each register group that loads on a condition is clocked from a leaf gate behind the clock
-  gate wrapper: 39 in each bank (commit `d065a1b`) and 49 in the top's own logic (`f848e47`). A gate's enable comes
-  from a register or one level of logic after it, and no enable logic sits on the one-cycle update path. Memory
-  output registers open on any read of their macro (pipeline, hand, reset sweep and BIST), and hardware-set fields
-  open on their update. The test enable is `test_mode && scan_en`, so capture runs on the functional enables. The
-  choice of groups follows the power table in the specification's power section
-  ([doc/plan.rst](doc/plan.rst)), made from release 1.1's sign-off power
-  ([runs/power_breakdown_1.rst](runs/power_breakdown_1.rst)). Nothing changes at the pins: the pin tables, the
-  bank view's pins and every port budget stay as in release 1.1.
-- **Power.** Full-load sign-off power fell from 22.25 to 8.43 mW in a bank and from 119.14 to 47.95 mW at the top,
-  nearly all of it in flop clock pins and the clock tree
-  ([runs/power_compare_2.rst](runs/power_compare_2.rst)).
-- **Layout.** The clock scripts place each leaf gate at the centroid of its registers before the tree, match the
-  top's root gates by name, and hang each SRAM on a copy of a tree leaf that clocks registers. Scan branches are
-  traced through the leaf gates, and no clock group of a chain ends on a synchronizer's first stage.
-- **Checks.** `make checks` times `scan_en` flat at the slow corner to the test enable of all 205 leaf gates and the
-  scan enable of all 17,944 flops (`check-scan-enable`). `make ci` runs its four lanes side by side.
+How it was built:
 
-The figures below come from the release run of commit `d37f365` (`bank_release_5`, `top_release_5`, `make checks`,
-`make sims`).
+- **Patches, not edits.** The RTL, constraints and layout scripts of release 1.2 stay as they are, and `make`
+  rebuilds release 1.2's databases from them. Revision 2's RTL, bench, reference model and pipeline model are
+  patches in `eco/`, which `make eco-sources` applies to a copy under `build/eco/`. The locked bench still passes
+  on release 1.2's RTL in CI.
+- **Heat rules first.** Directed cases on release 1.2's RTL (`make heat-rules`) found it keeps every heat rule
+  (raise saturating at 3, MAP at heat 0 with the reference bit, remnants keep heat and reference, sweep and BIST
+  leave zeros), so the RTL patch carries no heat fix ([runs/heat_rules.rst](runs/heat_rules.rst)).
+- **The ECO.** The patched RTL is synthesized with the same script. `scripts/eco/netdiff.py` compares that netlist
+  with release 1.2's routed netlist by simulation and proves every unchanged register input and every join with an
+  SMT solver; it puts the hand's changed in-flight term in where it starts and copies the rest down to proved joins.
+  The bank's difference is 56 cells added and 10 removed, the top's 9 and 7. `flow/lib/function_eco.tcl` places the
+  new cells with every start cell locked, reroutes the touched nets, repairs setup on new cells only (37 buffers in
+  the bank) and runs the flow's final stages and views; the top takes the ECO'd bank's views
+  ([runs/eco_1.rst](runs/eco_1.rst)).
+- **Sign-off.** `signoff/emap_bank_eco.toml` and `signoff/emap_top_eco.toml` include the same locked limits, hold
+  the design to release 1.2's routed database by a `[frozen]` table (ports, pins, pin order, outline, placement and
+  clock tree) and bound the cells added and removed by the size of the difference. They are the design of release
+  1.3.
+
+The figures below come from FIGURE_SOURCE.
 
 | Target | Specification | Measured | State |
 | --- | --- | --- | --- |
-| Full-load power | bank at most 16.7 mW, top at most 89.0 mW | bank 8.43 mW, top 47.95 mW (22.25 and 119.14 in release 1.1) | met |
-| Core clock, setup | 137.5 MHz, slow corner, 5% OCV, 0.22 ns uncertainty, every mode | slack bank +0.399 ns, top +0.280 ns; flat across both levels +0.197 ns | met |
-| Hold | slow and fast corners, 50 ps uncertainty | slack bank +0.067 ns, top +0.107 ns; flat +0.046 ns | met |
-| Skew within a domain | at most 0.7 ns across the hierarchy | 0.451 ns (clk, func, slow) | met |
-| Port skew at port registers | within the command's bound (0.5 ns for clk with macros) | top clk 0.363 ns slow, 0.097 ns fast, pclk 0.005, tck 0.004; bank clk 0.092 ns | met |
+| ECO frozen | ports, pins, pin order, outline, placement and clock tree of release 1.2's routed layouts | kept at both levels; no start cell moved or resized | met |
+| ECO size | bank at most 112 added and 10 removed, top 18 and 7 (twice the difference added, its dead cells removed) | bank 93 added (56 + 37 repair buffers), 10 removed; top 9 and 7 | met |
+| ECO equivalence | `equiv` against the resynthesized patched RTL, `rtl` against the patched RTL | pass at both levels; also EQUIVALENT by the project's equivalence check, and not equal to release 1.2's RTL | met |
+| No flop, leaf gate, port or SRAM added | | none; chains, clock trees and pin tables unchanged | met |
+| Full-load power | bank at most 16.7 mW, top at most 89.0 mW | bank 8.44 mW, top 47.98 mW (8.43 and 47.95 in release 1.2) | met |
+| Core clock, setup | 137.5 MHz, slow corner, 5% OCV, 0.22 ns uncertainty, every mode | slack bank +0.377 ns (+0.399 in release 1.2), top +0.279 ns; flat across both levels +0.187 ns | met |
+| One-cycle update path | not longer than in release 1.2 | 1.511 ns before, 1.512 ns after, same cells (flow timing, slow) | met |
+| Hold | slow and fast corners, 50 ps uncertainty | slack bank +0.066 ns, top +0.107 ns; flat +0.046 ns | met |
+| Skew within a domain | at most 0.7 ns across the hierarchy | 0.450 ns (clk, func, slow) | met |
 | Pin map | every pin at its place in the pin table | 353 pins of the top and 262 of the bank at their places | met |
-| Outline goals | bank at most 988,000 um2, top at most 5,200,000 um2 | 983,412 and 5,165,314 um2 | met |
-| Idle power | at most 15% of full load | 7.5% (3.71 of 49.38 mW) | met |
-| Static drop | within 2% per rail at 1.25 times the heaviest load | 1.181% in a scan capture cycle (134.2 mW), the heaviest load; 0.680% under BIST of all macros (101.4 mW) | met |
-| Current density, taps | kit's average limits at 1.25 times the load | worst segment 17.4% of its limit, worst via array 3.8%; worst tap 25.7 of 150 mA (capture) | met |
-| Test-mode power | every load measured | workload 55.5 mW, idle 3.7, BIST schedule 0 101.4 (peak 103.5), schedule 1 24.6 (peak 35.6, 34% of schedule 0), shift 61.9, capture 134.2, TAP 3.7 | measured |
-| Scan | 16 chains, each within 1% of the longest | 16 chains of 1,121 and 1,122 flops with 34 lockup latches; scan_en reaches all 205 leaf gates and 17,944 flops with 0.992 ns to spare; every chain shifts in netlist simulation at both corners | met |
-| Memory BIST | March C- on 13 macros, names a faulty macro | passes good macros over TAP and APB in both schedules; names a faulty way, status (either port) and victim macro, in netlist simulation at both corners | met |
-| Hold buffers | under 10% of cell area | bank 1.75%, top 1.92% | met |
-| DRC, LVS, antennas | clean | clean at both levels (the top's extra rules not run, see below) | met |
-| Testbench, coverage | every run passes; 90% of lines and branches | every run of the locked testbench at both levels; 100% of lines and branches | met |
-| Mutants | 85% of 30, 70% of 20 in control logic | bank 26 of 30 and 16 of 20; top 27 of 30 and 19 of 20 | met |
+| Outline goals | bank at most 988,000 um2, top at most 5,200,000 um2 | 983,412 and 5,165,314 um2, as release 1.2 | met |
+| Idle power | at most 15% of full load | 7.5% (3.71 of 49.42 mW) | met |
+| Static drop | within 2% per rail at 1.25 times the heaviest load | 1.049% in a scan capture cycle (139.0 mW), the heaviest load; 0.680% under BIST of all macros (101.4 mW) | met |
+| Current density, taps | kit's average limits at 1.25 times the load | worst segment 17.4% of its limit and worst via array 3.8% over the workload and BIST loads, 21.5% and 5.6% at the capture load; worst tap 28.5 of 150 mA (capture) | met |
+| Test-mode power | every load measured | workload 55.6 mW, idle 3.7, BIST schedule 0 101.4 (peak 103.5), schedule 1 24.6 (peak 35.6), shift 61.9, capture 139.0, TAP 3.7 | measured |
+| Scan | 16 chains, each within 1% of the longest | 16 chains of 1,121 and 1,122 flops with 34 lockup latches, as release 1.2; scan_en reaches all 205 leaf gates and 17,944 flops with 0.990 ns to spare; every chain shifts in netlist simulation at both corners | met |
+| Memory BIST and TAP | March C- on 13 macros, names a faulty macro; IDCODE version 2 | passes good macros over TAP and APB in both schedules and names a faulty way, status and victim macro at both corners; IDCODE 0x2E3A0001 after `trst_n`, five `tms` ones and an IDCODE load, then BYPASS, SCAN_MODE and MBIST, on the ECO'd netlists at both corners | met |
+| Hold buffers | under 10% of cell area | bank 1.74%, top 1.92% | met |
+| DRC, LVS, antennas | clean | clean at both levels (the top's extra rules: see below) | met |
+| Testbench, coverage | every run passes; 90% of lines and branches | every run of the patched bench on the patched RTL at both levels; 100% of lines and branches | met |
+| Mutants | 85% of 30, 70% of 20 in control logic | bank 26 of 30 and 17 of 20; top 27 of 30 and 19 of 20 | met |
 | Lookup latency, throughput | at most 9 cycles; one command per cycle | 8 cycles; 100% of spread traffic accepted | met |
 
 Open:
 
-- Surviving mutants: 4 over all logic and 4 in control logic at the bank, 3 and 1 at the top, each with its reason in the [verification note](doc/verification.rst). Two bank
-  survivors only add loads behind a leaf gate, which the locked testbench cannot see. The design review's answer, an
-  assertion in a bind file under `tests/`, could not be used, because sign-off's design check refuses a bind file as
-  a place where the bench reaches inside the design and an extra bench does not count at a release.
-- `make signoff` runs the top's DRC without the kit's extra rules, because they take about 90 minutes at this size.
-  They last ran on the layout of release 1.1 (`make drc-full-top`, [runs/top_full_deck_1.txt](runs/top_full_deck_1.txt))
-  and were not run on release 1.2. Metal density and fill were not checked.
-- Power comes from simulation without delays, so it has no glitches, and from random test patterns rather than ATPG
-  patterns. Current density is checked for average current on the supply grids; the kit gives no limit for signal
-  wires, and the grids inside the SRAMs are not seen.
-- Five reset faults that no port shows, and the steps of the survivor 6 proof that rest on reasoning, are listed in
-  the verification note.
-- `make sim-cases` and the survivor 6 proof are not part of `make signoff`; CI runs the proof.
-- The tagged commit still lists the skew miss of the earlier leaf-gate layouts in `signoff/pending`; the release
-  run measured 0.451 ns, and the list is empty from commit `5b940d5` on.
-- The header comment of `rtl/common/emap_clock_gate.sv` still calls the wrapper a root clock gate, although it now
-  serves the leaf gates too. The RTL is frozen, so the comment was left.
-- The test-power bench shifts 1,119 cycles per load, a count fixed for the chains of release 1.1, so the shift
-  load of `make checks` covers three cycles fewer than the 1,122-flop chains of this release. The shift peak, taken
-  over 64-cycle windows, is not affected.
-- A few figures in the integration and test notes were not measured again on release 1.2 and are marked there as
-  release 1.1's: the sign-off drop's tap currents, capture current density, the clock driver table and the
-  arrivals from `scripts/checks/clock_root.tcl`.
-- CI (`.ci/run` on a fresh clone with an empty HOME) passed in 1,103 s on commit `8df6cbc`, the last commit before the release records, against about 20 minutes aimed at and 2,945 s on release 1.1's commit `50fb4f4`. It ran alone on the machine, with `make ci`'s four lanes side by side.
+- Surviving mutants of revision 2: bank 10, 11, 12 and 21 over all logic and 95, 98 and 108 in control logic, top
+  6, 12, 16 and 98, each with its reason in the [verification note](doc/verification.rst). Bank 21 is release 1.2's
+  survivor 23 (`status_a_mask[1]` stuck at 1), which touches the status write mask of review case R18; the hand
+  chase of revision 2 does not kill it, because the masked-in field is written with its own value. Bank 10 and top
+  98 only add loads behind a leaf gate, which the locked testbench cannot see, and sign-off's design check refuses
+  the bind file that the design review proposed.
+- The bank's worst setup slack is +0.377 ns against +0.399 ns in release 1.2. The path (capture mode, through the
+  hand's issue select) holds no new cell but passes a start cell whose input the ECO moved, and nets that the router
+  rewired; the one-cycle update path is unchanged ([runs/eco_1.rst](runs/eco_1.rst)).
+- Weak spots of the patched testbench: its random-start check has not been seen to fail on a sweep that leaves
+  status words set; its lap bound after a hit (512 cycles against about 1,270 cycles a lap) catches little, so the
+  order check carries the heat faults; and the case of a hit between two visits may skip one of its four subjects.
+- The protocol models hold no heat; the pipeline model only gains a broken write-mask variant. On the patched copy
+  at 4 threads on a loaded machine the `pipeline` run needed 377 s, over the 300 s limit of `make model`, which
+  runs it at 8 threads (101 to 112 s in release 1.2).
+- The ECO's netlist difference rests on an SMT solver (`z3`) and on the final equivalence proofs; it runs in `make
+  signoff`, not in CI.
+- TOP_DECK_ITEM
+- Still open from release 1.2: power comes from simulation without delays and from random test patterns; current
+  density is checked for average current on the supply grids only; metal density and fill were not checked; five
+  reset faults that no port shows; `make sim-cases` and the survivor 6 proof run in CI but not in `make signoff`;
+  the header comment of `rtl/common/emap_clock_gate.sv` still calls the wrapper a root clock gate; and the tagged
+  commit of release 1.2 still lists the skew miss in `signoff/pending`.
+- CI_ITEM
 
-Release 1.1 (commit `14ca1c3`, tag `v1.1`) was signed off by its own release run
-([runs/release_3.txt](runs/release_3.txt)): 119.14 mW at the top, with the pin map of the interface. Release 1.0 is
-commit `342c66d` (tag `v1.0`).
+Releases 1.2 (commit `d37f365`, tag `v1.2`, [runs/release_4.txt](runs/release_4.txt)), 1.1 (`14ca1c3`, `v1.1`) and
+1.0 (`342c66d`, `v1.0`) still build from their own commits; `make release-1.2-signoff` runs release 1.2's own
+sign-off on this commit's rebuild of its layouts.
 
 - For the chip team: [doc/integration.rst](doc/integration.rst) (outline, pin map, taps and their currents, current
   density, clocks, resets, budgets, test pins and what the views leave unchecked). For the test engineers:
-  [doc/test.rst](doc/test.rst) (with test-mode power) and the scan chain description.
-- Hand-off views: `make handoff` builds GDS, LEF, Liberty at each corner, the netlist, SPEF at each corner and the
-  SDC of each mode for both levels under `build/`, writes the scan chain description to `build/handoff/`, and reads
-  every view back. Views are built, not committed.
+  [doc/test.rst](doc/test.rst) (with test-mode power and revision 2's cases) and the scan chain description.
+- Hand-off views: `make handoff` builds release 1.2's views and `make eco-handoff` the ECO'd ones (GDS, LEF,
+  Liberty at each corner, netlist, SPEF at each corner and SDC) under `build/`. Views are built, not committed.
 
 ## Using the repository
 
 The tools the project needs are the sign-off command `signoff` and the synthesis, layout, simulation and equivalence
 tools named in [tools/README.rst](tools/README.rst), with the IHP SG13G2 kit under `$PDK_ROOT`. The protocol models
-need `rumur` (Debian package).
+need `rumur` (Debian package), and the ECO's netlist difference needs the SMT solver `z3`.
 
-- `make ci` is the test command. It runs the testbench, coverage and mutants at both levels through `signoff`, places
-  the bank, checks its floorplan, runs the bad cases of the project's checks, proves top survivor 6 and runs its bad
-  cases, proves the bank's placed netlist equal to the RTL, and runs the early sign-off of both levels.
-- `make signoff` builds both levels to GDS and their hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF,
-  SDC), runs the whole sign-off at each level and then the project's own checks (`make checks`) and netlist
-  simulations (`make sims`).
+- `make ci` is the test command. It runs the locked testbench, coverage and mutants at both levels on release 1.2's
+  RTL through `signoff`, applies the patches of `eco/` and runs the patched testbench with coverage at both levels,
+  runs the heat cases and their bad case, places the bank, checks its floorplan, runs the bad cases of the
+  project's checks, proves top survivor 6 and runs its bad cases, proves the bank's placed netlist equal to the RTL,
+  and runs the early sign-off of both levels. The mutants of revision 2 run in `make signoff` only: the bank's took
+  1,268 s alone at 2 jobs, and CI already takes CI_TIME.
+- `make signoff` is the release run of 1.3. It builds release 1.2's layouts and views, applies the ECO to both
+  levels, runs the whole sign-off on both ECO configurations, then the project's checks (`make checks
+  LEVEL_SUFFIX=_eco`), the figures of the notes (`make figures`), the netlist simulations, the TAP simulation, the
+  heat cases and the equivalence checks of the ECO'd netlists.
 - `make model` runs the protocol models.
 
 ## Documents
