@@ -11,7 +11,12 @@ as a functional ECO on the routed databases of release 1.2.
 
 ## Status
 
-RELEASE_STATUS
+**Release 1.3 is signed off in the working tree and its release run is under way.** Whole sign-off runs of both ECO
+configurations on the ECO'd layouts ended SIGNOFF PASS (`emap_bank_eco`, 31 checks, `bank_eco_pre_1`;
+`emap_top_eco`, 31 checks, `top_eco_pre_1`), and the project's checks (`make checks LEVEL_SUFFIX=_eco`, 12 checks),
+the figures of the notes, the 18 netlist simulations, the TAP simulation and the equivalence checks passed on them.
+The release run (a fresh clone, an empty build folder and one `make signoff`) of commit `4fcfc7f` had not ended when
+this was written, so release 1.3 is not yet tagged.
 
 Revision 2 changes two things (the interface note's section Revisions). At a visited bucket the hand clears a set
 reference bit, lowers the heat of an unreferenced, clean, unpinned way by one, and evicts such a way only at heat
@@ -39,7 +44,7 @@ How it was built:
   clock tree) and bound the cells added and removed by the size of the difference. They are the design of release
   1.3.
 
-The figures below come from FIGURE_SOURCE.
+The figures below come from the pre-release runs `bank_eco_pre_1` and `top_eco_pre_1` (layouts of commit `83731b9`, whose ECO stage is unchanged since) and `make checks` and `make sims` on them.
 
 | Target | Specification | Measured | State |
 | --- | --- | --- | --- |
@@ -85,13 +90,17 @@ Open:
   runs it at 8 threads (101 to 112 s in release 1.2).
 - The ECO's netlist difference rests on an SMT solver (`z3`) and on the final equivalence proofs; it runs in `make
   signoff`, not in CI.
-- TOP_DECK_ITEM
+- `make signoff` runs the top's DRC without the kit's extra rules (about 90 minutes). `make drc-full-top-eco` runs
+  them on the ECO'd top in a run of its own; its first attempt stopped at export, because its configuration did not
+  name the SRAM macros, and the corrected run had not ended when this was written.
 - Still open from release 1.2: power comes from simulation without delays and from random test patterns; current
   density is checked for average current on the supply grids only; metal density and fill were not checked; five
   reset faults that no port shows; `make sim-cases` and the survivor 6 proof run in CI but not in `make signoff`;
   the header comment of `rtl/common/emap_clock_gate.sv` still calls the wrapper a root clock gate; and the tagged
   commit of release 1.2 still lists the skew miss in `signoff/pending`.
-- CI_ITEM
+- CI (`.ci/run` on a fresh clone with an empty HOME) passed in 1,969 s on commit `b127e76` (`make ci` 1,962 s) while
+  sign-off runs shared the machine, against about 20 minutes aimed at. Both patched-bench steps then ran in one lane
+  (986 and 963 s); the top's now runs after the proofs.
 
 Releases 1.2 (commit `d37f365`, tag `v1.2`, [runs/release_4.txt](runs/release_4.txt)), 1.1 (`14ca1c3`, `v1.1`) and
 1.0 (`342c66d`, `v1.0`) still build from their own commits; `make release-1.2-signoff` runs release 1.2's own
@@ -114,7 +123,7 @@ need `rumur` (Debian package), and the ECO's netlist difference needs the SMT so
   runs the heat cases and their bad case, places the bank, checks its floorplan, runs the bad cases of the
   project's checks, proves top survivor 6 and runs its bad cases, proves the bank's placed netlist equal to the RTL,
   and runs the early sign-off of both levels. The mutants of revision 2 run in `make signoff` only: the bank's took
-  1,268 s alone at 2 jobs, and CI already takes CI_TIME.
+  1,268 s alone at 2 jobs, and CI already takes about 33 minutes on a shared machine.
 - `make signoff` is the release run of 1.3. It builds release 1.2's layouts and views, applies the ECO to both
   levels, runs the whole sign-off on both ECO configurations, then the project's checks (`make checks
   LEVEL_SUFFIX=_eco`), the figures of the notes (`make figures`), the netlist simulations, the TAP simulation, the
