@@ -98,9 +98,9 @@ Open:
   reset faults that no port shows; `make sim-cases` and the survivor 6 proof run in CI but not in `make signoff`;
   the header comment of `rtl/common/emap_clock_gate.sv` still calls the wrapper a root clock gate; and the tagged
   commit of release 1.2 still lists the skew miss in `signoff/pending`.
-- CI (`.ci/run` on a fresh clone with an empty HOME) passed in 1,969 s on commit `b127e76` (`make ci` 1,962 s) while
-  sign-off runs shared the machine, against about 20 minutes aimed at. Both patched-bench steps then ran in one lane
-  (986 and 963 s); the top's now runs after the proofs.
+- CI (`.ci/run` on a fresh clone with an empty HOME) passed in 1,386 s on commit `516217f` (`make ci` 1,380 s),
+  while the release run and the top's full-deck DRC shared the machine, against about 20 minutes aimed at. Its
+  longest lanes are the locked bench's mutants of the bank and the patched benches.
 
 Releases 1.2 (commit `d37f365`, tag `v1.2`, [runs/release_4.txt](runs/release_4.txt)), 1.1 (`14ca1c3`, `v1.1`) and
 1.0 (`342c66d`, `v1.0`) still build from their own commits; `make release-1.2-signoff` runs release 1.2's own
@@ -123,7 +123,7 @@ need `rumur` (Debian package), and the ECO's netlist difference needs the SMT so
   runs the heat cases and their bad case, places the bank, checks its floorplan, runs the bad cases of the
   project's checks, proves top survivor 6 and runs its bad cases, proves the bank's placed netlist equal to the RTL,
   and runs the early sign-off of both levels. The mutants of revision 2 run in `make signoff` only: the bank's took
-  1,268 s alone at 2 jobs, and CI already takes about 33 minutes on a shared machine.
+  1,268 s alone at 2 jobs, and CI already takes about 23 minutes on a shared machine.
 - `make signoff` is the release run of 1.3. It builds release 1.2's layouts and views, applies the ECO to both
   levels, runs the whole sign-off on both ECO configurations, then the project's checks (`make checks
   LEVEL_SUFFIX=_eco`), the figures of the notes (`make figures`), the netlist simulations, the TAP simulation, the
