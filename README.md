@@ -11,12 +11,14 @@ as a functional ECO on the routed databases of release 1.2.
 
 ## Status
 
-**Release 1.3 is signed off in the working tree and its release run is under way.** Whole sign-off runs of both ECO
-configurations on the ECO'd layouts ended SIGNOFF PASS (`emap_bank_eco`, 31 checks, `bank_eco_pre_1`;
-`emap_top_eco`, 31 checks, `top_eco_pre_1`), and the project's checks (`make checks LEVEL_SUFFIX=_eco`, 12 checks),
-the figures of the notes, the 18 netlist simulations, the TAP simulation and the equivalence checks passed on them.
-The release run (a fresh clone, an empty build folder and one `make signoff`) of commit `4fcfc7f` had not ended when
-this was written, so release 1.3 is not yet tagged.
+**Release 1.3 is signed off at both levels in its release run, whose project checks were still running when this
+was written.** The release run of commit `4fcfc7f` (a fresh clone, an empty build folder and one `make signoff`,
+started 01:43 UTC) rebuilt release 1.2's layouts, applied the ECO and ended SIGNOFF PASS for `emap_bank_eco` (30
+checks; the lock check reads not applicable in a fresh clone) and `emap_top_eco` (31 checks), with the record check
+finding runs/signoff.csv again at both levels. Its `make checks`, `make sims` and TAP simulation on the ECO'd
+design had not ended. The same steps passed on the same layouts in the working tree (`bank_eco_pre_1`,
+`top_eco_pre_1`, 31 checks each, then 12 checks, 18 netlist simulations, the TAP simulation and the equivalence
+checks). Release 1.3 is not yet tagged.
 
 Revision 2 changes two things (the interface note's section Revisions). At a visited bucket the hand clears a set
 reference bit, lowers the heat of an unreferenced, clean, unpinned way by one, and evicts such a way only at heat
@@ -44,7 +46,9 @@ How it was built:
   clock tree) and bound the cells added and removed by the size of the difference. They are the design of release
   1.3.
 
-The figures below come from the pre-release runs `bank_eco_pre_1` and `top_eco_pre_1` (layouts of commit `83731b9`, whose ECO stage is unchanged since) and `make checks` and `make sims` on them.
+The figures below come from the pre-release runs `bank_eco_pre_1` and `top_eco_pre_1` (layouts of commit
+`83731b9`, whose ECO stage is unchanged since) and `make checks` and `make sims` on them; the release run's sign-off
+figures equal them (record check 21 of 21 at both levels).
 
 | Target | Specification | Measured | State |
 | --- | --- | --- | --- |
