@@ -323,19 +323,20 @@ otherwise take well over its 20 minutes (the bank's mutant check alone took 1,26
      - Run
    * - ``emap_bank_eco``
      - 26 of 30
-     - 17 of 20
-     - ``bank_eco_pre_1`` (SIGNOFF PASS, working tree at commit b127e76)
+     - 16 of 20
+     - ``bank_release_6`` (release run of release 1.3; 17 of 20 in ``bank_eco_pre_1``)
    * - ``emap_top_eco``
      - 27 of 30
      - 19 of 20
-     - ``top_eco_pre_1`` (SIGNOFF PASS, commit d024352)
+     - ``top_release_6`` (release run of release 1.3), as in ``top_eco_pre_1``
 
 The bank's survivors are those of release 1.2 in the same draw: 10, 11 and 12 over all logic, and 95, 98 and 108 in
 control logic, with the causes given above. Release 1.2's survivor 23 (``status_a_mask[1]`` stuck at 1) is number
 21 in this draw. It touches the status write mask of review case R18, and the hand chase of revision 2 does not kill
 it, because the write data holds the way 1 field's current value whenever the mask would not select it, so the field
-is written with the value it already has. It was not proved equivalent. Bank survivor 105 of release 1.2 was not
-drawn. The top's survivors are those of release 1.2, with the same numbers and causes: 6, 12 and 16 over all logic
+is written with the value it already has. It was not proved equivalent. Bank survivor 105 of release 1.2 (the split
+unit's left-remnant flag) survives in the release run; in ``bank_eco_pre_1`` its proof finished and replaced it,
+as in bank_pre12_1 of release 1.2. The top's survivors are those of release 1.2, with the same numbers and causes: 6, 12 and 16 over all logic
 and 98 in control logic. Both levels reach 100% of lines and branches with the patched bench.
 
 Proof of top survivor 6

@@ -54,3 +54,5 @@ bank_eco_1,emap_bank,function_eco,0.122,0.000,0.054,,0,382278,20925,52.8,60,revi
 top_eco_1,emap_top,function_eco,0.264,0.000,0.103,,0,445533,23896,40.8,40,revision 2 ECO on release 1.2's routed top with the ECO'd bank's views: 9 cells added; 7 removed; flow figures
 bank_eco_pre_1,emap_bank_eco,signoff,0.377,0.000,0.066,,0,382278,20925,52.8,3187,ECO'd bank (working tree at b127e76): SIGNOFF PASS 31 checks; 8.44 mW; mutants 26/30 17/20; figures recorded
 top_eco_pre_1,emap_top_eco,signoff,0.279,0.000,0.107,,0,445533,23896,,1499,ECO'd top (d024352): SIGNOFF PASS 31 checks; 47.98 mW; mutants 27/30 19/20; figures recorded
+bank_release_6,emap_bank_eco,release,0.377,0.000,0.066,,0,382278,20925,52.8,,release 1.3: make signoff from a fresh clone of 4fcfc7f: SIGNOFF PASS 30 checks (lock n/a in a fresh clone); mutants 26/30 16/20
+top_release_6,emap_top_eco,release,0.279,0.000,0.107,,0,445533,23896,,,release 1.3: make signoff from a fresh clone of 4fcfc7f: SIGNOFF PASS 31 checks; make checks (12) and 18 sims pass; TAP sim 3/3; 8833 s in all

@@ -11,14 +11,14 @@ as a functional ECO on the routed databases of release 1.2.
 
 ## Status
 
-**Release 1.3 is signed off at both levels in its release run, whose project checks were still running when this
-was written.** The release run of commit `4fcfc7f` (a fresh clone, an empty build folder and one `make signoff`,
-started 01:43 UTC) rebuilt release 1.2's layouts, applied the ECO and ended SIGNOFF PASS for `emap_bank_eco` (30
-checks; the lock check reads not applicable in a fresh clone) and `emap_top_eco` (31 checks), with the record check
-finding runs/signoff.csv again at both levels. Its `make checks`, `make sims` and TAP simulation on the ECO'd
-design had not ended. The same steps passed on the same layouts in the working tree (`bank_eco_pre_1`,
-`top_eco_pre_1`, 31 checks each, then 12 checks, 18 netlist simulations, the TAP simulation and the equivalence
-checks). Release 1.3 is not yet tagged.
+**Release 1.3 is signed off at both levels.** It is commit `4fcfc7f`, tagged `v1.3`. Its release run (a fresh
+clone, an empty build folder and one `make signoff`, 8,833 s) rebuilt release 1.2's layouts, applied the ECO and
+ended SIGNOFF PASS for `emap_bank_eco` (30 checks, `bank_release_6`; the lock check reads not applicable in a fresh
+clone) and `emap_top_eco` (31 checks, `top_release_6`). The project's checks (`make checks LEVEL_SUFFIX=_eco`, 12
+checks), the figures of the notes, all 18 netlist simulations, the TAP simulation at three corners, the heat cases
+and the equivalence checks of both ECO'd netlists passed on the ECO'd design. The record is
+[runs/release_5.txt](runs/release_5.txt), with the checks' tables and simulation lines in
+[runs/checks/checks_eco.txt](runs/checks/checks_eco.txt) and [runs/checks/sims_eco.txt](runs/checks/sims_eco.txt).
 
 Revision 2 changes two things (the interface note's section Revisions). At a visited bucket the hand clears a set
 reference bit, lowers the heat of an unreferenced, clean, unpinned way by one, and evicts such a way only at heat
@@ -46,9 +46,8 @@ How it was built:
   clock tree) and bound the cells added and removed by the size of the difference. They are the design of release
   1.3.
 
-The figures below come from the pre-release runs `bank_eco_pre_1` and `top_eco_pre_1` (layouts of commit
-`83731b9`, whose ECO stage is unchanged since) and `make checks` and `make sims` on them; the release run's sign-off
-figures equal them (record check 21 of 21 at both levels).
+The figures below come from the release run of commit `4fcfc7f` (`bank_release_6`, `top_release_6`, `make checks`,
+`make sims`); the pre-release runs `bank_eco_pre_1` and `top_eco_pre_1` gave the same.
 
 | Target | Specification | Measured | State |
 | --- | --- | --- | --- |
@@ -72,12 +71,12 @@ figures equal them (record check 21 of 21 at both levels).
 | Hold buffers | under 10% of cell area | bank 1.74%, top 1.92% | met |
 | DRC, LVS, antennas | clean | clean at both levels (the top's extra rules: see below) | met |
 | Testbench, coverage | every run passes; 90% of lines and branches | every run of the patched bench on the patched RTL at both levels; 100% of lines and branches | met |
-| Mutants | 85% of 30, 70% of 20 in control logic | bank 26 of 30 and 17 of 20; top 27 of 30 and 19 of 20 | met |
+| Mutants | 85% of 30, 70% of 20 in control logic | bank 26 of 30 and 16 of 20; top 27 of 30 and 19 of 20 | met |
 | Lookup latency, throughput | at most 9 cycles; one command per cycle | 8 cycles; 100% of spread traffic accepted | met |
 
 Open:
 
-- Surviving mutants of revision 2: bank 10, 11, 12 and 21 over all logic and 95, 98 and 108 in control logic, top
+- Surviving mutants of revision 2: bank 10, 11, 12 and 21 over all logic and 95, 98, 105 and 108 in control logic, top
   6, 12, 16 and 98, each with its reason in the [verification note](doc/verification.rst). Bank 21 is release 1.2's
   survivor 23 (`status_a_mask[1]` stuck at 1), which touches the status write mask of review case R18; the hand
   chase of revision 2 does not kill it, because the masked-in field is written with its own value. Bank 10 and top
