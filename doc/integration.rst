@@ -565,8 +565,8 @@ What the views leave unchecked
 - The SRAM macros are black boxes in DRC and LVS at both levels, and so is the bank at the top.
 - ``make signoff`` runs the top's DRC without the kit's extra rules (``[decks] extra_rules = false`` in
   ``signoff/emap_top.toml``), because two parts of them run for about 90 minutes each on one core at this size.
-  ``make drc-full-top`` runs the whole deck. It found no marker on the layout of release 1.1 (5,413 s,
-  ``runs/top_full_deck_1.txt``). The banks' own sign-off runs the whole deck on each bank.
+  ``make drc-full-top-eco`` runs the whole deck on the ECO'd top. It found no marker on the layout of release 1.3
+  (6,217 s, ``runs/top_full_deck_2.txt``). The banks' own sign-off runs the whole deck on each bank.
 - Metal density was not checked and the GDS holds no fill. Fill added over the block changes parasitics that the
   SPEF does not hold.
 - The Liberty area is not the LEF footprint (4,567,640.5 against 5,165,313.8 um2 in ``build/handoff/readback.txt``).

@@ -93,11 +93,11 @@ Open:
   runs it at 8 threads (101 to 112 s in release 1.2).
 - The ECO's netlist difference rests on an SMT solver (`z3`) and on the final equivalence proofs; it runs in `make
   signoff`, not in CI.
-- `make signoff` runs the top's DRC without the kit's extra rules (about 90 minutes). `make drc-full-top-eco` runs
-  them on the ECO'd top in a run of its own; its first attempt stopped at export, because its configuration did not
-  name the SRAM macros, and the corrected run had not ended when this was written.
+- `make signoff` runs the top's DRC without the kit's extra rules, which take over 90 minutes. `make
+  drc-full-top-eco` ran them on the ECO'd top, the same layout as the release run's, and found no marker (6,217 s,
+  [runs/top_full_deck_2.txt](runs/top_full_deck_2.txt)). Metal density and fill were not checked.
 - Still open from release 1.2: power comes from simulation without delays and from random test patterns; current
-  density is checked for average current on the supply grids only; metal density and fill were not checked; five
+  density is checked for average current on the supply grids only; five
   reset faults that no port shows; `make sim-cases` and the survivor 6 proof run in CI but not in `make signoff`;
   the header comment of `rtl/common/emap_clock_gate.sv` still calls the wrapper a root clock gate; and the tagged
   commit of release 1.2 still lists the skew miss in `signoff/pending`.
