@@ -76,8 +76,8 @@ The figures below come from the release run of commit `4fcfc7f` (`bank_release_6
 
 Open:
 
-- Surviving mutants of revision 2: bank 10, 11, 12 and 21 over all logic and 95, 98, 105 and 108 in control logic, top
-  6, 12, 16 and 98, each with its reason in the [verification note](doc/verification.rst). Bank 21 is release 1.2's
+- Surviving mutants of revision 2: bank 10, 11, 12 and 21 over all logic and 95, 98, 105 and 108 in control
+  logic, top 6, 12, 16 and 98, each with its reason in the [verification note](doc/verification.rst). Bank 21 is release 1.2's
   survivor 23 (`status_a_mask[1]` stuck at 1), which touches the status write mask of review case R18; the hand
   chase of revision 2 does not kill it, because the masked-in field is written with its own value. Bank 10 and top
   98 only add loads behind a leaf gate, which the locked testbench cannot see, and sign-off's design check refuses
@@ -97,9 +97,8 @@ Open:
   drc-full-top-eco` ran them on the ECO'd top, the same layout as the release run's, and found no marker (6,217 s,
   [runs/top_full_deck_2.txt](runs/top_full_deck_2.txt)). Metal density and fill were not checked.
 - Still open from release 1.2: power comes from simulation without delays and from random test patterns; current
-  density is checked for average current on the supply grids only; five
-  reset faults that no port shows; `make sim-cases` and the survivor 6 proof run in CI but not in `make signoff`;
-  the header comment of `rtl/common/emap_clock_gate.sv` still calls the wrapper a root clock gate; and the tagged
+  density is checked for average current on the supply grids only; five reset faults that no port shows; `make
+  sim-cases` runs outside `make signoff` and CI, and the survivor 6 proof in CI only; the header comment of `rtl/common/emap_clock_gate.sv` still calls the wrapper a root clock gate; and the tagged
   commit of release 1.2 still lists the skew miss in `signoff/pending`.
 - CI (`.ci/run` on a fresh clone with an empty HOME) passed in 1,386 s on commit `516217f` (`make ci` 1,380 s),
   while the release run and the top's full-deck DRC shared the machine, against about 20 minutes aimed at. Its
