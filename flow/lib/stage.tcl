@@ -14,6 +14,7 @@ array set ::flow {
     wire_rc_signal Metal3
     wire_rc_clock Metal5
     cts_options {}
+    port_skew_target ""
     leaf_gate *u_leaf_*
     no_driving_cell 0
     parasitics placement
@@ -25,6 +26,7 @@ array set ::flow {
 foreach {key variable} {
     top FLOW_TOP stage FLOW_STAGE netlist FLOW_NETLIST sdc FLOW_SDC input FLOW_INPUT output FLOW_OUTPUT
     def FLOW_DEF no_driving_cell FLOW_NO_DRIVING_CELL reports FLOW_REPORTS build FLOW_BUILD block_views FLOW_BLOCK_VIEWS corners FLOW_CORNERS
+    port_skew_target FLOW_PORT_SKEW_TARGET
 } {
     if {[info exists ::env($variable)]} { set ::flow($key) $::env($variable) }
 }
