@@ -214,18 +214,19 @@ handoff: $(call level_views,emap_bank) $(call level_views,emap_top) doc/images/e
 	doc/images/emap_top_routed.png $(BUILD)/emap_top/emap_top.lef
 	$(MAKE) --no-print-directory handoff-checks
 
-# Release 1.3: release 1.2's layouts and views, the ECO of revision 2 on them, the sign-off command on both ECO
-# configurations, then the project's own checks and netlist simulations on the ECO'd design. Each step runs even
+# Release 1.4: release 1.2's layouts and views, the ECO of revision 2 on the bank, the new layout of the top, the
+# sign-off command on both configurations, then the project's own checks and netlist simulations. Each step runs even
 # when an earlier one fails, and the target fails if any did.
-signoff: handoff eco-handoff
+signoff: handoff eco-bank top-rev3
 	@rm -f $(BUILD)/signoff.failed
 	signoff run signoff/emap_bank_eco.toml -j 8 --out $(BUILD)/signoff/emap_bank_eco || touch $(BUILD)/signoff.failed
-	signoff run signoff/emap_top_eco.toml -j 8 --out $(BUILD)/signoff/emap_top_eco || touch $(BUILD)/signoff.failed
-	$(MAKE) checks LEVEL_SUFFIX=_eco || touch $(BUILD)/signoff.failed
-	$(MAKE) figures LEVEL_SUFFIX=_eco || touch $(BUILD)/signoff.failed
-	$(MAKE) sims LEVEL_SUFFIX=_eco || touch $(BUILD)/signoff.failed
-	$(MAKE) sim-tap TAP_TOP=emap_top_eco TAP_BANK=emap_bank_eco TAP_IDCODE=2E3A0001 || touch $(BUILD)/signoff.failed
-	$(MAKE) heat-rules equivalence-bank-eco equivalence-top-eco || touch $(BUILD)/signoff.failed
+	signoff run signoff/emap_top_rev3.toml -j 8 --out $(BUILD)/signoff/emap_top_rev3 || touch $(BUILD)/signoff.failed
+	$(MAKE) checks LEVEL_SUFFIX=_rev3 || touch $(BUILD)/signoff.failed
+	$(MAKE) figures LEVEL_SUFFIX=_rev3 || touch $(BUILD)/signoff.failed
+	$(MAKE) sims LEVEL_SUFFIX=_rev3 || touch $(BUILD)/signoff.failed
+	$(MAKE) sim-tap TAP_TOP=emap_top_rev3 TAP_BANK=emap_bank_eco TAP_IDCODE=2E3A0001 || touch $(BUILD)/signoff.failed
+	$(MAKE) handoff-checks-rev3 || touch $(BUILD)/signoff.failed
+	$(MAKE) heat-rules crossing-checks equivalence-bank-eco equivalence-top-rev3 || touch $(BUILD)/signoff.failed
 	@test ! -f $(BUILD)/signoff.failed
 
 # Release 1.2 as it was signed off: both levels' own configurations, checks and simulations on release 1.2's layouts.
@@ -271,10 +272,10 @@ check-floorplan-case:
 # CONTINUOUS INTEGRATION
 # The steps of make ci run in five lanes side by side, one step at a time in each lane. The lanes share the machine's
 # 15 cores by their pinned thread counts: 7 for the top's function run, which is the longest, 4 for the bank's, 2 for
-# revision 2's lane, 1 for the layout lane and 1 for the proof lane. The layout stages give the same databases at 1,
-# 2, 4 and 8 threads, so the layout lane keeps to one. Revision 2's steps apply the patches of eco/ and run the
-# patched bench with coverage at each level, the bank's in its own lane and the top's after the proofs; their mutants
-# run in make signoff.
+# the revisions' lane, 1 for the layout lane and 1 for the proof lane. The layout stages give the same databases at 1,
+# 2, 4 and 8 threads, so the layout lane keeps to one. The revisions' steps apply the patches of eco/ and run the
+# patched bench with coverage at each level, the bank's in its own lane and the top's after the proofs, and the
+# crossing checks of revision 3 with their bad case; their mutants run in make signoff.
 CI_LOGS := $(BUILD)/ci
 CI_TOP_JOBS := 7
 CI_BANK_JOBS := 4
@@ -283,8 +284,8 @@ CI_LANE_THREADS := 1
 CI_FUNCTION := lock,design,bench,coverage,mutants
 CI_ECO_FUNCTION := lock,design,bench,coverage
 CI_STEPS := function-top function-bank place-bank check-floorplan equivalence-bank place-top early-bank early-top \
-	proof-survivor6 proof-survivor6-cases checks-bad check-floorplan-case heat-rules heat-rules-case function-bank-eco \
-	function-top-eco
+	proof-survivor6 proof-survivor6-cases checks-bad check-floorplan-case heat-rules heat-rules-case crossing-checks \
+	crossing-checks-case function-bank-eco function-top-rev3
 
 # Within a step, make runs one recipe at a time.
 ifdef CI_STEP
@@ -298,14 +299,14 @@ ci_command_function-bank = signoff run signoff/emap_bank.toml -j $(CI_BANK_JOBS)
 	--out $(BUILD)/signoff_runs/ci_bank
 ci_command_function-bank-eco = $(MAKE) --no-print-directory eco-sources && signoff run signoff/emap_bank_eco.toml \
 	-j $(CI_ECO_JOBS) --only $(CI_ECO_FUNCTION) --out $(BUILD)/signoff_runs/ci_bank_eco
-ci_command_function-top-eco = $(MAKE) --no-print-directory eco-sources && signoff run signoff/emap_top_eco.toml \
-	-j $(CI_ECO_JOBS) --only $(CI_ECO_FUNCTION) --out $(BUILD)/signoff_runs/ci_top_eco
+ci_command_function-top-rev3 = $(MAKE) --no-print-directory eco-sources && signoff run signoff/emap_top_rev3.toml \
+	-j $(CI_ECO_JOBS) --only $(CI_ECO_FUNCTION) --out $(BUILD)/signoff_runs/ci_top_rev3
 $(foreach step,$(filter-out function-%,$(CI_STEPS)),$(eval ci_command_$(step) = $$(MAKE) --no-print-directory \
 	CI_STEP=1 THREADS=$$(CI_LANE_THREADS) EARLY_JOBS=$$(CI_LANE_THREADS) $(step)))
 
 # Each step writes its log and a line with its verdict and seconds.
 CI_RULES := $(addprefix ci-,$(CI_STEPS))
-.PHONY: ci ci-lanes ci-function ci-layout ci-proofs ci-revision2 $(CI_RULES)
+.PHONY: ci ci-lanes ci-function ci-layout ci-proofs ci-revisions $(CI_RULES)
 
 $(CI_RULES): ci-%:
 	@mkdir -p $(CI_LOGS); start=$$(date +%s); echo "$*: started"; \
@@ -322,9 +323,10 @@ ci-function: ci-function-top ci-function-bank
 ci-layout: ci-place-bank .WAIT ci-check-floorplan .WAIT ci-equivalence-bank .WAIT ci-place-top .WAIT ci-early-bank \
 	.WAIT ci-early-top
 ci-proofs: ci-proof-survivor6 .WAIT ci-proof-survivor6-cases .WAIT ci-checks-bad .WAIT ci-check-floorplan-case \
-	.WAIT ci-function-top-eco
-ci-revision2: ci-heat-rules .WAIT ci-heat-rules-case .WAIT ci-function-bank-eco
-ci-lanes: ci-function ci-layout ci-proofs ci-revision2
+	.WAIT ci-function-top-rev3
+ci-revisions: ci-heat-rules .WAIT ci-heat-rules-case .WAIT ci-crossing-checks .WAIT ci-crossing-checks-case \
+	.WAIT ci-function-bank-eco
+ci-lanes: ci-function ci-layout ci-proofs ci-revisions
 
 # Every step runs even when another fails. The logs follow in the order of the steps, then a table of verdicts.
 ci:
@@ -345,3 +347,5 @@ include handoff.mk
 include proofs.mk
 include power.mk
 include eco.mk
+include revision3.mk
+include crossings.mk

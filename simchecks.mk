@@ -3,15 +3,15 @@
 # netlists of an earlier stage with SIM_STAGE=place. Timed runs take their delays from the extracted parasitics of
 # both levels, so they exist only for the final stage. SIM_VIEWS can name a copy of the level folders, so that
 # a run sees one consistent set of netlists, chain reports and parasitics while the layout goes on. LEVEL_SUFFIX
-# selects the design as for make checks, and the chain reports stay those of release 1.2.
+# selects the design as for make checks, with the chain reports of its top.
 SIM_STAGE ?= final
 SIM_VIEWS ?= $(BUILD)
 SIM_BUILD := $(BUILD)/sims$(LEVEL_SUFFIX)
 SIM_THREADS ?= 4
-sim_netlist = $(SIM_VIEWS)/$(1)$(LEVEL_SUFFIX)/$(if $(filter final,$(SIM_STAGE)),$(1),$(SIM_STAGE)).v
+sim_netlist = $(SIM_VIEWS)/$(if $(filter emap_bank,$(1)),$(BANK_LEVEL),$(TOP_LEVEL))/$(if $(filter final,$(SIM_STAGE)),$(1),$(SIM_STAGE)).v
 SIM_TOP_NETLIST := $(call sim_netlist,emap_top)
 SIM_BANK_NETLIST := $(call sim_netlist,emap_bank)
-SIM_TOP_CHAINS := $(SIM_VIEWS)/emap_top/scan_chains.json
+SIM_TOP_CHAINS := $(SIM_VIEWS)/$(TOP_CHAIN_LEVEL)/scan_chains.json
 SIM_BANK_CHAINS := $(SIM_VIEWS)/emap_bank/scan_chains.json
 SIM_BENCH := tests/sim/emap_netlist_tb.sv
 SIM_CELLS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
