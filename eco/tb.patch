@@ -78,7 +78,34 @@
    event host_sampled;
  
    // throughput and latency
-@@ -472,6 +476,9 @@
+@@ -206,9 +210,15 @@
+   longint ready_low_streak;
+   longint ready_low_max;
+   longint ready_falls;                 // with no commands waiting, each fall is a BIST start
++  longint ready_rises;                 // each rise after a fall ends a BIST
+ 
+   bit trace_on;
+ 
++  // BIST starts across the clock domains
++  realtime last_clk_rise;
++  int apb_steps_done;
++  bit crossing_bank_filled;
++
+   function automatic string way_text(way_t w);
+     if (!w.valid) begin
+       return "free";
+@@ -296,6 +306,10 @@
+     end
+   end
+ 
++  always @(posedge clk) begin
++    last_clk_rise = $realtime;
++  end
++
+   // SCOREBOARD
+   function automatic void flush_scoreboard();
+     for (int bank = 0; bank < 4; bank++) begin
+@@ -472,6 +486,9 @@
                         result_text(entry.result)));
        end
        count_result(entry.cmd, int'(entry.result[10:8]));
@@ -88,7 +115,7 @@
        if (chase_on && bank == 3 && entry.result[10:8] == 3'(ST_HIT)) begin
          chase_hit_edge[bucket_of(entry.cmd[31:12])] = entry.accept_edge;
          if (chase_evict_edge[bucket_of(entry.cmd[31:12])] > entry.accept_edge) begin
-@@ -490,6 +497,7 @@
+@@ -490,6 +507,7 @@
  
    function automatic void check_record(bit [63:0] data, longint edge_number);
      int bank;
@@ -96,7 +123,7 @@
      bank = record_bank(data);
      count_destage++;
      if (trace_on) begin
-@@ -502,16 +510,21 @@
+@@ -502,16 +520,21 @@
        end
        return;
      end
@@ -122,7 +149,7 @@
          fail($sformatf("bank 3 evicted %s %0d cycles after a LOOKUP hit it", record_text(data),
                         edge_number - chase_hit_edge[last_eviction_bucket[bank]]));
        end
-@@ -522,6 +535,115 @@
+@@ -522,6 +545,115 @@
                     expect_records[bank].size() ? record_text(expect_records[bank][0]) : "none of this bank"));
    endfunction
  
@@ -238,7 +265,17 @@
    // HOST SIDE OF THE CLK DOMAIN
    // Inputs are driven at the falling edge and outputs sampled 1 ns later, so every handshake is decided before
    // the rising edge that carries it, in RTL and in zero-delay netlists alike.
-@@ -1873,10 +1995,12 @@
+@@ -618,6 +750,9 @@
+       end
+     end
+     if (cmd_ready) begin
++      if (ready_low_streak != 0) begin
++        ready_rises++;
++      end
+       ready_low_streak = 0;
+     end else begin
+       if (ready_low_streak == 0) begin
+@@ -1873,10 +2008,12 @@
      end
      drain();
      age_references(512, 1500);
@@ -251,7 +288,7 @@
  
      evict_allowed[3] = 1;
      evict_base = evictions_seen[3];
-@@ -1912,6 +2036,7 @@
+@@ -1912,6 +2049,7 @@
      end
      drain();
      expect_evictions(3, 256, 256, 8000, 600, "hand chased by LOOKUPs", evict_base);
@@ -259,7 +296,7 @@
      chase_on = 0;
      note($sformatf("hand chase: %0d LOOKUPs, %0d missed because the hand went first", sent, raced_misses));
      set_watermark(0);
-@@ -2067,8 +2192,8 @@
+@@ -2067,8 +2205,8 @@
        drain();
        trials++;
  
@@ -270,7 +307,7 @@
        if (op == OP_LOOKUP) begin
          wait_cycles(30);
          won = model.holds(target_tag[slot], 0, 99);
-@@ -2081,11 +2206,7 @@
+@@ -2081,11 +2219,7 @@
            turn = gap;
            coarse = 0;
          end
@@ -283,7 +320,7 @@
        end else if (op == OP_TRIM) begin
          send_op(OP_MAP, target_tag[slot], 0, 999, 32'h3000 + slot, 1, 0);
        end
-@@ -2508,12 +2629,231 @@
+@@ -2508,12 +2642,231 @@
      end
    endtask
  
@@ -515,7 +552,447 @@
      reference_pair();
  
      // reference bits: every A is read after the hand has aged the bucket, so only the Bs may go
-@@ -3956,6 +4296,10 @@
+@@ -2792,6 +3145,7 @@
+       apb_expect(REG_WATERMARK, 32'h0, "WATERMARK after presetn in a write");
+     end
+     resets_of_state_and_transfers();
++    presetn_across_starts();
+ 
+     // traffic after it all
+     send_op(OP_MAP, make_tag(1, 9, 141), 0, 99, 32'h123, 1, 0);
+@@ -3618,6 +3972,7 @@
+     apb_write_reg(REG_BIST_CTRL, 32'h1FFF);
+ 
+     bist_faults();
++    bist_start_races();
+   endtask
+ 
+   // TAP AND SCAN MODE
+@@ -3868,6 +4223,412 @@
+     apb_expect_fast(REG_CNT_CMD, 32'(count_cmd), 8, "CNT_CMD wait states");
+   endtask
+ 
++  // BIST STARTS ACROSS THE CLOCK DOMAINS
++  typedef struct {
++    bit write;
++    bit [11:0] addr;
++    bit [31:0] wdata;
++  } apb_step_t;
++
++  // Transfers back to back: each setup phase comes gap idle pclk cycles after the completion edge of the transfer
++  // before it. presetn ends the sequence.
++  task automatic apb_sequence(apb_step_t steps[$], int gap, output bit [31:0] rdata[$], output int completed);
++    int waits;
++    rdata.delete();
++    completed = 0;
++    @(negedge pclk);
++    foreach (steps[index]) begin
++      if (index > 0 && gap > 0) begin
++        apb_sel = 0;
++        apb_enable = 0;
++        apb_write = 0;
++        repeat (gap) @(negedge pclk);
++      end
++      if (!presetn) begin
++        break;
++      end
++      apb_sel = 1;
++      apb_enable = 0;
++      apb_write = steps[index].write;
++      apb_addr = steps[index].addr;
++      apb_wdata = steps[index].wdata;
++      @(negedge pclk);
++      apb_enable = 1;
++      #1;
++      waits = 0;
++      while (apb_ready !== 1'b1 && presetn && waits < 3000) begin
++        @(negedge pclk);
++        #1;
++        waits++;
++      end
++      if (!presetn) begin
++        @(negedge pclk);
++        break;
++      end
++      if (apb_ready !== 1'b1) begin
++        fail($sformatf("APB access to %03h in a sequence never completed", steps[index].addr));
++        break;
++      end
++      if (apb_slverr) begin
++        fail($sformatf("APB access to %03h in a sequence answered with slverr", steps[index].addr));
++      end
++      rdata.push_back(apb_rdata);
++      @(posedge pclk);
++      completed++;
++      apb_steps_done++;
++      @(negedge pclk);
++    end
++    apb_sel = 0;
++    apb_enable = 0;
++    apb_write = 0;
++  endtask
++
++  // Returns at a rising pclk edge such that the rising edge lead periods later comes low to high ns after a rising
++  // clk edge.
++  task automatic wait_pclk_phase(real low, real high, int lead);
++    real phase;
++    for (int edges = 0; edges < 400; edges++) begin
++      @(posedge pclk);
++      phase = $realtime + real'(lead) * pclk_period - last_clk_rise;
++      phase = phase - clk_period * $floor(phase / clk_period);
++      if (phase >= low && phase < high) begin
++        return;
++      end
++    end
++    fail($sformatf("no pclk edge %0.2f to %0.2f ns after a clk edge", low, high));
++  endtask
++
++  task automatic wait_run_end(longint rises_before, string what);
++    int waited;
++    waited = 0;
++    while (ready_rises == rises_before && waited < 30000) begin
++      wait_cycles(1);
++      waited++;
++    end
++    if (ready_rises == rises_before) begin
++      fail($sformatf("%s: cmd_ready did not rise again", what));
++    end
++  endtask
++
++  // An APB start with an empty mask clears the results, so that those of an earlier start cannot pass for the next.
++  task automatic clear_bist_results();
++    int low_cycles;
++    apb_write_reg(REG_BIST_CTRL, 32'h0);
++    apb_write_reg(REG_BIST_START, 32'h1);
++    bist_window(200, low_cycles);
++    apb_expect(REG_BIST_DONE, 32'h0, "BIST_DONE after an APB start with an empty mask");
++  endtask
++
++  // presetn comes at an offset from the completion edge of a BIST_START write, with a WATERMARK write behind it. The
++  // start may run or be lost, but it runs at most once and with its own empty mask, which leaves BIST_DONE zero.
++  task automatic presetn_across_start(real offset, output longint runs);
++    apb_step_t steps[$];
++    bit [31:0] rdata[$];
++    int completed;
++    int base;
++    int waited;
++    longint falls_before;
++    string when;
++
++    when = $sformatf("presetn %0.2f ns after BIST_START", offset);
++    steps.push_back('{1, REG_EVICT_CTRL, 32'h0});
++    steps.push_back('{1, REG_BIST_CTRL, 32'h0});
++    steps.push_back('{1, REG_BIST_START, 32'h1});
++    steps.push_back('{1, REG_WATERMARK, 32'h0AA});
++    base = apb_steps_done;
++    falls_before = ready_falls;
++    fork
++      apb_sequence(steps, 0, rdata, completed);
++      begin
++        wait (apb_steps_done == base + 3);
++        #(offset);
++        presetn = 0;
++        #(4 * pclk_period);
++        presetn = 1;
++      end
++    join
++    wait_cycles(60);
++    waited = 0;
++    while (cmd_ready !== 1'b1 && waited < 200) begin
++      wait_cycles(1);
++      waited++;
++    end
++    if (cmd_ready !== 1'b1) begin
++      fail($sformatf("cmd_ready low 260 cycles after %s", when));
++    end
++    runs = ready_falls - falls_before;
++    if (runs > 1) begin
++      fail($sformatf("%0d BIST starts from one BIST_START write, %s", runs, when));
++    end
++    apb_expect(REG_EVICT_CTRL, 32'hF, $sformatf("EVICT_CTRL after %s", when));
++    apb_expect(REG_WATERMARK, 32'h0, $sformatf("WATERMARK after %s", when));
++    apb_expect(REG_BIST_CTRL, 32'h1FFF, $sformatf("BIST_CTRL after %s", when));
++    apb_expect(REG_BIST_STATUS, 32'h0, $sformatf("BIST_STATUS after %s", when));
++    apb_expect(REG_BIST_DONE, 32'h0, $sformatf("BIST_DONE after %s", when));
++  endtask
++
++  // BIST_STATUS is read in the transfer after BIST_START and then polled as the production procedure does. Every read
++  // of 0 must come after the run, and the results read then must be those of this start. The victim macro has a
++  // stuck cell in some cases, so that BIST_FAIL tells the runs apart.
++  task automatic status_after_start(int gap, real phase, bit faulty);
++    apb_step_t steps[$];
++    bit [31:0] rdata[$];
++    bit [31:0] value_read;
++    int completed;
++    int reads;
++    longint falls_before;
++    longint rises_before;
++    string what;
++
++    what = $sformatf("BIST_STATUS read %0d idle cycles after BIST_START at %0.1f ns after clk%s", gap, phase,
++                     faulty ? ", victim faulty" : "");
++    drain();
++    clear_bist_results();
++    if (faulty) begin
++      set_fault(FAULT_CELL, MACRO_VICTIM, 93, 17, 1'b1);
++    end
++    apb_write_reg(REG_BIST_CTRL, 32'h1000);
++    wait_pclk_phase(phase, phase + 1.0, 2);
++    falls_before = ready_falls;
++    rises_before = ready_rises;
++    steps.push_back('{1, REG_BIST_START, 32'h1});
++    steps.push_back('{0, REG_BIST_STATUS, 32'h0});
++    apb_sequence(steps, gap, rdata, completed);
++    if (completed != 2 || rdata[1] !== 32'h1) begin
++      fail($sformatf("%s: BIST_STATUS reads %h", what, (completed == 2) ? rdata[1] : 32'hx));
++    end
++
++    // the production procedure: poll until 0, then read the results
++    reads = 1;
++    value_read = (completed == 2) ? rdata[1] : 32'h0;
++    while (value_read != 32'h0 && reads < 400) begin
++      apb_read_reg(REG_BIST_STATUS, value_read);
++      reads++;
++      if (value_read == 32'h0 && ready_rises == rises_before) begin
++        fail($sformatf("%s: poll %0d of BIST_STATUS reads 0 before the run has ended", what, reads));
++      end
++    end
++    apb_expect(REG_BIST_DONE, 32'h1000, $sformatf("BIST_DONE after %s", what));
++    apb_expect(REG_BIST_FAIL, faulty ? 32'h1000 : 32'h0, $sformatf("BIST_FAIL after %s", what));
++    wait_run_end(rises_before, what);
++    if (ready_falls - falls_before != 1) begin
++      fail($sformatf("%s: %0d BIST runs", what, ready_falls - falls_before));
++    end
++    clear_fault();
++    note($sformatf("%s: status read 1, then 0 after %0d polls", what, reads));
++  endtask
++
++  // MBIST scans follow the Update-DR of a start back to back, so the first capture comes two tck edges after it. Each
++  // capture before the run has ended must show busy, and the first without it the results of this start.
++  task automatic tap_busy_after_start(bit faulty);
++    bit [31:0] value;
++    bit [12:0] expected_fail;
++    bit out_bit;
++    bit ended;
++    longint falls_before;
++    longint rises_before;
++    int captures;
++    string what;
++
++    what = $sformatf("MBIST captures straight after a TAP start%s", faulty ? ", victim faulty" : "");
++    drain();
++    clear_bist_results();
++    expected_fail = faulty ? 13'h1000 : 13'h0;
++    if (faulty) begin
++      set_fault(FAULT_CELL, MACRO_VICTIM, 200, 40, 1'b0);
++    end
++    tap_load(IR_MBIST);
++    falls_before = ready_falls;
++    rises_before = ready_rises;
++    tap_quiet_step(1, "Run-Test/Idle");
++    tap_quiet_step(0, "Select-DR-Scan");
++    tap_quiet_step(0, "Capture-DR");
++    for (int bit_index = 0; bit_index < 32; bit_index++) begin
++      tap_step(bit_index == 31, TAP_START_VICTIM[bit_index], out_bit);
++    end
++    tap_quiet_step(1, "Exit1-DR");
++
++    // whether the run has ended is taken a quarter tck cycle before the capture edge
++    captures = 0;
++    value = 32'h1;
++    while (value[0] === 1'b1 && captures < 60) begin
++      tap_quiet_step(1, "Update-DR");
++      tap_quiet_step(0, "Select-DR-Scan");
++      tap_quiet_step(0, "Capture-DR");
++      ended = (ready_rises != rises_before);
++      for (int bit_index = 0; bit_index < 32; bit_index++) begin
++        tap_step(bit_index == 31, 1'b0, out_bit);
++        value[bit_index] = out_bit;
++      end
++      tap_quiet_step(1, "Exit1-DR");
++      captures++;
++      if (value[0] !== 1'b1 && !ended) begin
++        fail($sformatf("%s: capture %0d reads %h, busy low before the run has ended", what, captures, value));
++      end
++    end
++    tap_quiet_step(0, "Update-DR");
++    if (value !== {expected_fail, 13'h1000, 5'h0, 1'b0}) begin
++      fail($sformatf("%s: the capture after %0d scans reads %h, expected fail %h done 1000 busy 0", what, captures,
++                     value, expected_fail));
++    end
++    wait_run_end(rises_before, what);
++    if (ready_falls - falls_before != 1) begin
++      fail($sformatf("%s: %0d BIST runs", what, ready_falls - falls_before));
++    end
++    clear_fault();
++    note($sformatf("%s: busy in %0d captures", what, captures - 1));
++  endtask
++
++  // BIST_CTRL is written in the transfer after BIST_START, or one idle pclk cycle later, with a value that selects the
++  // status macro of bank 0. The start must run with the victim macro alone, so bank 0 keeps its extents.
++  task automatic ctrl_after_start(int gap, real phase);
++    apb_step_t steps[$];
++    bit [31:0] rdata[$];
++    bit [31:0] value_read;
++    int completed;
++    int low_cycles;
++    string what;
++
++    what = $sformatf("BIST_CTRL written %0d idle cycles after BIST_START at %0.1f ns after clk", gap, phase);
++    drain();
++    if (!crossing_bank_filled) begin
++      for (int index = 0; index < 6; index++) begin
++        send_op(OP_MAP, make_tag(0, 20 + 37 * index, 170), 100, 49, 32'h2000 + index, index % 2, 0);
++      end
++      drain();
++      crossing_bank_filled = 1;
++    end
++    apb_write_reg(REG_BIST_CTRL, 32'h1000);
++    wait_pclk_phase(phase, phase + 1.0, 2);
++    steps.push_back('{1, REG_BIST_START, 32'h1});
++    steps.push_back('{1, REG_BIST_CTRL, 32'h4});
++    apb_sequence(steps, gap, rdata, completed);
++    bist_window(20000, low_cycles);
++    apb_read_reg(REG_BIST_DONE, value_read);
++    if (value_read !== 32'h1000) begin
++      fail($sformatf("%s: BIST_DONE reads %h, expected 00001000", what, value_read));
++    end
++    apb_expect(REG_BIST_FAIL, 32'h0, $sformatf("BIST_FAIL after %s", what));
++    apb_expect(REG_BIST_CTRL, 32'h4, $sformatf("BIST_CTRL after %s", what));
++    send_op(OP_LOOKUP, make_tag(0, 20, 170), 120, 0);
++    send_op(OP_LOOKUP, make_tag(0, 57, 170), 0, 4095);
++    drain();
++    if (value_read !== 32'h1000) begin
++      pulse_rst_n(4);
++      wait_sweep();
++      crossing_bank_filled = 0;
++    end
++    note($sformatf("%s: BIST_DONE %h", what, value_read));
++  endtask
++
++  // rst_n comes 0 to 5 ns after the clk edge at which cmd_ready falls for an APB start of the victim macro. The reset
++  // ends that start, so no BIST runs after the status sweep. The pclk low phase after the write is stretched by shift,
++  // because the settings loop otherwise keeps one phase against clk while nothing else disturbs it.
++  task automatic start_before_reset(real shift, real delay);
++    apb_step_t steps[$];
++    bit [31:0] rdata[$];
++    int completed;
++    int base;
++    longint falls_after;
++    bit fell;
++    string what;
++
++    what = $sformatf("rst_n %0.2f ns after cmd_ready fell for an APB start, pclk shifted %0.1f ns", delay, shift);
++    drain();
++    fell = 0;
++    steps.push_back('{1, REG_BIST_START, 32'h1});
++    base = apb_steps_done;
++    fork
++      apb_sequence(steps, 0, rdata, completed);
++      begin
++        wait (apb_steps_done == base + 1);
++        pclk_period = pclk_period + 2.0 * shift;
++        @(negedge pclk);
++        pclk_period = pclk_period - 2.0 * shift;
++      end
++      begin
++        for (int edges = 0; edges < 100 && !fell; edges++) begin
++          @(posedge clk);
++          #0.001;
++          fell = (cmd_ready === 1'b0);
++        end
++        if (fell) begin
++          #((delay > 0.001) ? delay - 0.001 : 0.0);
++          engine_reset_assert();
++          #(4 * clk_period);
++          engine_reset_release();
++        end
++      end
++    join
++    if (!fell) begin
++      fail($sformatf("%s: cmd_ready did not fall", what));
++      return;
++    end
++    wait_sweep();
++    falls_after = ready_falls;
++    apb_expect(REG_BIST_STATUS, 32'h0, $sformatf("BIST_STATUS after %s", what));
++    apb_expect(REG_BIST_DONE, 32'h0, $sformatf("BIST_DONE after %s", what));
++    apb_expect(REG_BIST_FAIL, 32'h0, $sformatf("BIST_FAIL after %s", what));
++    wait_cycles(100);
++    if (ready_falls != falls_after || cmd_ready !== 1'b1) begin
++      fail($sformatf("%s: a BIST started after the sweep", what));
++    end
++
++    // a run of the cleared start ends before the next case
++    if (cmd_ready !== 1'b1 || sweep_wait) begin
++      bist_may_follow = 1;
++      wait_sweep(30000);
++      bist_may_follow = 0;
++      pulse_rst_n(4);
++      wait_sweep();
++    end
++  endtask
++
++  // presetn at every offset over more than one turn of the settings loop
++  task automatic presetn_across_starts();
++    longint runs;
++    int taken;
++
++    clear_bist_results();
++    taken = 0;
++    for (int offset = 0; offset < 128; offset++) begin
++      presetn_across_start(real'(offset) + 0.25, runs);
++      taken += int'(runs);
++    end
++    note($sformatf("presetn across BIST_START: %0d of 128 starts taken", taken));
++  endtask
++
++  task automatic bist_start_races();
++    // BIST_STATUS and the MBIST busy bit from the start
++    for (int trial = 0; trial < 8; trial++) begin
++      status_after_start(trial % 2, real'(trial / 2) * clk_period / 4.0, trial % 3 == 1);
++    end
++    for (int trial = 0; trial < 4; trial++) begin
++      tap_busy_after_start(trial % 2 == 1);
++    end
++
++    // BIST_CTRL right after BIST_START
++    for (int trial = 0; trial < 32; trial++) begin
++      ctrl_after_start(trial / 16, real'(trial % 16) * clk_period / 16.0);
++    end
++    pulse_rst_n(4);
++    wait_sweep();
++
++    // a start taken just before rst_n
++    apb_write_reg(REG_BIST_CTRL, 32'h1000);
++    for (int shift = 0; shift < 15; shift++) begin
++      for (int delay = 0; delay < 5; delay++) begin
++        start_before_reset(real'(shift) * 0.5, real'(delay) * 1.25);
++      end
++    end
++    apb_write_reg(REG_BIST_CTRL, 32'h1FFF);
++
++    // traffic after it all
++    send_op(OP_MAP, make_tag(2, 88, 171), 0, 99, 32'h4321, 1, 0);
++    send_op(OP_LOOKUP, make_tag(2, 88, 171), 50, 0);
++    drain();
++  endtask
++
+   // MAIN
+   initial begin
+     // every bench variable is set here, because netlist runs start them at random values
+@@ -3902,6 +4663,10 @@
+     ready_low_streak = 0;
+     ready_low_max = 0;
+     ready_falls = 0;
++    ready_rises = 0;
++    last_clk_rise = 0.0;
++    apb_steps_done = 0;
++    crossing_bank_filled = 0;
+     next_id = 0;
+     traffic_on = 0;
+     garbage_on = 0;
+@@ -3956,6 +4721,10 @@
      if (test_name == "random") begin
        pre_reset_garbage();
      end
