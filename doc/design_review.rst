@@ -192,3 +192,44 @@ sign-off configuration.
      - The bench takes the reference bit ``r`` and heat ``h`` from the model at the start of the chase. With nothing
        hitting the way, it must be evicted on exactly visit ``r + h + 1`` of a running hand.
      - the patched hand chase for 0 to 5 hits and with a hit between two visits
+   * - R21
+     - The settings word reloads ``BIST_CTRL`` while the loop is open, so a ``BIST_CTRL`` write in the transfer after
+       ``BIST_START`` sends the start with the later mask. A status macro tested in place of the victim macro empties
+       its bank's table and loses its dirty extents.
+     - serious
+     - ``BIST_START`` takes a copy of the mask and schedule at its write, and the word carries that copy while the
+       start is pending.
+     - the patched bench's crossing cases (a ``BIST_CTRL`` write in the next transfer and after one idle cycle, over
+       several phases)
+   * - R22
+     - A start captured just before ``rst_n`` runs again after it: the reset raises the core's acknowledge before the
+       register file sees it fall, and the core's first capture after the reset still takes the start bit.
+     - moderate
+     - The core drops the start bit of the first word it captures after ``rst_n``.
+     - the patched bench's ``rst_n`` case, ``rst_n`` 0 to 5 ns after ``cmd_ready`` falls
+   * - R23
+     - ``BIST_STATUS`` and the MBIST ``busy`` bit follow the test controller only, so a poll in the transfer after the
+       start reads 0 and the procedure reads results before its own run.
+     - moderate
+     - ``BIST_STATUS`` also reads a start that the core has not yet acknowledged. The TAP shows ``busy`` until the
+       test controller returns its start toggle, which it does at least eight cycles after ``busy`` rises, or at once
+       for a start it ignores.
+     - the patched bench's status cases over APB and the TAP
+   * - R24
+     - ``busy``, ``done`` and ``fail`` cross into ``tck`` through one bit-wise synchronizer, and ``busy`` falls at the
+       edge at which the last results arrive. With skew between bits a capture shows ``busy`` 0 and a stale ``fail``
+       0 for a faulty macro.
+     - serious
+     - Results change only while ``busy`` is high: they are cleared when the run begins, at least eight cycles after
+       ``busy`` rises, and ``busy`` falls two cycles after their last change.
+     - ``make crossing-checks`` (no result bit changes within one ``clk`` period of an edge of ``busy``), with its bad
+       case on revision 2
+   * - R25
+     - ``presetn`` drops the settings request at once and the word reloads at the next ``pclk`` edge, while the core
+       may still capture the request it has already seen, so it takes a mix of two words (a start with the reset
+       mask).
+     - serious
+     - The word is not reloaded while ``presetn`` is low. The core takes a request it has seen within three ``clk``
+       edges, well inside the reset's minimum of four ``pclk`` cycles.
+     - ``make crossing-checks`` (the word is still from the first sample of the request to its capture, with
+       ``presetn`` at every phase of a loop period), with its bad case on revision 2

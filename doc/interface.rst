@@ -375,17 +375,17 @@ Evictor
 ~~~~~~~
 
 Each bank has a clock hand over its 256 buckets. It runs while the bank's count of free ways is below the watermark
-and the evictor is enabled. It then visits one bucket in each cycle in which the bank's pipeline has a free slot and
-two places of the bank's victim buffer are free for it. At each visited bucket, for each way in turn:
+and the evictor is enabled. It then visits buckets while the bank's pipeline has free slots and two places of the
+bank's victim buffer are free for it, at a rate that is free. At each visited bucket, for each way in turn:
 
 - a valid way with the reference bit set has it cleared, and its heat is kept;
 - a valid way that is neither pinned, dirty nor referenced and whose heat is above zero has its heat lowered by one;
 - a valid way that is neither pinned, dirty nor referenced and whose heat is zero is evicted with a record
   (``destage = 0``) and becomes free.
 
-Free, pinned and dirty ways are left as they are. A visit makes progress when it evicts, clears a reference bit or
-lowers a heat. Apart from the hand, only LOOKUP, MAP and TRIM change reference bits and heat, by the rules under
-Commands. PIN, UNPIN and CLEAN keep them.
+Free ways are left as they are, and pinned and dirty ways keep all but the reference bit. A visit makes progress
+when it evicts, clears a reference bit or lowers a heat. Apart from the hand, only LOOKUP, MAP and TRIM change reference
+bits and heat, by the rules under Commands. PIN, UNPIN and CLEAN keep them.
 
 A way with reference bit ``r`` and heat ``h`` that no command changes in the meantime is therefore evicted on
 exactly the visit ``r + h + 1`` of the hand to its bucket, counted from the state ``(r, h)``. A newly mapped extent
@@ -411,19 +411,23 @@ Ordering
 - LOOKUP, PIN, UNPIN and CLEAN to one way in consecutive cycles update its bits in acceptance order. Two LOOKUPs
   that hit the same way raise its heat twice.
 - A LOOKUP that misses while any dirty record of its bank has been produced and not yet accepted on ``dst_``
-  returns RETRY. The flash channel controller must order later disk reads behind accepted destages.
+  returns RETRY. A dirty record accepted on ``dst_`` at or before the LOOKUP's transfer edge gives MISS, one
+  accepted after its result is first offered gives RETRY, and between the two either may be returned. The flash
+  channel controller must order later disk reads behind accepted destages.
 
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
 
 With ``res_ready`` and ``dst_ready`` high and commands spread round robin over the four banks, ``cmd_ready`` stays
-high: one command per cycle, whatever their buckets, including every command of a bank hitting the same bucket.
+high: one command per cycle, whatever their buckets, including every command of a bank hitting the same bucket, as
+long as each command sends at most one record.
 A MAP or TRIM takes two issue slots of its bank. Without contention a LOOKUP's result is valid 8 cycles after its
 command transfer (``res_valid`` is high after the eighth rising edge that follows the transfer edge). The
 statement of work allows 9.
 
-The queue holds 8 commands behind the host port register. ``cmd_ready`` falls when the queue cannot take two more
-commands, so a command is never lost.
+The queue holds ``QUEUE_DEPTH`` commands (8 to 24, 8 as delivered) behind the host port register. ``cmd_ready``
+falls when the queue cannot take two more commands, so a command is never lost. With results blocked, the engine
+accepts ``QUEUE_DEPTH`` commands plus four for each bank that they address.
 
 Victim queue and destage port
 -----------------------------
@@ -462,7 +466,7 @@ register, completes with ``apb_slverr`` high, ``apb_rdata`` zero and no effect.
      - ``WATERMARK``
      - RW
      - 0x00000000
-     - [9:0] free ways per bank below which the hand runs (0 to 512)
+     - [9:0] free ways per bank below which the hand runs (0 to 512). Values above 512 are not allowed
    * - 0x010
      - ``BIST_CTRL``
      - RW
@@ -531,7 +535,8 @@ register, completes with ``apb_slverr`` high, ``apb_rdata`` zero and no effect.
 
 Macro ``n`` of the mask and result bits is ``way0``, ``way1`` and ``status`` of bank ``n div 3`` for n = 0 to 11
 (in that order within the bank), and ``victim`` for n = 12. Counters are 32 bits, wrap, and are cleared by
-``rst_n``.
+``rst_n``. A result counts when its bank produces it, before it is transferred. In ``EVICT_CTRL``, ``WATERMARK`` and
+``BIST_CTRL``, other bits read as 0 and ignore writes. A read of ``BIST_START`` returns 0 without an error.
 
 Registers marked *core* live in the ``clk`` domain. A read of one holds ``apb_ready`` low until the value has crossed,
 which takes at most 8 ``pclk`` cycles while ``clk`` runs and is out of reset. While the engine is in reset the
@@ -539,7 +544,9 @@ access waits. The other registers answer without wait states.
 
 A write to ``EVICT_CTRL`` or ``WATERMARK`` reaches the banks within 32 ``clk`` cycles after the access completes,
 and restarts their hands. A write of 1 to ``BIST_START`` starts BIST within 32 ``clk`` cycles with the
-``BIST_CTRL`` value of that moment.
+``BIST_CTRL`` value of that moment, and a later write to ``BIST_CTRL`` does not change that run. ``BIST_STATUS``
+reads 1 from the completion of the ``BIST_START`` write until that start has run to its end, been ignored or been
+lost, so a read in the next transfer already shows it.
 
 Memory BIST
 -----------
@@ -551,12 +558,20 @@ selected macro through its BIST port. Both ports of each status macro are tested
 
 A start from the TAP or from APB is taken when no BIST is running or waiting, and ignored otherwise. When both
 arrive together, the one seen first by the ``clk`` domain runs and the other is ignored; which one is free. A start
-clears ``BIST_DONE`` and ``BIST_FAIL``. A start from the TAP with an empty mask is ignored, because a TAP reset
-returns the mask and the start request to zero together. A start from APB with an empty mask clears the result bits
-and tests nothing. A TAP start in the first three ``clk`` cycles after ``rst_n`` ends is lost, so that a request left
-over from before the reset is not taken twice. Once a start is taken, ``cmd_ready`` falls and BIST waits until every
-command has finished and the victim queue is empty, then runs. When all selected macros are done, ``cmd_ready``
-rises again.
+from the TAP with an empty mask is ignored, because a TAP reset returns the mask and the start request to zero
+together. A start from APB with an empty mask clears the result bits and tests nothing.
+
+A TAP start whose start edge comes while ``rst_n`` is low, or before the third rising ``clk`` edge after ``rst_n``
+rises at its pin, is lost, so that a request left over from before the reset is not taken twice. One after the
+fourth edge is taken. A ``BIST_START`` write that completes more than one ``pclk`` period before ``rst_n`` asserts is
+taken and ended by the reset. One that completes while ``rst_n`` is low, more than one ``pclk`` period after it
+asserts, runs once after the status sweep. Between the two either outcome is free, and no start runs twice.
+
+Once a start is taken, ``cmd_ready`` falls and BIST waits until every command has finished and the victim queue is
+empty. The run then clears ``BIST_DONE`` and ``BIST_FAIL`` and begins. When all selected macros are done, the result
+bits take their last values, and two cycles later ``busy`` falls and ``cmd_ready`` rises again. Results and ``busy``
+cross to the TAP through one synchronizer, and this order keeps a capture from showing ``busy`` low beside result
+bits of another run.
 
 BIST destroys the contents of the macros it tests. After a BIST that included a bank's ``status`` macro that bank's
 table is empty (the test ends with zeros) and its free count is 512. After a BIST of only a way macro, that bank's
@@ -591,7 +606,8 @@ IEEE 1149.1 with a 4-bit instruction register. Test-Logic-Reset, entered by ``tr
      - 1 bit
 
 The instruction register captures 0001. The MBIST data register captures ``{fail[12:0], done[12:0], 5'b0, busy}``
-(bit 0 is ``busy``). On Update-DR, bit 14 of the shifted value set to 1 starts BIST with mask bits [12:0] and
+(bit 0 is ``busy``). ``busy`` reads 1 from the Update-DR of a start until that start has run to its end, been
+ignored or been lost. On Update-DR, bit 14 of the shifted value set to 1 starts BIST with mask bits [12:0] and
 schedule bit 13. ``tdo`` changes on the falling edge of ``tck``.
 
 Test
@@ -620,14 +636,18 @@ domain, and ``trst_n`` is released while ``tms`` is high, so that the TAP stays 
      - Ports during and after
    * - ``rst_n``
      - 4 ``clk`` cycles
-     - queues, banks, counters, BIST state, the ``clk`` side of every crossing
+     - queues, banks, counters, BIST state (``BIST_DONE`` and ``BIST_FAIL`` included), the ``clk`` side of every
+       crossing
      - ``cmd_ready``, ``res_valid`` and ``dst_valid`` low during reset and during the status sweep of 256 cycles
-       that follows it. Core APB registers wait. Records in the victim queue and results not yet transferred are
+       that follows it. ``cmd_ready`` rises 265 ``clk`` cycles after the ``rst_n`` pin rises. Core APB registers wait
+       during reset and answer during the sweep. Records in the victim queue and results not yet transferred are
        lost
    * - ``presetn``
      - 4 ``pclk`` cycles
      - the register file (settings to reset values) and the ``pclk`` side of every crossing
-     - ``apb_ready`` low during reset. The banks take the reset settings within 32 ``clk`` cycles
+     - ``apb_ready`` low during reset. ``apb_ready`` stays low until the third rising ``pclk`` edge after ``presetn``
+       rises, so an access set up before then gets wait states. The banks take the reset settings within 32 ``clk``
+       cycles after ``presetn`` rises, and keep their settings until then
    * - ``trst_n``
      - 2 ``tck`` cycles
      - the TAP, to Test-Logic-Reset with IDCODE
@@ -669,8 +689,8 @@ the TAP, belongs to the window.
 Once a start has been taken, ``trst_n`` does not touch it: a BIST that waits or runs goes on to its end with the mask
 of its start, and its results stay readable. ``trst_n`` never starts or repeats a BIST, also when it comes long after
 a start whose request is still set in the TAP. The times above hold while ``clk`` runs and a start can be taken (no
-BIST running or waiting, and more than three ``clk`` cycles after ``rst_n``). Otherwise the start is ignored as
-described under Memory BIST.
+BIST running or waiting, and the start edge after the fourth rising ``clk`` edge after ``rst_n`` rises). Otherwise
+the start is ignored or lost as described under Memory BIST.
 
 Software or a tester that may have cut a start in the window reads the status after the reset. The first MBIST
 capture after the reset shows ``busy`` for a start that was taken, because every BIST lasts far longer than the

@@ -57,8 +57,9 @@ falling edge.
      - fixed
      - 1
 
-The version field tells the revisions apart. Release 1.3 (revision 2) reads 0x2E3A0001, and release 1.2 (revision 1)
-reads 0x1E3A0001.
+The version field tells the register maps apart. Release 1.2 (revision 1) reads 0x1E3A0001. Releases 1.3 and 1.4
+(revisions 2 and 3) read 0x2E3A0001, because revision 3 mends the BIST start and status crossings without changing a
+register.
 
 The MBIST register captures the BIST status in Capture-DR and acts on the shifted value in Update-DR.
 
@@ -90,8 +91,10 @@ The MBIST register captures the BIST status in Capture-DR and acts on the shifte
    * - 12:0
      - macro mask
 
-Status reaches the TAP through a two-stage synchronizer, so a capture shows it two ``tck`` cycles late. A read must
-shift in bit 14 as 0, or Update-DR starts BIST again.
+``busy`` reads 1 from the Update-DR that starts BIST until the run has ended, or until the start has been ignored
+or lost. The result bits change only while ``busy`` is high, at least two ``clk`` cycles before it falls, so every
+capture that shows ``busy`` low shows the results of the finished run. A read must shift in bit 14 as 0, or Update-DR
+starts BIST again.
 
 Test mode
 ---------
@@ -402,13 +405,12 @@ Scan shift and capture:
 
 Memory BIST over the TAP:
 
-1. After ``rst_n``, wait until ``cmd_ready`` is high (the status sweep takes 256 cycles). A start in the first three
-   ``clk`` cycles after ``rst_n`` rises is lost.
+1. After ``rst_n``, wait until ``cmd_ready`` is high (265 ``clk`` cycles after the ``rst_n`` pin rises). A start
+   whose start edge comes before the third rising ``clk`` edge after ``rst_n`` rises is lost.
 2. Shift 0101 into the instruction register.
 3. Shift ``{17'b0, 1'b1, schedule, mask[12:0]}`` into the data register. Update-DR starts BIST.
-4. Stay in Run-Test/Idle for at least two ``tck`` cycles, because the start crosses into ``clk`` and ``busy``
-   crosses back before a capture shows it. Then poll by shifting 32 zeros until bit 0 (``busy``) reads 0, or wait the
-   time in the table above. A ``trst_n`` soon after Update-DR can lose the start. The interface specification gives
+4. Poll by shifting 32 zeros until bit 0 (``busy``) reads 0, or wait the time in the table above. ``busy`` reads 1
+   from Update-DR on. A ``trst_n`` soon after Update-DR can lose the start. The interface specification gives
    the times (Resets), and a capture after the reset shows whether the start was taken.
 5. Read ``fail`` from bits 31:19 and ``done`` from bits 18:6 of the last capture.
 
@@ -418,8 +420,8 @@ to 8 ``pclk`` cycles for the crossing.
 
 A failing macro is read back the same way over either path. Its bit is 1 in ``fail`` (bits 31:19 of the MBIST
 register, or ``BIST_FAIL``), and the macro table above names the instance. Both paths show the results of the last
-start, whichever path started it, until the next start clears them. BIST ends by itself, and the MBIST instruction
-may stay in the TAP, because only SCAN_MODE raises ``test_mode``.
+start, whichever path started it, until the next start clears them as its run begins, or ``rst_n`` clears them. BIST
+ends by itself, and the MBIST instruction may stay in the TAP, because only SCAN_MODE raises ``test_mode``.
 
 Test-mode power
 ---------------

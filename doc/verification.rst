@@ -191,6 +191,69 @@ whose ``trst_n`` clears neither the toggle nor the mask, only lets through start
 that the interface specification leaves free. It changes nothing that the specification rules on, so no bench at
 the ports can catch it.
 
+Revision 3: BIST start and status crossings
+--------------------------------------------
+
+Revision 3's cases live in the patched bench's ``bist`` and ``resets`` runs, because the sign-off allows no
+thirteenth run. Each was seen to fail on revision 2's RTL and to pass on revision 3's, in the four-state simulator
+(the counts on revision 2 come from a copy of the bench without its stop after 20 errors):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Revision 2
+     - Revision 3
+   * - ``BIST_CTRL`` written in the transfer after ``BIST_START``, with no idle cycle and with one, over 16 phases:
+       ``BIST_DONE`` must name only the macros of the value at the start, and bank 0's dirty extents must survive
+     - 8 of 32 trials fail (``BIST_DONE`` 0x0004, extents gone)
+     - pass
+   * - ``rst_n`` 0 to 5 ns after ``cmd_ready`` falls for a start: no BIST after the sweep, ``BIST_DONE`` 0
+     - 8 of 75 fail (BIST runs again, ``BIST_DONE`` 0x1000)
+     - pass
+   * - ``BIST_STATUS`` read in the transfer after ``BIST_START``, then the poll procedure
+     - 5 of 8 fail (status 0, stale results)
+     - pass
+   * - MBIST Capture-DR straight after the Update-DR that starts BIST, then ``busy`` until the run ends
+     - 4 of 4 fail (``busy`` 0 with empty results)
+     - pass
+   * - ``presetn`` at 0.25 to 127.25 ns after the ``BIST_START`` write in 1 ns steps, with ``EVICT_CTRL``,
+       ``BIST_CTRL``, ``BIST_START`` and ``WATERMARK`` written back to back
+     - pass (zero delay takes one whole word)
+     - pass
+
+The settings loop settles into a phase in which the core captures within about 5.5 ns before a ``pclk`` edge, so
+with steady clocks ``rst_n`` 0 to 5 ns after ``cmd_ready`` falls never met the fault (0 of 75 trials). The case
+therefore stretches one ``pclk`` low phase by 0 to 7 ns after the write. With four ``pclk`` cycles close to eleven
+``clk`` cycles the loop also stays near one phase, which is why the first case fails in a quarter of its trials and
+not in most.
+
+Skew between the bits of one crossing does not exist in a zero-delay simulation, so the last two faults are checked
+at their cause. ``make crossing-checks`` runs the bench with a checker (``tests/crossings/emap_crossing_checks.sv``)
+that looks inside the RTL. It fails when a result bit of the test controller changes within one ``clk`` period
+(7.2727 ns) before ``busy`` falls or after it rises, or while ``busy`` is low outside ``rst_n``, and when the
+settings word changes between the ``clk`` edge at which the request reaches the core's second synchronizer stage
+and the capture. Each run must also see a least number of events (60 falls of ``busy`` in ``bist``, 100 falls and
+10 captures with ``presetn`` low in ``resets``), so a run that never reaches the crossings fails. On revision 3 the
+``bist``, ``resets``, ``tap`` and ``apb`` runs give no violation (69 and 149 falls of ``busy``, 26 captures with
+``presetn`` in the window). ``make crossing-checks-case`` runs three bad inputs that must fail: revision 2's RTL
+(results change 0 ns before ``busy`` falls, and the settings word changes during ``presetn``), revision 3 with
+``busy`` falling one cycle after the results, and revision 3 with the word reloaded during ``presetn``, whose bench
+run alone passes.
+
+What these checks leave out:
+
+- the checker runs on the RTL without delays and is not part of the sign-off. It checks the order of the bits where
+  they leave the test controller and the settings register, not at the TAP's synchronizer;
+- the simulated ``clk`` period is 7.272 ns, so a gap of exactly one cycle is flagged, which is stricter than the
+  bound;
+- a ``presetn`` that asserts within a flop's hold time of the ``pclk`` edge at which the settings word goes out can
+  cut the request to a pulse shorter than a cycle while the word takes part of the reset values. This needs a
+  metastable first stage in the core as well, like any synchronizer failure, and no simulation here can show it;
+- the reset argument holds while ``clk`` runs: the core takes a request it has seen within three ``clk`` edges, and
+  ``presetn`` stays low for at least four ``pclk`` cycles;
+- the ``bist`` run now ends near 1.8 ms of simulated time, against its watchdog of 2.5 ms.
+
 SRAM models
 -----------
 
