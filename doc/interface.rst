@@ -9,9 +9,9 @@ scan and memory BIST access.
 Everything in this note is seen at the ports of ``emap_top`` or at the ports of one ``emap_bank``. Numbers that a
 testbench needs are given here once.
 
-The note specifies revision 2 of the function, which release 1.3 implements. Revision 1 is the function of release
-1.2. The two differ only in the evictor's treatment of heat and in the IDCODE value, as listed under Revisions at the
-end of this note.
+The note specifies revision 3 of the function, which release 1.4 implements. Revision 1 is the function of release
+1.2 and revision 2 that of release 1.3. Revision 2 changes the evictor's treatment of heat and the IDCODE value, and
+revision 3 mends the BIST start and status crossings, as listed under Revisions at the end of this note.
 
 Clocks and ports
 ----------------
@@ -829,10 +829,11 @@ is low. None of this is visible at the pins.
 Revisions
 ---------
 
-Revision 1 is the function of release 1.2 and revision 2 that of release 1.3. Release 1.3 brings revision 2 into release
-1.2's layouts as a functional ECO. Commands with their results and records, registers, ports and timing are the same in
-both, and so is every rule that sets or keeps reference bits and heat. Because no port of revision 1 depends on heat, heat becomes
-visible only through the evictor of revision 2.
+Revision 1 is the function of release 1.2, revision 2 that of release 1.3 and revision 3 that of release 1.4. Release
+1.3 brings revision 2 into release 1.2's layouts as a functional ECO. Release 1.4 keeps the bank of release 1.3 and
+lays the top out anew. Commands with their results and records, registers, ports and timing are the same in all
+three, and so is every rule that sets or keeps reference bits and heat. Because no port of revision 1 depends on
+heat, heat becomes visible only through the evictor of revisions 2 and 3.
 
 .. list-table:: Differences between the revisions
    :header-rows: 1
@@ -840,18 +841,48 @@ visible only through the evictor of revision 2.
    * - Item
      - Revision 1 (release 1.2)
      - Revision 2 (release 1.3)
+     - Revision 3 (release 1.4)
    * - hand at a valid, clean, unpinned way with the reference bit clear
      - evicted
      - heat above zero lowered by one, evicted at heat zero
+     - as revision 2
    * - progress of a visit, for parking
      - an eviction or a cleared reference bit
      - an eviction, a cleared reference bit or a lowered heat
+     - as revision 2
    * - visit that evicts a way left alone from state ``(r, h)``
      - ``r + 1``
      - ``r + h + 1``
+     - as revision 2
    * - IDCODE
      - 0x1E3A0001 (version 1)
+     - 0x2E3A0001 (version 2)
      - 0x2E3A0001 (version 2)
    * - APB ``ID``
      - 0x454D4150
      - 0x454D4150
+     - 0x454D4150
+   * - ``BIST_CTRL`` written after ``BIST_START``
+     - can change the run that the start begins
+     - as revision 1
+     - does not change it
+   * - ``BIST_STATUS`` and MBIST ``busy`` after a start
+     - 0 until the start has crossed into ``clk``
+     - as revision 1
+     - 1 from the start's write
+   * - ``BIST_DONE`` and ``BIST_FAIL`` cleared
+     - when the start is taken
+     - as revision 1
+     - when its run begins
+   * - ``busy`` after the last results
+     - falls with them
+     - as revision 1
+     - falls two ``clk`` cycles later
+   * - start taken just before ``rst_n``
+     - can run again after the sweep
+     - as revision 1
+     - runs at most once
+   * - settings word during ``presetn``
+     - reloaded with the reset values while the core may take it
+     - as revision 1
+     - held until ``presetn`` rises

@@ -54,3 +54,44 @@ revision 3, so release 1.2's top, which sets none, rebuilds to the same DEF.
      - 0, 0
      - 0, 0
      - 0, 0
+
+Sign-off
+--------
+
+With the sizing, ``top_rev3_pre_2`` (commit 3dd8141, the bench with revision 3's cases) ended SIGNOFF PASS with 30
+checks, and the bank's run on the same bench, ``bank_eco_pre_2``, ended SIGNOFF PASS with 30 (the record check reads
+not applicable in a run that writes the record). A run between the two, ``top_rev3_pre_1``, read the GDS of the first
+layout, which ``make final-top-rev3`` does not rebuild, and was stopped after its DRC failed on that (``gds/wires``,
+``gds/cells``). ``make top-rev3`` rebuilds every view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - Release 1.3 top (top_release_6)
+     - Release 1.4 top (top_rev3_pre_2)
+   * - Setup, worst mode and corner (ns)
+     - +0.279
+     - +0.352 (tap mode, slow)
+   * - Hold (ns)
+     - +0.107
+     - +0.080 (fast)
+   * - Power at full load (mW)
+     - 47.98
+     - 47.43
+   * - Mutants, all logic / control
+     - 27 of 30 / 19 of 20
+     - 27 of 30 / 19 of 20
+   * - Port skew, clk, slow
+     - within 0.5 ns
+     - within 0.5 ns (0.549 ns in top_rev3_try_1)
+
+The top's survivors are those of release 1.3 under new numbers (5, 12 and 16 over all logic, 97 in control logic).
+``make checks LEVEL_SUFFIX=_rev3`` passed all 12 checks (``runs/checks/checks_rev3.txt``); the flat setup and hold
+slack (+0.187 and +0.046 ns) sit in the bank and are those of release 1.3, and the skew over both levels fell from
+0.450 to 0.416 ns. The capture load of the test-power check fell from 139.04 to 115.93 mW and its drop from 1.049% to
+0.851%, since the random patterns now meet another netlist. ``make sims``, ``make sim-tap``, the hand-off checks of the
+new top and both equivalence checks passed (``runs/checks/sims_rev3.txt``).
+
+Not run here: the top's DRC with the kit's extra rules (``make drc-full-top-rev3``, started on the same layout) and
+a release run from a fresh clone.

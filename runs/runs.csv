@@ -56,3 +56,8 @@ bank_eco_pre_1,emap_bank_eco,signoff,0.377,0.000,0.066,,0,382278,20925,52.8,3187
 top_eco_pre_1,emap_top_eco,signoff,0.279,0.000,0.107,,0,445533,23896,,1499,ECO'd top (d024352): SIGNOFF PASS 31 checks; 47.98 mW; mutants 27/30 19/20; figures recorded
 bank_release_6,emap_bank_eco,release,0.377,0.000,0.066,,0,382278,20925,52.8,,release 1.3: make signoff from a fresh clone of 4fcfc7f: SIGNOFF PASS 30 checks (lock n/a in a fresh clone); mutants 26/30 16/20
 top_release_6,emap_top_eco,release,0.279,0.000,0.107,,0,445533,23896,,,release 1.3: make signoff from a fresh clone of 4fcfc7f: SIGNOFF PASS 31 checks; make checks (12) and 18 sims pass; TAP sim 3/3; 8833 s in all
+bank_eco_rebuild_1,emap_bank_eco,signoff,0.377,0.000,0.066,,0,382278,20925,52.8,1415,release 1.3's ECO'd bank rebuilt on a new machine (bit-identical DEF) with revision 3's top RTL around it in the bench of revision 2: SIGNOFF PASS 31 checks; 8.44 mW; its exports feed make checks of release 1.4
+top_rev3_try_1,emap_top_rev3,signoff,0.352,0.000,0.080,,,436476,22930,,1017,new top of revision 3 (working tree at dbf4111): clocks failed port skew 0.549 ns (limit 0.5) on u_victim.dst_valid_q; power ir drc lvs levels waited for the bank's report; record had no row
+top_rev3_pre_1,emap_top_rev3,signoff,,,,,,436481,22930,,,stopped: the GDS was still that of top_rev3_try_1 (drc gds/wires and gds/cells failed); the run was ended before its mutants
+top_rev3_pre_2,emap_top_rev3,signoff,0.352,0.000,0.080,,0,436481,22930,,1126,release 1.4 top (3dd8141) with the port register sizing: SIGNOFF PASS 30 checks; 47.43 mW; mutants 27/30 19/20; figures recorded
+bank_eco_pre_2,emap_bank_eco,signoff,0.377,0.000,0.066,,0,382278,20925,52.8,1493,release 1.4 bank (3dd8141) with revision 3's bench: SIGNOFF PASS 30 checks; 8.44 mW; mutants 26/30 17/20; figures recorded (unchanged)

@@ -75,3 +75,22 @@ emap_top_eco,setup_slack_ns,0.279424
 emap_top_eco,synth_cells,17559
 emap_top_eco,timed_endpoints,49146
 emap_top_eco,wire_length_um,2.25891e+06
+emap_top_rev3,bench_idle_end_ns,55196
+emap_top_rev3,bench_idle_start_ns,44288
+emap_top_rev3,bench_load_end_ns,39990
+emap_top_rev3,bench_load_start_ns,2175
+emap_top_rev3,bench_lookup_latency_cycles,8
+emap_top_rev3,bench_spread_accept_pct,100
+emap_top_rev3,cell_area_um2,436481
+emap_top_rev3,core_area_um2,5.11893e+06
+emap_top_rev3,die_area_um2,5.16531e+06
+emap_top_rev3,excepted_endpoints,10066
+emap_top_rev3,exceptions,23
+emap_top_rev3,hold_slack_ns,0.079682
+emap_top_rev3,max_delays_ns,10.9091
+emap_top_rev3,period_ns,7.2727
+emap_top_rev3,power_mw,47.4296
+emap_top_rev3,setup_slack_ns,0.351907
+emap_top_rev3,synth_cells,17601
+emap_top_rev3,timed_endpoints,49396
+emap_top_rev3,wire_length_um,2.32156e+06
