@@ -540,7 +540,7 @@ Macro ``n`` of the mask and result bits is ``way0``, ``way1`` and ``status`` of 
 
 Registers marked *core* live in the ``clk`` domain. A read of one holds ``apb_ready`` low until the value has crossed,
 which takes at most 8 ``pclk`` cycles while ``clk`` runs and is out of reset. While the engine is in reset the
-access waits. The other registers answer without wait states.
+access waits. The other registers answer without wait states, except just after ``presetn`` (Resets).
 
 A write to ``EVICT_CTRL`` or ``WATERMARK`` reaches the banks within 32 ``clk`` cycles after the access completes,
 and restarts their hands. A write of 1 to ``BIST_START`` starts BIST within 32 ``clk`` cycles with the

@@ -105,7 +105,7 @@ reason = "four-phase request and acknowledge of the settings and core-register r
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_regs.set_data_q", "u_apb_regs.read_addr_q", "u_core_regs.read_data_q"]
-reason = "held stable from before the request until after the acknowledge of its own handshake"
+reason = "held stable from before the request until after the acknowledge of its own handshake, except under presetn, which reloads the settings word while the core may still take it (mended in revision 3, release 1.4)"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -116,7 +116,7 @@ reason = "the MBIST start toggle, with mask and schedule held stable from the to
 scheme = "synchroniser"
 from = ["u_test_ctrl.*"]
 to = ["u_tap.u_status_sync.*"]
-reason = "MBIST busy, done and fail bits into the TCK domain, read only in Capture-DR"
+reason = "MBIST busy, done and fail bits into the TCK domain, read only in Capture-DR. Busy falls with the last result bits, so with skew between bits a capture can show busy low beside a stale fail bit (mended in revision 3, release 1.4)"
 
 [[crossing]]
 scheme = "static"

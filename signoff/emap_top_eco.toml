@@ -1,6 +1,10 @@
 include = "signoff/emap_top.limits.toml"
 design = "designs/emap_top_eco.json"
 
+# Release 1.3's top, revision 2 by ECO. Its sources under build/eco are those of eco/, which now hold revision 3, so
+# the configuration judges release 1.3 only when run at that release's commit (4fcfc7f). Release 1.4's top is
+# signoff/emap_top_rev3.toml.
+
 [files]
 synth = "build/synth/emap_top_eco/emap_top.v"
 def = "build/emap_top_eco/final.def"
@@ -106,7 +110,7 @@ reason = "four-phase request and acknowledge of the settings and core-register r
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_regs.set_data_q", "u_apb_regs.read_addr_q", "u_core_regs.read_data_q"]
-reason = "held stable from before the request until after the acknowledge of its own handshake"
+reason = "held stable from before the request until after the acknowledge of its own handshake, except under presetn, which reloads the settings word while the core may still take it (mended in revision 3, release 1.4)"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -117,7 +121,7 @@ reason = "the MBIST start toggle, with mask and schedule held stable from the to
 scheme = "synchroniser"
 from = ["u_test_ctrl.*"]
 to = ["u_tap.u_status_sync.*"]
-reason = "MBIST busy, done and fail bits into the TCK domain, read only in Capture-DR"
+reason = "MBIST busy, done and fail bits into the TCK domain, read only in Capture-DR. Busy falls with the last result bits, so with skew between bits a capture can show busy low beside a stale fail bit (mended in revision 3, release 1.4)"
 
 [[crossing]]
 scheme = "static"
