@@ -370,12 +370,12 @@ file as a place where the bench reaches inside the design (``bench/inside``, "1 
 the design" at its ``bind emap_bank_pipe``), and a bench listed as ``[[extra_bench]]`` does not count at a
 release. These survivors therefore stay listed with their reasons, and the design is not changed to remove them.
 
-Mutants of revision 2
-~~~~~~~~~~~~~~~~~~~~~
+Mutants of revisions 2 and 3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ECO configurations draw their mutants from the patched RTL and judge them with the patched bench. Their mutant
-checks run in ``make signoff`` and not in CI, where the patched bench runs with coverage only, because CI would
-otherwise take well over its 20 minutes (the bank's mutant check alone took 1,268 s at 2 jobs).
+The configurations of the revised design draw their mutants from the patched RTL and judge them with the patched
+bench. Their mutant checks run in ``make signoff`` and not in CI, where the patched bench runs with coverage only,
+because CI would otherwise take well over its 20 minutes (the bank's mutant check alone took 1,268 s at 2 jobs).
 
 .. list-table::
    :header-rows: 1
@@ -386,8 +386,12 @@ otherwise take well over its 20 minutes (the bank's mutant check alone took 1,26
      - Run
    * - ``emap_bank_eco``
      - 26 of 30
-     - 16 of 20
-     - ``bank_release_6`` (release run of release 1.3; 17 of 20 in ``bank_eco_pre_1``)
+     - 17 of 20
+     - ``bank_eco_pre_2`` (release 1.4; 16 of 20 in the release run of release 1.3)
+   * - ``emap_top_rev3``
+     - 27 of 30
+     - 19 of 20
+     - ``top_rev3_pre_2`` (release 1.4)
    * - ``emap_top_eco``
      - 27 of 30
      - 19 of 20
@@ -398,9 +402,14 @@ control logic, with the causes given above. Release 1.2's survivor 23 (``status_
 21 in this draw. It touches the status write mask of review case R18, and the hand chase of revision 2 does not kill
 it, because the write data holds the way 1 field's current value whenever the mask would not select it, so the field
 is written with the value it already has. It was not proved equivalent. Bank survivor 105 of release 1.2 (the split
-unit's left-remnant flag) survives in the release run; in ``bank_eco_pre_1`` its proof finished and replaced it,
-as in bank_pre12_1 of release 1.2. The top's survivors are those of release 1.2, with the same numbers and causes: 6, 12 and 16 over all logic
-and 98 in control logic. Both levels reach 100% of lines and branches with the patched bench.
+unit's left-remnant flag) survived in the release run of release 1.3; in ``bank_eco_pre_1`` and ``bank_eco_pre_2``
+its proof finished and replaced it, as in bank_pre12_1 of release 1.2.
+
+Revision 3's RTL changes the top's draw, so the top's survivors carry new numbers in ``top_rev3_pre_2``: 5, 12 and
+16 over all logic and 97 in control logic. They are release 1.3's 6, 12, 16 and 98 with the causes given above
+(survivor 5 is the victim buffer's hand flag written one place off, which ``make proof-survivor6`` proves harmless,
+and survivor 16 is the unreset first stage of the TAP start synchronizer). No mutant of the revision 3 logic
+survived. Both levels reach 100% of lines and branches with the patched bench.
 
 Proof of top survivor 6
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -290,20 +290,16 @@
      end else if (write_done) begin
        case (word)
          AddrEvictCtrl: evict_enable_q <= apb_wdata[3:0];
-@@ -182,6 +193,12 @@
-           bist_mask_q <= apb_wdata[12:0];
-           bist_schedule_q <= apb_wdata[16];
+@@ -184,12 +195,19 @@
          end
-+        AddrBistStart: begin
-+          if (apb_wdata[0]) begin
-+            start_mask_q <= bist_mask_q;
-+            start_schedule_q <= bist_schedule_q;
-+          end
-+        end
          default: ;
        endcase
++      if (start_write) begin
++        start_mask_q <= bist_mask_q;
++        start_schedule_q <= bist_schedule_q;
++      end
      end
-@@ -189,7 +206,10 @@
+   end
  
    // SETTINGS LOOP
    // The request is the synchronized acknowledge itself, and the core inverts it, so the loop runs on its own.
@@ -315,7 +311,7 @@
    logic [28:0] set_data_q;
  
    assign set_data = set_data_q;
-@@ -202,15 +222,21 @@
+@@ -202,15 +220,21 @@
    );
  
    always_ff @(posedge pclk) begin
