@@ -6,7 +6,7 @@ TOP3 := emap_top_rev3
 TOP3_BUILD := $(BUILD)/$(TOP3)
 TOP3_NETLIST := $(BUILD)/synth/emap_top_eco/emap_top.v
 TOP3_BLOCK_VIEWS := $(ECO_TOP_BLOCK_VIEWS) $(ECO_VIEWS)/emap_bank/scan_chains.json
-# The clock stage sizes up tree buffers until no port register trails the mean arrival by more than this (ns), under
+# The ECO stage sizes up tree buffers until no port register trails the mean arrival by more than this (ns), under
 # the sign-off bound of 0.5 ns.
 TOP3_PORT_SKEW_TARGET := 0.4
 

@@ -5,10 +5,12 @@ Integration notes
 the ``victim`` SRAM, the host, destage and APB logic, the TAP and the test controller, with one supply pair
 (``VDD``, ``VSS``) and no pads. The chip team places it from the views of ``make handoff``.
 
-The figures are those of release 1.3, the ECO'd layouts of revision 2. They come from the sign-off runs
-bank_eco_pre_1 and top_eco_pre_1 and from make checks of release 1.3's pre-release runs (bank_eco_pre_1,
-top_eco_pre_1), which measured those layouts again. The ECO kept the outline, pins, placement and clock tree of
-release 1.2 (``frozen`` check of both runs), so the places below are release 1.2's.
+The figures are those of release 1.4, the layouts of revision 3. Its bank is the ECO'd bank of release 1.3,
+unchanged, and its top was laid out anew around it. They come from the sign-off runs bank_eco_pre_2 and
+top_rev3_pre_2, from make checks of release 1.4's pre-release runs (bank_eco_pre_2, top_rev3_pre_2), which measured
+those layouts again, and from make figures of release 1.4. The new top keeps the outline, pin places, bank rows and
+``victim`` place of release 1.2 (``check-pins``, ``check-outline`` and ``final.def``), so the places below are
+release 1.2's.
 
 Outline
 -------
@@ -40,8 +42,8 @@ bands of release 1.0. From release 1.1 on, every pin is placed from the pin tabl
 its place no longer depends on the layout. Each interface runs from south to north, controls first and then each bus
 from bit 0.
 ``clk`` and ``rst_n`` keep the places they had in release 1.0. The table gives the centre of each pin, and
-``make checks`` holds the released abstract to it (``check-pins``). In make checks of release 1.3's pre-release runs
-(bank_eco_pre_1, top_eco_pre_1) all 353 pins of the top and all 262 of the bank stood at their places in the tables.
+``make checks`` holds the released abstract to it (``check-pins``). In make checks of release 1.4's pre-release runs
+(bank_eco_pre_2, top_rev3_pre_2) all 353 pins of the top and all 262 of the bank stood at their places in the tables.
 
 .. list-table:: Signal pins of emap_top, centres in um (flow/pins/emap_top.csv)
    :header-rows: 1
@@ -102,8 +104,8 @@ tree uses Metal3 to TopMetal1. TopMetal1 also carries the trunks and the spine's
 TopMetal2 carries power only. Its 57 horizontal straps, 10 um wide, alternate between the rails every 30 um, cross
 the whole die and join the trunks and the banks' TopMetal1 supply pins.
 
-The routing check of top_eco_pre_1 found no signal net above TopMetal1 and no supply net above TopMetal2. Its
-signal wire is 308,428 um on Metal2, 711,247 um on Metal3, 310,525 um on Metal4, 910,267 um on Metal5 and 18,444 um
+The routing check of top_rev3_pre_2 found no signal net above TopMetal1 and no supply net above TopMetal2. Its
+signal wire is 296,361 um on Metal2, 738,490 um on Metal3, 344,314 um on Metal4, 926,462 um on Metal5 and 15,936 um
 on TopMetal1.
 
 No layer is left for the chip to route over the block, because TopMetal2, the only one the banks leave free, holds
@@ -126,14 +128,14 @@ VSS    x 32.00, 1,480.72 and 2,929.76 um            16, 10 and 16
 
 The tap currents below come from the project's drop sessions (``make checks``, ``check-taps``), which feed each
 rail over its six tap pins and give each bank the power of the flat analysis. Under the sustained workload the top
-and its banks drew 55.6 mW at the typical corner, and under BIST of all 13 macros at once 101.4 mW (make checks of
-release 1.3's pre-release runs, bank_eco_pre_1 and top_eco_pre_1). The sign-off power check of top_eco_pre_1, with
-each bank at the power of its own run (8.44 mW in bank_eco_pre_1), gives 47.98 mW for the workload (47.95 mW in
-release 1.2). Summed at each tap over the TopMetal1 segments that leave it, as ``check-taps`` does, the ir check
-of top_eco_pre_1 puts 5.9 to 7.4 mA on the VDD taps and 5.9 to 7.9 mA on the VSS taps, 40.0 mA on each rail
-(``make figures`` of release 1.3).
+and its banks drew 54.8 mW at the typical corner, and under BIST of all 13 macros at once 101.1 mW (make checks of
+release 1.4's pre-release runs, bank_eco_pre_2 and top_rev3_pre_2). The sign-off power check of top_rev3_pre_2, with
+each bank at the power of its own run (8.44 mW in bank_eco_pre_2, as in release 1.3), gives 47.43 mW for the workload
+(47.98 mW in release 1.3). Summed at each tap over the TopMetal1 segments that leave it, as ``check-taps`` does, the
+ir check of top_rev3_pre_2 puts 5.8 to 7.4 mA on the VDD taps and 5.9 to 7.7 mA on the VSS taps, 39.5 mA on each rail
+(make figures of release 1.4).
 
-.. list-table:: Current per tap, mA (make checks of release 1.3's pre-release runs)
+.. list-table:: Current per tap, mA (make checks of release 1.4's pre-release runs)
    :header-rows: 1
 
    * - Tap
@@ -142,25 +144,25 @@ of top_eco_pre_1 puts 5.9 to 7.4 mA on the VDD taps and 5.9 to 7.9 mA on the VSS
      - VSS, workload
      - VSS, BIST
    * - west, south and north
-     - 7.61, 7.66
-     - 13.40, 13.53
-     - 7.74, 7.79
-     - 13.63, 13.75
+     - 7.45, 7.48
+     - 13.37, 13.49
+     - 7.58, 7.61
+     - 13.59, 13.71
    * - centre, south and north
-     - 7.52, 7.73
-     - 13.79, 14.21
-     - 7.94, 8.23
-     - 14.58, 15.14
+     - 7.43, 7.64
+     - 13.76, 14.18
+     - 7.85, 8.13
+     - 14.55, 15.10
    * - east, south and north
-     - 7.85, 7.93
-     - 14.70, 14.85
-     - 7.28, 7.32
-     - 13.64, 13.75
+     - 7.78, 7.86
+     - 14.66, 14.82
+     - 7.21, 7.26
+     - 13.62, 13.72
    * - all six
-     - 46.30
-     - 84.48
-     - 46.30
-     - 84.49
+     - 45.64
+     - 84.28
+     - 45.64
+     - 84.29
 
 At 1.25 times the BIST load the worst tap carries 18.9 mA (VSS, centre north).
 TopMetal1 allows 15 mA/um on average (``DCCURRENTDENSITY`` in the kit's technology LEF), which is 150 mA for a centre
@@ -169,17 +171,17 @@ and the spine's logic stand north of the middle.
 
 Both the ir check and the project's drop check treat the taps as ideal sources, so the chip's grid drop adds to the
 block's. The specification allows 2% per rail at 1.25 times the heavier load. The block's budgets take 1.6% (1.1% at
-the top and 0.5% in a bank) and leave the chip 0.4% (4.8 mV). The sign-off ir checks measured 0.240% at the top
-(top_eco_pre_1) and 0.054% in a bank (bank_eco_pre_1). The block measured 0.680% under BIST (VDD, make checks of
-release 1.3's pre-release runs), so the chip's grid must stay under 1.32% (15.8 mV) at 1.25 times the load in any
+the top and 0.5% in a bank) and leave the chip 0.4% (4.8 mV). The sign-off ir checks measured 0.237% at the top
+(top_rev3_pre_2) and 0.054% in a bank (bank_eco_pre_2). The block measured 0.683% under BIST (VDD, make checks of
+release 1.4's pre-release runs), so the chip's grid must stay under 1.32% (15.8 mV) at 1.25 times the load in any
 case.
 
-A scan capture cycle draws more than BIST for the length of that cycle: 139.04 mW at the typical corner and a drop of
-1.049% (VDD) at 1.25 times (the test note's Test-mode power, make checks of release 1.3's pre-release runs). Release
-1.2's figure of 134.17 mW came from a bench that shifted three cycles fewer than the longest chain holds. At 1.25
-times the load, the centre VSS tap on the north edge is the most loaded against its limit, with 28.5 mA of 150 mA,
-and the east VDD tap on the north edge carries the most current, 31.4 mA of 240 mA. During capture the chip's grid
-must therefore stay under 0.95% (11.4 mV).
+A scan capture cycle draws more than BIST for the length of that cycle: 115.93 mW at the typical corner and a drop of
+0.851% (VDD) at 1.25 times (the test note's Test-mode power, make checks of release 1.4's pre-release runs). Release
+1.3's cycle drew 139.04 mW. Most of the difference is in the macros (9.80 against 29.86 mW), whose enables and
+addresses come from scan flops and so follow the random pattern, which now meets another netlist. At 1.25
+times the load, the centre VSS tap on the north edge carries the most current and is the most loaded against its
+limit, with 22.5 mA of 150 mA. During capture the chip's grid must therefore stay under 1.15% (13.8 mV).
 
 Current density
 ---------------
@@ -189,11 +191,11 @@ each load (``make check-density``). A metal segment may carry the layer's ``DCCU
 technology LEF times its width, and a via array the cut layer's value times its cuts, because the kit's SG13G2
 Process Specification (section 2.15) gives the via values per cut and rates all of them for 11 years at 105 C. The
 check judges the workload and BIST of all 13 macros in every drop session, the top and each bank. BIST is the
-heavier load at both levels (84.5 mA at the top with its banks and 18.3 mA in each bank, against 46.4 mA and at
+heavier load at both levels (84.3 mA at the top with its banks and 18.3 mA in each bank, against 45.7 mA and at
 most 8.55 mA under the workload), but the worst rail of a bank comes under the workload, which loads its logic more.
 
-The figures come from make checks of release 1.3's pre-release runs (bank_eco_pre_1, top_eco_pre_1). They are the
-same as release 1.2's to the last digit shown. Bank places are in the bank's own coordinates, and currents are at
+The figures come from make checks of release 1.4's pre-release runs (bank_eco_pre_2, top_rev3_pre_2). The bank's
+rows are those of release 1.3. Bank places are in the bank's own coordinates, and currents are at
 1.25 times the load.
 
 .. list-table:: Worst segment of each layer and worst via array of each cut layer
@@ -283,39 +285,39 @@ same as release 1.2's to the last digit shown. Bank places are in the bank's own
    * - top
      - Metal1
      - row rail beside a via stack
-     - 1,268.16 to 1,270.21, y 948.78
+     - 514.22 to 515.65, y 827.82
      - 0.44 um
      - workload, VDD
-     - 0.048
+     - 0.045
      - 0.44
-     - 11.0%
+     - 10.2%
    * - top
      - Metal2
      - pad of a via stack
-     - 1,483.88 to 1,486.13, y 876.96
+     - 1,472.13 to 1,474.38, y 873.18
      - 0.29 um
-     - workload, VSS
+     - BIST, VDD
      - 0.005
      - 0.58
      - 0.8%
    * - top
      - Metal3
      - pad of a via stack
-     - 1,483.88 to 1,486.13, y 876.96
+     - 1,472.13 to 1,474.38, y 873.18
      - 0.20 um
-     - workload, VSS
+     - BIST, VDD
      - 0.001
      - 0.40
      - 0.2%
    * - top
      - Metal4
      - pad of a via stack under the west VDD trunk
-     - 19.58 to 20.00, y 910.98
+     - 19.58 to 20.00, y 941.22
      - 0.29 um
      - workload, VDD
-     - 0.016
+     - 0.014
      - 0.58
-     - 2.8%
+     - 2.5%
    * - top
      - Metal5
      - strap over ``victim``
@@ -340,16 +342,16 @@ same as release 1.2's to the last digit shown. Bank places are in the bank's own
      - 2,863.20 to 2,911.88, y 1,687.56
      - 10.00 um
      - BIST, VDD
-     - 6.43
+     - 6.41
      - 160
      - 4.0%
    * - top
      - Via1 to Via4
      - stack from a rail to TopMetal1
-     - 2,405.92, 790.02
+     - 589.20, 827.82
      - 12 cuts each
-     - BIST, VDD
-     - 0.067
+     - workload, VDD
+     - 0.068
      - 4.80
      - 1.4%
    * - top
@@ -367,7 +369,7 @@ same as release 1.2's to the last digit shown. Bank places are in the bank's own
      - 1,485.72, 1,717.56
      - 25 cuts
      - BIST, VSS
-     - 9.28
+     - 9.26
      - 250
      - 3.7%
 
@@ -388,29 +390,29 @@ check left no segment unplaced and no via array without current. It does not cov
   model rather than the macro's own grid. The banks' straps are judged again in the bank sessions, which feed them
   at every TopMetal2 crossing.
 - Vias that the solver merges. It joins nodes that lie close together, so one via piece stands for several cuts and
-  can lie off its array. Each piece is given to the nearest array of its layers. In the runs of release 1.3 no piece
+  can lie off its array. Each piece is given to the nearest array of its layers. In the runs of release 1.4 no piece
   lay off its array, no piece lay within 1 um of a second array, and every array kept a piece of its own.
 - Crowding of current at the edges of an array or a wide wire. The cuts of an array share its current evenly.
 - Peak and RMS currents. The currents are averages at the typical corner from zero-delay simulation, like the drop.
 - The test loads other than BIST of all macros at once. Scan shift, BIST one bank at a time and the TAP draw less
   (the test note's Test-mode power). The capture cycle draws more for one cycle, and the check does not judge its
-  drop sessions. ``make figures`` runs ``scripts/checks/density.py`` on those sessions (``--loads capture``). On the
-  layouts of release 1.3 it put the worst segment at 21.5% of its limit (a bank's Metal1 rail beside a via stack, as
-  under the workload), the worst segment of the top at 19.0% (28.5 mA on the centre VSS trunk at its north tap) and
-  the worst via array at 5.6% (TopVia2 on the same trunk), at 1.25 times the capture load.
+  drop sessions. ``make figures`` runs ``scripts/checks/density.py`` on those sessions (``--loads capture``). In make
+  figures of release 1.4 it put the worst segment at 20.5% of its limit (a bank's Metal1 rail beside a via stack, as
+  under the workload), the worst segment of the top at 15.0% (22.5 mA on the centre VSS trunk at its north tap) and
+  the worst via array at 4.4% (TopVia2 on the same trunk), at 1.25 times the capture load.
 
 The kit's technology LEF gives only ``DCCURRENTDENSITY AVERAGE``, which applies to the one-way current of supply
 wires, no ``ACCURRENTDENSITY`` (peak, average or RMS) for signal wires and no non-default rule, and the process
 specification lists the same average values. Signal wires are therefore not checked. The largest clock cells are
-``sg13g2_buf_16`` and ``sg13g2_inv_16``, and the table names the one with the largest net at each level
-(``final.def`` and the typical SPEF of the layouts of release 1.3, ``make figures``). Of these cells the bank has 12
-and the top 93 driving clock nets. Both nets in the table are routed with the clock tree's rule ``CTS_NDR_0``, which
-keeps each layer's minimum width and widens the spacing (to 0.44 or 0.56 um on Metal2 to Metal5). Both output wires
-are therefore 0.20 um wide. In the same ``final.def`` files, three of the four nets of the spine's clock trunk,
-driven by the ``clk_trunk_*`` buffers (also ``sg13g2_buf_16``), have no rule and are routed at the default width and
-spacing, and so are the nets of the third level of the bank's tree.
+``sg13g2_buf_16`` and ``sg13g2_inv_16``, and the table names the one with the largest net at each level (``final.def``
+and the typical SPEF of the layouts of release 1.4, make figures of release 1.4). Of these cells the bank has 12 and the
+top 102 driving clock nets. Both nets in the table are routed with the clock tree's rule ``CTS_NDR_0``, which keeps each
+layer's minimum width and widens the spacing (to 0.44 or 0.56 um on Metal2 to Metal5). Both output wires are therefore
+0.20 um wide. In the same ``final.def`` files, three of the four nets of the spine's clock trunk, driven by the
+``clk_trunk_*`` buffers (also ``sg13g2_buf_16``), have no rule and are routed at the default width and spacing, and so
+are the nets of the third level of the bank's tree.
 
-.. list-table:: Clock driver with the largest net at each level (make figures of release 1.3)
+.. list-table:: Clock driver with the largest net at each level (make figures of release 1.4)
    :header-rows: 1
 
    * - Level
@@ -428,12 +430,12 @@ spacing, and so are the nets of the third level of the bank's tree.
      - ``CTS_NDR_0``
      - 0.20 um, Metal2 to Metal5
    * - top
-     - ``clkbuf_leaf_1__00763_``
+     - ``clkbuf_2_0_0__00776_``
      - ``sg13g2_buf_16``
-     - ``clknet_leaf_1__00763_``, 3 clock buffers (``sg13g2_buf_16``) and 1 leaf clock gate (``sg13g2_slgcp_1``)
-     - 0.095
+     - ``clknet_2_0_0__00776_``, 2 clock buffers (``sg13g2_buf_2`` and ``sg13g2_buf_8``)
+     - 0.105
      - ``CTS_NDR_0``
-     - 0.20 um, Metal2 to Metal4
+     - 0.20 um, Metal2 to Metal5
 
 Clocks
 ------
@@ -446,32 +448,32 @@ and leaf gates (``u_leaf_*``) for register groups behind them and on the free-ru
 =========  =========================================  ===========  ===========  ==============
 Clock      Source at the chip                         Slow (ns)    Fast (ns)    Skew (ns)
 =========  =========================================  ===========  ===========  ==============
-``clk``    core clock, 137.5 MHz                      2.810        1.171        0.363, 0.097
-``pclk``   APB clock, 50 MHz                          0.941        0.395        0.005, 0.011
-``tck``    JTAG clock, 20 MHz                         1.057        0.438        0.004, 0.001
+``clk``    core clock, 137.5 MHz                      2.712        1.124        0.358, 0.151
+``pclk``   APB clock, 50 MHz                          1.082        0.452        0.012, 0.013
+``tck``    JTAG clock, 20 MHz                         1.027        0.433        0.012, 0.007
 =========  =========================================  ===========  ===========  ==============
 
 The insertion is the mean arrival at the port registers and the skew is theirs at slow and fast, from the clocks check
-of top_eco_pre_1. ``scripts/checks/clock_root.tcl``, run by ``make figures`` on the layout of release 1.3 with the
-sign-off parasitics of top_eco_pre_1, gives the late arrival at each of the 3,858 top registers on ``clk`` as 2.897 to
-3.365 ns (mean 2.981) at slow and 1.172 to 1.354 ns (mean 1.248) at fast. It puts the bank registers at about 2.90 to
-2.95 and 1.23 to 1.24 ns, taking each bank's ``clk`` pin plus the midpoint of the bank view's clock tree path (1.179
-to 1.403 ns at slow). The Liberty views carry the insertion as clock tree path arcs (``clk`` 2.46 to 3.08 ns at slow
-and 1.04 to 1.25 ns at fast over the minimum and maximum arcs of both edges, at a sharp input edge, in the views of
-release 1.3) for the chip's tree builder. The flat skew check (make checks of release 1.3's pre-release runs,
-bank_eco_pre_1 and top_eco_pre_1) puts the skew over all 17,886 ``clk`` sinks of both levels at 0.450 ns at slow and
-0.172 ns at fast.
+of top_rev3_pre_2. ``scripts/checks/clock_root.tcl``, run by make figures of release 1.4 on the new top with the
+sign-off parasitics of top_rev3_pre_2, gives the late arrival at each of the 3,860 top registers on ``clk`` as 2.821 to
+3.254 ns (mean 2.882) at slow and 1.151 to 1.360 ns (mean 1.201) at fast. It puts the bank registers at about 2.87 to
+2.89 and 1.21 to 1.22 ns, taking each bank's ``clk`` pin plus the midpoint of the bank view's clock tree path (1.179
+to 1.403 ns at slow). The Liberty views carry the insertion as clock tree path arcs (``clk`` 2.38 to 2.98 ns at slow
+and 0.99 to 1.26 ns at fast over the minimum and maximum arcs of both edges, at a sharp input edge, in the views of
+release 1.4) for the chip's tree builder. The flat skew check (make checks of release 1.4's pre-release runs,
+bank_eco_pre_2 and top_rev3_pre_2) puts the skew over all 17,888 ``clk`` sinks of both levels at 0.416 ns at slow and
+0.199 ns at fast.
 
 - The port budgets count from the mean arrival at the port registers. The chip's registers on the host and
-  destage ports must be clocked then, 2.81 ns after the edge at the ``clk`` pin at slow and 1.17 ns at fast, or the
+  destage ports must be clocked then, 2.71 ns after the edge at the ``clk`` pin at slow and 1.12 ns at fast, or the
   difference comes out of the budget.
 - The specification allows 0.7 ns of skew within a domain across the hierarchy. If the chip holds its ``clk``
-  registers to that limit, they must be clocked between 2.67 and 3.60 ns after the block's ``clk`` pin at slow, and
-  between 0.65 and 1.87 ns at fast. These bounds are the latest top register less 0.7 ns and the earliest plus
+  registers to that limit, they must be clocked between 2.55 and 3.52 ns after the block's ``clk`` pin at slow, and
+  between 0.66 and 1.85 ns at fast. These bounds are the latest top register less 0.7 ns and the earliest plus
   0.7 ns, from the ``clock_root.tcl`` arrivals above. The bank registers are taken at their midpoint, so a bank
-  register that arrives before 2.897 ns at slow (1.172 ns at fast) lowers the upper bound by as much.
+  register that arrives before 2.821 ns at slow (1.151 ns at fast) lowers the upper bound by as much.
 - In shift, ``clk`` and ``pclk`` run at 25 MHz from one tester clock and must arrive in phase at their pins. The
-  paths and lockup latches between the branches were timed that way, with the 1.9 ns difference of insertion
+  paths and lockup latches between the branches were timed that way, with the 1.6 ns difference of insertion
   inside.
 
 Resets
@@ -520,7 +522,7 @@ Test pins
 ---------
 
 The scan pins and ``scan_en`` go straight to chip test pins that the tester drives and strobes. The 16 chains hold
-1,121 or 1,122 flops each, with 34 lockup latches (chain check in make checks of release 1.3's pre-release runs). The
+1,122 or 1,123 flops each, with 35 lockup latches (chain check in make checks of release 1.4's pre-release runs). The
 TAP pins go to the chip's JTAG pins or into a chip TAP chain. The production test note gives the procedures.
 
 - ``scan_en`` selects the scan input of every flop even outside test mode, so the chip must hold it low in
@@ -529,7 +531,7 @@ TAP pins go to the chip's JTAG pins or into a chip TAP chain. The production tes
   follow their functional enables.
 - ``test_mode`` is not a pin. It rises with the SCAN_MODE instruction and stays high while ``tck`` is stopped in
   Run-Test/Idle.
-- The instruction register is 4 bits long, and IDCODE reads 0x2E3A0001 (version 2, release 1.3; 0x1E3A0001 on
+- The instruction register is 4 bits long, and IDCODE reads 0x2E3A0001 (version 2, releases 1.3 and 1.4; 0x1E3A0001 on
   release 1.2) with a manufacturer field of 0.
 - ``tdo`` has no output enable and reads 0 outside Shift-IR and Shift-DR, so a chip that shares its TDO pin must
   make the enable. The block has no boundary-scan register.
@@ -539,7 +541,9 @@ Hand-off views
 
 ``make handoff`` builds the views of both levels and then runs the hand-off checks, which read all views back and
 write the scan chain description (``make handoff-chains``) into ``build/handoff/``. The top's views are under
-``build/emap_top/`` and the bank's under ``build/emap_bank/``.
+``build/emap_top/`` and the bank's under ``build/emap_bank/``. Those of release 1.4 are under
+``build/emap_top_rev3/`` and ``build/emap_bank_eco/``, and ``make handoff-checks-rev3`` checks them into
+``build/handoff_rev3/``.
 
 =============  ===================================================================  ===========================
 View           Files                                                                Corners
@@ -564,12 +568,14 @@ What the views leave unchecked
 
 - The SRAM macros are black boxes in DRC and LVS at both levels, and so is the bank at the top.
 - ``make signoff`` runs the top's DRC without the kit's extra rules (``[decks] extra_rules = false`` in
-  ``signoff/emap_top.toml``), because two parts of them run for about 90 minutes each on one core at this size.
-  ``make drc-full-top-eco`` runs the whole deck on the ECO'd top. It found no marker on the layout of release 1.3
-  (6,217 s, ``runs/top_full_deck_2.txt``). The banks' own sign-off runs the whole deck on each bank.
+  ``signoff/emap_top_rev3.toml``), because two parts of them run for about 90 minutes each on one core at this size.
+  ``make drc-full-top-rev3`` runs the whole deck on the top of release 1.4. It was started on that layout and had
+  not ended when these notes were written. On the ECO'd top of release 1.3, ``make drc-full-top-eco`` found no
+  marker (6,217 s, ``runs/top_full_deck_2.txt``). The banks' own sign-off runs the whole deck on each bank.
 - Metal density was not checked and the GDS holds no fill. Fill added over the block changes parasitics that the
   SPEF does not hold.
-- The Liberty area is not the LEF footprint (4,567,640.5 against 5,165,313.8 um2 in ``build/handoff/readback.txt``).
+- The Liberty area is not the LEF footprint (4,566,883.5 against 5,165,313.8 um2 in
+  ``build/handoff_rev3/readback.txt``).
   Floorplanning uses the LEF.
 - The top's antenna check relies on the antenna values in the bank's abstract.
 - The three resets have a setup arc and no hold arc in the Liberty views, and the 39 unread inputs have no arc.

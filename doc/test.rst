@@ -3,8 +3,8 @@ Production test
 
 The engine is tested through an IEEE 1149.1 TAP, 16 full-scan chains and a March C- memory BIST on all 13 SRAM
 macros. The TAP selects test mode and runs BIST, and the scan chains and their enable are plain chip pins. BIST can
-also be run by software over APB. Every flop on the ``clk`` and ``pclk`` branches is scanned, 17,944 in all (3,932 at
-the top and 3,503 in each bank). The 116 flops of the TAP on ``tck`` are not.
+also be run by software over APB. Every flop on the ``clk`` and ``pclk`` branches is scanned, 17,959 in all (3,947 at
+the top and 3,503 in each bank). The 118 flops of the TAP on ``tck`` are not.
 
 TAP
 ---
@@ -124,9 +124,10 @@ Chain ``k`` runs from ``scan_in[k]`` through a segment of top flops, then throug
 ``k div 4``, and leaves at ``scan_out[k]``. The four segments of a bank are the same in every bank copy. The chains
 are ordered by placement, so their order changes with each layout. The order of every flop is given by the chain
 description file (below), which ``make handoff-chains`` writes from the routed netlists. The chain lengths and lockup
-latches in this section are those of the chain check in make checks of release 1.3's pre-release runs
-(bank_eco_pre_1, top_eco_pre_1). The ECO added no flop and moved no cell, so the split into top and bank segments is
-that of the chain description file of release 1.2 (release run ``runs/release_4.txt``).
+latches in this section are those of the chain check in make checks of release 1.4's pre-release runs
+(bank_eco_pre_2, top_rev3_pre_2). The split into top and bank segments is that of the top's chain report
+(``scan_chains.json``) and of the chain description file of release 1.4's hand-off checks. The bank segments are
+those of release 1.2, because the bank's ECO added no flop.
 
 .. list-table:: Chain lengths
    :header-rows: 1
@@ -135,24 +136,40 @@ that of the chain description file of release 1.2 (release run ``runs/release_4.
      - Top segment
      - Bank segment
      - Length
-   * - 0, 4, 8, 12
-     - 246
+   * - 0, 8, 12
+     - 247
      - 875 (segment 0)
-     - 1,121
-   * - 1, 5, 9, 13
+     - 1,122
+   * - 4
+     - 248
+     - 875 (segment 0)
+     - 1,123
+   * - 1, 5
      - 246
      - 876 (segment 1)
      - 1,122
-   * - 2, 6, 10, 14
-     - 245
+   * - 9, 13
+     - 247
+     - 876 (segment 1)
+     - 1,123
+   * - 2, 6
+     - 247
      - 876 (segment 2)
-     - 1,121
-   * - 3, 7, 11, 15
+     - 1,123
+   * - 10, 14
+     - 246
+     - 876 (segment 2)
+     - 1,122
+   * - 3, 7
      - 246
      - 876 (segment 3)
      - 1,122
+   * - 11, 15
+     - 247
+     - 876 (segment 3)
+     - 1,123
 
-The longest chain is 1,122 flops and the shortest 1,121 (0.09% apart). A full load or unload therefore takes 1,122
+The longest chain is 1,123 flops and the shortest 1,122 (0.09% apart). A full load or unload therefore takes 1,123
 shift cycles. No chain has an inverter on it, so every flop holds the value that was shifted in.
 
 A lockup latch (``sg13g2_dllrq_1``, transparent while its clock is low) sits wherever a chain leaves one clock
@@ -160,7 +177,7 @@ branch for another, and is clocked by the branch that it leaves. It holds the la
 rising edge, so a late edge on the next branch cannot take the new value. The latches add no shift cycle. Each is
 named ``chainK_lockupN`` and follows the first ``N`` flops of the top segment of chain ``K``, so ``N`` equal to the
 segment length marks the latch at the end of the segment. The banks have one clock branch each and need none inside.
-The layouts have 34:
+The layouts have 35:
 
 .. list-table:: Lockup latches
    :header-rows: 1
@@ -172,14 +189,13 @@ The layouts have 34:
      - all
      - 16
    * - leaving a root-gated branch of ``clk`` (command queue, result buffer, victim queue or skid buffers) for ``clk``
-     - all but 6
-     - 15
+     - all
+     - 16
    * - leaving ``pclk`` (register file) for the root-gated branch of the victim queue
      - 13, 14, 15
      - 3
 
-Chain 6 reaches the bank without leaving a root-gated branch, so its only latch is the one at the bank boundary. Of
-the 34 latches, 31 are clocked from ``clk`` and 3 from ``pclk``. The ``tck`` domain is not scanned, and no chain
+Of the 35 latches, 32 are clocked from ``clk`` and 3 from ``pclk``. The ``tck`` domain is not scanned, and no chain
 ends on the first stage of a synchronizer. ``scan_en`` is a chip pin that reaches the scan enable of every scan flop
 in both levels through a buffer tree, and through ``test_mode && scan_en`` the test enable of every leaf gate.
 
@@ -212,8 +228,8 @@ arrival of ``clk`` at its registers, so the tester edge stands for the middle of
      - held at 1 in ``shift`` and at 0 in ``capture``; the layout bounds its tree to 16 ns
      - rises one 40 ns period ahead of the first shift edge
 
-The project's flat timing of the layouts of release 1.3 (make checks of release 1.3's pre-release runs,
-bank_eco_pre_1 and top_eco_pre_1) gives the ``shift`` mode 6.553 ns of setup slack at the slow corner (1.253 ns at
+The project's flat timing of the layouts of release 1.4 (make checks of release 1.4's pre-release runs,
+bank_eco_pre_2 and top_rev3_pre_2) gives the ``shift`` mode 6.529 ns of setup slack at the slow corner (1.741 ns at
 the ports) and 0.046 ns of hold slack at the fast corner.
 
 Capture runs at the functional periods (``capture`` mode): ``clk`` at 7.2727 ns and ``pclk`` at 20 ns, asynchronous
@@ -222,10 +238,10 @@ it raises it again, because the enable is bounded to 16 ns and not timed as a pa
 
 Since the leaf gates take ``scan_en`` on their test enable, the bound covers them too. ``make check-scan-enable``
 times ``scan_en`` flat across both levels at the slow corner, from its pin to the test enable of every leaf gate (205:
-39 in each bank and 49 at the top) and to the scan enable of every flop (17,944), against the 16 ns bound of the
-layout constraints (``constraints/emap_top/flow.sdc``). In make checks of release 1.3's pre-release runs
-(bank_eco_pre_1, top_eco_pre_1) the latest arrival is 14.713 ns at a leaf gate and 14.605 ns at a flop, and the worst
-slack 0.990 ns, at the scan enable of a flop in bank 0. The checks note describes it
+39 in each bank and 49 at the top) and to the scan enable of every flop (17,959), against the 16 ns bound of the
+layout constraints (``constraints/emap_top/flow.sdc``). In make checks of release 1.4's pre-release runs
+(bank_eco_pre_2, top_rev3_pre_2) the latest arrival is 14.320 ns at a leaf gate and 14.211 ns at a flop, and the worst
+slack 1.384 ns, at the scan enable of a flop in bank 2. The checks note describes it
 (``scripts/checks/scan_enable.py`` and ``scan_enable.tcl``).
 
 Chain description file
@@ -334,7 +350,7 @@ after the other (bank 0 to 3, then ``victim``) to lower the peak test power. Whe
 tests. A bank whose status macro was tested ends with an empty table, but after a BIST of a way macro alone the
 bank's table is undefined and ``rst_n`` must be pulsed.
 
-.. list-table:: BIST time in ``clk`` cycles, all 13 macros (``make sims`` in the release run of release 1.2, ``runs/release_4.txt``)
+.. list-table:: BIST time in ``clk`` cycles, all 13 macros (make sims of release 1.4's pre-release runs)
    :header-rows: 1
 
    * - Schedule
@@ -342,17 +358,17 @@ bank's table is undefined and ``rst_n`` must be pulsed.
      - Measured from the start access to ``cmd_ready`` high
    * - 0, all at once
      - 5,120
-     - 5,144 or 5,145 from the TAP, 5,149 to 5,161 from APB (37.5 us)
+     - 5,146 or 5,147 from the TAP, 5,157 to 5,163 from APB (37.5 us)
    * - 1, one bank at a time
      - 23,040 (4 x 5,120 + 2,560)
-     - 23,109 to 23,121 from APB (168 us)
+     - 23,111 to 23,123 from APB (168 us)
 
 The extra cycles are the crossing of the start request into ``clk``, the wait for an idle engine and the quiet
 cycles around ``BIST_EN``. A start from APB also passes the settings handshake of the register file.
 
-BIST of all 13 macros at once (schedule 0) draws 101.4 mW at the typical corner, cells and macros together, and its
-static drop is 0.680% of the supply at 1.25 times that load (drop check over 2,400 cycles of March C-, make checks of
-release 1.3's pre-release runs, bank_eco_pre_1 and top_eco_pre_1). The worst supply tap then carries 18.9 mA. One bank
+BIST of all 13 macros at once (schedule 0) draws 101.1 mW at the typical corner, cells and macros together, and its
+static drop is 0.683% of the supply at 1.25 times that load (drop check over 2,400 cycles of March C-, make checks of
+release 1.4's pre-release runs, bank_eco_pre_2 and top_rev3_pre_2). The worst supply tap then carries 18.9 mA. One bank
 at a time (schedule 1) has the lower peak. Both schedules and the scan and TAP loads are compared under Test-mode
 power below.
 
@@ -393,11 +409,11 @@ Scan shift and capture:
 2. Read IDCODE (shift 32 bits in Shift-DR) and compare it with 0x2E3A0001 (0x1E3A0001 on release 1.2).
 3. Shift 0100 into the instruction register and go through Update-IR to Run-Test/Idle. ``tck`` may then stop.
 4. Stop ``clk`` and ``pclk`` low and raise ``scan_en``. Drive ``scan_in`` while the clocks are low, strobe
-   ``scan_out`` before each rising edge, and give 1,122 rising edges of ``clk`` and ``pclk`` together at 25 MHz to
+   ``scan_out`` before each rising edge, and give 1,123 rising edges of ``clk`` and ``pclk`` together at 25 MHz to
    load every chain.
 5. Lower ``scan_en``, wait one 40 ns period and give the capture pulses at the functional periods. ``clk`` and
    ``pclk`` are asynchronous in capture, so a pattern pulses one of them, or masks the flops behind the crossings.
-6. Raise ``scan_en``, wait one 40 ns period and shift 1,122 cycles to unload, loading the next pattern at the same
+6. Raise ``scan_en``, wait one 40 ns period and shift 1,123 cycles to unload, loading the next pattern at the same
    time.
 7. To leave test mode, lower ``scan_en``, restart ``tck`` and shift any other instruction into the instruction
    register (or take the TAP to Test-Logic-Reset). ``test_mode`` falls at Update-IR. Then run ``clk`` and ``pclk``
@@ -441,7 +457,7 @@ as a tester would, and its random bits come from a fixed xorshift sequence.
    * - scan shift
      - SCAN_MODE over the TAP, which opens every root gate, then ``tck`` stopped, ``clk`` and ``pclk`` in phase at
        25 MHz, ``scan_en`` high and random bits on all 16 ``scan_in``
-     - the unload of a captured response while the next random pattern loads, 1,122 shift cycles (44.88 us), the
+     - the unload of a captured response while the next random pattern loads, 1,123 shift cycles (44.92 us), the
        longest chain in the chain reports
      - 64 shift cycles (2.56 us)
    * - capture
@@ -470,10 +486,9 @@ and long against the time constants of the supply grid, so a static drop analysi
 speed for one cycle, so that cycle is its window, and its average and peak are the same figure. A static analysis
 treats the cycle as a steady current, which overstates its drop.
 
-Figures below are from ``make check-test-power`` in make checks of release 1.3's pre-release runs (bank_eco_pre_1,
-top_eco_pre_1). The bench takes the number of shift cycles from the chain reports (``scan_chains.json`` of the top),
-so every load and unload runs the length of the longest chain. Release 1.2's bench shifted a fixed 1,119 cycles,
-three fewer than the longest chain, and its capture cycle drew 134.2 mW.
+Figures below are from ``make check-test-power`` in make checks of release 1.4's pre-release runs (bank_eco_pre_2,
+top_rev3_pre_2). The bench takes the number of shift cycles from the chain reports (``scan_chains.json`` of the top),
+so every load and unload runs the length of the longest chain.
 
 .. list-table:: Power of each load at the typical corner, cells and macros together
    :header-rows: 1
@@ -484,56 +499,57 @@ three fewer than the longest chain, and its capture cycle drew 134.2 mW.
      - Peak (mW)
      - Macros at the peak (mW)
    * - host workload
-     - 55.55
+     - 54.76
      - 6.13
      - not analysed
      - not analysed
    * - idle, hands parked
-     - 3.73
+     - 3.74
      - 0.02
      - not analysed
      - not analysed
    * - BIST, schedule 0
-     - 101.38
+     - 101.14
      - 77.49
-     - 103.53
+     - 103.28
      - 78.87
    * - scan shift
-     - 61.92
-     - 10.29
-     - 62.79
-     - 10.85
+     - 61.47
+     - 10.20
+     - 62.75
+     - 10.96
    * - capture
-     - 139.04
-     - 29.86
-     - 139.04
-     - 29.86
+     - 115.93
+     - 9.80
+     - 115.93
+     - 9.80
    * - BIST, schedule 1
-     - 24.64
+     - 24.40
      - 7.97
-     - 35.62
+     - 35.39
      - 18.27
    * - TAP alone
-     - 3.67
+     - 3.68
      - 0.00
-     - 3.67
+     - 3.68
      - 0.00
 
-- Capture is the heaviest test load. Its cycle draws 139.04 mW, 37% more than BIST of schedule 0, because the
-  flops take their functional next state from a random one at the core clock with every root gate open, and each
-  leaf gate opens wherever the loaded pattern sets its enable. At 1.25 times that load the static drop is 1.049% of
-  the supply on VDD and 0.930% on VSS, top and bank together. The tap most loaded against its width, the centre VSS
-  tap on the north edge, carries 28.46 mA of its 150 mA. No other test load draws more than BIST of schedule 0, so
-  no other was analysed for drop.
-- Scan shift at 25 MHz draws 61.92 mW. The macros take 10.29 mW of it, because their enables and addresses come
+- Capture is the heaviest test load. Its cycle draws 115.93 mW, 15% more than BIST of schedule 0, because the flops take
+  their functional next state from a random one at the core clock with every root gate open, and each leaf gate opens
+  wherever the loaded pattern sets its enable. At 1.25 times that load the static drop is 0.851% of the supply on VDD
+  and 0.792% on VSS, top and bank together. The tap most loaded against its width, the centre VSS tap on the north edge,
+  carries 22.51 mA of its 150 mA. Release 1.3's cycle drew 139.04 mW. Most of the difference is in the macros (9.80
+  against 29.86 mW), whose enables come from scan flops and follow the random pattern. No other test load draws more
+  than BIST of schedule 0, so no other was analysed for drop.
+- Scan shift at 25 MHz draws 61.47 mW. The macros take 10.20 mW of it, because their enables and addresses come
   from scan flops and follow the shifted bits. The busiest windows come late in the load, once the random pattern has
   replaced most of the captured response on the chains.
-- One bank at a time lowers the peak of BIST from 103.53 to 35.62 mW (34%). The saving is mostly in the macros and
+- One bank at a time lowers the peak of BIST from 103.28 to 35.39 mW (34%). The saving is mostly in the macros and
   the engines that wait. BIST holds every root gate open in both schedules, but the leaf gates of idle registers stay
-  closed, so the clock trees draw 11.88 mW in schedule 0 and 9.82 mW in schedule 1 on average. Schedule 1 runs 4.5
-  times as long, at 24.64 mW on average.
-- The TAP alone draws 3.67 mW, about as much as the idle engine (3.73 mW), whose clocks run in the same way. The
-  116 flops on ``tck`` add nothing visible.
+  closed, so the clock trees draw 11.64 mW in schedule 0 and 9.59 mW in schedule 1 on average. Schedule 1 runs 4.5
+  times as long, at 24.40 mW on average.
+- The TAP alone draws 3.68 mW, about as much as the idle engine (3.74 mW), whose clocks run in the same way. The
+  118 flops on ``tck`` add nothing visible.
 
 The figures hold for random patterns. ATPG patterns whose unspecified bits are filled with repeated values toggle
 fewer flops in shift and capture and draw less.
@@ -546,13 +562,14 @@ start state (``make sims``, or ``sim-scan``, ``sim-bist`` and ``sim-xcheck`` alo
 and, for scan and BIST, with the delays of the extracted parasitics at the slow corner (late delays) and at the fast
 corner (early delays). The delays of both levels are written together, with every bank expanded from its own
 netlist and parasitics. In a timed run a timing violation at a cell makes its state unknown, and any violation at a
-cell after the check has begun fails the run. At the slow corner each run of release 1.2 logged 197 timing
+cell after the check has begun fails the run. At the slow corner each run of release 1.4 logged 61 timing
 violations, all before the check began, while the netlist settles from its unknown start. The
-fast runs logged none. Results and logs go to ``build/sims``. The figures of this section come from ``make sims`` in
-the release run of release 1.2 (``runs/release_4.txt``, ``runs/checks/sims.txt``).
+fast runs logged none. Results and logs go to ``build/sims`` (``build/sims_rev3`` for release 1.4). The figures of
+this section come from ``make sims LEVEL_SUFFIX=_rev3`` in release 1.4's pre-release runs, in which all 18 runs
+passed (``runs/checks/sims_rev3.txt``).
 
 - **Scan shift** enters test mode through the TAP as in the procedure above, checks IDCODE, and shifts a random
-  stream of 1,378 bits (the longest chain plus 256) through all 16 chains. It measures each chain's length as the
+  stream of 1,379 bits (the longest chain plus 256) through all 16 chains. It measures each chain's length as the
   delay at which ``scan_out`` follows ``scan_in``, and compares it with the chain report. It also checks that the
   functional outputs stay low at every strobe.
 - **Memory BIST** runs all 13 macros from the TAP (schedule 0) and from APB (schedule 1), and checks ``done``,
@@ -563,7 +580,7 @@ the release run of release 1.2 (``runs/release_4.txt``, ``runs/checks/sims.txt``
   ``res_valid``, ``dst_valid``, ``apb_ready``, ``apb_slverr`` and ``tdo`` on every edge of their clocks through the
   status sweep, an APB read, an IDCODE read and one LOOKUP. No sample may be unknown.
 
-.. list-table:: Results on the final netlists of release 1.2 (``make sims`` in the release run, ``runs/checks/sims.txt``)
+.. list-table:: Results on the final netlists of release 1.4 (make sims of release 1.4's pre-release runs)
    :header-rows: 1
 
    * - Check
@@ -571,8 +588,8 @@ the release run of release 1.2 (``runs/release_4.txt``, ``runs/checks/sims.txt``
      - Result
    * - scan shift
      - zero delay, slow, fast
-     - all 16 chains at their reported length (1,121 or 1,122), 256 or 257 bits compared on each, outputs low in
-       1,378 of 1,378 strobes
+     - all 16 chains at their reported length (1,122 or 1,123), 256 or 257 bits compared on each, outputs low in
+       1,379 of 1,379 strobes
    * - BIST, good macros
      - TAP schedule 0 and APB schedule 1, each in zero delay, slow and fast
      - ``done`` 0x1FFF, ``fail`` 0x0000 over APB and the TAP, ``busy`` 0
@@ -619,11 +636,11 @@ Some things are not covered by these runs:
 - The kit's SRAM models take their setup and hold limits from the delay file but ignore their own violations, so
   a violation at a macro is counted in the run's log and not judged. The runs counted none. Timing at the macro pins
   is covered by the sign-off timing runs.
-- The first stage of every synchronizer (52 of them) has its checks on D removed from the delay file, because it
+- The first stage of every synchronizer (53 of them) has its checks on D removed from the delay file, because it
   samples an asynchronous input by design and the simulation would otherwise carry an unknown into the handshake
   behind it.
-- The delay file gives the arcs that the timer leaves out (reset to output and arcs from tied inputs, 20,610 of
-  416,049 in the release run) a delay of zero.
+- The delay file gives the arcs that the timer leaves out (reset to output and arcs from tied inputs, 20,644 of
+  420,734 in make sims of release 1.4) a delay of zero.
 - The reset check is run in zero delay only.
 
 Hand-off checks
@@ -672,17 +689,17 @@ time in a linked copy of the views (``tests/cases/handoff/readback.json``): a re
 renamed Liberty pin at one corner, a GDS label taken out, a D_NET taken out, an SDC line that names no port, and a
 missing timing view. Each must fail with its own message.
 
-.. list-table:: Hand-off checks in the release run of release 1.2 (``runs/release_4.txt``)
+.. list-table:: Hand-off checks of release 1.4 (``make handoff-checks-rev3`` in its pre-release runs)
    :header-rows: 1
 
    * - Target
      - Result
    * - ``handoff-chains``
-     - PASS, 16 chains of 1,121 to 1,122 flops and 34 lockup latches agree with the flow's chain reports
+     - PASS, 16 chains of 1,122 to 1,123 flops and 35 lockup latches agree with the flow's chain reports
    * - ``handoff-chains-case``
      - PASS, the reordered and the broken chain both fail
    * - ``handoff-readback``
-     - PASS, every view of both levels reads back without a mismatch (30 s)
+     - PASS, every view of both levels reads back without a mismatch (20 s)
    * - ``handoff-readback-cases``
      - PASS, 7 of 7 spoiled views caught
 
@@ -690,7 +707,7 @@ An earlier layout failed the read-back at the top on three repair buffers that d
 D_NET in either SPEF. The flow now removes such buffers at global routing and after each ECO round.
 
 The read-back also reports what it does not judge. The area in each level's Liberty is not its LEF footprint (928,650
-um2 against 983,412 um2 for the bank, 4,567,641 um2 against 5,165,314 um2 for the top). ``rst_n`` and ``test_mode`` of
+um2 against 983,412 um2 for the bank, 4,566,884 um2 against 5,165,314 um2 for the top). ``rst_n`` and ``test_mode`` of
 the bank, and ``rst_n``, ``presetn`` and ``trst_n`` of the top, have a setup arc and no hold arc, and the 39 unread
 inputs of the top have no arc at all.
 
@@ -794,8 +811,9 @@ TAP on the netlists
 ~~~~~~~~~~~~~~~~~~~
 
 ``make sim-tap`` runs ``tests/sim/emap_tap_gate_tb.sv`` on the final netlists of both levels through the chip's
-ports, in zero delay and with the delays of the extracted parasitics at the slow and fast corners. For the ECO'd design
-it takes ``TAP_TOP=emap_top_eco TAP_BANK=emap_bank_eco TAP_IDCODE=2E3A0001``. It checks, in this order:
+ports, in zero delay and with the delays of the extracted parasitics at the slow and fast corners. For release 1.4 it
+takes ``TAP_TOP=emap_top_rev3 TAP_BANK=emap_bank_eco TAP_IDCODE=2E3A0001`` (``TAP_TOP=emap_top_eco`` for release 1.3).
+It checks, in this order:
 
 1. IDCODE after ``trst_n``, from Test-Logic-Reset;
 2. BYPASS and an unused code (0010), each as a one-bit register, then IDCODE after five ``tms`` ones;
@@ -805,6 +823,6 @@ it takes ``TAP_TOP=emap_top_eco TAP_BANK=emap_bank_eco TAP_IDCODE=2E3A0001``. It
 5. MBIST on every macro at once, started and read back through the MBIST register.
 
 The bad input (``make sim-tap-case``) expects the IDCODE of the other release and must fail on the first read.
-On the ECO'd netlists of the pre-release runs (bank_eco_pre_1, top_eco_pre_1) all three runs passed, in 3, 24 and
-25 s, with 0x2E3A0001 at every IDCODE read and MBIST reading fail 0x0000, done 0x1FFF. The bad case failed as it
-must, on the first read.
+On the netlists of release 1.4's pre-release runs (bank_eco_pre_2, top_rev3_pre_2) all three runs passed, in 2, 12
+and 10 s, with 0x2E3A0001 at every IDCODE read and MBIST reading fail 0x0000, done 0x1FFF. The bad case was not run
+on them. On release 1.3's netlists it failed as it must, on the first read.

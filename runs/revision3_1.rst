@@ -82,9 +82,9 @@ layout, which ``make final-top-rev3`` does not rebuild, and was stopped after it
    * - Mutants, all logic / control
      - 27 of 30 / 19 of 20
      - 27 of 30 / 19 of 20
-   * - Port skew, clk, slow
-     - within 0.5 ns
-     - within 0.5 ns (0.549 ns in top_rev3_try_1)
+   * - Port skew, clk, slow (ns, bound 0.5)
+     - within the bound
+     - 0.358 (0.549 in top_rev3_try_1)
 
 The top's survivors are those of release 1.3 under new numbers (5, 12 and 16 over all logic, 97 in control logic).
 ``make checks LEVEL_SUFFIX=_rev3`` passed all 12 checks (``runs/checks/checks_rev3.txt``); the flat setup and hold

@@ -63,7 +63,7 @@ The figures below come from the pre-release runs `bank_eco_pre_2` and `top_rev3_
 | Full-load power | bank at most 16.7 mW, top at most 89.0 mW | bank 8.44 mW, top 47.43 mW (47.98 in release 1.3) | met |
 | Core clock, setup | 137.5 MHz, slow corner, 5% OCV, 0.22 ns uncertainty, every mode | slack bank +0.377 ns, top +0.352 ns (+0.279 in release 1.3); flat across both levels +0.187 ns | met |
 | Hold | slow and fast corners, 50 ps uncertainty | slack bank +0.066 ns, top +0.080 ns; flat +0.046 ns | met |
-| Port skew | port registers within 0.5 ns of their mean arrival | pass in every mode and corner (0.549 ns before the tree buffer sizing) | met |
+| Port skew | port registers within 0.5 ns of their mean arrival | 0.358 ns (clk, slow; 0.549 ns before the tree buffer sizing) | met |
 | Skew within a domain | at most 0.7 ns across the hierarchy | 0.416 ns (clk, func, slow) | met |
 | Pin map | every pin at its place in the pin table | 353 pins of the top and 262 of the bank at their places | met |
 | Outline goals | bank at most 988,000 um2, top at most 5,200,000 um2 | 983,412 and 5,165,314 um2, as release 1.2 | met |
