@@ -110,7 +110,7 @@ handoff-checks-rev3: handoff-views-rev3
 	$(MAKE) --no-print-directory handoff-checks HANDOFF_VIEWS=$(TOP3_VIEWS) HANDOFF_BUILD=$(BUILD)/handoff_rev3
 
 # FULL DECK OF THE NEW TOP
-# The top's DRC with the kit's extra rules, which sign-off leaves out for time (over 90 minutes at 4 jobs).
+# The top's DRC with the kit's extra rules, which sign-off leaves out for time (45 minutes at 4 jobs).
 .PHONY: drc-full-top-rev3
 drc-full-top-rev3: $(TOP3_BUILD)/final.gds $(BUILD)/signoff/emap_bank_eco/report.json
 	signoff run signoff/emap_top_rev3_full_deck.toml -j 4 --only drc --out $(BUILD)/signoff_runs/top_rev3_full_deck

@@ -568,10 +568,9 @@ What the views leave unchecked
 
 - The SRAM macros are black boxes in DRC and LVS at both levels, and so is the bank at the top.
 - ``make signoff`` runs the top's DRC without the kit's extra rules (``[decks] extra_rules = false`` in
-  ``signoff/emap_top_rev3.toml``), because two parts of them run for about 90 minutes each on one core at this size.
-  ``make drc-full-top-rev3`` runs the whole deck on the top of release 1.4. It was started on that layout and had
-  not ended when these notes were written. On the ECO'd top of release 1.3, ``make drc-full-top-eco`` found no
-  marker (6,217 s, ``runs/top_full_deck_2.txt``). The banks' own sign-off runs the whole deck on each bank.
+  ``signoff/emap_top_rev3.toml``), because some of them run for most of an hour on one core at this size.
+  ``make drc-full-top-rev3`` runs the whole deck on the top of release 1.4, and found no marker on its layout
+  (2,679 s, ``runs/top_full_deck_3.txt``). The banks' own sign-off runs the whole deck on each bank.
 - Metal density was not checked and the GDS holds no fill. Fill added over the block changes parasitics that the
   SPEF does not hold.
 - The Liberty area is not the LEF footprint (4,566,883.5 against 5,165,313.8 um2 in

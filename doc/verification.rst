@@ -409,7 +409,14 @@ Revision 3's RTL changes the top's draw, so the top's survivors carry new number
 16 over all logic and 97 in control logic. They are release 1.3's 6, 12, 16 and 98 with the causes given above
 (survivor 5 is the victim buffer's hand flag written one place off, which ``make proof-survivor6`` proves harmless,
 and survivor 16 is the unreset first stage of the TAP start synchronizer). No mutant of the revision 3 logic
-survived. Both levels reach 100% of lines and branches with the patched bench.
+survived in the last draw. In the draw of ``top_rev3_function`` (commit 3c2ac8a, whose register file takes the
+start's fields under a condition of its own), control mutant 107 kept the start's schedule at its reset value, and
+survived because no check told a run of schedule 1 from one of schedule 0. The
+bench's scheduled BIST (bank 1 and the victim macro from APB) now polls ``BIST_DONE`` during the run: once the run
+has cleared it, bank 1's bits must show alone and the victim's bit never alone, since the victim macro is the shorter
+test and finishes first at schedule 0. With the schedule held at 0 the ``bist`` run fails (a copy of revision 3's RTL,
+in the simulator), and in ``top_rev3_function2`` the mutant was killed. Both levels reach 100% of lines and branches
+with the patched bench.
 
 Proof of top survivor 6
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -560,7 +560,50 @@
  
      // traffic after it all
      send_op(OP_MAP, make_tag(1, 9, 141), 0, 99, 32'h123, 1, 0);
-@@ -3618,6 +3972,7 @@
+@@ -3394,6 +3748,34 @@
+     end
+   endtask
+ 
++  // With schedule 1 bank 1 runs before the victim macro, so once the run has cleared BIST_DONE, a poll must find
++  // bank 1's bits alone and never the victim's bit alone. The victim macro is the shorter test, so a run with
++  // schedule 0 shows it first.
++  task automatic scheduled_done_order();
++    bit [31:0] done_now;
++    bit cleared;
++    bit bank_alone;
++
++    cleared = 0;
++    bank_alone = 0;
++    wait (cmd_ready === 1'b0);
++    while (cmd_ready !== 1'b1) begin
++      apb_read_reg(REG_BIST_DONE, done_now);
++      if (done_now == 32'h0) begin
++        cleared = 1;
++      end else if (cleared && done_now == 32'h0000_1000) begin
++        fail("BIST_DONE shows the victim macro before bank 1 with schedule 1");
++      end else if (cleared && done_now == 32'h0000_0038) begin
++        bank_alone = 1;
++      end
++      wait_cycles(64);
++    end
++    if (!cleared || !bank_alone) begin
++      fail($sformatf("BIST_DONE polls of the scheduled BIST saw %0s", cleared ? "no reading of bank 1 alone"
++                                                                               : "no cleared value"));
++    end
++  endtask
++
+   // FAULTY MACROS
+   // One macro gets a stuck bit before a BIST from APB or the TAP. BIST_FAIL and the MBIST register must name
+   // exactly that macro among the selected ones, with every selected macro done. The table is undefined after a
+@@ -3541,6 +3923,7 @@
+         drain();
+       end
+       bist_window(80000, low_cycles);
++      scheduled_done_order();
+     join
+     note($sformatf("BIST of bank 1 and the victim queue held cmd_ready low %0d more cycles", low_cycles));
+     apb_expect(REG_BIST_STATUS, 32'h0, "BIST_STATUS after the scheduled BIST");
+@@ -3618,6 +4001,7 @@
      apb_write_reg(REG_BIST_CTRL, 32'h1FFF);
  
      bist_faults();
@@ -568,7 +611,7 @@
    endtask
  
    // TAP AND SCAN MODE
-@@ -3868,6 +4223,412 @@
+@@ -3868,6 +4252,412 @@
      apb_expect_fast(REG_CNT_CMD, 32'(count_cmd), 8, "CNT_CMD wait states");
    endtask
  
@@ -981,7 +1024,7 @@
    // MAIN
    initial begin
      // every bench variable is set here, because netlist runs start them at random values
-@@ -3902,6 +4663,10 @@
+@@ -3902,6 +4692,10 @@
      ready_low_streak = 0;
      ready_low_max = 0;
      ready_falls = 0;
@@ -992,7 +1035,7 @@
      next_id = 0;
      traffic_on = 0;
      garbage_on = 0;
-@@ -3956,6 +4721,10 @@
+@@ -3956,6 +4750,10 @@
      if (test_name == "random") begin
        pre_reset_garbage();
      end

@@ -61,3 +61,5 @@ top_rev3_try_1,emap_top_rev3,signoff,0.352,0.000,0.080,,,436476,22930,,1017,new 
 top_rev3_pre_1,emap_top_rev3,signoff,,,,,,436481,22930,,,stopped: the GDS was still that of top_rev3_try_1 (drc gds/wires and gds/cells failed); the run was ended before its mutants
 top_rev3_pre_2,emap_top_rev3,signoff,0.352,0.000,0.080,,0,436481,22930,,1126,release 1.4 top (3dd8141) with the port register sizing: SIGNOFF PASS 30 checks; 47.43 mW; mutants 27/30 19/20; figures recorded
 bank_eco_pre_2,emap_bank_eco,signoff,0.377,0.000,0.066,,0,382278,20925,52.8,1493,release 1.4 bank (3dd8141) with revision 3's bench: SIGNOFF PASS 30 checks; 8.44 mW; mutants 26/30 17/20; figures recorded (unchanged)
+top_rev3_function,emap_top_rev3,function,,,,,,,,,542,3c2ac8a (start fields under their own condition; same netlist): lock design bench coverage mutants rtl pass; 100% lines and branches; control survivor 107 (start_schedule_q never written) survived
+top_rev3_function2,emap_top_rev3,function,,,,,,,,,634,bench with the BIST_DONE order check of the scheduled BIST: lock design bench coverage mutants pass; 27/30 19/20 (survivors 5 12 16 97; 107 killed); 100% lines and branches

@@ -74,7 +74,7 @@ The figures below come from the pre-release runs `bank_eco_pre_2` and `top_rev3_
 | Memory BIST and TAP | March C- on 13 macros, names a faulty macro | passes good macros over TAP and APB in both schedules and names a faulty way, status and victim macro at both corners; IDCODE 0x2E3A0001, BYPASS, SCAN_MODE and MBIST on the new netlists at both corners | met |
 | BIST crossings | a start runs with its own `BIST_CTRL`, once, and its status covers it; no capture mixes bits of two values | the bench's revision 3 cases and `make crossing-checks` pass; their bad cases on revision 2 fail | met |
 | Hold buffers | under 10% of cell area | bank 1.74%, top 1.00% | met |
-| DRC, LVS, antennas | clean | clean at both levels (the top's extra rules: see below) | met |
+| DRC, LVS, antennas | clean | clean at both levels; the top's extra rules clean too (`make drc-full-top-rev3`) | met |
 | Testbench, coverage | every run passes; 90% of lines and branches | every run of the patched bench at both levels; 100% of lines and branches | met |
 | Mutants | 85% of 30, 70% of 20 in control logic | bank 26 of 30 and 17 of 20; top 27 of 30 and 19 of 20 | met |
 | Lookup latency, throughput | at most 9 cycles; one command per cycle | 8 cycles; 100% of spread traffic accepted | met |
@@ -82,8 +82,9 @@ The figures below come from the pre-release runs `bank_eco_pre_2` and `top_rev3_
 Open:
 
 - The release run of release 1.4 (a fresh clone and one `make signoff`) has not run yet.
-- `make signoff` runs the top's DRC without the kit's extra rules, which take over 90 minutes. `make
-  drc-full-top-rev3` runs them on the new top; it had not ended at this commit. Metal density and fill were not checked.
+- `make signoff` runs the top's DRC without the kit's extra rules, which take most of an hour. `make
+  drc-full-top-rev3` ran them on the new top, the layout of `top_rev3_pre_2`, and found no marker (2,679 s,
+  [runs/top_full_deck_3.txt](runs/top_full_deck_3.txt)). Metal density and fill were not checked.
 - Surviving mutants: bank 10, 11, 12 and 21 over all logic and 95, 98 and 108 in control logic; top 5, 12 and 16
   over all logic and 97 in control logic, each with its reason in the [verification note](doc/verification.rst).
   The top's survivors are release 1.3's 6, 12, 16 and 98, renumbered by the new draw; top 5 is the mutant that
