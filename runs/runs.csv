@@ -63,3 +63,5 @@ top_rev3_pre_2,emap_top_rev3,signoff,0.352,0.000,0.080,,0,436481,22930,,1126,rel
 bank_eco_pre_2,emap_bank_eco,signoff,0.377,0.000,0.066,,0,382278,20925,52.8,1493,release 1.4 bank (3dd8141) with revision 3's bench: SIGNOFF PASS 30 checks; 8.44 mW; mutants 26/30 17/20; figures recorded (unchanged)
 top_rev3_function,emap_top_rev3,function,,,,,,,,,542,3c2ac8a (start fields under their own condition; same netlist): lock design bench coverage mutants rtl pass; 100% lines and branches; control survivor 107 (start_schedule_q never written) survived
 top_rev3_function2,emap_top_rev3,function,,,,,,,,,634,bench with the BIST_DONE order check of the scheduled BIST: lock design bench coverage mutants pass; 27/30 19/20 (survivors 5 12 16 97; 107 killed); 100% lines and branches
+bank_release_7,emap_bank_eco,release,0.377,0.000,0.066,,0,382278,20925,52.8,,release 1.4: make signoff from a fresh clone of 0c83ddf: SIGNOFF PASS 30 checks (lock n/a in a fresh clone); mutants 26/30 17/20
+top_release_7,emap_top_rev3,release,0.352,0.000,0.080,,0,436481,22930,,,release 1.4: make signoff from a fresh clone of 0c83ddf: SIGNOFF PASS 30 checks; 47.43 mW; mutants 27/30 19/20; make checks (12) and 18 sims pass; TAP sim 3/3; 4374 s in all

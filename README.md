@@ -12,13 +12,16 @@ is laid out anew.
 
 ## Status
 
-**Release 1.4 passes sign-off at both levels in the working tree; its release run from a fresh clone is open.** The
-pre-release runs on commit `3dd8141` ended SIGNOFF PASS for `emap_bank_eco` (30 checks,
-`bank_eco_pre_2`) and `emap_top_rev3` (30 checks, `top_rev3_pre_2`). The project's checks (`make checks
-LEVEL_SUFFIX=_rev3`, 12 checks), all 18 netlist simulations, the TAP simulation at three corners, the hand-off
-checks of the new top, the heat cases, the crossing checks with their bad cases and the equivalence checks passed on
-that design. The record is [runs/revision3_1.rst](runs/revision3_1.rst), with the checks' tables and simulation lines
-in [runs/checks/checks_rev3.txt](runs/checks/checks_rev3.txt) and [runs/checks/sims_rev3.txt](runs/checks/sims_rev3.txt).
+**Release 1.4 is signed off at both levels.** It is commit `0c83ddf`, tagged `v1.4`. Its release run (a fresh
+clone, an empty build folder and one `make signoff`, 4,374 s) rebuilt release 1.2's layouts, applied the ECO to the
+bank, laid out the new top and ended SIGNOFF PASS for `emap_bank_eco` (30 checks, `bank_release_7`) and
+`emap_top_rev3` (30 checks, `top_release_7`); the lock check reads not applicable in a fresh clone and passed in the
+working tree (`bank_eco_pre_2`, `top_rev3_pre_2`). The project's checks (`make checks LEVEL_SUFFIX=_rev3`, 12
+checks), the figures of the notes, all 18 netlist simulations, the TAP simulation at three corners, the hand-off
+checks of the new top, the heat and crossing checks and the equivalence checks passed on that design. The record is
+[runs/release_6.txt](runs/release_6.txt), with the checks' tables and simulation lines in
+[runs/checks/checks_rev3.txt](runs/checks/checks_rev3.txt) and [runs/checks/sims_rev3.txt](runs/checks/sims_rev3.txt),
+and the new top's layout runs are in [runs/revision3_1.rst](runs/revision3_1.rst).
 
 Revision 3 changes only the top's BIST crossings (the interface note's section Revisions, and review cases R21 to
 R25):
@@ -53,8 +56,8 @@ How it was built:
   by `make crossing-checks`, a checker inside the RTL with bad cases that must fail
   ([verification note](doc/verification.rst), section Revision 3).
 
-The figures below come from the pre-release runs `bank_eco_pre_2` and `top_rev3_pre_2` and from `make checks`,
-`make figures` and `make sims` on them.
+The figures below come from the release run of commit `0c83ddf` (`bank_release_7`, `top_release_7`, `make checks`,
+`make figures`, `make sims`); the pre-release runs `bank_eco_pre_2` and `top_rev3_pre_2` gave the same.
 
 | Target | Specification | Measured | State |
 | --- | --- | --- | --- |
@@ -81,9 +84,8 @@ The figures below come from the pre-release runs `bank_eco_pre_2` and `top_rev3_
 
 Open:
 
-- The release run of release 1.4 (a fresh clone and one `make signoff`) has not run yet.
 - `make signoff` runs the top's DRC without the kit's extra rules, which take most of an hour. `make
-  drc-full-top-rev3` ran them on the new top, the layout of `top_rev3_pre_2`, and found no marker (2,679 s,
+  drc-full-top-rev3` ran them on the new top, the layout of the release run, and found no marker (2,679 s,
   [runs/top_full_deck_3.txt](runs/top_full_deck_3.txt)). Metal density and fill were not checked.
 - Surviving mutants: bank 10, 11, 12 and 21 over all logic and 95, 98 and 108 in control logic; top 5, 12 and 16
   over all logic and 97 in control logic, each with its reason in the [verification note](doc/verification.rst).
@@ -105,7 +107,8 @@ Open:
   reset faults that no port shows; `make sim-cases` runs outside `make signoff` and CI, and the survivor 6 proof in
   CI only; the header comment of `rtl/common/emap_clock_gate.sv` still calls the wrapper a root clock gate; and the
   tagged commit of release 1.2 still lists the skew miss in `signoff/pending`.
-- CI (`.ci/run` on a fresh clone with an empty HOME) has not run on this commit yet.
+- CI (`.ci/run` on a fresh clone with an empty HOME) passed in 773 s on commit `0c83ddf` (`make ci` 769 s), while
+  the release run shared the machine. Its longest lanes are the locked bench's mutants of the bank and top.
 
 Releases 1.3 (commit `4fcfc7f`, tag `v1.3`, [runs/release_5.txt](runs/release_5.txt)), 1.2 (`d37f365`, `v1.2`,
 [runs/release_4.txt](runs/release_4.txt)), 1.1 (`14ca1c3`, `v1.1`) and 1.0 (`342c66d`, `v1.0`) still build from their
