@@ -274,8 +274,8 @@ check-floorplan-case:
 # 15 cores by their pinned thread counts: 7 for the top's function run, which is the longest, 4 for the bank's, 2 for
 # the revisions' lane, 1 for the layout lane and 1 for the proof lane. The layout stages give the same databases at 1,
 # 2, 4 and 8 threads, so the layout lane keeps to one. The revisions' steps apply the patches of eco/ and run the
-# patched bench with coverage at each level, the bank's in its own lane and the top's after the proofs, and the
-# crossing checks of revision 3 with their bad case; their mutants run in make signoff.
+# patched bench with coverage at each level, the bank's in its own lane and the top's after the proofs, the crossing
+# checks of revision 3 with their bad cases, and the bad sweeps of the evictor run; their mutants run in make signoff.
 CI_LOGS := $(BUILD)/ci
 CI_TOP_JOBS := 7
 CI_BANK_JOBS := 4
@@ -285,7 +285,7 @@ CI_FUNCTION := lock,design,bench,coverage,mutants
 CI_ECO_FUNCTION := lock,design,bench,coverage
 CI_STEPS := function-top function-bank place-bank check-floorplan equivalence-bank place-top early-bank early-top \
 	proof-survivor6 proof-survivor6-cases checks-bad check-floorplan-case heat-rules heat-rules-case crossing-checks \
-	crossing-checks-case function-bank-eco function-top-rev3
+	crossing-checks-case sweep-cases function-bank-eco function-top-rev3
 
 # Within a step, make runs one recipe at a time.
 ifdef CI_STEP
@@ -325,7 +325,7 @@ ci-layout: ci-place-bank .WAIT ci-check-floorplan .WAIT ci-equivalence-bank .WAI
 ci-proofs: ci-proof-survivor6 .WAIT ci-proof-survivor6-cases .WAIT ci-checks-bad .WAIT ci-check-floorplan-case \
 	.WAIT ci-function-top-rev3
 ci-revisions: ci-heat-rules .WAIT ci-heat-rules-case .WAIT ci-crossing-checks .WAIT ci-crossing-checks-case \
-	.WAIT ci-function-bank-eco
+	.WAIT ci-sweep-cases .WAIT ci-function-bank-eco
 ci-lanes: ci-function ci-layout ci-proofs ci-revisions
 
 # Every step runs even when another fails. The logs follow in the order of the steps, then a table of verdicts.

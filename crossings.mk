@@ -53,20 +53,20 @@ $(CROSSINGS_REVISION2)/applied: $(TOP_RTL) tests/crossings/revision2_rtl.patch
 	patch -s -p0 --no-backup-if-mismatch -d $(CROSSINGS_REVISION2) < tests/crossings/revision2_rtl.patch
 	@touch $@
 
-# $(1) patch
+# $(1) patch, $(2) its folder
 define crossings_case
 $(CROSSINGS_LISTS)/$(1).f: CROSSINGS_FILES = $(patsubst $(ECO)/rtl/%,$(CROSSINGS_BUILD)/$(1)/rtl/%,$(ECO_TOP_RTL))
 $(CROSSINGS_LISTS)/$(1).f: $(CROSSINGS_BUILD)/$(1)/applied
 
-$(CROSSINGS_BUILD)/$(1)/applied: $(ECO)/applied tests/crossings/$(1).patch
+$(CROSSINGS_BUILD)/$(1)/applied: $(ECO)/applied $(2)/$(1).patch
 	rm -rf $(CROSSINGS_BUILD)/$(1)/rtl
 	@mkdir -p $(CROSSINGS_BUILD)/$(1)
 	cp -r $(ECO)/rtl $(CROSSINGS_BUILD)/$(1)/
-	patch -s -p0 --no-backup-if-mismatch -d $(CROSSINGS_BUILD)/$(1) < tests/crossings/$(1).patch
+	patch -s -p0 --no-backup-if-mismatch -d $(CROSSINGS_BUILD)/$(1) < $(2)/$(1).patch
 	@touch $$@
 endef
 
-$(foreach patch,$(CROSSINGS_PATCHES),$(eval $(call crossings_case,$(patch))))
+$(foreach patch,$(CROSSINGS_PATCHES),$(eval $(call crossings_case,$(patch),tests/crossings)))
 
 # The simulator rounds the clk half period to 3.636 ns, so one cycle before busy falls reads 7.272 ns.
 crossing-checks-case: $(CROSSINGS_LISTS)/revision2.f $(foreach patch,$(CROSSINGS_PATCHES),$(CROSSINGS_LISTS)/$(patch).f)
@@ -77,4 +77,19 @@ crossing-checks-case: $(CROSSINGS_LISTS)/revision2.f $(foreach patch,$(CROSSINGS
 	$(call crossings_run,case_busy_one_cycle,busy_one_cycle,done or fail changed 7.272 ns before busy fell,+test=bist) \
 	    || status=1; \
 	$(call crossings_run,case_settings_reload,settings_reload,settings word changed,+test=resets) || status=1; \
+	exit $$status
+
+# BAD SWEEPS
+# The evictor run starts from random macro contents, so the status sweep after rst_n must clear every word. Each
+# patch of tests/cases/sweep breaks the sweep in a copy of the RTL of $(ECO): one stops a word short, one leaves
+# the way 1 field of every word. The evictor run must fail on both.
+SWEEP_PATCHES := sweep_short sweep_way0
+
+$(foreach patch,$(SWEEP_PATCHES),$(eval $(call crossings_case,$(patch),tests/cases/sweep)))
+
+.PHONY: sweep-cases
+sweep-cases: $(foreach patch,$(SWEEP_PATCHES),$(CROSSINGS_LISTS)/$(patch).f)
+	@status=0; \
+	$(foreach patch,$(SWEEP_PATCHES),$(call crossings_run,case_$(patch),$(patch),wrong result for MAP,+test=evictor) \
+	    || status=1;) \
 	exit $$status

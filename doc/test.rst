@@ -737,7 +737,8 @@ cycles of the hit, because a hit leaves a heat of at least one.
 
 - Random start: every macro model is filled with random words before reset. Two MAPs in every bucket of every bank
   must then find two free ways and send no record, and the four hands must evict all 2,048 ways on their second
-  visits, in ring order.
+  visits, in ring order. ``make sweep-cases`` (in CI) runs it on two broken sweeps, one that stops a word short and
+  one that leaves the way 1 field, and both fail with a wrong MAP result.
 - Heat chase: bank 3 holds aged extents (pinned while a hand run clears their reference bits, heat 0 to 3) and fresh
   extents read 0 to 5 times after their MAP, with dirty and pinned extents mixed in that the hand must keep. Six
   directed buckets take one extent through a MAP, five LOOKUPs, a MAP over it and a splitting TRIM, one of them with

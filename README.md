@@ -97,9 +97,9 @@ Open:
   the word takes part of the reset values, which needs a metastable first stage in the core as well. The `presetn`
   argument holds while `clk` runs. The `rst_n` case of the bench needs one stretched `pclk` phase to show the fault.
 - IDCODE stays at version 2 in revision 3, so a tester cannot tell release 1.3 from 1.4 by it.
-- Weak spots of the patched testbench from revision 2: its random-start check has not been seen to fail on a sweep
-  that leaves status words set; its lap bound after a hit catches little, so the order check carries the heat
-  faults; and the case of a hit between two visits may skip one of its four subjects.
+- Weak spots of the patched testbench from revision 2: its lap bound after a hit catches little, so the order check
+  carries the heat faults, and the case of a hit between two visits may skip one of its four subjects. Its
+  random-start check is now seen to fail on two broken sweeps (`make sweep-cases`, in CI).
 - The protocol models hold no heat and no BIST crossing; on the patched copy at 4 threads on a loaded machine the
   `pipeline` run needed 377 s, over the 300 s limit of `make model`, which runs it at 8 threads.
 - Still open from release 1.2: power comes from simulation without delays
@@ -130,10 +130,10 @@ need `rumur` (Debian package), and the ECO's netlist difference needs the SMT so
 
 - `make ci` is the test command. It runs the locked testbench, coverage and mutants at both levels on release 1.2's
   RTL through `signoff`, applies the patches of `eco/` and runs the patched testbench with coverage at both levels,
-  runs the heat cases and the crossing checks with their bad cases, places the bank, checks its floorplan, runs the
-  bad cases of the project's checks, proves top survivor 6 and runs its bad cases, proves the bank's placed netlist
-  equal to the RTL, and runs the early sign-off of both levels. The mutants of the patched design run in `make
-  signoff` only.
+  runs the heat cases, the crossing checks with their bad cases and the bad sweeps of the evictor run, places the
+  bank, checks its floorplan, runs the bad cases of the project's checks, proves top survivor 6 and runs its bad
+  cases, proves the bank's placed netlist equal to the RTL, and runs the early sign-off of both levels. The mutants of
+  the patched design run in `make signoff` only.
 - `make signoff` is the release run of 1.4. It builds release 1.2's layouts and views, applies the ECO to the bank,
   lays out the new top, runs the whole sign-off on `emap_bank_eco` and `emap_top_rev3`, then the project's checks
   (`make checks LEVEL_SUFFIX=_rev3`), the figures of the notes, the netlist simulations, the TAP simulation, the
