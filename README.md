@@ -108,7 +108,8 @@ Open:
   CI only; the header comment of `rtl/common/emap_clock_gate.sv` still calls the wrapper a root clock gate; and the
   tagged commit of release 1.2 still lists the skew miss in `signoff/pending`.
 - CI (`.ci/run` on a fresh clone with an empty HOME) passed in 773 s on commit `0c83ddf` (`make ci` 769 s), while
-  the release run shared the machine. Its longest lanes are the locked bench's mutants of the bank and top.
+  the release run shared the machine, and in 838 s on commit `c28d7b5`, which adds `make sweep-cases`. Its longest
+  lanes are the locked bench's mutants of the bank and top.
 
 Releases 1.3 (commit `4fcfc7f`, tag `v1.3`, [runs/release_5.txt](runs/release_5.txt)), 1.2 (`d37f365`, `v1.2`,
 [runs/release_4.txt](runs/release_4.txt)), 1.1 (`14ca1c3`, `v1.1`) and 1.0 (`342c66d`, `v1.0`) still build from their
