@@ -563,7 +563,7 @@ together. A start from APB with an empty mask clears the result bits and tests n
 
 A TAP start whose start edge comes while ``rst_n`` is low, or before the third rising ``clk`` edge after ``rst_n``
 rises at its pin, is lost, so that a request left over from before the reset is not taken twice. One after the
-fourth edge is taken. A ``BIST_START`` write that completes more than one ``pclk`` period before ``rst_n`` asserts is
+fourth edge is taken. A ``BIST_START`` write that completes more than 32 ``clk`` cycles before ``rst_n`` asserts is
 taken and ended by the reset. One that completes while ``rst_n`` is low, more than one ``pclk`` period after it
 asserts, runs once after the status sweep. Between the two either outcome is free, and no start runs twice.
 

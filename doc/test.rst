@@ -342,8 +342,8 @@ reads.
      - ``u_victim_ram.u_macro``
      - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
 
-A start is taken only when no BIST is running or waiting. It clears ``done`` and ``fail`` and pulls ``cmd_ready``
-low. The test controller then waits until every command has finished and the victim queue is empty, and starts the
+A start is taken only when no BIST is running or waiting. It pulls ``cmd_ready`` low. The test controller then
+waits until every command has finished and the victim queue is empty, clears ``done`` and ``fail``, and starts the
 engines of the selected macros. With schedule 0 all of them run together, and with schedule 1 the banks run one
 after the other (bank 0 to 3, then ``victim``) to lower the peak test power. When the last selected macro is done,
 ``cmd_ready`` rises again. A TAP start with an empty mask is ignored. BIST destroys the contents of the macros it
