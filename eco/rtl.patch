@@ -144,30 +144,63 @@
    logic        tap_take;
    logic        start;
    logic [12:0] start_mask;
-@@ -74,15 +78,22 @@
-   // The toggle is compared only once the synchronizer holds the TAP's own value after reset, so that
-   // a toggle left high by an earlier start is not taken again. The mask is read a cycle after the
-   // toggle, because its bits can cross a cycle later.
-+  // The acknowledge returns the toggle to the TAP once the start has been taken, ignored or lost. A taken
-+  // start is acknowledged only when BIST leaves DRAIN, at least eight cycles after busy rose, so that the TAP
-+  // sees busy before its own waiting flag drops.
+@@ -63,29 +67,47 @@
+ 
+   // TAP REQUEST
+   emap_sync #(
+-    .WIDTH (15)
++    .WIDTH (14)
+   ) u_tap_sync (
+     .clk   (clk),
+     .rst_n (rst_n),
+-    .d     ({tap_sched, tap_mask, tap_start_tgl}),
+-    .q     ({tap_sched_sync, tap_mask_sync, tap_toggle})
++    .d     ({tap_sched, tap_mask}),
++    .q     ({tap_sched_sync, tap_mask_sync})
+   );
+ 
+-  // The toggle is compared only once the synchronizer holds the TAP's own value after reset, so that
+-  // a toggle left high by an earlier start is not taken again. The mask is read a cycle after the
+-  // toggle, because its bits can cross a cycle later.
++  // The toggle, its last value and the acknowledge have no reset: rst_n loses every TAP start, so while it is
++  // low the acknowledge follows the toggle, and the TAP shows no start waiting through the reset.
++  logic toggle_meta_q;
++
++  always_ff @(posedge clk) begin
++    toggle_meta_q <= tap_start_tgl;
++    tap_toggle <= toggle_meta_q;
++    toggle_seen_q <= tap_toggle;
++  end
++
++  // The toggle is compared only once the settle count has run out after reset, so that a toggle left high by
++  // an earlier start is not taken again. The mask is read a cycle after the toggle, because its bits can
++  // cross a cycle later.
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-       toggle_seen_q <= 1'b0;
+-      toggle_seen_q <= 1'b0;
        settle_q <= 3'b000;
        tap_request_q <= 1'b0;
-+      tap_ack_q <= 1'b0;
      end else begin
-       toggle_seen_q <= tap_toggle;
+-      toggle_seen_q <= tap_toggle;
        settle_q <= {settle_q[1:0], 1'b1};
        tap_request_q <= settle_q[2] && (tap_toggle != toggle_seen_q);
-+      if (!tap_request_q && (state_q != DRAIN)) begin
-+        tap_ack_q <= toggle_seen_q;
-+      end
      end
    end
  
-@@ -99,6 +110,8 @@
++  // The acknowledge returns the toggle to the TAP once the start has been taken, ignored or lost. A taken
++  // start is acknowledged only when BIST leaves DRAIN, at least eight cycles after busy rose, so that the TAP
++  // sees busy before its own waiting flag drops. In reset the request is low and the state is IDLE, so the
++  // acknowledge follows the toggle.
++  always_ff @(posedge clk) begin
++    if (!tap_request_q && (state_q != DRAIN)) begin
++      tap_ack_q <= toggle_seen_q;
++    end
++  end
++
+   assign tap_take = tap_request_q && (tap_mask_sync != 13'h0000);
+ 
+   // START
+@@ -99,6 +121,8 @@
    assign unit_selected[3] = |mask_q[11:9];
    assign unit_selected[4] = mask_q[12];
  
@@ -176,7 +209,7 @@
    // SCHEDULE
    assign unit_busy = {victim_bist_busy, bank_bist_busy};
    assign finished = running_q & ~unit_busy;
-@@ -139,20 +152,30 @@
+@@ -139,20 +163,30 @@
          DRAIN: begin
            if (!engine_idle) begin
              idle_count_q <= 3'd0;
@@ -209,7 +242,7 @@
            end
          end
        endcase
-@@ -166,7 +189,7 @@
+@@ -166,7 +200,7 @@
  
    emap_clock_gate u_leaf_results (
      .clk         (clk),
@@ -218,7 +251,7 @@
      .test_enable (scan_hold),
      .gclk        (result_clk)
    );
-@@ -181,11 +204,12 @@
+@@ -181,11 +215,12 @@
      end
    end
  
@@ -232,7 +265,7 @@
        done_q <= 13'h0000;
        fail_q <= 13'h0000;
      end else begin
-@@ -202,6 +226,7 @@
+@@ -202,6 +237,7 @@
      end
    end
  
@@ -242,7 +275,7 @@
    assign bank_bist_start = bank_start_q;
 --- rtl/top/emap_apb_regs.sv
 +++ rtl/top/emap_apb_regs.sv
-@@ -68,6 +68,10 @@
+@@ -68,6 +68,11 @@
    logic [12:0] bist_mask_q;
    logic        bist_schedule_q;
    logic        start_pending_q;
@@ -250,18 +283,21 @@
 +  logic        start_schedule_q;
 +  logic        start_write;
 +  logic        start_waiting;
++  logic        start_taken;
  
    always_comb begin
      local_value = '0;
-@@ -98,6 +102,7 @@
+@@ -98,6 +103,9 @@
    assign apb_rdata = scan_hold ? '0 : rdata_q;
    assign complete = (state_q == Respond) && apb_sel && apb_enable;
    assign write_done = complete && apb_write && !slverr_q;
 +  assign start_write = write_done && (word == AddrBistStart) && apb_wdata[0];
++  // A start is ignored while another waits, so the waiting start keeps the BIST_CTRL value of its own write.
++  assign start_taken = start_write && !start_waiting;
    assign read_req = read_req_q;
    assign read_addr = read_addr_q;
  
-@@ -123,6 +128,10 @@
+@@ -123,6 +131,10 @@
              if (!access_error && is_core && !apb_write) begin
                state_q <= Wait;
                read_addr_q <= word[4:0];
@@ -272,7 +308,7 @@
              end else begin
                state_q <= Respond;
                ready_q <= 1'b1;
-@@ -139,7 +148,7 @@
+@@ -139,7 +151,7 @@
              read_req_q <= 1'b0;
              state_q <= Respond;
              ready_q <= 1'b1;
@@ -281,7 +317,7 @@
            end
          end
  
-@@ -174,6 +183,8 @@
+@@ -174,6 +186,8 @@
        watermark_q <= '0;
        bist_mask_q <= 13'h1FFF;
        bist_schedule_q <= 1'b0;
@@ -290,11 +326,11 @@
      end else if (write_done) begin
        case (word)
          AddrEvictCtrl: evict_enable_q <= apb_wdata[3:0];
-@@ -184,12 +195,19 @@
+@@ -184,12 +198,19 @@
          end
          default: ;
        endcase
-+      if (start_write) begin
++      if (start_taken) begin
 +        start_mask_q <= bist_mask_q;
 +        start_schedule_q <= bist_schedule_q;
 +      end
@@ -311,7 +347,7 @@
    logic [28:0] set_data_q;
  
    assign set_data = set_data_q;
-@@ -202,15 +220,21 @@
+@@ -202,15 +223,21 @@
    );
  
    always_ff @(posedge pclk) begin
@@ -332,7 +368,7 @@
      if (!rst_n) begin
        start_pending_q <= 1'b0;
 -    end else if (write_done && (word == AddrBistStart) && apb_wdata[0]) begin
-+    end else if (start_write) begin
++    end else if (start_taken) begin
        start_pending_q <= 1'b1;
      end else if (set_req && set_data_q[28]) begin
        start_pending_q <= 1'b0;
