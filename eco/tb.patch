@@ -78,7 +78,7 @@
    event host_sampled;
  
    // throughput and latency
-@@ -206,9 +210,15 @@
+@@ -206,9 +210,16 @@
    longint ready_low_streak;
    longint ready_low_max;
    longint ready_falls;                 // with no commands waiting, each fall is a BIST start
@@ -88,13 +88,14 @@
  
 +  // BIST starts across the clock domains
 +  realtime last_clk_rise;
++  longint pclk_rises;
 +  int apb_steps_done;
 +  bit crossing_bank_filled;
 +
    function automatic string way_text(way_t w);
      if (!w.valid) begin
        return "free";
-@@ -296,6 +306,10 @@
+@@ -296,6 +307,14 @@
      end
    end
  
@@ -102,10 +103,14 @@
 +    last_clk_rise = $realtime;
 +  end
 +
++  always @(posedge pclk) begin
++    pclk_rises++;
++  end
++
    // SCOREBOARD
    function automatic void flush_scoreboard();
      for (int bank = 0; bank < 4; bank++) begin
-@@ -472,6 +486,9 @@
+@@ -472,6 +491,9 @@
                         result_text(entry.result)));
        end
        count_result(entry.cmd, int'(entry.result[10:8]));
@@ -115,7 +120,7 @@
        if (chase_on && bank == 3 && entry.result[10:8] == 3'(ST_HIT)) begin
          chase_hit_edge[bucket_of(entry.cmd[31:12])] = entry.accept_edge;
          if (chase_evict_edge[bucket_of(entry.cmd[31:12])] > entry.accept_edge) begin
-@@ -490,6 +507,7 @@
+@@ -490,6 +512,7 @@
  
    function automatic void check_record(bit [63:0] data, longint edge_number);
      int bank;
@@ -123,7 +128,7 @@
      bank = record_bank(data);
      count_destage++;
      if (trace_on) begin
-@@ -502,16 +520,21 @@
+@@ -502,16 +525,21 @@
        end
        return;
      end
@@ -149,7 +154,7 @@
          fail($sformatf("bank 3 evicted %s %0d cycles after a LOOKUP hit it", record_text(data),
                         edge_number - chase_hit_edge[last_eviction_bucket[bank]]));
        end
-@@ -522,6 +545,115 @@
+@@ -522,6 +550,115 @@
                     expect_records[bank].size() ? record_text(expect_records[bank][0]) : "none of this bank"));
    endfunction
  
@@ -265,7 +270,7 @@
    // HOST SIDE OF THE CLK DOMAIN
    // Inputs are driven at the falling edge and outputs sampled 1 ns later, so every handshake is decided before
    // the rising edge that carries it, in RTL and in zero-delay netlists alike.
-@@ -618,6 +750,9 @@
+@@ -618,6 +755,9 @@
        end
      end
      if (cmd_ready) begin
@@ -275,7 +280,7 @@
        ready_low_streak = 0;
      end else begin
        if (ready_low_streak == 0) begin
-@@ -1873,10 +2008,12 @@
+@@ -1873,10 +2013,12 @@
      end
      drain();
      age_references(512, 1500);
@@ -288,7 +293,7 @@
  
      evict_allowed[3] = 1;
      evict_base = evictions_seen[3];
-@@ -1912,6 +2049,7 @@
+@@ -1912,6 +2054,7 @@
      end
      drain();
      expect_evictions(3, 256, 256, 8000, 600, "hand chased by LOOKUPs", evict_base);
@@ -296,7 +301,7 @@
      chase_on = 0;
      note($sformatf("hand chase: %0d LOOKUPs, %0d missed because the hand went first", sent, raced_misses));
      set_watermark(0);
-@@ -2067,8 +2205,8 @@
+@@ -2067,8 +2210,8 @@
        drain();
        trials++;
  
@@ -307,7 +312,7 @@
        if (op == OP_LOOKUP) begin
          wait_cycles(30);
          won = model.holds(target_tag[slot], 0, 99);
-@@ -2081,11 +2219,7 @@
+@@ -2081,11 +2224,7 @@
            turn = gap;
            coarse = 0;
          end
@@ -320,7 +325,7 @@
        end else if (op == OP_TRIM) begin
          send_op(OP_MAP, target_tag[slot], 0, 999, 32'h3000 + slot, 1, 0);
        end
-@@ -2508,12 +2642,231 @@
+@@ -2508,12 +2647,231 @@
      end
    endtask
  
@@ -552,7 +557,7 @@
      reference_pair();
  
      // reference bits: every A is read after the hand has aged the bucket, so only the Bs may go
-@@ -2792,6 +3145,7 @@
+@@ -2792,6 +3150,7 @@
        apb_expect(REG_WATERMARK, 32'h0, "WATERMARK after presetn in a write");
      end
      resets_of_state_and_transfers();
@@ -560,7 +565,80 @@
  
      // traffic after it all
      send_op(OP_MAP, make_tag(1, 9, 141), 0, 99, 32'h123, 1, 0);
-@@ -3394,6 +3748,34 @@
+@@ -3279,6 +3638,64 @@
+     apb_expect(REG_BIST_STATUS, 32'h0, $sformatf("BIST_STATUS after rst_n %0d cycles into a capture", clk_cycles));
+   endtask
+ 
++  // rst_n is held while two MBIST scans capture, then released before a third. No BIST runs or waits, so every
++  // capture must read zero. A TAP start given during the reset is lost, and only the scan right after it may still
++  // show busy.
++  task automatic mbist_through_rst_n(string what, bit start_in_reset);
++    bit [63:0] captured;
++    bit [31:0] value_read;
++    longint falls_before;
++
++    @(posedge clk);
++    #1.3;
++    engine_reset_assert();
++    #(300.0);
++    if (start_in_reset) begin
++      tap_shift_dr(32, TAP_START_VICTIM, captured);
++    end
++    for (int scan = 1; scan <= 2; scan++) begin
++      mbist_capture(value_read);
++      if (value_read !== 32'h0 && !(start_in_reset && scan == 1 && value_read === 32'h1)) begin
++        fail($sformatf("MBIST capture %0d during rst_n %s reads %h", scan, what, value_read));
++      end
++    end
++    engine_reset_release();
++    mbist_capture(value_read);
++    if (value_read !== 32'h0) begin
++      fail($sformatf("first MBIST capture after rst_n %s reads %h", what, value_read));
++    end
++
++    // nothing starts after the sweep
++    wait_sweep();
++    falls_before = ready_falls;
++    wait_cycles(100);
++    if (ready_falls != falls_before || cmd_ready !== 1'b1) begin
++      fail($sformatf("a BIST started after rst_n %s", what));
++    end
++    apb_expect(REG_BIST_STATUS, 32'h0, $sformatf("BIST_STATUS after rst_n %s", what));
++    apb_expect(REG_BIST_DONE, 32'h0, $sformatf("BIST_DONE after rst_n %s", what));
++  endtask
++
++  // busy through rst_n after an odd and an even count of TAP starts. trst_n first returns the TAP's start request to
++  // zero, then one start runs to its end, and a second one comes during a reset.
++  task automatic tap_busy_through_rst_n();
++    bit [63:0] captured;
++    bit [31:0] value_read;
++    int low_cycles;
++
++    pulse_trst_n(2);
++    tap_idle(1);
++    tap_load(IR_MBIST);
++    tap_shift_dr(32, TAP_START_VICTIM, captured);
++    bist_window(20000, low_cycles);
++    mbist_capture(value_read);
++    if (value_read !== {13'h0, 13'h1000, 5'h0, 1'b0}) begin
++      fail($sformatf("MBIST register after a TAP start that ran reads %h", value_read));
++    end
++    mbist_through_rst_n("after one TAP start, which ran", 0);
++    mbist_through_rst_n("with a second TAP start in it", 1);
++  endtask
++
+   // trst_n with the engine idle and the start toggle set by the last TAP start starts nothing.
+   task automatic idle_trst_starts_nothing(string what);
+     longint falls_before;
+@@ -3344,6 +3761,7 @@
+     for (int clk_cycles = 0; clk_cycles <= 20; clk_cycles += 2) begin
+       tap_status_under_rst(clk_cycles);
+     end
++    tap_busy_through_rst_n();
+     apb_write_reg(REG_BIST_CTRL, 32'h1FFF);
+   endtask
+ 
+@@ -3394,6 +3812,34 @@
      end
    endtask
  
@@ -595,7 +673,7 @@
    // FAULTY MACROS
    // One macro gets a stuck bit before a BIST from APB or the TAP. BIST_FAIL and the MBIST register must name
    // exactly that macro among the selected ones, with every selected macro done. The table is undefined after a
-@@ -3541,6 +3923,7 @@
+@@ -3541,6 +3987,7 @@
          drain();
        end
        bist_window(80000, low_cycles);
@@ -603,7 +681,7 @@
      join
      note($sformatf("BIST of bank 1 and the victim queue held cmd_ready low %0d more cycles", low_cycles));
      apb_expect(REG_BIST_STATUS, 32'h0, "BIST_STATUS after the scheduled BIST");
-@@ -3618,6 +4001,7 @@
+@@ -3618,6 +4065,7 @@
      apb_write_reg(REG_BIST_CTRL, 32'h1FFF);
  
      bist_faults();
@@ -611,7 +689,7 @@
    endtask
  
    // TAP AND SCAN MODE
-@@ -3868,6 +4252,412 @@
+@@ -3868,6 +4316,538 @@
      apb_expect_fast(REG_CNT_CMD, 32'(count_cmd), 8, "CNT_CMD wait states");
    endtask
  
@@ -621,6 +699,11 @@
 +    bit [11:0] addr;
 +    bit [31:0] wdata;
 +  } apb_step_t;
++
++  // The sweep of second starts runs pclk at 20.2 ns. The simulator keeps clk's half period as 3.636 ns, so 9 pclk
++  // cycles are exactly 25 clk cycles, and the pclk edges fall on 9 phases against clk, 0.808 ns apart.
++  localparam int PHASE_CYCLES = 9;
++  localparam int SEQUENCE_SPACING = 34;
 +
 +  // Transfers back to back: each setup phase comes gap idle pclk cycles after the completion edge of the transfer
 +  // before it. presetn ends the sequence.
@@ -990,6 +1073,124 @@
 +    note($sformatf("presetn across BIST_START: %0d of 128 starts taken", taken));
 +  endtask
 +
++  // BIST_CTRL, BIST_START, BIST_CTRL and BIST_START back to back, while records wait behind a stalled destage port
++  // and hold the first start. The second start must be ignored, so the first runs alone with its empty mask, ends
++  // a few cycles after the port is released and leaves bank 0's extents in place. A sequence that cannot start at
++  // planned_edge starts a whole number of PHASE_CYCLES later, so that it keeps its phase.
++  task automatic second_start_while_waiting(int index, longint planned_edge, output longint start_edge,
++                                            output bit failed);
++    apb_step_t steps[$];
++    bit [31:0] rdata[$];
++    bit [31:0] value_read;
++    int completed;
++    int low_cycles;
++    longint falls_before;
++    string what;
++
++    what = $sformatf("second BIST_START %0d while the first waits", index);
++    failed = 0;
++    dst_hold_low = 1;
++    for (int bucket = 40; bucket < 44; bucket++) begin
++      send_op(OP_MAP, make_tag(1, bucket, 174), 0, 9, 32'h2500 + 4 * index + bucket, 0, 0);
++    end
++    wait_sent();
++    start_edge = planned_edge;
++    while (start_edge <= pclk_rises) begin
++      start_edge += PHASE_CYCLES;
++    end
++    while (pclk_rises < start_edge) begin
++      @(posedge pclk);
++    end
++
++    steps.push_back('{1, REG_BIST_CTRL, 32'h0});
++    steps.push_back('{1, REG_BIST_START, 32'h1});
++    steps.push_back('{1, REG_BIST_CTRL, 32'h4});
++    steps.push_back('{1, REG_BIST_START, 32'h1});
++    falls_before = ready_falls;
++    apb_sequence(steps, 0, rdata, completed);
++    wait_cycles(32);
++    if (cmd_ready !== 1'b0) begin
++      fail($sformatf("%s: no BIST waits for the records", what));
++    end
++
++    // the empty mask tests nothing once the records have left
++    dst_hold_low = 0;
++    low_cycles = 0;
++    while (cmd_ready !== 1'b1 && low_cycles < 200) begin
++      wait_cycles(1);
++      low_cycles++;
++    end
++    if (cmd_ready !== 1'b1) begin
++      failed = 1;
++      bist_window(40000, low_cycles);
++      apb_read_reg(REG_BIST_DONE, value_read);
++      fail($sformatf("%s: a BIST ran %0d cycles after the records left, BIST_DONE %h", what, low_cycles + 200,
++                     value_read));
++    end
++    if (ready_falls - falls_before != 1) begin
++      failed = 1;
++      fail($sformatf("%s: %0d BIST runs", what, ready_falls - falls_before));
++    end
++    drain();
++  endtask
++
++  // The settings loop repeats its turns every 9 pclk cycles during the sweep, and one turn in each 9 cycles takes
++  // a pclk cycle more than the others. A first start that just misses the word leaving ahead of that turn still
++  // waits when the second start completes. Sequences 34 pclk cycles apart start from each of the 9 phases in turn,
++  // twice over. The pclk edges are first moved 0.2 ns clear of the clk edges, so that no two edges coincide.
++  task automatic start_during_waiting_start();
++    real period_before;
++    real phase;
++    real shift;
++    longint planned_edge;
++    longint start_edge;
++    bit failed;
++    int count;
++
++    drain();
++    for (int index = 0; index < 4; index++) begin
++      send_op(OP_MAP, make_tag(0, 60 + 37 * index, 174), 200, 99, 32'h2400 + index, index % 2, 0);
++      send_op(OP_MAP, make_tag(1, 40 + index, 174), 0, 9, 32'h2500, 0, 0);
++    end
++    drain();
++
++    // pclk period and phase
++    period_before = pclk_period;
++    pclk_period = 20.2;
++    repeat (3) @(posedge pclk);
++    phase = $realtime - last_clk_rise;
++    shift = 0.2 - (phase - 0.808 * $floor(phase / 0.808));
++    if (shift < 0.0) begin
++      shift = shift + 0.808;
++    end
++    pclk_period = pclk_period + 2.0 * shift;
++    @(negedge pclk);
++    pclk_period = pclk_period - 2.0 * shift;
++
++    failed = 0;
++    count = 0;
++    planned_edge = pclk_rises + 2;
++    while (count < 2 * PHASE_CYCLES && !failed) begin
++      second_start_while_waiting(count, planned_edge, start_edge, failed);
++      planned_edge = start_edge + SEQUENCE_SPACING;
++      count++;
++    end
++    pclk_period = period_before;
++
++    apb_expect(REG_BIST_STATUS, 32'h0, "BIST_STATUS after second starts while the first waits");
++    apb_expect(REG_BIST_DONE, 32'h0, "BIST_DONE after second starts while the first waits");
++    apb_expect(REG_BIST_FAIL, 32'h0, "BIST_FAIL after second starts while the first waits");
++    for (int index = 0; index < 4; index++) begin
++      send_op(OP_LOOKUP, make_tag(0, 60 + 37 * index, 174), 250, 0);
++    end
++    drain();
++    if (failed) begin
++      pulse_rst_n(4);
++      wait_sweep();
++    end
++    note($sformatf("second BIST_START while the first waits: %0d sequences", count));
++  endtask
++
 +  task automatic bist_start_races();
 +    // BIST_STATUS and the MBIST busy bit from the start
 +    for (int trial = 0; trial < 8; trial++) begin
@@ -1005,6 +1206,9 @@
 +    end
 +    pulse_rst_n(4);
 +    wait_sweep();
++
++    // a second start while the first waits
++    start_during_waiting_start();
 +
 +    // a start taken just before rst_n
 +    apb_write_reg(REG_BIST_CTRL, 32'h1000);
@@ -1024,18 +1228,19 @@
    // MAIN
    initial begin
      // every bench variable is set here, because netlist runs start them at random values
-@@ -3902,6 +4692,10 @@
+@@ -3902,6 +4882,11 @@
      ready_low_streak = 0;
      ready_low_max = 0;
      ready_falls = 0;
 +    ready_rises = 0;
 +    last_clk_rise = 0.0;
++    pclk_rises = 0;
 +    apb_steps_done = 0;
 +    crossing_bank_filled = 0;
      next_id = 0;
      traffic_on = 0;
      garbage_on = 0;
-@@ -3956,6 +4750,10 @@
+@@ -3956,6 +4941,10 @@
      if (test_name == "random") begin
        pre_reset_garbage();
      end
