@@ -93,3 +93,18 @@ sweep-cases: $(foreach patch,$(SWEEP_PATCHES),$(CROSSINGS_LISTS)/$(patch).f)
 	$(foreach patch,$(SWEEP_PATCHES),$(call crossings_run,case_$(patch),$(patch),wrong result for MAP,+test=evictor) \
 	    || status=1;) \
 	exit $$status
+
+# BAD STARTS AND ACKNOWLEDGES
+# Each patch of tests/cases/revision4 puts one fault of revision 3 back into a copy of the RTL of $(ECO): a
+# BIST_START that is taken while another start waits, and so copies the later BIST_CTRL value over the waiting one,
+# and a TAP start acknowledge that rst_n clears. The bist and resets runs must fail on them.
+REVISION4_PATCHES := start_copy ack_reset
+
+$(foreach patch,$(REVISION4_PATCHES),$(eval $(call crossings_case,$(patch),tests/cases/revision4)))
+
+.PHONY: revision4-cases
+revision4-cases: $(foreach patch,$(REVISION4_PATCHES),$(CROSSINGS_LISTS)/$(patch).f)
+	@status=0; \
+	$(call crossings_run,case_start_copy,start_copy,while the first waits,+test=bist) || status=1; \
+	$(call crossings_run,case_ack_reset,ack_reset,during rst_n after one TAP start,+test=resets) || status=1; \
+	exit $$status

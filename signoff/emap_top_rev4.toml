@@ -3,8 +3,8 @@ design = "designs/emap_top_eco.json"
 
 [files]
 synth = "build/synth/emap_top_eco/emap_top.v"
-def = "build/emap_top_rev3/final.def"
-gds = "build/emap_top_rev3/final.gds"
+def = "build/emap_top_rev4/final.def"
+gds = "build/emap_top_rev4/final.gds"
 
 # The layout is built on the kit's own technology LEF, whose via rules (viaTop1Array) the power grid uses.
 [platform]
@@ -117,7 +117,7 @@ reason = "the MBIST start toggle, with mask and schedule held stable from the to
 scheme = "synchroniser"
 from = ["u_test_ctrl.*"]
 to = ["u_tap.u_status_sync.*", "u_tap.u_ack_sync.*"]
-reason = "MBIST status into the TCK domain, read only in Capture-DR. Done and fail change only while busy is high, at least eight clk cycles after it rises and two before it falls, and the start acknowledge toggle returns at least eight cycles after busy rises, so no capture shows busy low beside result bits of another run"
+reason = "MBIST status into the TCK domain, read only in Capture-DR. Done and fail change only while busy is high, at least eight clk cycles after it rises and two before it falls, and the start acknowledge toggle returns at least eight cycles after busy rises, so no capture shows busy low beside result bits of another run. The acknowledge has no reset and follows the start toggle while rst_n is low, because every TAP start is lost then"
 
 [[crossing]]
 scheme = "static"
