@@ -94,3 +94,22 @@ emap_top_rev3,setup_slack_ns,0.351907
 emap_top_rev3,synth_cells,17601
 emap_top_rev3,timed_endpoints,49396
 emap_top_rev3,wire_length_um,2.32156e+06
+emap_top_rev4,bench_idle_end_ns,55196
+emap_top_rev4,bench_idle_start_ns,44288
+emap_top_rev4,bench_load_end_ns,39990
+emap_top_rev4,bench_load_start_ns,2175
+emap_top_rev4,bench_lookup_latency_cycles,8
+emap_top_rev4,bench_spread_accept_pct,100
+emap_top_rev4,cell_area_um2,440850
+emap_top_rev4,core_area_um2,5.11893e+06
+emap_top_rev4,die_area_um2,5.16531e+06
+emap_top_rev4,excepted_endpoints,10034
+emap_top_rev4,exceptions,23
+emap_top_rev4,hold_slack_ns,0.102817
+emap_top_rev4,max_delays_ns,10.9091
+emap_top_rev4,period_ns,7.2727
+emap_top_rev4,power_mw,47.6384
+emap_top_rev4,setup_slack_ns,0.298042
+emap_top_rev4,synth_cells,17612
+emap_top_rev4,timed_endpoints,49376
+emap_top_rev4,wire_length_um,2.33772e+06
