@@ -4,8 +4,9 @@ Design review
 The plan was reviewed against the statement of work before design work started, by reviewers who had no part in
 it. They worked concrete cases through it and reported the faults they could show. A second reading of the plan
 added the cases S1 to S5. The plan's sections for release 1.2 (leaf clock gates) and release 1.3 (revision 2 by
-ECO) were reviewed in the same way and gave R13 to R15 and R16 to R20. This table keeps each case, what was done
-about it, and what covers it. Test names are runs of the top-level testbench (``+test=NAME``) or checks of the
+ECO) were reviewed in the same way and gave R13 to R15 and R16 to R20. R21 to R27 are faults of the BIST start and
+status crossings found in releases 1.3 and 1.4, with the fixes of revisions 3 and 4. This table keeps each case, what
+was done about it, and what covers it. Test names are runs of the top-level testbench (``+test=NAME``) or checks of the
 sign-off configuration.
 
 .. list-table::
@@ -233,3 +234,23 @@ sign-off configuration.
        edges, well inside the reset's minimum of four ``pclk`` cycles.
      - ``make crossing-checks`` (the word is still from the first sample of the request to its capture, with
        ``presetn`` at every phase of a loop period), with its bad case on revision 2
+   * - R26
+     - A second ``BIST_START`` while the first still waits in the register file copies the later ``BIST_CTRL`` value
+       over the first's. When the first write completes at the ``pclk`` edge at which the settings word goes out
+       without it, the word that carries the start leaves after the second write, and the one run tests the second
+       mask (bank 0's status macro in place of the victim macro empties bank 0's table).
+     - serious
+     - The register file ignores a ``BIST_START`` while a start waits, so the waiting start keeps the copy of its own
+       write. The test controller already ignores a start while BIST runs or waits.
+     - the patched bench's ``start_during_waiting_start`` (18 sequences over the nine phases of the settings loop);
+       ``make revision4-cases`` with the start taken while another waits
+   * - R27
+     - The TAP shows a start waiting while its start toggle differs from the test controller's acknowledge, and
+       ``rst_n`` clears the acknowledge but not the toggle. After an odd number of TAP starts ``busy`` reads 1 for as
+       long as ``rst_n`` is low.
+     - moderate
+     - The toggle's synchronizer, the toggle's last value and the acknowledge have no reset. Every TAP start is lost
+       while ``rst_n`` is low, so the acknowledge follows the toggle then.
+     - the patched bench's ``tap_busy_through_rst_n`` (captures during and after ``rst_n`` after an odd and an even
+       number of TAP starts, and a start given during the reset); ``make revision4-cases`` with the acknowledge
+       cleared by ``rst_n``

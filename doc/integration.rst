@@ -5,10 +5,10 @@ Integration notes
 the ``victim`` SRAM, the host, destage and APB logic, the TAP and the test controller, with one supply pair
 (``VDD``, ``VSS``) and no pads. The chip team places it from the views of ``make handoff``.
 
-The figures are those of release 1.4, the layouts of revision 3. Its bank is the ECO'd bank of release 1.3,
-unchanged, and its top was laid out anew around it. They come from the sign-off runs bank_eco_pre_2 and
-top_rev3_pre_2, from make checks of release 1.4's pre-release runs (bank_eco_pre_2, top_rev3_pre_2), which measured
-those layouts again, and from make figures of release 1.4. The new top keeps the outline, pin places, bank rows and
+The figures are those of release 1.5, the layouts of revision 4. Its bank is the ECO'd bank of release 1.3,
+unchanged, and its top was laid out anew around it. They come from the sign-off runs bank_eco_pre_5 and
+top_rev4_pre_2, from make checks of release 1.5's pre-release runs (bank_eco_pre_5, top_rev4_pre_2), which measured
+those layouts again, and from make figures of release 1.5. The new top keeps the outline, pin places, bank rows and
 ``victim`` place of release 1.2 (``check-pins``, ``check-outline`` and ``final.def``), so the places below are
 release 1.2's.
 
@@ -42,8 +42,8 @@ bands of release 1.0. From release 1.1 on, every pin is placed from the pin tabl
 its place no longer depends on the layout. Each interface runs from south to north, controls first and then each bus
 from bit 0.
 ``clk`` and ``rst_n`` keep the places they had in release 1.0. The table gives the centre of each pin, and
-``make checks`` holds the released abstract to it (``check-pins``). In make checks of release 1.4's pre-release runs
-(bank_eco_pre_2, top_rev3_pre_2) all 353 pins of the top and all 262 of the bank stood at their places in the tables.
+``make checks`` holds the released abstract to it (``check-pins``). In make checks of release 1.5's pre-release runs
+(bank_eco_pre_5, top_rev4_pre_2) all 353 pins of the top and all 262 of the bank stood at their places in the tables.
 
 .. list-table:: Signal pins of emap_top, centres in um (flow/pins/emap_top.csv)
    :header-rows: 1
@@ -104,8 +104,8 @@ tree uses Metal3 to TopMetal1. TopMetal1 also carries the trunks and the spine's
 TopMetal2 carries power only. Its 57 horizontal straps, 10 um wide, alternate between the rails every 30 um, cross
 the whole die and join the trunks and the banks' TopMetal1 supply pins.
 
-The routing check of top_rev3_pre_2 found no signal net above TopMetal1 and no supply net above TopMetal2. Its
-signal wire is 296,361 um on Metal2, 738,490 um on Metal3, 344,314 um on Metal4, 926,462 um on Metal5 and 15,936 um
+The routing check of top_rev4_pre_2 found no signal net above TopMetal1 and no supply net above TopMetal2. Its
+signal wire is 300,617 um on Metal2, 728,614 um on Metal3, 332,364 um on Metal4, 958,275 um on Metal5 and 17,848 um
 on TopMetal1.
 
 No layer is left for the chip to route over the block, because TopMetal2, the only one the banks leave free, holds
@@ -128,14 +128,14 @@ VSS    x 32.00, 1,480.72 and 2,929.76 um            16, 10 and 16
 
 The tap currents below come from the project's drop sessions (``make checks``, ``check-taps``), which feed each
 rail over its six tap pins and give each bank the power of the flat analysis. Under the sustained workload the top
-and its banks drew 54.8 mW at the typical corner, and under BIST of all 13 macros at once 101.1 mW (make checks of
-release 1.4's pre-release runs, bank_eco_pre_2 and top_rev3_pre_2). The sign-off power check of top_rev3_pre_2, with
-each bank at the power of its own run (8.44 mW in bank_eco_pre_2, as in release 1.3), gives 47.43 mW for the workload
+and its banks drew 55.1 mW at the typical corner, and under BIST of all 13 macros at once 101.2 mW (make checks of
+release 1.5's pre-release runs, bank_eco_pre_5 and top_rev4_pre_2). The sign-off power check of top_rev4_pre_2, with
+each bank at the power of its own run (8.44 mW in bank_eco_pre_5, as in release 1.3), gives 47.64 mW for the workload
 (47.98 mW in release 1.3). Summed at each tap over the TopMetal1 segments that leave it, as ``check-taps`` does, the
-ir check of top_rev3_pre_2 puts 5.8 to 7.4 mA on the VDD taps and 5.9 to 7.7 mA on the VSS taps, 39.5 mA on each rail
-(make figures of release 1.4).
+ir check of top_rev4_pre_2 puts 5.8 to 7.4 mA on the VDD taps and 5.9 to 7.8 mA on the VSS taps, 39.7 mA on each rail
+(make figures of release 1.5).
 
-.. list-table:: Current per tap, mA (make checks of release 1.4's pre-release runs)
+.. list-table:: Current per tap, mA (make checks of release 1.5's pre-release runs)
    :header-rows: 1
 
    * - Tap
@@ -144,25 +144,25 @@ ir check of top_rev3_pre_2 puts 5.8 to 7.4 mA on the VDD taps and 5.9 to 7.7 mA 
      - VSS, workload
      - VSS, BIST
    * - west, south and north
-     - 7.45, 7.48
-     - 13.37, 13.49
-     - 7.58, 7.61
-     - 13.59, 13.71
+     - 7.50, 7.54
+     - 13.39, 13.52
+     - 7.63, 7.66
+     - 13.61, 13.74
    * - centre, south and north
-     - 7.43, 7.64
-     - 13.76, 14.18
-     - 7.85, 8.13
-     - 14.55, 15.10
+     - 7.48, 7.68
+     - 13.77, 14.19
+     - 7.89, 8.18
+     - 14.55, 15.11
    * - east, south and north
-     - 7.78, 7.86
+     - 7.81, 7.90
      - 14.66, 14.82
-     - 7.21, 7.26
-     - 13.62, 13.72
+     - 7.25, 7.30
+     - 13.61, 13.72
    * - all six
-     - 45.64
-     - 84.28
-     - 45.64
-     - 84.29
+     - 45.91
+     - 84.35
+     - 45.91
+     - 84.34
 
 At 1.25 times the BIST load the worst tap carries 18.9 mA (VSS, centre north).
 TopMetal1 allows 15 mA/um on average (``DCCURRENTDENSITY`` in the kit's technology LEF), which is 150 mA for a centre
@@ -171,17 +171,17 @@ and the spine's logic stand north of the middle.
 
 Both the ir check and the project's drop check treat the taps as ideal sources, so the chip's grid drop adds to the
 block's. The specification allows 2% per rail at 1.25 times the heavier load. The block's budgets take 1.6% (1.1% at
-the top and 0.5% in a bank) and leave the chip 0.4% (4.8 mV). The sign-off ir checks measured 0.237% at the top
-(top_rev3_pre_2) and 0.054% in a bank (bank_eco_pre_2). The block measured 0.683% under BIST (VDD, make checks of
-release 1.4's pre-release runs), so the chip's grid must stay under 1.32% (15.8 mV) at 1.25 times the load in any
+the top and 0.5% in a bank) and leave the chip 0.4% (4.8 mV). The sign-off ir checks measured 0.239% at the top
+(top_rev4_pre_2) and 0.054% in a bank (bank_eco_pre_5). The block measured 0.698% under BIST (VDD, make checks of
+release 1.5's pre-release runs), so the chip's grid must stay under 1.30% (15.6 mV) at 1.25 times the load in any
 case.
 
-A scan capture cycle draws more than BIST for the length of that cycle: 115.93 mW at the typical corner and a drop of
-0.851% (VDD) at 1.25 times (the test note's Test-mode power, make checks of release 1.4's pre-release runs). Release
-1.3's cycle drew 139.04 mW. Most of the difference is in the macros (9.80 against 29.86 mW), whose enables and
+A scan capture cycle draws more than BIST for the length of that cycle: 120.45 mW at the typical corner and a drop of
+0.982% (VDD) at 1.25 times (the test note's Test-mode power, make checks of release 1.5's pre-release runs). Release
+1.3's cycle drew 139.04 mW. Most of the difference is in the macros (14.48 against 29.86 mW), whose enables and
 addresses come from scan flops and so follow the random pattern, which now meets another netlist. At 1.25
 times the load, the centre VSS tap on the north edge carries the most current and is the most loaded against its
-limit, with 22.5 mA of 150 mA. During capture the chip's grid must therefore stay under 1.15% (13.8 mV).
+limit, with 23.4 mA of 150 mA. During capture the chip's grid must therefore stay under 1.02% (12.2 mV).
 
 Current density
 ---------------
@@ -191,10 +191,10 @@ each load (``make check-density``). A metal segment may carry the layer's ``DCCU
 technology LEF times its width, and a via array the cut layer's value times its cuts, because the kit's SG13G2
 Process Specification (section 2.15) gives the via values per cut and rates all of them for 11 years at 105 C. The
 check judges the workload and BIST of all 13 macros in every drop session, the top and each bank. BIST is the
-heavier load at both levels (84.3 mA at the top with its banks and 18.3 mA in each bank, against 45.7 mA and at
+heavier load at both levels (84.3 mA at the top with its banks and 18.3 mA in each bank, against 46.0 mA and at
 most 8.55 mA under the workload), but the worst rail of a bank comes under the workload, which loads its logic more.
 
-The figures come from make checks of release 1.4's pre-release runs (bank_eco_pre_2, top_rev3_pre_2). The bank's
+The figures come from make checks of release 1.5's pre-release runs (bank_eco_pre_5, top_rev4_pre_2). The bank's
 rows are those of release 1.3. Bank places are in the bank's own coordinates, and currents are at
 1.25 times the load.
 
@@ -285,39 +285,39 @@ rows are those of release 1.3. Bank places are in the bank's own coordinates, an
    * - top
      - Metal1
      - row rail beside a via stack
-     - 514.22 to 515.65, y 827.82
+     - 1,156.82 to 1,158.25, y 892.08
      - 0.44 um
-     - workload, VDD
-     - 0.045
+     - workload, VSS
+     - 0.053
      - 0.44
-     - 10.2%
+     - 12.0%
    * - top
      - Metal2
      - pad of a via stack
-     - 1,472.13 to 1,474.38, y 873.18
+     - 1,483.88 to 1,486.13, y 876.96
      - 0.29 um
-     - BIST, VDD
-     - 0.005
+     - workload, VSS
+     - 0.006
      - 0.58
-     - 0.8%
+     - 1.0%
    * - top
      - Metal3
      - pad of a via stack
-     - 1,472.13 to 1,474.38, y 873.18
+     - 1,483.88 to 1,486.13, y 876.96
      - 0.20 um
-     - BIST, VDD
+     - workload, VSS
      - 0.001
      - 0.40
-     - 0.2%
+     - 0.3%
    * - top
      - Metal4
-     - pad of a via stack under the west VDD trunk
-     - 19.58 to 20.00, y 941.22
+     - pad of a via stack under the west VSS trunk
+     - 39.58 to 40.00, y 945.00
      - 0.29 um
-     - workload, VDD
-     - 0.014
+     - workload, VSS
+     - 0.012
      - 0.58
-     - 2.5%
+     - 2.0%
    * - top
      - Metal5
      - strap over ``victim``
@@ -342,18 +342,18 @@ rows are those of release 1.3. Bank places are in the bank's own coordinates, an
      - 2,863.20 to 2,911.88, y 1,687.56
      - 10.00 um
      - BIST, VDD
-     - 6.41
+     - 6.42
      - 160
      - 4.0%
    * - top
      - Via1 to Via4
      - stack from a rail to TopMetal1
-     - 589.20, 827.82
+     - 2,368.12, 793.80
      - 12 cuts each
-     - workload, VDD
-     - 0.068
+     - BIST, VSS
+     - 0.070
      - 4.80
-     - 1.4%
+     - 1.5%
    * - top
      - TopVia1
      - ``victim`` strap to TopMetal1
@@ -369,7 +369,7 @@ rows are those of release 1.3. Bank places are in the bank's own coordinates, an
      - 1,485.72, 1,717.56
      - 25 cuts
      - BIST, VSS
-     - 9.26
+     - 9.27
      - 250
      - 3.7%
 
@@ -390,29 +390,29 @@ check left no segment unplaced and no via array without current. It does not cov
   model rather than the macro's own grid. The banks' straps are judged again in the bank sessions, which feed them
   at every TopMetal2 crossing.
 - Vias that the solver merges. It joins nodes that lie close together, so one via piece stands for several cuts and
-  can lie off its array. Each piece is given to the nearest array of its layers. In the runs of release 1.4 no piece
+  can lie off its array. Each piece is given to the nearest array of its layers. In the runs of release 1.5 no piece
   lay off its array, no piece lay within 1 um of a second array, and every array kept a piece of its own.
 - Crowding of current at the edges of an array or a wide wire. The cuts of an array share its current evenly.
 - Peak and RMS currents. The currents are averages at the typical corner from zero-delay simulation, like the drop.
 - The test loads other than BIST of all macros at once. Scan shift, BIST one bank at a time and the TAP draw less
   (the test note's Test-mode power). The capture cycle draws more for one cycle, and the check does not judge its
   drop sessions. ``make figures`` runs ``scripts/checks/density.py`` on those sessions (``--loads capture``). In make
-  figures of release 1.4 it put the worst segment at 20.5% of its limit (a bank's Metal1 rail beside a via stack, as
-  under the workload), the worst segment of the top at 15.0% (22.5 mA on the centre VSS trunk at its north tap) and
-  the worst via array at 4.4% (TopVia2 on the same trunk), at 1.25 times the capture load.
+  figures of release 1.5 it put the worst segment at 30.6% of its limit (a bank's Metal1 rail beside a via stack, as
+  under the workload), the worst segment of the top at 15.6% (23.4 mA on the centre VSS trunk at its north tap) and
+  the worst via array at 4.6% (TopVia2 on the same trunk), at 1.25 times the capture load.
 
 The kit's technology LEF gives only ``DCCURRENTDENSITY AVERAGE``, which applies to the one-way current of supply
 wires, no ``ACCURRENTDENSITY`` (peak, average or RMS) for signal wires and no non-default rule, and the process
 specification lists the same average values. Signal wires are therefore not checked. The largest clock cells are
 ``sg13g2_buf_16`` and ``sg13g2_inv_16``, and the table names the one with the largest net at each level (``final.def``
-and the typical SPEF of the layouts of release 1.4, make figures of release 1.4). Of these cells the bank has 12 and the
-top 102 driving clock nets. Both nets in the table are routed with the clock tree's rule ``CTS_NDR_0``, which keeps each
+and the typical SPEF of the layouts of release 1.5, make figures of release 1.5). Of these cells the bank has 12 and the
+top 87 driving clock nets. Both nets in the table are routed with the clock tree's rule ``CTS_NDR_0``, which keeps each
 layer's minimum width and widens the spacing (to 0.44 or 0.56 um on Metal2 to Metal5). Both output wires are therefore
 0.20 um wide. In the same ``final.def`` files, three of the four nets of the spine's clock trunk, driven by the
 ``clk_trunk_*`` buffers (also ``sg13g2_buf_16``), have no rule and are routed at the default width and spacing, and so
 are the nets of the third level of the bank's tree.
 
-.. list-table:: Clock driver with the largest net at each level (make figures of release 1.4)
+.. list-table:: Clock driver with the largest net at each level (make figures of release 1.5)
    :header-rows: 1
 
    * - Level
@@ -430,10 +430,10 @@ are the nets of the third level of the bank's tree.
      - ``CTS_NDR_0``
      - 0.20 um, Metal2 to Metal5
    * - top
-     - ``clkbuf_2_0_0__00776_``
+     - ``clkbuf_9_2_0_clk_trunk_17221``
      - ``sg13g2_buf_16``
-     - ``clknet_2_0_0__00776_``, 2 clock buffers (``sg13g2_buf_2`` and ``sg13g2_buf_8``)
-     - 0.105
+     - ``clknet_9_2_0_clk_trunk_17221``, 2 clock buffers (``sg13g2_buf_1`` and ``sg13g2_buf_2``)
+     - 0.168
      - ``CTS_NDR_0``
      - 0.20 um, Metal2 to Metal5
 
@@ -448,30 +448,30 @@ and leaf gates (``u_leaf_*``) for register groups behind them and on the free-ru
 =========  =========================================  ===========  ===========  ==============
 Clock      Source at the chip                         Slow (ns)    Fast (ns)    Skew (ns)
 =========  =========================================  ===========  ===========  ==============
-``clk``    core clock, 137.5 MHz                      2.712        1.124        0.358, 0.151
-``pclk``   APB clock, 50 MHz                          1.082        0.452        0.012, 0.013
-``tck``    JTAG clock, 20 MHz                         1.027        0.433        0.012, 0.007
+``clk``    core clock, 137.5 MHz                      2.691        1.119        0.207, 0.093
+``pclk``   APB clock, 50 MHz                          1.112        0.462        0.022, 0.014
+``tck``    JTAG clock, 20 MHz                         0.795        0.330        0.013, 0.010
 =========  =========================================  ===========  ===========  ==============
 
 The insertion is the mean arrival at the port registers and the skew is theirs at slow and fast, from the clocks check
-of top_rev3_pre_2. ``scripts/checks/clock_root.tcl``, run by make figures of release 1.4 on the new top with the
-sign-off parasitics of top_rev3_pre_2, gives the late arrival at each of the 3,860 top registers on ``clk`` as 2.821 to
-3.254 ns (mean 2.882) at slow and 1.151 to 1.360 ns (mean 1.201) at fast. It puts the bank registers at about 2.87 to
-2.89 and 1.21 to 1.22 ns, taking each bank's ``clk`` pin plus the midpoint of the bank view's clock tree path (1.179
-to 1.403 ns at slow). The Liberty views carry the insertion as clock tree path arcs (``clk`` 2.38 to 2.98 ns at slow
-and 0.99 to 1.26 ns at fast over the minimum and maximum arcs of both edges, at a sharp input edge, in the views of
-release 1.4) for the chip's tree builder. The flat skew check (make checks of release 1.4's pre-release runs,
-bank_eco_pre_2 and top_rev3_pre_2) puts the skew over all 17,888 ``clk`` sinks of both levels at 0.416 ns at slow and
-0.199 ns at fast.
+of top_rev4_pre_2. ``scripts/checks/clock_root.tcl``, run by make figures of release 1.5 on the new top with the
+sign-off parasitics of top_rev4_pre_2, gives the late arrival at each of the 3,860 top registers on ``clk`` as 2.775 to
+3.075 ns (mean 2.858) at slow and 1.127 to 1.295 ns (mean 1.194) at fast. It puts the bank registers at about 2.86 to
+2.89 and 1.20 to 1.22 ns, taking each bank's ``clk`` pin plus the midpoint of the bank view's clock tree path (1.179
+to 1.403 ns at slow). The Liberty views carry the insertion as clock tree path arcs (``clk`` 2.39 to 2.84 ns at slow
+and 1.00 to 1.22 ns at fast over the minimum and maximum arcs of both edges, at a sharp input edge, in the views of
+release 1.5) for the chip's tree builder. The flat skew check (make checks of release 1.5's pre-release runs,
+bank_eco_pre_5 and top_rev4_pre_2) puts the skew over all 17,888 ``clk`` sinks of both levels at 0.322 ns at slow and
+0.184 ns at fast.
 
 - The port budgets count from the mean arrival at the port registers. The chip's registers on the host and
-  destage ports must be clocked then, 2.71 ns after the edge at the ``clk`` pin at slow and 1.12 ns at fast, or the
+  destage ports must be clocked then, 2.69 ns after the edge at the ``clk`` pin at slow and 1.12 ns at fast, or the
   difference comes out of the budget.
 - The specification allows 0.7 ns of skew within a domain across the hierarchy. If the chip holds its ``clk``
-  registers to that limit, they must be clocked between 2.55 and 3.52 ns after the block's ``clk`` pin at slow, and
-  between 0.66 and 1.85 ns at fast. These bounds are the latest top register less 0.7 ns and the earliest plus
+  registers to that limit, they must be clocked between 2.375 and 3.475 ns after the block's ``clk`` pin at slow, and
+  between 0.595 and 1.827 ns at fast. These bounds are the latest top register less 0.7 ns and the earliest plus
   0.7 ns, from the ``clock_root.tcl`` arrivals above. The bank registers are taken at their midpoint, so a bank
-  register that arrives before 2.821 ns at slow (1.151 ns at fast) lowers the upper bound by as much.
+  register that arrives before 2.775 ns at slow (1.127 ns at fast) lowers the upper bound by as much.
 - In shift, ``clk`` and ``pclk`` run at 25 MHz from one tester clock and must arrive in phase at their pins. The
   paths and lockup latches between the branches were timed that way, with the 1.6 ns difference of insertion
   inside.
@@ -522,7 +522,7 @@ Test pins
 ---------
 
 The scan pins and ``scan_en`` go straight to chip test pins that the tester drives and strobes. The 16 chains hold
-1,122 or 1,123 flops each, with 35 lockup latches (chain check in make checks of release 1.4's pre-release runs). The
+1,122 or 1,123 flops each, with 35 lockup latches (chain check in make checks of release 1.5's pre-release runs). The
 TAP pins go to the chip's JTAG pins or into a chip TAP chain. The production test note gives the procedures.
 
 - ``scan_en`` selects the scan input of every flop even outside test mode, so the chip must hold it low in
@@ -531,8 +531,8 @@ TAP pins go to the chip's JTAG pins or into a chip TAP chain. The production tes
   follow their functional enables.
 - ``test_mode`` is not a pin. It rises with the SCAN_MODE instruction and stays high while ``tck`` is stopped in
   Run-Test/Idle.
-- The instruction register is 4 bits long, and IDCODE reads 0x2E3A0001 (version 2, releases 1.3 and 1.4; 0x1E3A0001 on
-  release 1.2) with a manufacturer field of 0.
+- The instruction register is 4 bits long, and IDCODE reads 0x2E3A0001 (version 2, releases 1.3, 1.4 and 1.5; 0x1E3A0001
+  on release 1.2) with a manufacturer field of 0.
 - ``tdo`` has no output enable and reads 0 outside Shift-IR and Shift-DR, so a chip that shares its TDO pin must
   make the enable. The block has no boundary-scan register.
 
@@ -541,9 +541,9 @@ Hand-off views
 
 ``make handoff`` builds the views of both levels and then runs the hand-off checks, which read all views back and
 write the scan chain description (``make handoff-chains``) into ``build/handoff/``. The top's views are under
-``build/emap_top/`` and the bank's under ``build/emap_bank/``. Those of release 1.4 are under
-``build/emap_top_rev3/`` and ``build/emap_bank_eco/``, and ``make handoff-checks-rev3`` checks them into
-``build/handoff_rev3/``.
+``build/emap_top/`` and the bank's under ``build/emap_bank/``. Those of release 1.5 are under
+``build/emap_top_rev4/`` and ``build/emap_bank_eco/``, and ``make handoff-checks-rev4`` checks them into
+``build/handoff_rev4/``.
 
 =============  ===================================================================  ===========================
 View           Files                                                                Corners
@@ -568,13 +568,14 @@ What the views leave unchecked
 
 - The SRAM macros are black boxes in DRC and LVS at both levels, and so is the bank at the top.
 - ``make signoff`` runs the top's DRC without the kit's extra rules (``[decks] extra_rules = false`` in
-  ``signoff/emap_top_rev3.toml``), because some of them run for most of an hour on one core at this size.
-  ``make drc-full-top-rev3`` runs the whole deck on the top of release 1.4, and found no marker on its layout
-  (2,679 s, ``runs/top_full_deck_3.txt``). The banks' own sign-off runs the whole deck on each bank.
+  ``signoff/emap_top_rev4.toml``), because some of them run for most of an hour on one core at this size.
+  ``make drc-full-top-rev4`` runs the whole deck on the top of release 1.5. The whole deck was run on release 1.4's
+  top and found no marker (2,679 s, ``runs/top_full_deck_3.txt``), and the new top's full-deck run is reported in
+  the README. The banks' own sign-off runs the whole deck on each bank.
 - Metal density was not checked and the GDS holds no fill. Fill added over the block changes parasitics that the
   SPEF does not hold.
-- The Liberty area is not the LEF footprint (4,566,883.5 against 5,165,313.8 um2 in
-  ``build/handoff_rev3/readback.txt``).
+- The Liberty area is not the LEF footprint (4,566,760.0 against 5,165,313.8 um2 in
+  ``build/handoff_rev4/readback.txt``).
   Floorplanning uses the LEF.
 - The top's antenna check relies on the antenna values in the bank's abstract.
 - The three resets have a setup arc and no hold arc in the Liberty views, and the 39 unread inputs have no arc.

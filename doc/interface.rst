@@ -829,11 +829,12 @@ is low. None of this is visible at the pins.
 Revisions
 ---------
 
-Revision 1 is the function of release 1.2, revision 2 that of release 1.3 and revision 3 that of release 1.4. Release
-1.3 brings revision 2 into release 1.2's layouts as a functional ECO. Release 1.4 keeps the bank of release 1.3 and
-lays the top out anew. Commands with their results and records, registers, ports and timing are the same in all
-three, and so is every rule that sets or keeps reference bits and heat. Because no port of revision 1 depends on
-heat, heat becomes visible only through the evictor of revisions 2 and 3.
+Revision 1 is the function of release 1.2, revision 2 that of release 1.3, revision 3 that of release 1.4 and
+revision 4 that of release 1.5. Release 1.3 brings revision 2 into release 1.2's layouts as a functional ECO.
+Releases 1.4 and 1.5 keep the bank of release 1.3 and lay the top out anew. Commands with their results and records,
+registers, ports and timing are the same in all four, and so is every rule that sets or keeps reference bits and
+heat. Because no port of revision 1 depends on heat, heat becomes visible only through the evictor of revisions 2 to
+4.
 
 .. list-table:: Differences between the revisions
    :header-rows: 1
@@ -842,23 +843,29 @@ heat, heat becomes visible only through the evictor of revisions 2 and 3.
      - Revision 1 (release 1.2)
      - Revision 2 (release 1.3)
      - Revision 3 (release 1.4)
+     - Revision 4 (release 1.5)
    * - hand at a valid, clean, unpinned way with the reference bit clear
      - evicted
      - heat above zero lowered by one, evicted at heat zero
+     - as revision 2
      - as revision 2
    * - progress of a visit, for parking
      - an eviction or a cleared reference bit
      - an eviction, a cleared reference bit or a lowered heat
      - as revision 2
+     - as revision 2
    * - visit that evicts a way left alone from state ``(r, h)``
      - ``r + 1``
      - ``r + h + 1``
+     - as revision 2
      - as revision 2
    * - IDCODE
      - 0x1E3A0001 (version 1)
      - 0x2E3A0001 (version 2)
      - 0x2E3A0001 (version 2)
+     - 0x2E3A0001 (version 2)
    * - APB ``ID``
+     - 0x454D4150
      - 0x454D4150
      - 0x454D4150
      - 0x454D4150
@@ -866,23 +873,39 @@ heat, heat becomes visible only through the evictor of revisions 2 and 3.
      - can change the run that the start begins
      - as revision 1
      - does not change it
+     - as revision 3
    * - ``BIST_STATUS`` and MBIST ``busy`` after a start
      - 0 until the start has crossed into ``clk``
      - as revision 1
      - 1 from the start's write
+     - as revision 3
    * - ``BIST_DONE`` and ``BIST_FAIL`` cleared
      - when the start is taken
      - as revision 1
      - when its run begins
+     - as revision 3
    * - ``busy`` after the last results
      - falls with them
      - as revision 1
      - falls two ``clk`` cycles later
+     - as revision 3
    * - start taken just before ``rst_n``
      - can run again after the sweep
      - as revision 1
      - runs at most once
+     - as revision 3
    * - settings word during ``presetn``
      - reloaded with the reset values while the core may take it
      - as revision 1
      - held until ``presetn`` rises
+     - as revision 3
+   * - ``BIST_START`` while another start waits
+     - merged with the waiting start, or ignored by the test controller
+     - as revision 1
+     - as revision 1, but a merged start takes the later ``BIST_CTRL`` value
+     - ignored by the register file
+   * - MBIST ``busy`` while ``rst_n`` is low
+     - 0
+     - as revision 1
+     - 1 after an odd number of TAP starts
+     - 0, once a TAP start given during the reset is lost (four ``clk`` cycles)

@@ -922,8 +922,8 @@ The start cells removed by the difference are listed under ``except`` with their
 filler. The goals allow at most twice the difference to be added (the repair adds at most one buffer or sizes one
 new cell for each new cell: 112 cells in a bank, 18 at the top), exactly the difference's cells to be removed (10 and
 7), and no start cell to be moved or resized. Equivalence (``equiv``) is proved against the synthesized patched RTL and ``rtl``
-against the patched RTL. These two configurations signed off release 1.3. Release 1.4 keeps the bank's and replaces
-the top's (Revision 3).
+against the patched RTL. These two configurations signed off release 1.3. Releases 1.4 and 1.5 keep the bank's and
+replace the top's (Revisions 3 and 4).
 
 Protocol models
 ~~~~~~~~~~~~~~~
@@ -943,48 +943,50 @@ as a mask without the decrement would do. It must stop on a command of the visit
 after the visit's entry has retired. Which field a mask covers is beyond the model, since it tracks versions only.
 ``make -C build/eco/model``, after ``make eco-sources``, runs the patched models. See runs/ for the figures.
 
-Revision 3 (release 1.4)
-------------------------
+Revisions 3 and 4 (releases 1.4 and 1.5)
+----------------------------------------
 
-Release 1.4 brings revision 3, which mends the BIST start and status crossings of the top (interface specification,
-sections Memory BIST and Revisions). Its changes lie in the top's RTL alone (``emap_apb_regs``, ``emap_core_regs``,
-``emap_test_ctrl``, ``emap_tap`` and ``emap_top``) and go into the same patches in ``eco/``. Release 1.3's top was
-made at commit 4fcfc7f, where ``rtl.patch`` held revision 2 alone.
+Release 1.4 brings revision 3, which mends the BIST start and status crossings of the top, and release 1.5 brings
+revision 4, which mends two faults left in them: a second ``BIST_START`` that took over the ``BIST_CTRL`` value of a
+waiting start, and a TAP start acknowledge that ``rst_n`` cleared (interface specification, sections Memory BIST and
+Revisions). Their changes lie in the top's RTL alone (``emap_apb_regs``, ``emap_core_regs``, ``emap_test_ctrl``,
+``emap_tap`` and ``emap_top``) and go into the same patches in ``eco/``. Release 1.3's top was made at commit
+4fcfc7f, where ``rtl.patch`` held revision 2 alone, and release 1.4's top at tag ``v1.4``.
 
 - The bank is release 1.3's ECO'd bank, unchanged, with its views, chain report and sign-off configuration
   ``signoff/emap_bank_eco.toml``.
-- The top is laid out anew with release 1.2's top flow (``make top-rev3``, ``revision3.mk``, into
-  ``build/emap_top_rev3``), from the synthesized netlist of the patched RTL and around the ECO'd bank. Revision 3
-  adds 17 flops to the top, 15 of them scan flops, which an ECO of release 1.3's routed top would have had to stitch
-  into the chains. The new layout stitches them by placement like every other flop, and keeps the outline, pins,
-  bank rows and ``victim`` place of release 1.2.
+- The top is laid out anew with release 1.2's top flow (``make top-rev4``, ``revision4.mk``, into
+  ``build/emap_top_rev4``), from the synthesized netlist of the patched RTL and around the ECO'd bank. Revision 3
+  added 17 flops to the top, 15 of them scan flops, which an ECO of release 1.3's routed top would have had to stitch
+  into the chains, and revision 4 takes the reset off four of them. The new layout stitches them by placement like
+  every other flop, and keeps the outline, pins, bank rows and ``victim`` place of release 1.2.
 - The top's ECO stage sizes the clock tree for port skew. While a register of the host or destage ports trails the
   mean arrival of those registers by more than 0.4 ns on the extracted wires, the slowest tree buffer on its clock
-  path is made one size stronger and the touched nets are routed again. Only ``revision3.mk`` sets the target, so
-  release 1.2's top rebuilds to the same DEF. Without the sizing, the first layout missed the sign-off bound of 0.5 ns
-  at seven destage port registers (0.549 ns). With it, one buffer was made stronger and sign-off measured 0.358 ns
-  (``runs/revision3_1.rst``).
-- The top is signed off with ``signoff/emap_top_rev3.toml``, which includes the same locked limits as release 1.2
-  and the crossing reasons of revision 3. It has no ``[frozen]`` table, because the layout keeps no database of an
+  path is made one size stronger and the touched nets are routed again. Only ``revision4.mk`` sets the target, so
+  release 1.2's top rebuilds to the same DEF. The first layout of revision 3 missed the sign-off bound of 0.5 ns at
+  seven destage port registers (0.549 ns, ``runs/revision3_1.rst``). The layout of revision 4 needed no sizing, and
+  sign-off measured 0.207 ns (``runs/revision4_1.rst``).
+- The top is signed off with ``signoff/emap_top_rev4.toml``, which includes the same locked limits as release 1.2
+  and the crossing reasons of revision 4. It has no ``[frozen]`` table, because the layout keeps no database of an
   earlier release.
 
-.. list-table:: Size of the top (``runs/revision3_1.rst``)
+.. list-table:: Size of the top (``runs/revision4_1.rst``)
    :header-rows: 1
 
    * - Figure
      - Release 1.2 top
-     - Revision 3 top
+     - Revision 4 top
    * - Placed cells
      - 23,894
-     - 22,930
+     - 23,297
    * - Cell area (um2)
      - 445,522
-     - 436,481
+     - 440,850
    * - Scan flops, ``tck`` flops
      - 3,932, 116
      - 3,947, 118
 
-The new top has 964 fewer cells and 9,041 um2 less area, although it gains 17 flops. Hold buffers account for 4,170 um2
-of that (343 cells of 4,365 um2 against 816 of 8,535 um2 in release 1.2, make checks). The chains now hold 1,122 to
-1,123 flops with 35 lockup latches, because every chain's top segment leaves a root-gated branch (test note, Scan
-chains).
+The new top has 597 fewer cells and 4,672 um2 less area, although it gains 17 flops. Hold buffers account for 2,624 um2
+of that (563 cells of 5,911 um2 against 816 of 8,535 um2 in release 1.2, make checks). The chains hold
+1,122 to 1,123 flops with 35 lockup latches, because every chain's top segment leaves a root-gated branch (test note,
+Scan chains).

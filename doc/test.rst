@@ -57,9 +57,9 @@ falling edge.
      - fixed
      - 1
 
-The version field tells the register maps apart. Release 1.2 (revision 1) reads 0x1E3A0001. Releases 1.3 and 1.4
-(revisions 2 and 3) read 0x2E3A0001, because revision 3 mends the BIST start and status crossings without changing a
-register.
+The version field tells the register maps apart. Release 1.2 (revision 1) reads 0x1E3A0001. Releases 1.3, 1.4 and
+1.5 (revisions 2, 3 and 4) read 0x2E3A0001, because revisions 3 and 4 mend the BIST start and status crossings
+without changing a register.
 
 The MBIST register captures the BIST status in Capture-DR and acts on the shifted value in Update-DR.
 
@@ -124,9 +124,9 @@ Chain ``k`` runs from ``scan_in[k]`` through a segment of top flops, then throug
 ``k div 4``, and leaves at ``scan_out[k]``. The four segments of a bank are the same in every bank copy. The chains
 are ordered by placement, so their order changes with each layout. The order of every flop is given by the chain
 description file (below), which ``make handoff-chains`` writes from the routed netlists. The chain lengths and lockup
-latches in this section are those of the chain check in make checks of release 1.4's pre-release runs
-(bank_eco_pre_2, top_rev3_pre_2). The split into top and bank segments is that of the top's chain report
-(``scan_chains.json``) and of the chain description file of release 1.4's hand-off checks. The bank segments are
+latches in this section are those of the chain check in make checks of release 1.5's pre-release runs
+(bank_eco_pre_5, top_rev4_pre_2). The split into top and bank segments is that of the top's chain report
+(``scan_chains.json``) and of the chain description file of release 1.5's hand-off checks. The bank segments are
 those of release 1.2, because the bank's ECO added no flop.
 
 .. list-table:: Chain lengths
@@ -228,8 +228,8 @@ arrival of ``clk`` at its registers, so the tester edge stands for the middle of
      - held at 1 in ``shift`` and at 0 in ``capture``; the layout bounds its tree to 16 ns
      - rises one 40 ns period ahead of the first shift edge
 
-The project's flat timing of the layouts of release 1.4 (make checks of release 1.4's pre-release runs,
-bank_eco_pre_2 and top_rev3_pre_2) gives the ``shift`` mode 6.529 ns of setup slack at the slow corner (1.741 ns at
+The project's flat timing of the layouts of release 1.5 (make checks of release 1.5's pre-release runs,
+bank_eco_pre_5 and top_rev4_pre_2) gives the ``shift`` mode 6.395 ns of setup slack at the slow corner (1.309 ns at
 the ports) and 0.046 ns of hold slack at the fast corner.
 
 Capture runs at the functional periods (``capture`` mode): ``clk`` at 7.2727 ns and ``pclk`` at 20 ns, asynchronous
@@ -239,9 +239,9 @@ it raises it again, because the enable is bounded to 16 ns and not timed as a pa
 Since the leaf gates take ``scan_en`` on their test enable, the bound covers them too. ``make check-scan-enable``
 times ``scan_en`` flat across both levels at the slow corner, from its pin to the test enable of every leaf gate (205:
 39 in each bank and 49 at the top) and to the scan enable of every flop (17,959), against the 16 ns bound of the
-layout constraints (``constraints/emap_top/flow.sdc``). In make checks of release 1.4's pre-release runs
-(bank_eco_pre_2, top_rev3_pre_2) the latest arrival is 14.320 ns at a leaf gate and 14.211 ns at a flop, and the worst
-slack 1.384 ns, at the scan enable of a flop in bank 2. The checks note describes it
+layout constraints (``constraints/emap_top/flow.sdc``). In make checks of release 1.5's pre-release runs
+(bank_eco_pre_5, top_rev4_pre_2) the latest arrival is 14.884 ns at a leaf gate and 14.775 ns at a flop, and the worst
+slack 0.820 ns, at the scan enable of a flop in bank 3. The checks note describes it
 (``scripts/checks/scan_enable.py`` and ``scan_enable.tcl``).
 
 Chain description file
@@ -350,7 +350,7 @@ after the other (bank 0 to 3, then ``victim``) to lower the peak test power. Whe
 tests. A bank whose status macro was tested ends with an empty table, but after a BIST of a way macro alone the
 bank's table is undefined and ``rst_n`` must be pulsed.
 
-.. list-table:: BIST time in ``clk`` cycles, all 13 macros (make sims of release 1.4's pre-release runs)
+.. list-table:: BIST time in ``clk`` cycles, all 13 macros (make sims of release 1.5's pre-release runs)
    :header-rows: 1
 
    * - Schedule
@@ -358,7 +358,7 @@ bank's table is undefined and ``rst_n`` must be pulsed.
      - Measured from the start access to ``cmd_ready`` high
    * - 0, all at once
      - 5,120
-     - 5,146 or 5,147 from the TAP, 5,157 to 5,163 from APB (37.5 us)
+     - 5,146 or 5,147 from the TAP, 5,151 to 5,163 from APB (37.5 us)
    * - 1, one bank at a time
      - 23,040 (4 x 5,120 + 2,560)
      - 23,111 to 23,123 from APB (168 us)
@@ -366,9 +366,9 @@ bank's table is undefined and ``rst_n`` must be pulsed.
 The extra cycles are the crossing of the start request into ``clk``, the wait for an idle engine and the quiet
 cycles around ``BIST_EN``. A start from APB also passes the settings handshake of the register file.
 
-BIST of all 13 macros at once (schedule 0) draws 101.1 mW at the typical corner, cells and macros together, and its
-static drop is 0.683% of the supply at 1.25 times that load (drop check over 2,400 cycles of March C-, make checks of
-release 1.4's pre-release runs, bank_eco_pre_2 and top_rev3_pre_2). The worst supply tap then carries 18.9 mA. One bank
+BIST of all 13 macros at once (schedule 0) draws 101.2 mW at the typical corner, cells and macros together, and its
+static drop is 0.698% of the supply at 1.25 times that load (drop check over 2,400 cycles of March C-, make checks of
+release 1.5's pre-release runs, bank_eco_pre_5 and top_rev4_pre_2). The worst supply tap then carries 18.9 mA. One bank
 at a time (schedule 1) has the lower peak. Both schedules and the scan and TAP loads are compared under Test-mode
 power below.
 
@@ -486,8 +486,8 @@ and long against the time constants of the supply grid, so a static drop analysi
 speed for one cycle, so that cycle is its window, and its average and peak are the same figure. A static analysis
 treats the cycle as a steady current, which overstates its drop.
 
-Figures below are from ``make check-test-power`` in make checks of release 1.4's pre-release runs (bank_eco_pre_2,
-top_rev3_pre_2). The bench takes the number of shift cycles from the chain reports (``scan_chains.json`` of the top),
+Figures below are from ``make check-test-power`` in make checks of release 1.5's pre-release runs (bank_eco_pre_5,
+top_rev4_pre_2). The bench takes the number of shift cycles from the chain reports (``scan_chains.json`` of the top),
 so every load and unload runs the length of the longest chain.
 
 .. list-table:: Power of each load at the typical corner, cells and macros together
@@ -499,56 +499,56 @@ so every load and unload runs the length of the longest chain.
      - Peak (mW)
      - Macros at the peak (mW)
    * - host workload
-     - 54.76
+     - 55.09
      - 6.13
      - not analysed
      - not analysed
    * - idle, hands parked
-     - 3.74
+     - 3.63
      - 0.02
      - not analysed
      - not analysed
    * - BIST, schedule 0
-     - 101.14
+     - 101.21
      - 77.49
-     - 103.28
+     - 103.36
      - 78.87
    * - scan shift
      - 61.47
-     - 10.20
-     - 62.75
-     - 10.96
+     - 10.18
+     - 62.72
+     - 10.92
    * - capture
-     - 115.93
-     - 9.80
-     - 115.93
-     - 9.80
+     - 120.45
+     - 14.48
+     - 120.45
+     - 14.48
    * - BIST, schedule 1
-     - 24.40
+     - 24.48
      - 7.97
-     - 35.39
+     - 35.46
      - 18.27
    * - TAP alone
-     - 3.68
+     - 3.56
      - 0.00
-     - 3.68
+     - 3.56
      - 0.00
 
-- Capture is the heaviest test load. Its cycle draws 115.93 mW, 15% more than BIST of schedule 0, because the flops take
+- Capture is the heaviest test load. Its cycle draws 120.45 mW, 19% more than BIST of schedule 0, because the flops take
   their functional next state from a random one at the core clock with every root gate open, and each leaf gate opens
-  wherever the loaded pattern sets its enable. At 1.25 times that load the static drop is 0.851% of the supply on VDD
-  and 0.792% on VSS, top and bank together. The tap most loaded against its width, the centre VSS tap on the north edge,
-  carries 22.51 mA of its 150 mA. Release 1.3's cycle drew 139.04 mW. Most of the difference is in the macros (9.80
+  wherever the loaded pattern sets its enable. At 1.25 times that load the static drop is 0.982% of the supply on VDD
+  and 0.866% on VSS, top and bank together. The tap most loaded against its width, the centre VSS tap on the north edge,
+  carries 23.41 mA of its 150 mA. Release 1.3's cycle drew 139.04 mW. Most of the difference is in the macros (14.48
   against 29.86 mW), whose enables come from scan flops and follow the random pattern. No other test load draws more
   than BIST of schedule 0, so no other was analysed for drop.
-- Scan shift at 25 MHz draws 61.47 mW. The macros take 10.20 mW of it, because their enables and addresses come
+- Scan shift at 25 MHz draws 61.47 mW. The macros take 10.18 mW of it, because their enables and addresses come
   from scan flops and follow the shifted bits. The busiest windows come late in the load, once the random pattern has
   replaced most of the captured response on the chains.
-- One bank at a time lowers the peak of BIST from 103.28 to 35.39 mW (34%). The saving is mostly in the macros and
+- One bank at a time lowers the peak of BIST from 103.36 to 35.46 mW (34%). The saving is mostly in the macros and
   the engines that wait. BIST holds every root gate open in both schedules, but the leaf gates of idle registers stay
-  closed, so the clock trees draw 11.64 mW in schedule 0 and 9.59 mW in schedule 1 on average. Schedule 1 runs 4.5
-  times as long, at 24.40 mW on average.
-- The TAP alone draws 3.68 mW, about as much as the idle engine (3.74 mW), whose clocks run in the same way. The
+  closed, so the clock trees draw 11.72 mW in schedule 0 and 9.67 mW in schedule 1 on average. Schedule 1 runs 4.5
+  times as long, at 24.48 mW on average.
+- The TAP alone draws 3.56 mW, about as much as the idle engine (3.63 mW), whose clocks run in the same way. The
   118 flops on ``tck`` add nothing visible.
 
 The figures hold for random patterns. ATPG patterns whose unspecified bits are filled with repeated values toggle
@@ -562,11 +562,11 @@ start state (``make sims``, or ``sim-scan``, ``sim-bist`` and ``sim-xcheck`` alo
 and, for scan and BIST, with the delays of the extracted parasitics at the slow corner (late delays) and at the fast
 corner (early delays). The delays of both levels are written together, with every bank expanded from its own
 netlist and parasitics. In a timed run a timing violation at a cell makes its state unknown, and any violation at a
-cell after the check has begun fails the run. At the slow corner each run of release 1.4 logged 61 timing
+cell after the check has begun fails the run. At the slow corner each run of release 1.5 logged 194 timing
 violations, all before the check began, while the netlist settles from its unknown start. The
-fast runs logged none. Results and logs go to ``build/sims`` (``build/sims_rev3`` for release 1.4). The figures of
-this section come from ``make sims LEVEL_SUFFIX=_rev3`` in release 1.4's pre-release runs, in which all 18 runs
-passed (``runs/checks/sims_rev3.txt``).
+fast runs logged none. Results and logs go to ``build/sims`` (``build/sims_rev4`` for release 1.5). The figures of
+this section come from ``make sims LEVEL_SUFFIX=_rev4`` in release 1.5's pre-release runs, in which all 18 runs
+passed (``runs/checks/sims_rev4.txt``).
 
 - **Scan shift** enters test mode through the TAP as in the procedure above, checks IDCODE, and shifts a random
   stream of 1,379 bits (the longest chain plus 256) through all 16 chains. It measures each chain's length as the
@@ -580,7 +580,7 @@ passed (``runs/checks/sims_rev3.txt``).
   ``res_valid``, ``dst_valid``, ``apb_ready``, ``apb_slverr`` and ``tdo`` on every edge of their clocks through the
   status sweep, an APB read, an IDCODE read and one LOOKUP. No sample may be unknown.
 
-.. list-table:: Results on the final netlists of release 1.4 (make sims of release 1.4's pre-release runs)
+.. list-table:: Results on the final netlists of release 1.5 (make sims of release 1.5's pre-release runs)
    :header-rows: 1
 
    * - Check
@@ -639,8 +639,8 @@ Some things are not covered by these runs:
 - The first stage of every synchronizer (53 of them) has its checks on D removed from the delay file, because it
   samples an asynchronous input by design and the simulation would otherwise carry an unknown into the handshake
   behind it.
-- The delay file gives the arcs that the timer leaves out (reset to output and arcs from tied inputs, 20,644 of
-  420,734 in make sims of release 1.4) a delay of zero.
+- The delay file gives the arcs that the timer leaves out (reset to output and arcs from tied inputs, 20,656 of
+  421,307 in make sims of release 1.5) a delay of zero.
 - The reset check is run in zero delay only.
 
 Hand-off checks
@@ -689,7 +689,7 @@ time in a linked copy of the views (``tests/cases/handoff/readback.json``): a re
 renamed Liberty pin at one corner, a GDS label taken out, a D_NET taken out, an SDC line that names no port, and a
 missing timing view. Each must fail with its own message.
 
-.. list-table:: Hand-off checks of release 1.4 (``make handoff-checks-rev3`` in its pre-release runs)
+.. list-table:: Hand-off checks of release 1.5 (``make handoff-checks-rev4`` in its pre-release runs)
    :header-rows: 1
 
    * - Target
@@ -699,7 +699,7 @@ missing timing view. Each must fail with its own message.
    * - ``handoff-chains-case``
      - PASS, the reordered and the broken chain both fail
    * - ``handoff-readback``
-     - PASS, every view of both levels reads back without a mismatch (20 s)
+     - PASS, every view of both levels reads back without a mismatch (17 s)
    * - ``handoff-readback-cases``
      - PASS, 7 of 7 spoiled views caught
 
@@ -707,7 +707,7 @@ An earlier layout failed the read-back at the top on three repair buffers that d
 D_NET in either SPEF. The flow now removes such buffers at global routing and after each ECO round.
 
 The read-back also reports what it does not judge. The area in each level's Liberty is not its LEF footprint (928,650
-um2 against 983,412 um2 for the bank, 4,566,884 um2 against 5,165,314 um2 for the top). ``rst_n`` and ``test_mode`` of
+um2 against 983,412 um2 for the bank, 4,566,760 um2 against 5,165,314 um2 for the top). ``rst_n`` and ``test_mode`` of
 the bank, and ``rst_n``, ``presetn`` and ``trst_n`` of the top, have a setup arc and no hold arc, and the 39 unread
 inputs of the top have no arc at all.
 
@@ -812,8 +812,8 @@ TAP on the netlists
 ~~~~~~~~~~~~~~~~~~~
 
 ``make sim-tap`` runs ``tests/sim/emap_tap_gate_tb.sv`` on the final netlists of both levels through the chip's
-ports, in zero delay and with the delays of the extracted parasitics at the slow and fast corners. For release 1.4 it
-takes ``TAP_TOP=emap_top_rev3 TAP_BANK=emap_bank_eco TAP_IDCODE=2E3A0001`` (``TAP_TOP=emap_top_eco`` for release 1.3).
+ports, in zero delay and with the delays of the extracted parasitics at the slow and fast corners. For release 1.5 it
+takes ``TAP_TOP=emap_top_rev4 TAP_BANK=emap_bank_eco TAP_IDCODE=2E3A0001`` (``TAP_TOP=emap_top_eco`` for release 1.3).
 It checks, in this order:
 
 1. IDCODE after ``trst_n``, from Test-Logic-Reset;
@@ -823,7 +823,8 @@ It checks, in this order:
    BYPASS load and on five ``tms`` ones;
 5. MBIST on every macro at once, started and read back through the MBIST register.
 
-The bad input (``make sim-tap-case``) expects the IDCODE of the other release and must fail on the first read.
-On the netlists of release 1.4's pre-release runs (bank_eco_pre_2, top_rev3_pre_2) all three runs passed, in 2, 12
-and 10 s, with 0x2E3A0001 at every IDCODE read and MBIST reading fail 0x0000, done 0x1FFF. The bad case was not run
+The bad input (``make sim-tap-case``) expects the IDCODE of the other version (0x1E3A0001 for a netlist of version 2)
+and must fail on the first read.
+On the netlists of release 1.5's pre-release runs (bank_eco_pre_5, top_rev4_pre_2) all three runs passed, in 2, 11
+and 9 s, with 0x2E3A0001 at every IDCODE read and MBIST reading fail 0x0000, done 0x1FFF. The bad case was not run
 on them. On release 1.3's netlists it failed as it must, on the first read.

@@ -254,6 +254,55 @@ What these checks leave out:
   ``presetn`` stays low for at least four ``pclk`` cycles;
 - the ``bist`` run now ends near 1.8 ms of simulated time, against its watchdog of 2.5 ms.
 
+Revision 4: a second start and the TAP acknowledge
+---------------------------------------------------
+
+Two faults of revision 3 have cases in the same runs. Each fails on revision 3's RTL and passes on revision 4's, in
+the four-state simulator and in a build of the bench in Verilator, at bench seeds 1 to 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Revision 3
+     - Revision 4
+   * - ``start_during_waiting_start`` (``bist``): ``BIST_CTRL`` 0, ``BIST_START``, ``BIST_CTRL`` 0x0004,
+       ``BIST_START`` back to back, while four records held at the destage port keep the first start waiting. The
+       second start must be ignored, so the empty mask ends within 200 cycles of the port's release, exactly one
+       BIST runs, and bank 0's extents still hit at the end
+     - sequence 7 of 18 fails (a BIST of 5,147 cycles, ``BIST_DONE`` 0x0004, four LOOKUPs of bank 0 miss)
+     - pass
+   * - ``tap_busy_through_rst_n`` (``resets``): after ``trst_n`` and one TAP start that runs to its end, two MBIST
+       captures while ``rst_n`` is low and one after it must read 0; then the same with a second TAP start given
+       during the reset, which is lost, and nothing may run after the sweep
+     - both captures during ``rst_n`` read 0x00000001
+     - pass
+
+The first start carries an empty mask, so a sequence that passes costs under a microsecond of simulated time. The
+exact failing input (0x1000 first, no records waiting) fails at the same sequence on revision 3. The fault needs the
+first write to complete at the ``pclk`` edge at which the settings word leaves without it, which happened in 1 to 2%
+of sequences at the nominal periods. During the sweep ``pclk`` therefore runs at 20.2 ns, where 9 ``pclk`` cycles are
+exactly 25 ``clk`` cycles of the simulator's 7.272 ns, with its edges 0.2 ns clear of every ``clk`` edge, and 18
+sequences 34 ``pclk`` cycles apart meet each of the 9 phases twice. The ``bist`` run grows by 12.6 us of simulated time
+(0.7%) and the ``resets`` run by 38.8 us (2.4%).
+
+``make revision4-cases`` puts each fault back into a copy of revision 4's RTL (``tests/cases/revision4``) and needs
+the ``bist`` run to fail with the start taken while another waits, and the ``resets`` run to fail with the
+acknowledge cleared by ``rst_n``. Both fail as they must, in CI.
+
+What these cases leave out:
+
+- the 9-to-25 match holds only at the default ``clk`` period; with another ``+period_ns`` the sweep runs but is not
+  known to meet every phase, and only the 9 phases of the 20.2 ns ``pclk`` are swept;
+- a single record already in the destage output register does not hold a start in either revision, so the case uses
+  four. The specification says the victim queue must be empty, and a record in the output register is no longer in
+  the queue's macro;
+- the first capture after a TAP start given during ``rst_n`` may read ``busy`` 1, because the specification gives no
+  time for a lost start to show. Revision 4 reads 0 there. ``rst_n`` asserted and released at 41 ``clk`` offsets
+  around Capture-DR gave 0 in every capture on revision 4;
+- an ``rst_n`` that asserts within a flop's hold time of the ``clk`` edge at which the acknowledge would change can
+  leave it metastable, like any synchronizer input, so one TAP capture can show a lost start as waiting.
+
 SRAM models
 -----------
 
@@ -370,8 +419,8 @@ file as a place where the bench reaches inside the design (``bench/inside``, "1 
 the design" at its ``bind emap_bank_pipe``), and a bench listed as ``[[extra_bench]]`` does not count at a
 release. These survivors therefore stay listed with their reasons, and the design is not changed to remove them.
 
-Mutants of revisions 2 and 3
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Mutants of revisions 2 to 4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The configurations of the revised design draw their mutants from the patched RTL and judge them with the patched
 bench. Their mutant checks run in ``make signoff`` and not in CI, where the patched bench runs with coverage only,
@@ -387,11 +436,11 @@ because CI would otherwise take well over its 20 minutes (the bank's mutant chec
    * - ``emap_bank_eco``
      - 26 of 30
      - 17 of 20
-     - ``bank_eco_pre_2`` (release 1.4; 16 of 20 in the release run of release 1.3)
-   * - ``emap_top_rev3``
-     - 27 of 30
+     - ``bank_eco_pre_5`` (release 1.5, as in release 1.4; 16 of 20 in the release run of release 1.3)
+   * - ``emap_top_rev4``
+     - 28 of 30
      - 19 of 20
-     - ``top_rev3_pre_2`` (release 1.4)
+     - ``top_rev4_pre_2`` (release 1.5)
    * - ``emap_top_eco``
      - 27 of 30
      - 19 of 20
@@ -405,18 +454,16 @@ is written with the value it already has. It was not proved equivalent. Bank sur
 unit's left-remnant flag) survived in the release run of release 1.3; in ``bank_eco_pre_1`` and ``bank_eco_pre_2``
 its proof finished and replaced it, as in bank_pre12_1 of release 1.2.
 
-Revision 3's RTL changes the top's draw, so the top's survivors carry new numbers in ``top_rev3_pre_2``: 5, 12 and
-16 over all logic and 97 in control logic. They are release 1.3's 6, 12, 16 and 98 with the causes given above
-(survivor 5 is the victim buffer's hand flag written one place off, which ``make proof-survivor6`` proves harmless,
-and survivor 16 is the unreset first stage of the TAP start synchronizer). No mutant of the revision 3 logic
-survived in the last draw. In the draw of ``top_rev3_function`` (commit 3c2ac8a, whose register file takes the
-start's fields under a condition of its own), control mutant 107 kept the start's schedule at its reset value, and
-survived because no check told a run of schedule 1 from one of schedule 0. The
-bench's scheduled BIST (bank 1 and the victim macro from APB) now polls ``BIST_DONE`` during the run: once the run
-has cleared it, bank 1's bits must show alone and the victim's bit never alone, since the victim macro is the shorter
-test and finishes first at schedule 0. With the schedule held at 0 the ``bist`` run fails (a copy of revision 3's RTL,
-in the simulator), and in ``top_rev3_function2`` the mutant was killed. Both levels reach 100% of lines and branches
-with the patched bench.
+Revision 4's RTL changes the top's draw. In ``top_rev4_pre_2`` the top's survivors are 5 and 12 over all logic and
+97 in control logic, release 1.3's 6, 12 and 98 with the causes given above (survivor 5 is the victim buffer's hand
+flag written one place off, which ``make proof-survivor6`` proves harmless). Three mutants were proved equivalent,
+among them the first stage of the TAP mask synchronizer without its reset (all 17): the mask is read only once a
+start request has come through the toggle's own synchronizer, after the settle count. Its counterpart in release
+1.4, survivor 16, held the toggle in the same synchronizer and could not be proved. No mutant of the logic of
+revisions 3 and 4 survived. The bench's scheduled BIST (bank 1 and the victim macro from APB) polls ``BIST_DONE``
+during the run: once the run has cleared it, bank 1's bits must show alone and the victim's bit never alone, since
+the victim macro is the shorter test and finishes first at schedule 0, so a start schedule held at its reset value
+fails the ``bist`` run. Both levels reach 100% of lines and branches with the patched bench.
 
 Proof of top survivor 6
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -65,3 +65,7 @@ top_rev3_function,emap_top_rev3,function,,,,,,,,,542,3c2ac8a (start fields under
 top_rev3_function2,emap_top_rev3,function,,,,,,,,,634,bench with the BIST_DONE order check of the scheduled BIST: lock design bench coverage mutants pass; 27/30 19/20 (survivors 5 12 16 97; 107 killed); 100% lines and branches
 bank_release_7,emap_bank_eco,release,0.377,0.000,0.066,,0,382278,20925,52.8,,release 1.4: make signoff from a fresh clone of 0c83ddf: SIGNOFF PASS 30 checks (lock n/a in a fresh clone); mutants 26/30 17/20
 top_release_7,emap_top_rev3,release,0.352,0.000,0.080,,0,436481,22930,,,release 1.4: make signoff from a fresh clone of 0c83ddf: SIGNOFF PASS 30 checks; 47.43 mW; mutants 27/30 19/20; make checks (12) and 18 sims pass; TAP sim 3/3; 4374 s in all
+top_rev4_flow_1,emap_top_rev4,final,0.103,0.000,0.098,,0,440850,23297,40.4,126,revision 4 top laid out anew (make top-rev4 at 8 threads; synthesis included): latest port register 0.242 ns after the mean so no tree buffer sized; flow figures
+top_rev4_pre_1,emap_top_rev4,signoff,0.298,0.000,0.103,,,440850,23297,,2297,first sign-off of the revision 4 top with revision 3's bench: lvs drc levels failed on the bank's GDS rewritten by make top-rev4 (new date in its header); record had no row; all other checks passed; mutants 28/30 19/20
+bank_eco_pre_5,emap_bank_eco,signoff,0.377,0.000,0.066,,0,382278,20925,52.8,2228,release 1.5 bank (bit-identical DEF) on the rewritten GDS with revision 3's bench: SIGNOFF PASS 31 checks; 8.44 mW; mutants 26/30 17/20
+top_rev4_pre_2,emap_top_rev4,signoff,0.298,0.000,0.103,,0,440850,23297,,1274,release 1.5 top (working tree of 078160a) with revision 4's bench: SIGNOFF PASS 30 checks; 47.64 mW; port skew 0.207 ns; mutants 28/30 19/20; figures recorded
