@@ -69,3 +69,5 @@ top_rev4_flow_1,emap_top_rev4,final,0.103,0.000,0.098,,0,440850,23297,40.4,126,r
 top_rev4_pre_1,emap_top_rev4,signoff,0.298,0.000,0.103,,,440850,23297,,2297,first sign-off of the revision 4 top with revision 3's bench: lvs drc levels failed on the bank's GDS rewritten by make top-rev4 (new date in its header); record had no row; all other checks passed; mutants 28/30 19/20
 bank_eco_pre_5,emap_bank_eco,signoff,0.377,0.000,0.066,,0,382278,20925,52.8,2228,release 1.5 bank (bit-identical DEF) on the rewritten GDS with revision 3's bench: SIGNOFF PASS 31 checks; 8.44 mW; mutants 26/30 17/20
 top_rev4_pre_2,emap_top_rev4,signoff,0.298,0.000,0.103,,0,440850,23297,,1274,release 1.5 top (working tree of 078160a) with revision 4's bench: SIGNOFF PASS 30 checks; 47.64 mW; port skew 0.207 ns; mutants 28/30 19/20; figures recorded
+bank_release_8,emap_bank_eco,release,0.377,0.000,0.066,,0,382278,20925,52.8,,release 1.5: make signoff from a fresh clone of f85d776: SIGNOFF PASS 30 checks (lock n/a in a fresh clone); 8.44 mW; mutants 26/30 17/20
+top_release_8,emap_top_rev4,release,0.298,0.000,0.103,,0,440850,23297,,,release 1.5: make signoff from a fresh clone of f85d776: SIGNOFF PASS 30 checks; 47.64 mW; port skew 0.207 ns; mutants 28/30 19/20; make checks (12) and 18 sims pass; TAP sim 3/3; 4540 s in all
