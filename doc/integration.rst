@@ -569,9 +569,8 @@ What the views leave unchecked
 - The SRAM macros are black boxes in DRC and LVS at both levels, and so is the bank at the top.
 - ``make signoff`` runs the top's DRC without the kit's extra rules (``[decks] extra_rules = false`` in
   ``signoff/emap_top_rev4.toml``), because some of them run for most of an hour on one core at this size.
-  ``make drc-full-top-rev4`` runs the whole deck on the top of release 1.5. The whole deck was run on release 1.4's
-  top and found no marker (2,679 s, ``runs/top_full_deck_3.txt``), and the new top's full-deck run is reported in
-  the README. The banks' own sign-off runs the whole deck on each bank.
+  ``make drc-full-top-rev4`` runs the whole deck on the top of release 1.5, and found no marker on its layout
+  (2,759 s, ``runs/top_full_deck_4.txt``). The banks' own sign-off runs the whole deck on each bank.
 - Metal density was not checked and the GDS holds no fill. Fill added over the block changes parasitics that the
   SPEF does not hold.
 - The Liberty area is not the LEF footprint (4,566,760.0 against 5,165,313.8 um2 in

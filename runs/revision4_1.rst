@@ -111,3 +111,7 @@ and its drop from 0.851% to 0.982%; the worst segment at that load rose from 20.
 idle power is 7.4% of full load; the scan enable reaches its flops with 0.820 ns to spare (1.384 ns in release 1.4);
 the top's hold cells are 1.34% of its cell area. ``make figures``, ``make sims`` (18 runs), ``make sim-tap``, the
 hand-off checks of the new top, the heat and crossing checks and both equivalence checks passed.
+
+The release run of commit f85d776 (``runs/release_7.txt``, 4,540 s) rebuilt both levels from a fresh clone to the
+same DEFs and gave the same figures: SIGNOFF PASS for ``emap_bank_eco`` (bank_release_8) and ``emap_top_rev4``
+(top_release_8), make checks 12 of 12 and all simulations passing. CI passed on the same commit in 755 s.
