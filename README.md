@@ -44,10 +44,10 @@ How it was built:
 - **The bank keeps its ECO.** Revision 4 leaves the bank's RTL alone, so `make eco-bank` rebuilds release 1.3's
   ECO'd bank (bit-identical DEF), and its configuration `signoff/emap_bank_eco.toml` keeps its `[frozen]` table
   against release 1.2's bank ([runs/eco_1.rst](runs/eco_1.rst)).
-- **The top is laid out anew.** Revision 4 changes the top's netlist, so `make top-rev4` (`revision4.mk`) runs
-  release 1.2's top flow on the synthesized netlist of the patched RTL around the ECO'd bank, as release 1.4 did.
-  The top's ECO stage sizes up a clock tree buffer when a port register trails the mean arrival by more than 0.4 ns;
-  the new layout needed none (0.242 ns). Release 1.4's layout is built by `make top-rev3` at its own commit (`0c83ddf`), and
+- **The top is laid out anew.** Revision 4 changes the top's netlist, so `make top-rev4` (`revision4.mk`) runs release
+  1.2's top flow on the synthesized netlist of the patched RTL around the ECO'd bank, as release 1.4 did. The top's
+  ECO stage sizes up a clock tree buffer when a port register trails the mean arrival by more than 0.4 ns; the new
+  layout needed none (0.242 ns). Release 1.4's layout is built by `make top-rev3` at its own commit (`0c83ddf`), and
   release 1.3's top ECO rules stay in `eco.mk`, outside `make signoff` and CI; they made release 1.3's top at commit
   `4fcfc7f`.
 - **Tests first.** Each fault has a case in the patched bench (`start_during_waiting_start` in the `bist` run,
