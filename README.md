@@ -112,7 +112,8 @@ Open:
   CI only; the header comment of `rtl/common/emap_clock_gate.sv` still calls the wrapper a root clock gate; and the
   tagged commit of release 1.2 still lists the skew miss in `signoff/pending`.
 - CI (`.ci/run` on a fresh clone with an empty HOME) passed in 755 s on commit `f85d776` (`make ci` 752 s), while
-  the release run shared the machine. Its longest lanes are the locked bench's mutants of the bank and top.
+  the release run shared the machine, and in 698 s on commit `946741f`, which adds the records and notes. Its
+  longest lanes are the locked bench's mutants of the bank and top.
 
 Releases 1.4 (commit `0c83ddf`, tag `v1.4`, [runs/release_6.txt](runs/release_6.txt)), 1.3 (`4fcfc7f`, `v1.3`,
 [runs/release_5.txt](runs/release_5.txt)), 1.2 (`d37f365`, `v1.2`, [runs/release_4.txt](runs/release_4.txt)), 1.1
