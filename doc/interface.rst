@@ -908,4 +908,5 @@ heat. Because no port of revision 1 depends on heat, heat becomes visible only t
      - 0
      - as revision 1
      - 1 after an odd number of TAP starts
-     - 0, once a TAP start given during the reset is lost (four ``clk`` cycles)
+     - 0, except that the capture reached straight from the Update-DR of a TAP start given during the reset can
+       read 1
