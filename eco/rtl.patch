@@ -144,7 +144,7 @@
    logic        tap_take;
    logic        start;
    logic [12:0] start_mask;
-@@ -63,29 +67,47 @@
+@@ -63,29 +67,50 @@
  
    // TAP REQUEST
    emap_sync #(
@@ -162,13 +162,16 @@
 -  // The toggle is compared only once the synchronizer holds the TAP's own value after reset, so that
 -  // a toggle left high by an earlier start is not taken again. The mask is read a cycle after the
 -  // toggle, because its bits can cross a cycle later.
-+  // The toggle, its last value and the acknowledge have no reset: rst_n loses every TAP start, so while it is
-+  // low the acknowledge follows the toggle, and the TAP shows no start waiting through the reset.
-+  logic toggle_meta_q;
++  // The toggle's synchronizer, its last value and the acknowledge have no reset: rst_n loses every TAP start, so
++  // while it is low the acknowledge follows the toggle, and the TAP shows no start waiting through the reset.
++  emap_sync u_toggle_sync (
++    .clk   (clk),
++    .rst_n (1'b1),
++    .d     (tap_start_tgl),
++    .q     (tap_toggle)
++  );
 +
 +  always_ff @(posedge clk) begin
-+    toggle_meta_q <= tap_start_tgl;
-+    tap_toggle <= toggle_meta_q;
 +    toggle_seen_q <= tap_toggle;
 +  end
 +
@@ -200,7 +203,7 @@
    assign tap_take = tap_request_q && (tap_mask_sync != 13'h0000);
  
    // START
-@@ -99,6 +121,8 @@
+@@ -99,6 +124,8 @@
    assign unit_selected[3] = |mask_q[11:9];
    assign unit_selected[4] = mask_q[12];
  
@@ -209,7 +212,7 @@
    // SCHEDULE
    assign unit_busy = {victim_bist_busy, bank_bist_busy};
    assign finished = running_q & ~unit_busy;
-@@ -139,20 +163,30 @@
+@@ -139,20 +166,30 @@
          DRAIN: begin
            if (!engine_idle) begin
              idle_count_q <= 3'd0;
@@ -242,7 +245,7 @@
            end
          end
        endcase
-@@ -166,7 +200,7 @@
+@@ -166,7 +203,7 @@
  
    emap_clock_gate u_leaf_results (
      .clk         (clk),
@@ -251,7 +254,7 @@
      .test_enable (scan_hold),
      .gclk        (result_clk)
    );
-@@ -181,11 +215,12 @@
+@@ -181,11 +218,12 @@
      end
    end
  
@@ -265,7 +268,7 @@
        done_q <= 13'h0000;
        fail_q <= 13'h0000;
      end else begin
-@@ -202,6 +237,7 @@
+@@ -202,6 +240,7 @@
      end
    end
  
@@ -282,8 +285,8 @@
 +  logic [12:0] start_mask_q;
 +  logic        start_schedule_q;
 +  logic        start_write;
-+  logic        start_waiting;
 +  logic        start_taken;
++  logic        set_req_q;
  
    always_comb begin
      local_value = '0;
@@ -293,7 +296,7 @@
    assign write_done = complete && apb_write && !slverr_q;
 +  assign start_write = write_done && (word == AddrBistStart) && apb_wdata[0];
 +  // A start is ignored while another waits, so the waiting start keeps the BIST_CTRL value of its own write.
-+  assign start_taken = start_write && !start_waiting;
++  assign start_taken = start_write && !start_pending_q;
    assign read_req = read_req_q;
    assign read_addr = read_addr_q;
  
@@ -304,7 +307,7 @@
 +              // A start not yet taken by the core reads as waiting. Bit 0 holds that reading until the core's
 +              // value arrives and is ORed into it, because the core takes the start before this decode or
 +              // reads its own status after taking it.
-+              rdata_q[0] <= (word == AddrBistStatus) && start_waiting;
++              rdata_q[0] <= (word == AddrBistStatus) && start_pending_q;
              end else begin
                state_q <= Respond;
                ready_q <= 1'b1;
@@ -347,7 +350,7 @@
    logic [28:0] set_data_q;
  
    assign set_data = set_data_q;
-@@ -202,15 +223,21 @@
+@@ -202,18 +223,28 @@
    );
  
    always_ff @(posedge pclk) begin
@@ -361,39 +364,73 @@
      end
    end
  
-+  // A start waits from its write until the core has acknowledged the word that carries it.
-+  assign start_waiting = start_pending_q || (set_req && set_data_q[28]);
-+
++  // A start waits from its write until the request rises with the word that carries it. The core takes that
++  // word's start unless rst_n cuts the handshake, and then the start is lost. The request's last value marks
++  // the rise, so a start taken while an earlier word is still presented is not cleared by it.
    always_ff @(posedge pclk or negedge rst_n) begin
      if (!rst_n) begin
++      set_req_q <= 1'b0;
        start_pending_q <= 1'b0;
 -    end else if (write_done && (word == AddrBistStart) && apb_wdata[0]) begin
-+    end else if (start_taken) begin
-       start_pending_q <= 1'b1;
-     end else if (set_req && set_data_q[28]) begin
-       start_pending_q <= 1'b0;
+-      start_pending_q <= 1'b1;
+-    end else if (set_req && set_data_q[28]) begin
+-      start_pending_q <= 1'b0;
++    end else begin
++      set_req_q <= set_req;
++      if (start_taken) begin
++        start_pending_q <= 1'b1;
++      end else if (set_req && !set_req_q && set_data_q[28]) begin
++        start_pending_q <= 1'b0;
++      end
+     end
+   end
+ 
 --- rtl/top/emap_core_regs.sv
 +++ rtl/top/emap_core_regs.sv
-@@ -44,8 +44,8 @@
+@@ -44,17 +44,20 @@
    endfunction
  
    // SETTINGS CAPTURE
 -  // The first word after a reset is taken without its start bit, because that start may have been delivered
 -  // before the reset.
-+  // The first word captured after a reset is taken without its start bit, because the register file may have
-+  // sent that word before the reset, and the core may already have taken its start.
++  // The reset drops the acknowledge and sets the request as seen, so the acknowledge rises again only once the
++  // request has been seen low after the reset. The first word captured after a reset is then one that the
++  // register file loaded after the reset began, so it carries no start that the core took before it, and it
++  // carries every start still waiting.
    logic set_req_seen;
    logic set_ack_q;
-   logic primed_q;
-@@ -69,7 +69,7 @@
+-  logic primed_q;
+   logic capture;
+ 
+   assign set_ack = set_ack_q;
+   assign capture = set_req_seen && set_ack_q;
+ 
+-  emap_sync u_set_req_sync (
++  emap_sync #(
++    .RESET_VALUE (1'b1)
++  ) u_set_req_sync (
+     .clk   (clk),
+     .rst_n (rst_n),
+     .d     (set_req),
+@@ -63,16 +66,12 @@
+ 
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+-      set_ack_q <= 1'b1;
+-      primed_q <= 1'b0;
++      set_ack_q <= 1'b0;
+       bist_start <= 1'b0;
        settings_loaded <= 1'b0;
      end else begin
        set_ack_q <= !set_req_seen;
 -      if (!set_req_seen) begin
-+      if (capture) begin
-         primed_q <= 1'b1;
-       end
-       bist_start <= capture && primed_q && set_data[28];
+-        primed_q <= 1'b1;
+-      end
+-      bist_start <= capture && primed_q && set_data[28];
++      bist_start <= capture && set_data[28];
+       settings_loaded <= capture;
+     end
+   end
 --- rtl/top/emap_top.sv
 +++ rtl/top/emap_top.sv
 @@ -597,6 +597,7 @@
