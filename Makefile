@@ -214,19 +214,19 @@ handoff: $(call level_views,emap_bank) $(call level_views,emap_top) doc/images/e
 	doc/images/emap_top_routed.png $(BUILD)/emap_top/emap_top.lef
 	$(MAKE) --no-print-directory handoff-checks
 
-# Release 1.5: release 1.2's layouts and views, the ECO of revision 2 on the bank, the new layout of the top, the
+# Release 1.6: release 1.2's layouts and views, the ECO of revision 2 on the bank, the new layout of the top, the
 # sign-off command on both configurations, then the project's own checks and netlist simulations. Each step runs even
 # when an earlier one fails, and the target fails if any did.
-signoff: handoff eco-bank top-rev4
+signoff: handoff eco-bank top-rev5
 	@rm -f $(BUILD)/signoff.failed
 	signoff run signoff/emap_bank_eco.toml -j 8 --out $(BUILD)/signoff/emap_bank_eco || touch $(BUILD)/signoff.failed
-	signoff run signoff/emap_top_rev4.toml -j 8 --out $(BUILD)/signoff/emap_top_rev4 || touch $(BUILD)/signoff.failed
-	$(MAKE) checks LEVEL_SUFFIX=_rev4 || touch $(BUILD)/signoff.failed
-	$(MAKE) figures LEVEL_SUFFIX=_rev4 || touch $(BUILD)/signoff.failed
-	$(MAKE) sims LEVEL_SUFFIX=_rev4 || touch $(BUILD)/signoff.failed
-	$(MAKE) sim-tap TAP_TOP=emap_top_rev4 TAP_BANK=emap_bank_eco TAP_IDCODE=2E3A0001 || touch $(BUILD)/signoff.failed
-	$(MAKE) handoff-checks-rev4 || touch $(BUILD)/signoff.failed
-	$(MAKE) heat-rules crossing-checks equivalence-bank-eco equivalence-top-rev4 || touch $(BUILD)/signoff.failed
+	signoff run signoff/emap_top_rev5.toml -j 8 --out $(BUILD)/signoff/emap_top_rev5 || touch $(BUILD)/signoff.failed
+	$(MAKE) checks LEVEL_SUFFIX=_rev5 || touch $(BUILD)/signoff.failed
+	$(MAKE) figures LEVEL_SUFFIX=_rev5 || touch $(BUILD)/signoff.failed
+	$(MAKE) sims LEVEL_SUFFIX=_rev5 || touch $(BUILD)/signoff.failed
+	$(MAKE) sim-tap TAP_TOP=emap_top_rev5 TAP_BANK=emap_bank_eco TAP_IDCODE=2E3A0001 || touch $(BUILD)/signoff.failed
+	$(MAKE) handoff-checks-rev5 || touch $(BUILD)/signoff.failed
+	$(MAKE) heat-rules crossing-checks equivalence-bank-eco equivalence-top-rev5 || touch $(BUILD)/signoff.failed
 	@test ! -f $(BUILD)/signoff.failed
 
 # Release 1.2 as it was signed off: both levels' own configurations, checks and simulations on release 1.2's layouts.
@@ -275,8 +275,8 @@ check-floorplan-case:
 # the revisions' lane, 1 for the layout lane and 1 for the proof lane. The layout stages give the same databases at 1,
 # 2, 4 and 8 threads, so the layout lane keeps to one. The revisions' steps apply the patches of eco/ and run the
 # patched bench with coverage at each level, the bank's in its own lane and the top's after the proofs, the crossing
-# checks of revision 3 with their bad cases, the bad sweeps of the evictor run and the start faults of revision 3 put
-# back into revision 4. Their mutants run in make signoff.
+# checks of revision 3 with their bad cases, the bad sweeps of the evictor run, and the start faults of revisions 3
+# and 4 put back into the RTL. Their mutants run in make signoff.
 CI_LOGS := $(BUILD)/ci
 CI_TOP_JOBS := 7
 CI_BANK_JOBS := 4
@@ -286,7 +286,7 @@ CI_FUNCTION := lock,design,bench,coverage,mutants
 CI_ECO_FUNCTION := lock,design,bench,coverage
 CI_STEPS := function-top function-bank place-bank check-floorplan equivalence-bank place-top early-bank early-top \
 	proof-survivor6 proof-survivor6-cases checks-bad check-floorplan-case heat-rules heat-rules-case crossing-checks \
-	crossing-checks-case sweep-cases revision4-cases function-bank-eco function-top-rev4
+	crossing-checks-case sweep-cases revision4-cases revision5-cases function-bank-eco function-top-rev5
 
 # Within a step, make runs one recipe at a time.
 ifdef CI_STEP
@@ -300,8 +300,8 @@ ci_command_function-bank = signoff run signoff/emap_bank.toml -j $(CI_BANK_JOBS)
 	--out $(BUILD)/signoff_runs/ci_bank
 ci_command_function-bank-eco = $(MAKE) --no-print-directory eco-sources && signoff run signoff/emap_bank_eco.toml \
 	-j $(CI_ECO_JOBS) --only $(CI_ECO_FUNCTION) --out $(BUILD)/signoff_runs/ci_bank_eco
-ci_command_function-top-rev4 = $(MAKE) --no-print-directory eco-sources && signoff run signoff/emap_top_rev4.toml \
-	-j $(CI_ECO_JOBS) --only $(CI_ECO_FUNCTION) --out $(BUILD)/signoff_runs/ci_top_rev4
+ci_command_function-top-rev5 = $(MAKE) --no-print-directory eco-sources && signoff run signoff/emap_top_rev5.toml \
+	-j $(CI_ECO_JOBS) --only $(CI_ECO_FUNCTION) --out $(BUILD)/signoff_runs/ci_top_rev5
 $(foreach step,$(filter-out function-%,$(CI_STEPS)),$(eval ci_command_$(step) = $$(MAKE) --no-print-directory \
 	CI_STEP=1 THREADS=$$(CI_LANE_THREADS) EARLY_JOBS=$$(CI_LANE_THREADS) $(step)))
 
@@ -324,9 +324,9 @@ ci-function: ci-function-top ci-function-bank
 ci-layout: ci-place-bank .WAIT ci-check-floorplan .WAIT ci-equivalence-bank .WAIT ci-place-top .WAIT ci-early-bank \
 	.WAIT ci-early-top
 ci-proofs: ci-proof-survivor6 .WAIT ci-proof-survivor6-cases .WAIT ci-checks-bad .WAIT ci-check-floorplan-case \
-	.WAIT ci-function-top-rev4
+	.WAIT ci-function-top-rev5
 ci-revisions: ci-heat-rules .WAIT ci-heat-rules-case .WAIT ci-crossing-checks .WAIT ci-crossing-checks-case \
-	.WAIT ci-sweep-cases .WAIT ci-revision4-cases .WAIT ci-function-bank-eco
+	.WAIT ci-sweep-cases .WAIT ci-revision4-cases .WAIT ci-revision5-cases .WAIT ci-function-bank-eco
 ci-lanes: ci-function ci-layout ci-proofs ci-revisions
 
 # Every step runs even when another fails. The logs follow in the order of the steps, then a table of verdicts.
@@ -348,5 +348,5 @@ include handoff.mk
 include proofs.mk
 include power.mk
 include eco.mk
-include revision4.mk
+include revision5.mk
 include crossings.mk

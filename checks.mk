@@ -1,15 +1,15 @@
 # DESIGN UNDER CHECK
 # Release 1.2 by default. LEVEL_SUFFIX=_eco takes the ECO'd design of release 1.3 instead (its sign-off exports,
-# views, patched bench and IDCODE), and LEVEL_SUFFIX=_rev4 the design of release 1.5, whose top is laid out anew
+# views, patched bench and IDCODE), and LEVEL_SUFFIX=_rev5 the design of release 1.6, whose top is laid out anew
 # around the ECO'd bank. The bank's ECO adds no flop, so its chains stay those of release 1.2.
 LEVEL_SUFFIX ?=
-ifneq ($(filter-out _eco _rev4,$(LEVEL_SUFFIX)),)
-$(error LEVEL_SUFFIX is empty for release 1.2, _eco for release 1.3 or _rev4 for release 1.5, not $(LEVEL_SUFFIX))
+ifneq ($(filter-out _eco _rev5,$(LEVEL_SUFFIX)),)
+$(error LEVEL_SUFFIX is empty for release 1.2, _eco for release 1.3 or _rev5 for release 1.6, not $(LEVEL_SUFFIX))
 endif
 BANK_SUFFIX := $(if $(LEVEL_SUFFIX),_eco)
 BANK_LEVEL := emap_bank$(BANK_SUFFIX)
 TOP_LEVEL := emap_top$(LEVEL_SUFFIX)
-TOP_CHAIN_LEVEL := $(if $(filter _rev4,$(LEVEL_SUFFIX)),emap_top_rev4,emap_top)
+TOP_CHAIN_LEVEL := $(if $(filter _rev5,$(LEVEL_SUFFIX)),emap_top_rev5,emap_top)
 LEVEL_SOURCES := $(if $(LEVEL_SUFFIX),$(BUILD)/eco/)
 IDCODE_VERSION := $(if $(LEVEL_SUFFIX),2,1)
 IDCODE := $(IDCODE_VERSION)E3A0001

@@ -108,3 +108,12 @@ revision4-cases: $(foreach patch,$(REVISION4_PATCHES),$(CROSSINGS_LISTS)/$(patch
 	$(call crossings_run,case_start_copy,start_copy,while the first waits,+test=bist) || status=1; \
 	$(call crossings_run,case_ack_reset,ack_reset,during rst_n after one TAP start,+test=resets) || status=1; \
 	exit $$status
+
+# The patch of tests/cases/revision5 puts revision 4's settings handshake back: the core keeps its acknowledge high
+# through rst_n and drops the start bit of the first word after it, and the register file counts a presented start
+# as waiting. The bist run must fail on it.
+$(eval $(call crossings_case,start_in_reset,tests/cases/revision5))
+
+.PHONY: revision5-cases
+revision5-cases: $(CROSSINGS_LISTS)/start_in_reset.f
+	@$(call crossings_run,case_start_in_reset,start_in_reset,BIST runs after the sweep,+test=bist)

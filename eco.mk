@@ -1,7 +1,7 @@
 # REVISED SOURCES
 # Release 1.2's RTL, bench and model stay as they are. The revised design is their copy under $(ECO) with the patches
 # of eco/ applied, in the order of their names. The patches hold revision 2 and, in the top's RTL and the bench,
-# revisions 3 and 4.
+# revisions 3 to 5.
 ECO := $(BUILD)/eco
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_TREES := rtl tb model
@@ -73,7 +73,7 @@ $(eval $(call eco_difference,emap_top))
 # LAYOUT OF REVISION 2
 # The edits of each level go into release 1.2's routed database, and the flow's final stage, views and GDS follow.
 # The top reads the ECO'd bank's views from a folder of its own, laid out as the flow expects its block views.
-# Release 1.5 keeps the bank's ECO. Its top is laid out anew (revision4.mk), so the top's ECO rules below are no part
+# Release 1.6 keeps the bank's ECO. Its top is laid out anew (revision5.mk), so the top's ECO rules below are no part
 # of make signoff or CI. They made release 1.3's top at commit 4fcfc7f, where eco/rtl.patch held revision 2 alone.
 ECO_CORNERS := slow fast
 # Timing repair sizes and buffers the new cells after routing, with every start cell held; 0 leaves it out.

@@ -2,8 +2,8 @@ include = "signoff/emap_top.limits.toml"
 design = "designs/emap_top_eco.json"
 
 # Release 1.3's top, revision 2 by ECO. Its sources under build/eco are those of eco/, which now hold revision 4, so
-# the configuration judges release 1.3 only when run at that release's commit (4fcfc7f). Release 1.5's top is
-# signoff/emap_top_rev4.toml.
+# the configuration judges release 1.3 only when run at that release's commit (4fcfc7f). Release 1.6's top is
+# signoff/emap_top_rev5.toml.
 
 [files]
 synth = "build/synth/emap_top_eco/emap_top.v"

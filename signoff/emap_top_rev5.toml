@@ -3,8 +3,8 @@ design = "designs/emap_top_eco.json"
 
 [files]
 synth = "build/synth/emap_top_eco/emap_top.v"
-def = "build/emap_top_rev4/final.def"
-gds = "build/emap_top_rev4/final.gds"
+def = "build/emap_top_rev5/final.def"
+gds = "build/emap_top_rev5/final.gds"
 
 # The layout is built on the kit's own technology LEF, whose via rules (viaTop1Array) the power grid uses.
 [platform]

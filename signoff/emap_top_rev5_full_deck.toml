@@ -2,12 +2,12 @@ include = "signoff/emap_top.limits.toml"
 name = "emap_top"
 design = "designs/emap_top_eco.json"
 
-# The top of release 1.5 with the kit's whole deck, extra rules included, for a DRC run of its own. It names only
+# The top of release 1.6 with the kit's whole deck, extra rules included, for a DRC run of its own. It names only
 # what the decks read, so it is no sign-off configuration of the design.
 [files]
 synth = "build/synth/emap_top_eco/emap_top.v"
-def = "build/emap_top_rev4/final.def"
-gds = "build/emap_top_rev4/final.gds"
+def = "build/emap_top_rev5/final.def"
+gds = "build/emap_top_rev5/final.gds"
 
 [platform]
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
