@@ -278,7 +278,7 @@
    assign bank_bist_start = bank_start_q;
 --- rtl/top/emap_apb_regs.sv
 +++ rtl/top/emap_apb_regs.sv
-@@ -68,6 +68,11 @@
+@@ -68,6 +68,12 @@
    logic [12:0] bist_mask_q;
    logic        bist_schedule_q;
    logic        start_pending_q;
@@ -287,20 +287,21 @@
 +  logic        start_write;
 +  logic        start_taken;
 +  logic        set_req_q;
++  logic        start_sent;
  
    always_comb begin
      local_value = '0;
-@@ -98,6 +103,9 @@
+@@ -98,6 +104,9 @@
    assign apb_rdata = scan_hold ? '0 : rdata_q;
    assign complete = (state_q == Respond) && apb_sel && apb_enable;
    assign write_done = complete && apb_write && !slverr_q;
 +  assign start_write = write_done && (word == AddrBistStart) && apb_wdata[0];
 +  // A start is ignored while another waits, so the waiting start keeps the BIST_CTRL value of its own write.
-+  assign start_taken = start_write && !start_pending_q;
++  assign start_taken = start_write && !(start_pending_q && !start_sent);
    assign read_req = read_req_q;
    assign read_addr = read_addr_q;
  
-@@ -123,6 +131,10 @@
+@@ -123,6 +132,10 @@
              if (!access_error && is_core && !apb_write) begin
                state_q <= Wait;
                read_addr_q <= word[4:0];
@@ -311,7 +312,7 @@
              end else begin
                state_q <= Respond;
                ready_q <= 1'b1;
-@@ -139,7 +151,7 @@
+@@ -139,7 +152,7 @@
              read_req_q <= 1'b0;
              state_q <= Respond;
              ready_q <= 1'b1;
@@ -320,7 +321,7 @@
            end
          end
  
-@@ -174,6 +186,8 @@
+@@ -174,6 +187,8 @@
        watermark_q <= '0;
        bist_mask_q <= 13'h1FFF;
        bist_schedule_q <= 1'b0;
@@ -329,7 +330,7 @@
      end else if (write_done) begin
        case (word)
          AddrEvictCtrl: evict_enable_q <= apb_wdata[3:0];
-@@ -184,12 +198,19 @@
+@@ -184,12 +199,19 @@
          end
          default: ;
        endcase
@@ -350,7 +351,7 @@
    logic [28:0] set_data_q;
  
    assign set_data = set_data_q;
-@@ -202,18 +223,28 @@
+@@ -202,18 +224,31 @@
    );
  
    always_ff @(posedge pclk) begin
@@ -366,7 +367,10 @@
  
 +  // A start waits from its write until the request rises with the word that carries it. The core takes that
 +  // word's start unless rst_n cuts the handshake, and then the start is lost. The request's last value marks
-+  // the rise, so a start taken while an earlier word is still presented is not cleared by it.
++  // the rise, so a start taken while an earlier word is still presented is not cleared by it, and a start written
++  // at the edge that clears the sent one is taken.
++  assign start_sent = set_req && !set_req_q && set_data_q[28];
++
    always_ff @(posedge pclk or negedge rst_n) begin
      if (!rst_n) begin
 +      set_req_q <= 1'b0;
@@ -379,7 +383,7 @@
 +      set_req_q <= set_req;
 +      if (start_taken) begin
 +        start_pending_q <= 1'b1;
-+      end else if (set_req && !set_req_q && set_data_q[28]) begin
++      end else if (start_sent) begin
 +        start_pending_q <= 1'b0;
 +      end
      end
