@@ -109,11 +109,16 @@ revision4-cases: $(foreach patch,$(REVISION4_PATCHES),$(CROSSINGS_LISTS)/$(patch
 	$(call crossings_run,case_ack_reset,ack_reset,during rst_n after one TAP start,+test=resets) || status=1; \
 	exit $$status
 
-# The patch of tests/cases/revision5 puts revision 4's settings handshake back: the core keeps its acknowledge high
+# The patches of tests/cases/revision5 put revision 4's settings handshake back (the core keeps its acknowledge high
 # through rst_n and drops the start bit of the first word after it, and the register file counts a presented start
-# as waiting. The bist run must fail on it.
-$(eval $(call crossings_case,start_in_reset,tests/cases/revision5))
+# as waiting), and ignore a start written at the edge that clears the sent one. The bist run must fail on both.
+REVISION5_PATCHES := start_in_reset start_at_clear
+
+$(foreach patch,$(REVISION5_PATCHES),$(eval $(call crossings_case,$(patch),tests/cases/revision5)))
 
 .PHONY: revision5-cases
-revision5-cases: $(CROSSINGS_LISTS)/start_in_reset.f
-	@$(call crossings_run,case_start_in_reset,start_in_reset,BIST runs after the sweep,+test=bist)
+revision5-cases: $(foreach patch,$(REVISION5_PATCHES),$(CROSSINGS_LISTS)/$(patch).f)
+	@status=0; \
+	$(call crossings_run,case_start_in_reset,start_in_reset,BIST runs after the sweep,+test=bist) || status=1; \
+	$(call crossings_run,case_start_at_clear,start_at_clear,BIST runs after the sweep,+test=bist) || status=1; \
+	exit $$status
