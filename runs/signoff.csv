@@ -113,3 +113,22 @@ emap_top_rev4,setup_slack_ns,0.298042
 emap_top_rev4,synth_cells,17612
 emap_top_rev4,timed_endpoints,49376
 emap_top_rev4,wire_length_um,2.33772e+06
+emap_top_rev5,bench_idle_end_ns,55196
+emap_top_rev5,bench_idle_start_ns,44288
+emap_top_rev5,bench_load_end_ns,39990
+emap_top_rev5,bench_load_start_ns,2175
+emap_top_rev5,bench_lookup_latency_cycles,8
+emap_top_rev5,bench_spread_accept_pct,100
+emap_top_rev5,cell_area_um2,440268
+emap_top_rev5,core_area_um2,5.11893e+06
+emap_top_rev5,die_area_um2,5.16531e+06
+emap_top_rev5,excepted_endpoints,10032
+emap_top_rev5,exceptions,23
+emap_top_rev5,hold_slack_ns,0.083282
+emap_top_rev5,max_delays_ns,10.9091
+emap_top_rev5,period_ns,7.2727
+emap_top_rev5,power_mw,47.8652
+emap_top_rev5,setup_slack_ns,0.482823
+emap_top_rev5,synth_cells,17527
+emap_top_rev5,timed_endpoints,49376
+emap_top_rev5,wire_length_um,2.19599e+06
