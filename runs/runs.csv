@@ -71,3 +71,11 @@ bank_eco_pre_5,emap_bank_eco,signoff,0.377,0.000,0.066,,0,382278,20925,52.8,2228
 top_rev4_pre_2,emap_top_rev4,signoff,0.298,0.000,0.103,,0,440850,23297,,1274,release 1.5 top (working tree of 078160a) with revision 4's bench: SIGNOFF PASS 30 checks; 47.64 mW; port skew 0.207 ns; mutants 28/30 19/20; figures recorded
 bank_release_8,emap_bank_eco,release,0.377,0.000,0.066,,0,382278,20925,52.8,,release 1.5: make signoff from a fresh clone of f85d776: SIGNOFF PASS 30 checks (lock n/a in a fresh clone); 8.44 mW; mutants 26/30 17/20
 top_release_8,emap_top_rev4,release,0.298,0.000,0.103,,0,440850,23297,,,release 1.5: make signoff from a fresh clone of f85d776: SIGNOFF PASS 30 checks; 47.64 mW; port skew 0.207 ns; mutants 28/30 19/20; make checks (12) and 18 sims pass; TAP sim 3/3; 4540 s in all
+top_rev5_flow_1,emap_top_rev5,final,0.066,0.000,0.081,,0,441440,23428,40.4,118,first layout of revision 5 (make top-rev5 at 8 threads; synthesis included) from the RTL that ignored a start at the edge clearing the sent one; replaced before sign-off
+bank_eco_pre_6,emap_bank_eco,signoff,0.377,0.000,0.066,,0,382278,20925,52.8,1367,release 1.6 bank (bit-identical DEF) after make top-rev5 rewrote its GDS: SIGNOFF PASS 31 checks; 8.44 mW; mutants 26/30 17/20
+top_rev5_pre_1,emap_top_rev5,signoff,,,,,,441440,23428,,,sign-off of the first revision 5 layout; stopped after 9 checks (all passed) when the RTL changed
+top_rev5_flow_2,emap_top_rev5,final,0.332,0.000,0.073,,0,440268,22989,40.3,84,revision 5 top laid out anew (make top-rev5 at 8 threads; synthesis included): latest port register 0.272 ns after the mean so no tree buffer sized; flow figures
+top_rev5_pre_2,emap_top_rev5,signoff,0.483,0.000,0.083,,0,440268,22989,,1058,release 1.6 top with the first revision 5 case: 29 checks passed; levels failed because the bank's report predates the new top RTL (the bank's run reads the top's sources); 47.87 mW; port skew 0.248 ns; mutants 28/30 19/20; figures recorded
+bank_release_9,emap_bank_eco,release,0.377,0.000,0.066,,0,382278,20925,52.8,,release 1.6: make signoff from a fresh clone of 0dda05c: SIGNOFF PASS 30 checks (lock n/a in a fresh clone); 8.44 mW; mutants 26/30 17/20
+top_release_9,emap_top_rev5,release,0.483,0.000,0.083,,0,440268,22989,,,release 1.6: make signoff from a fresh clone of 0dda05c: SIGNOFF PASS 30 checks; 47.87 mW; port skew 0.248 ns; mutants 28/30 19/20; make checks (12) and 18 sims pass; TAP sim 3/3; 4367 s in all
+top_full_deck_5,emap_top_rev5,drc,,,,,0,440268,22989,,3080,make drc-full-top-rev5 on the release 1.6 top (working tree at 0dda05c): whole deck with the extra rules; no marker
