@@ -4,8 +4,8 @@ Design review
 The plan was reviewed against the statement of work before design work started, by reviewers who had no part in
 it. They worked concrete cases through it and reported the faults they could show. A second reading of the plan
 added the cases S1 to S5. The plan's sections for release 1.2 (leaf clock gates) and release 1.3 (revision 2 by
-ECO) were reviewed in the same way and gave R13 to R15 and R16 to R20. R21 to R27 are faults of the BIST start and
-status crossings found in releases 1.3 and 1.4, with the fixes of revisions 3 and 4. This table keeps each case, what
+ECO) were reviewed in the same way and gave R13 to R15 and R16 to R20. R21 to R29 are faults of the BIST start and
+status crossings found in releases 1.3 to 1.5, with the fixes of revisions 3 to 5. This table keeps each case, what
 was done about it, and what covers it. Test names are runs of the top-level testbench (``+test=NAME``) or checks of the
 sign-off configuration.
 
@@ -206,7 +206,9 @@ sign-off configuration.
      - A start captured just before ``rst_n`` runs again after it: the reset raises the core's acknowledge before the
        register file sees it fall, and the core's first capture after the reset still takes the start bit.
      - moderate
-     - The core drops the start bit of the first word it captures after ``rst_n``.
+     - ``rst_n`` drops the core's acknowledge, which rises again only once the core has seen the request low, so
+       the first word captured after the reset was loaded after it began. The register file clears a start when the
+       request rises with it.
      - the patched bench's ``rst_n`` case, ``rst_n`` 0 to 5 ns after ``cmd_ready`` falls
    * - R23
      - ``BIST_STATUS`` and the MBIST ``busy`` bit follow the test controller only, so a poll in the transfer after the
@@ -254,3 +256,20 @@ sign-off configuration.
      - the patched bench's ``tap_busy_through_rst_n`` (captures during and after ``rst_n`` after an odd and an even
        number of TAP starts, and a start given during the reset); ``make revision4-cases`` with the acknowledge
        cleared by ``rst_n``
+   * - R28
+     - ``rst_n`` holds the core's acknowledge high, so the settings word of a start taken just before the reset stays
+       presented through it. The register file counts that start as waiting and ignores a ``BIST_START`` written
+       during the reset, and the core drops the start bit of the first word after the reset. No BIST runs.
+     - serious
+     - The handshake restarts after ``rst_n`` as for R22, and a start waits in the register file only until the
+       request rises with it. A start written at the edge that clears the sent one is taken, so a start written
+       during the reset waits for a word of its own.
+     - the patched bench's ``start_in_reset_after_start`` (18 sequences over the nine phases of the settings loop,
+       the second start at once and 2.5 ``pclk`` periods after ``rst_n`` asserts); ``make revision5-cases`` with
+       revision 4's handshake and with a start ignored at the edge that clears the sent one
+   * - R29
+     - The TAP start toggle crosses into ``clk`` through two flops written inline, outside the synchronizer wrapper.
+     - minor
+     - The toggle goes through the wrapper with its reset tied off.
+     - none: the sign-off crossing check finds the two stages either way, and no check of the project tells a wrapper
+       from flops written inline

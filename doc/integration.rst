@@ -5,10 +5,10 @@ Integration notes
 the ``victim`` SRAM, the host, destage and APB logic, the TAP and the test controller, with one supply pair
 (``VDD``, ``VSS``) and no pads. The chip team places it from the views of ``make handoff``.
 
-The figures are those of release 1.5, the layouts of revision 4. Its bank is the ECO'd bank of release 1.3,
-unchanged, and its top was laid out anew around it. They come from the sign-off runs bank_eco_pre_5 and
-top_rev4_pre_2, from make checks of release 1.5's pre-release runs (bank_eco_pre_5, top_rev4_pre_2), which measured
-those layouts again, and from make figures of release 1.5. The new top keeps the outline, pin places, bank rows and
+The figures are those of release 1.6, the layouts of revision 5. Its bank is the ECO'd bank of release 1.3,
+unchanged, and its top was laid out anew around it. They come from the sign-off runs bank_eco_pre_6 and
+top_rev5_pre_2, from make checks of release 1.6's pre-release runs (bank_eco_pre_6, top_rev5_pre_2), which measured
+those layouts again, and from make figures of release 1.6. The new top keeps the outline, pin places, bank rows and
 ``victim`` place of release 1.2 (``check-pins``, ``check-outline`` and ``final.def``), so the places below are
 release 1.2's.
 
@@ -42,8 +42,8 @@ bands of release 1.0. From release 1.1 on, every pin is placed from the pin tabl
 its place no longer depends on the layout. Each interface runs from south to north, controls first and then each bus
 from bit 0.
 ``clk`` and ``rst_n`` keep the places they had in release 1.0. The table gives the centre of each pin, and
-``make checks`` holds the released abstract to it (``check-pins``). In make checks of release 1.5's pre-release runs
-(bank_eco_pre_5, top_rev4_pre_2) all 353 pins of the top and all 262 of the bank stood at their places in the tables.
+``make checks`` holds the released abstract to it (``check-pins``). In make checks of release 1.6's pre-release runs
+(bank_eco_pre_6, top_rev5_pre_2) all 353 pins of the top and all 262 of the bank stood at their places in the tables.
 
 .. list-table:: Signal pins of emap_top, centres in um (flow/pins/emap_top.csv)
    :header-rows: 1
@@ -104,8 +104,8 @@ tree uses Metal3 to TopMetal1. TopMetal1 also carries the trunks and the spine's
 TopMetal2 carries power only. Its 57 horizontal straps, 10 um wide, alternate between the rails every 30 um, cross
 the whole die and join the trunks and the banks' TopMetal1 supply pins.
 
-The routing check of top_rev4_pre_2 found no signal net above TopMetal1 and no supply net above TopMetal2. Its
-signal wire is 300,617 um on Metal2, 728,614 um on Metal3, 332,364 um on Metal4, 958,275 um on Metal5 and 17,848 um
+The routing check of top_rev5_pre_2 found no signal net above TopMetal1 and no supply net above TopMetal2. Its
+signal wire is 301,546 um on Metal2, 697,384 um on Metal3, 310,705 um on Metal4, 868,058 um on Metal5 and 18,300 um
 on TopMetal1.
 
 No layer is left for the chip to route over the block, because TopMetal2, the only one the banks leave free, holds
@@ -128,14 +128,14 @@ VSS    x 32.00, 1,480.72 and 2,929.76 um            16, 10 and 16
 
 The tap currents below come from the project's drop sessions (``make checks``, ``check-taps``), which feed each
 rail over its six tap pins and give each bank the power of the flat analysis. Under the sustained workload the top
-and its banks drew 55.1 mW at the typical corner, and under BIST of all 13 macros at once 101.2 mW (make checks of
-release 1.5's pre-release runs, bank_eco_pre_5 and top_rev4_pre_2). The sign-off power check of top_rev4_pre_2, with
-each bank at the power of its own run (8.44 mW in bank_eco_pre_5, as in release 1.3), gives 47.64 mW for the workload
+and its banks drew 55.2 mW at the typical corner, and under BIST of all 13 macros at once 101.7 mW (make checks of
+release 1.6's pre-release runs, bank_eco_pre_6 and top_rev5_pre_2). The sign-off power check of top_rev5_pre_2, with
+each bank at the power of its own run (8.44 mW in bank_eco_pre_6, as in release 1.3), gives 47.87 mW for the workload
 (47.98 mW in release 1.3). Summed at each tap over the TopMetal1 segments that leave it, as ``check-taps`` does, the
-ir check of top_rev4_pre_2 puts 5.8 to 7.4 mA on the VDD taps and 5.9 to 7.8 mA on the VSS taps, 39.7 mA on each rail
-(make figures of release 1.5).
+ir check of top_rev5_pre_2 puts 5.9 to 7.4 mA on the VDD taps and 5.9 to 7.9 mA on the VSS taps, 39.9 mA on each rail
+(make figures of release 1.6).
 
-.. list-table:: Current per tap, mA (make checks of release 1.5's pre-release runs)
+.. list-table:: Current per tap, mA (make checks of release 1.6's pre-release runs)
    :header-rows: 1
 
    * - Tap
@@ -144,44 +144,45 @@ ir check of top_rev4_pre_2 puts 5.8 to 7.4 mA on the VDD taps and 5.9 to 7.8 mA 
      - VSS, workload
      - VSS, BIST
    * - west, south and north
-     - 7.50, 7.54
-     - 13.39, 13.52
-     - 7.63, 7.66
-     - 13.61, 13.74
+     - 7.55, 7.60
+     - 13.45, 13.58
+     - 7.68, 7.73
+     - 13.68, 13.80
    * - centre, south and north
-     - 7.48, 7.68
-     - 13.77, 14.19
-     - 7.89, 8.18
-     - 14.55, 15.11
+     - 7.48, 7.70
+     - 13.84, 14.26
+     - 7.90, 8.19
+     - 14.62, 15.19
    * - east, south and north
-     - 7.81, 7.90
-     - 14.66, 14.82
-     - 7.25, 7.30
-     - 13.61, 13.72
+     - 7.80, 7.89
+     - 14.74, 14.90
+     - 7.23, 7.29
+     - 13.69, 13.79
    * - all six
-     - 45.91
-     - 84.35
-     - 45.91
-     - 84.34
+     - 46.03
+     - 84.77
+     - 46.03
+     - 84.77
 
-At 1.25 times the BIST load the worst tap carries 18.9 mA (VSS, centre north).
+At 1.25 times the BIST load the worst tap carries 19.0 mA (VSS, centre north).
 TopMetal1 allows 15 mA/um on average (``DCCURRENTDENSITY`` in the kit's technology LEF), which is 150 mA for a centre
 tap and 240 mA for an outer one. The north taps carry a little more than the south ones because the ``victim`` SRAM
 and the spine's logic stand north of the middle.
 
 Both the ir check and the project's drop check treat the taps as ideal sources, so the chip's grid drop adds to the
 block's. The specification allows 2% per rail at 1.25 times the heavier load. The block's budgets take 1.6% (1.1% at
-the top and 0.5% in a bank) and leave the chip 0.4% (4.8 mV). The sign-off ir checks measured 0.239% at the top
-(top_rev4_pre_2) and 0.054% in a bank (bank_eco_pre_5). The block measured 0.698% under BIST (VDD, make checks of
-release 1.5's pre-release runs), so the chip's grid must stay under 1.30% (15.6 mV) at 1.25 times the load in any
+the top and 0.5% in a bank) and leave the chip 0.4% (4.8 mV). The sign-off ir checks measured 0.234% at the top
+(top_rev5_pre_2) and 0.054% in a bank (bank_eco_pre_6). The block measured 0.681% under BIST (VDD, make checks of
+release 1.6's pre-release runs), so the chip's grid must stay under 1.32% (15.8 mV) at 1.25 times the load in any
 case.
 
-A scan capture cycle draws more than BIST for the length of that cycle: 120.45 mW at the typical corner and a drop of
-0.982% (VDD) at 1.25 times (the test note's Test-mode power, make checks of release 1.5's pre-release runs). Release
-1.3's cycle drew 139.04 mW. Most of the difference is in the macros (14.48 against 29.86 mW), whose enables and
-addresses come from scan flops and so follow the random pattern, which now meets another netlist. At 1.25
-times the load, the centre VSS tap on the north edge carries the most current and is the most loaded against its
-limit, with 23.4 mA of 150 mA. During capture the chip's grid must therefore stay under 1.02% (12.2 mV).
+A scan capture cycle draws more than BIST for the length of that cycle: 133.17 mW at the typical corner and a drop of
+1.128% (VDD) at 1.25 times (the test note's Test-mode power, make checks of release 1.6's pre-release runs). The
+macros take 22.03 mW of it, against 29.86 mW of release 1.3's 139.04 mW and 14.48 mW of release 1.5's 120.45 mW.
+Their enables and addresses come from scan flops and so follow the random pattern, which meets a different netlist
+in each layout. At 1.25 times the load, the centre VSS tap on the north edge is the most loaded against its limit,
+with 25.4 mA of 150 mA. The east VDD tap on the north edge carries as much, against a limit of 240 mA. During
+capture the chip's grid must therefore stay under 0.87% (10.5 mV).
 
 Current density
 ---------------
@@ -191,10 +192,11 @@ each load (``make check-density``). A metal segment may carry the layer's ``DCCU
 technology LEF times its width, and a via array the cut layer's value times its cuts, because the kit's SG13G2
 Process Specification (section 2.15) gives the via values per cut and rates all of them for 11 years at 105 C. The
 check judges the workload and BIST of all 13 macros in every drop session, the top and each bank. BIST is the
-heavier load at both levels (84.3 mA at the top with its banks and 18.3 mA in each bank, against 46.0 mA and at
-most 8.55 mA under the workload), but the worst rail of a bank comes under the workload, which loads its logic more.
+heavier load at both levels (84.8 mA at the top with its banks and 18.3 mA in each bank, against 46.1 mA and at
+most 8.55 mA under the workload), but the worst rail of each level comes under the workload, which loads its logic
+more.
 
-The figures come from make checks of release 1.5's pre-release runs (bank_eco_pre_5, top_rev4_pre_2). The bank's
+The figures come from make checks of release 1.6's pre-release runs (bank_eco_pre_6, top_rev5_pre_2). The bank's
 rows are those of release 1.3. Bank places are in the bank's own coordinates, and currents are at
 1.25 times the load.
 
@@ -285,39 +287,39 @@ rows are those of release 1.3. Bank places are in the bank's own coordinates, an
    * - top
      - Metal1
      - row rail beside a via stack
-     - 1,156.82 to 1,158.25, y 892.08
+     - 1,467.83 to 1,469.88, y 865.62
      - 0.44 um
-     - workload, VSS
-     - 0.053
+     - workload, VDD
+     - 0.063
      - 0.44
-     - 12.0%
+     - 14.4%
    * - top
      - Metal2
      - pad of a via stack
-     - 1,483.88 to 1,486.13, y 876.96
+     - 1,469.88 to 1,472.13, y 865.62
      - 0.29 um
-     - workload, VSS
-     - 0.006
+     - workload, VDD
+     - 0.010
      - 0.58
-     - 1.0%
+     - 1.6%
    * - top
      - Metal3
      - pad of a via stack
-     - 1,483.88 to 1,486.13, y 876.96
+     - 1,469.88 to 1,472.13, y 865.62
      - 0.20 um
-     - workload, VSS
-     - 0.001
+     - workload, VDD
+     - 0.002
      - 0.40
-     - 0.3%
+     - 0.5%
    * - top
      - Metal4
-     - pad of a via stack under the west VSS trunk
-     - 39.58 to 40.00, y 945.00
+     - pad of a via stack under the west VDD trunk
+     - 19.58 to 20.00, y 910.98
      - 0.29 um
-     - workload, VSS
-     - 0.012
+     - workload, VDD
+     - 0.019
      - 0.58
-     - 2.0%
+     - 3.3%
    * - top
      - Metal5
      - strap over ``victim``
@@ -333,27 +335,27 @@ rows are those of release 1.3. Bank places are in the bank's own coordinates, an
      - x 1,485.72, y 1,719.52 to 1,723.68
      - 10.00 um
      - BIST, VSS
-     - 18.9
+     - 19.0
      - 150
-     - 12.6%
+     - 12.7%
    * - top
      - TopMetal2
      - northmost VDD strap where it joins the east trunk
      - 2,863.20 to 2,911.88, y 1,687.56
      - 10.00 um
      - BIST, VDD
-     - 6.42
+     - 6.45
      - 160
      - 4.0%
    * - top
      - Via1 to Via4
      - stack from a rail to TopMetal1
-     - 2,368.12, 793.80
+     - 1,269.60, 926.10
      - 12 cuts each
-     - BIST, VSS
-     - 0.070
+     - workload, VDD
+     - 0.063
      - 4.80
-     - 1.5%
+     - 1.3%
    * - top
      - TopVia1
      - ``victim`` strap to TopMetal1
@@ -369,15 +371,17 @@ rows are those of release 1.3. Bank places are in the bank's own coordinates, an
      - 1,485.72, 1,717.56
      - 25 cuts
      - BIST, VSS
-     - 9.27
+     - 9.31
      - 250
      - 3.7%
 
 The worst segment is a Metal1 rail of a bank at 17.4% of its limit, next to the via stack that takes it up to
-TopMetal1, under the workload. At the top the worst segment is the centre VSS trunk between its north tap and the
-first strap, which carries that tap's whole current, and the worst via arrays are the ``victim`` strap's TopVia1
-(3.8%) and the TopVia2 array that joins the same trunk to that strap (3.7%). The Metal2 and Metal3 rows, and the
-top's Metal4 row, are pads inside the stacked vias, which carry little current across their narrow width.
+TopMetal1, under the workload. At the top the worst segment is also a Metal1 rail under the workload, at 14.4%,
+where it meets the via stack under the centre VDD trunk. The centre VSS trunk between its north tap and the first
+strap, which carries that tap's whole current, follows at 12.7% under BIST. The worst via arrays are the ``victim``
+strap's TopVia1 (3.8%) and the TopVia2 array that joins that VSS trunk to its first strap (3.7%). The Metal2 and
+Metal3 rows, and the top's Metal4 row, are pads inside the stacked vias, which carry little current across their
+narrow width.
 
 The solver's model holds the Metal1 rails, the via stacks from the rails to TopMetal1 with their pads, the Metal5
 straps over the SRAMs with their Via4 and TopVia1 arrays, the SRAMs' Metal4 supply pins, the TopMetal1 straps and
@@ -390,29 +394,29 @@ check left no segment unplaced and no via array without current. It does not cov
   model rather than the macro's own grid. The banks' straps are judged again in the bank sessions, which feed them
   at every TopMetal2 crossing.
 - Vias that the solver merges. It joins nodes that lie close together, so one via piece stands for several cuts and
-  can lie off its array. Each piece is given to the nearest array of its layers. In the runs of release 1.5 no piece
+  can lie off its array. Each piece is given to the nearest array of its layers. In the runs of release 1.6 no piece
   lay off its array, no piece lay within 1 um of a second array, and every array kept a piece of its own.
 - Crowding of current at the edges of an array or a wide wire. The cuts of an array share its current evenly.
 - Peak and RMS currents. The currents are averages at the typical corner from zero-delay simulation, like the drop.
 - The test loads other than BIST of all macros at once. Scan shift, BIST one bank at a time and the TAP draw less
   (the test note's Test-mode power). The capture cycle draws more for one cycle, and the check does not judge its
   drop sessions. ``make figures`` runs ``scripts/checks/density.py`` on those sessions (``--loads capture``). In make
-  figures of release 1.5 it put the worst segment at 30.6% of its limit (a bank's Metal1 rail beside a via stack, as
-  under the workload), the worst segment of the top at 15.6% (23.4 mA on the centre VSS trunk at its north tap) and
-  the worst via array at 4.6% (TopVia2 on the same trunk), at 1.25 times the capture load.
+  figures of release 1.6 it put the worst segment at 23.8% of its limit (a bank's Metal1 rail beside a via stack, as
+  under the workload), the worst segment of the top at 16.9% (25.4 mA on the centre VSS trunk at its north tap) and
+  the worst via array at 6.1% (the ``victim`` strap's TopVia1), at 1.25 times the capture load.
 
 The kit's technology LEF gives only ``DCCURRENTDENSITY AVERAGE``, which applies to the one-way current of supply
 wires, no ``ACCURRENTDENSITY`` (peak, average or RMS) for signal wires and no non-default rule, and the process
 specification lists the same average values. Signal wires are therefore not checked. The largest clock cells are
 ``sg13g2_buf_16`` and ``sg13g2_inv_16``, and the table names the one with the largest net at each level (``final.def``
-and the typical SPEF of the layouts of release 1.5, make figures of release 1.5). Of these cells the bank has 12 and the
-top 87 driving clock nets. Both nets in the table are routed with the clock tree's rule ``CTS_NDR_0``, which keeps each
+and the typical SPEF of the layouts of release 1.6, make figures of release 1.6). Of these cells the bank has 12 and the
+top 99 driving clock nets. Both nets in the table are routed with the clock tree's rule ``CTS_NDR_0``, which keeps each
 layer's minimum width and widens the spacing (to 0.44 or 0.56 um on Metal2 to Metal5). Both output wires are therefore
 0.20 um wide. In the same ``final.def`` files, three of the four nets of the spine's clock trunk, driven by the
 ``clk_trunk_*`` buffers (also ``sg13g2_buf_16``), have no rule and are routed at the default width and spacing, and so
 are the nets of the third level of the bank's tree.
 
-.. list-table:: Clock driver with the largest net at each level (make figures of release 1.5)
+.. list-table:: Clock driver with the largest net at each level (make figures of release 1.6)
    :header-rows: 1
 
    * - Level
@@ -430,10 +434,11 @@ are the nets of the third level of the bank's tree.
      - ``CTS_NDR_0``
      - 0.20 um, Metal2 to Metal5
    * - top
-     - ``clkbuf_9_2_0_clk_trunk_17221``
+     - ``clkbuf_leaf_2_clk_trunk_17211``
      - ``sg13g2_buf_16``
-     - ``clknet_9_2_0_clk_trunk_17221``, 2 clock buffers (``sg13g2_buf_1`` and ``sg13g2_buf_2``)
-     - 0.168
+     - ``clknet_leaf_2_clk_trunk_17211``, 3 clock buffers (one ``sg13g2_buf_2`` and two ``sg13g2_buf_8``) and
+       1 clock gate (``sg13g2_slgcp_1``)
+     - 0.117
      - ``CTS_NDR_0``
      - 0.20 um, Metal2 to Metal5
 
@@ -448,30 +453,30 @@ and leaf gates (``u_leaf_*``) for register groups behind them and on the free-ru
 =========  =========================================  ===========  ===========  ==============
 Clock      Source at the chip                         Slow (ns)    Fast (ns)    Skew (ns)
 =========  =========================================  ===========  ===========  ==============
-``clk``    core clock, 137.5 MHz                      2.691        1.119        0.207, 0.093
-``pclk``   APB clock, 50 MHz                          1.112        0.462        0.022, 0.014
-``tck``    JTAG clock, 20 MHz                         0.795        0.330        0.013, 0.010
+``clk``    core clock, 137.5 MHz                      2.586        1.089        0.248, 0.114
+``pclk``   APB clock, 50 MHz                          1.036        0.423        0.021, 0.011
+``tck``    JTAG clock, 20 MHz                         0.957        0.384        0.006, 0.007
 =========  =========================================  ===========  ===========  ==============
 
 The insertion is the mean arrival at the port registers and the skew is theirs at slow and fast, from the clocks check
-of top_rev4_pre_2. ``scripts/checks/clock_root.tcl``, run by make figures of release 1.5 on the new top with the
-sign-off parasitics of top_rev4_pre_2, gives the late arrival at each of the 3,860 top registers on ``clk`` as 2.775 to
-3.075 ns (mean 2.858) at slow and 1.127 to 1.295 ns (mean 1.194) at fast. It puts the bank registers at about 2.86 to
-2.89 and 1.20 to 1.22 ns, taking each bank's ``clk`` pin plus the midpoint of the bank view's clock tree path (1.179
-to 1.403 ns at slow). The Liberty views carry the insertion as clock tree path arcs (``clk`` 2.39 to 2.84 ns at slow
-and 1.00 to 1.22 ns at fast over the minimum and maximum arcs of both edges, at a sharp input edge, in the views of
-release 1.5) for the chip's tree builder. The flat skew check (make checks of release 1.5's pre-release runs,
-bank_eco_pre_5 and top_rev4_pre_2) puts the skew over all 17,888 ``clk`` sinks of both levels at 0.322 ns at slow and
-0.184 ns at fast.
+of top_rev5_pre_2. ``scripts/checks/clock_root.tcl``, run by make figures of release 1.6 on the new top with the
+sign-off parasitics of top_rev5_pre_2, gives the late arrival at each of the 3,859 top registers on ``clk`` as 2.661 to
+3.006 ns (mean 2.745) at slow and 1.113 to 1.280 ns (mean 1.162) at fast. It puts the bank registers at about 2.67 to
+2.79 and 1.14 to 1.19 ns, taking each bank's ``clk`` pin plus the midpoint of the bank view's clock tree path (1.179
+to 1.403 ns at slow). The Liberty views carry the insertion as clock tree path arcs (``clk`` 2.25 to 2.74 ns at slow
+and 0.95 to 1.20 ns at fast over the minimum and maximum arcs of both edges, at a sharp input edge, in the views of
+release 1.6) for the chip's tree builder. The flat skew check (make checks of release 1.6's pre-release runs,
+bank_eco_pre_6 and top_rev5_pre_2) puts the skew over all 17,887 ``clk`` sinks of both levels at 0.333 ns at slow and
+0.169 ns at fast.
 
 - The port budgets count from the mean arrival at the port registers. The chip's registers on the host and
-  destage ports must be clocked then, 2.69 ns after the edge at the ``clk`` pin at slow and 1.12 ns at fast, or the
+  destage ports must be clocked then, 2.59 ns after the edge at the ``clk`` pin at slow and 1.09 ns at fast, or the
   difference comes out of the budget.
 - The specification allows 0.7 ns of skew within a domain across the hierarchy. If the chip holds its ``clk``
-  registers to that limit, they must be clocked between 2.375 and 3.475 ns after the block's ``clk`` pin at slow, and
-  between 0.595 and 1.827 ns at fast. These bounds are the latest top register less 0.7 ns and the earliest plus
+  registers to that limit, they must be clocked between 2.306 and 3.361 ns after the block's ``clk`` pin at slow, and
+  between 0.580 and 1.813 ns at fast. These bounds are the latest top register less 0.7 ns and the earliest plus
   0.7 ns, from the ``clock_root.tcl`` arrivals above. The bank registers are taken at their midpoint, so a bank
-  register that arrives before 2.775 ns at slow (1.127 ns at fast) lowers the upper bound by as much.
+  register that arrives before 2.661 ns at slow (1.113 ns at fast) lowers the upper bound by as much.
 - In shift, ``clk`` and ``pclk`` run at 25 MHz from one tester clock and must arrive in phase at their pins. The
   paths and lockup latches between the branches were timed that way, with the 1.6 ns difference of insertion
   inside.
@@ -522,7 +527,7 @@ Test pins
 ---------
 
 The scan pins and ``scan_en`` go straight to chip test pins that the tester drives and strobes. The 16 chains hold
-1,122 or 1,123 flops each, with 35 lockup latches (chain check in make checks of release 1.5's pre-release runs). The
+1,122 or 1,123 flops each, with 35 lockup latches (chain check in make checks of release 1.6's pre-release runs). The
 TAP pins go to the chip's JTAG pins or into a chip TAP chain. The production test note gives the procedures.
 
 - ``scan_en`` selects the scan input of every flop even outside test mode, so the chip must hold it low in
@@ -531,8 +536,8 @@ TAP pins go to the chip's JTAG pins or into a chip TAP chain. The production tes
   follow their functional enables.
 - ``test_mode`` is not a pin. It rises with the SCAN_MODE instruction and stays high while ``tck`` is stopped in
   Run-Test/Idle.
-- The instruction register is 4 bits long, and IDCODE reads 0x2E3A0001 (version 2, releases 1.3, 1.4 and 1.5; 0x1E3A0001
-  on release 1.2) with a manufacturer field of 0.
+- The instruction register is 4 bits long, and IDCODE reads 0x2E3A0001 (version 2, releases 1.3 to 1.6; 0x1E3A0001 on
+  release 1.2) with a manufacturer field of 0.
 - ``tdo`` has no output enable and reads 0 outside Shift-IR and Shift-DR, so a chip that shares its TDO pin must
   make the enable. The block has no boundary-scan register.
 
@@ -541,9 +546,9 @@ Hand-off views
 
 ``make handoff`` builds the views of both levels and then runs the hand-off checks, which read all views back and
 write the scan chain description (``make handoff-chains``) into ``build/handoff/``. The top's views are under
-``build/emap_top/`` and the bank's under ``build/emap_bank/``. Those of release 1.5 are under
-``build/emap_top_rev4/`` and ``build/emap_bank_eco/``, and ``make handoff-checks-rev4`` checks them into
-``build/handoff_rev4/``.
+``build/emap_top/`` and the bank's under ``build/emap_bank/``. Those of release 1.6 are under
+``build/emap_top_rev5/`` and ``build/emap_bank_eco/``, and ``make handoff-checks-rev5`` checks them into
+``build/handoff_rev5/``.
 
 =============  ===================================================================  ===========================
 View           Files                                                                Corners
@@ -568,13 +573,14 @@ What the views leave unchecked
 
 - The SRAM macros are black boxes in DRC and LVS at both levels, and so is the bank at the top.
 - ``make signoff`` runs the top's DRC without the kit's extra rules (``[decks] extra_rules = false`` in
-  ``signoff/emap_top_rev4.toml``), because some of them run for most of an hour on one core at this size.
-  ``make drc-full-top-rev4`` runs the whole deck on the top of release 1.5, and found no marker on its layout
-  (2,759 s, ``runs/top_full_deck_4.txt``). The banks' own sign-off runs the whole deck on each bank.
+  ``signoff/emap_top_rev5.toml``), because some of them run for most of an hour on one core at this size.
+  ``make drc-full-top-rev5`` runs the whole deck on the top of release 1.6, and found no marker on its layout
+  (3,080 s, ``runs/top_full_deck_5.txt``).
+  The banks' own sign-off runs the whole deck on each bank.
 - Metal density was not checked and the GDS holds no fill. Fill added over the block changes parasitics that the
   SPEF does not hold.
-- The Liberty area is not the LEF footprint (4,566,760.0 against 5,165,313.8 um2 in
-  ``build/handoff_rev4/readback.txt``).
+- The Liberty area is not the LEF footprint (4,566,979.5 against 5,165,313.8 um2 in
+  ``build/handoff_rev5/readback.txt``).
   Floorplanning uses the LEF.
 - The top's antenna check relies on the antenna values in the bank's abstract.
 - The three resets have a setup arc and no hold arc in the Liberty views, and the 39 unread inputs have no arc.

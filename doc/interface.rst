@@ -9,9 +9,9 @@ scan and memory BIST access.
 Everything in this note is seen at the ports of ``emap_top`` or at the ports of one ``emap_bank``. Numbers that a
 testbench needs are given here once.
 
-The note specifies revision 3 of the function, which release 1.4 implements. Revision 1 is the function of release
+The note specifies revision 5 of the function, which release 1.6 implements. Revision 1 is the function of release
 1.2 and revision 2 that of release 1.3. Revision 2 changes the evictor's treatment of heat and the IDCODE value, and
-revision 3 mends the BIST start and status crossings, as listed under Revisions at the end of this note.
+revisions 3 to 5 mend the BIST start and status crossings, as listed under Revisions at the end of this note.
 
 Clocks and ports
 ----------------
@@ -829,12 +829,12 @@ is low. None of this is visible at the pins.
 Revisions
 ---------
 
-Revision 1 is the function of release 1.2, revision 2 that of release 1.3, revision 3 that of release 1.4 and
-revision 4 that of release 1.5. Release 1.3 brings revision 2 into release 1.2's layouts as a functional ECO.
-Releases 1.4 and 1.5 keep the bank of release 1.3 and lay the top out anew. Commands with their results and records,
-registers, ports and timing are the same in all four, and so is every rule that sets or keeps reference bits and
-heat. Because no port of revision 1 depends on heat, heat becomes visible only through the evictor of revisions 2 to
-4.
+Revision 1 is the function of release 1.2, revision 2 that of release 1.3, revision 3 that of release 1.4, revision
+4 that of release 1.5 and revision 5 that of release 1.6. Release 1.3 brings revision 2 into release 1.2's layouts as
+a functional ECO. Releases 1.4 to 1.6 keep the bank of release 1.3 and lay the top out anew. Commands with their
+results and records, registers, ports and timing are the same in all five, and so is every rule that sets or keeps
+reference bits and heat. Because no port of revision 1 depends on heat, heat becomes visible only through the
+evictor of revisions 2 to 5.
 
 .. list-table:: Differences between the revisions
    :header-rows: 1
@@ -844,9 +844,11 @@ heat. Because no port of revision 1 depends on heat, heat becomes visible only t
      - Revision 2 (release 1.3)
      - Revision 3 (release 1.4)
      - Revision 4 (release 1.5)
+     - Revision 5 (release 1.6)
    * - hand at a valid, clean, unpinned way with the reference bit clear
      - evicted
      - heat above zero lowered by one, evicted at heat zero
+     - as revision 2
      - as revision 2
      - as revision 2
    * - progress of a visit, for parking
@@ -854,9 +856,11 @@ heat. Because no port of revision 1 depends on heat, heat becomes visible only t
      - an eviction, a cleared reference bit or a lowered heat
      - as revision 2
      - as revision 2
+     - as revision 2
    * - visit that evicts a way left alone from state ``(r, h)``
      - ``r + 1``
      - ``r + h + 1``
+     - as revision 2
      - as revision 2
      - as revision 2
    * - IDCODE
@@ -864,7 +868,9 @@ heat. Because no port of revision 1 depends on heat, heat becomes visible only t
      - 0x2E3A0001 (version 2)
      - 0x2E3A0001 (version 2)
      - 0x2E3A0001 (version 2)
+     - 0x2E3A0001 (version 2)
    * - APB ``ID``
+     - 0x454D4150
      - 0x454D4150
      - 0x454D4150
      - 0x454D4150
@@ -874,39 +880,54 @@ heat. Because no port of revision 1 depends on heat, heat becomes visible only t
      - as revision 1
      - does not change it
      - as revision 3
+     - as revision 3
    * - ``BIST_STATUS`` and MBIST ``busy`` after a start
      - 0 until the start has crossed into ``clk``
      - as revision 1
      - 1 from the start's write
+     - as revision 3
      - as revision 3
    * - ``BIST_DONE`` and ``BIST_FAIL`` cleared
      - when the start is taken
      - as revision 1
      - when its run begins
      - as revision 3
+     - as revision 3
    * - ``busy`` after the last results
      - falls with them
      - as revision 1
      - falls two ``clk`` cycles later
+     - as revision 3
      - as revision 3
    * - start taken just before ``rst_n``
      - can run again after the sweep
      - as revision 1
      - runs at most once
      - as revision 3
+     - as revision 3
    * - settings word during ``presetn``
      - reloaded with the reset values while the core may take it
      - as revision 1
      - held until ``presetn`` rises
+     - as revision 3
      - as revision 3
    * - ``BIST_START`` while another start waits
      - merged with the waiting start, or ignored by the test controller
      - as revision 1
      - as revision 1, but a merged start takes the later ``BIST_CTRL`` value
      - ignored by the register file
+     - as revision 4
+   * - ``BIST_START`` completed during ``rst_n`` just after a start
+     - lost when the settings word of the earlier start is still presented
+     - as revision 1
+     - as revision 1
+     - as revision 1
+     - runs once after the sweep
    * - MBIST ``busy`` while ``rst_n`` is low
      - 0
      - as revision 1
      - 1 after an odd number of TAP starts
+     - 0, except that the capture reached straight from the Update-DR of a TAP start given during the reset can
+       read 1
      - 0, except that the capture reached straight from the Update-DR of a TAP start given during the reset can
        read 1

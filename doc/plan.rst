@@ -943,50 +943,53 @@ as a mask without the decrement would do. It must stop on a command of the visit
 after the visit's entry has retired. Which field a mask covers is beyond the model, since it tracks versions only.
 ``make -C build/eco/model``, after ``make eco-sources``, runs the patched models. See runs/ for the figures.
 
-Revisions 3 and 4 (releases 1.4 and 1.5)
-----------------------------------------
+Revisions 3 to 5 (releases 1.4 to 1.6)
+--------------------------------------
 
-Release 1.4 brings revision 3, which mends the BIST start and status crossings of the top, and release 1.5 brings
+Release 1.4 brings revision 3, which mends the BIST start and status crossings of the top. Release 1.5 brings
 revision 4, which mends two faults left in them: a second ``BIST_START`` that took over the ``BIST_CTRL`` value of a
-waiting start, and a TAP start acknowledge that ``rst_n`` cleared (interface specification, sections Memory BIST and
-Revisions). Their changes lie in the top's RTL alone (``emap_apb_regs``, ``emap_core_regs``, ``emap_test_ctrl``,
-``emap_tap`` and ``emap_top``) and go into the same patches in ``eco/``. Release 1.3's top was made at commit
-4fcfc7f, where ``rtl.patch`` held revision 2 alone, and release 1.4's top at tag ``v1.4``.
+waiting start, and a TAP start acknowledge that ``rst_n`` cleared. Release 1.6 brings revision 5, which restarts the
+settings handshake cleanly after ``rst_n``, so that a ``BIST_START`` written during the reset runs after it whatever
+start came before (interface specification, sections Memory BIST and Revisions). Their changes lie in the top's RTL
+alone (``emap_apb_regs``, ``emap_core_regs``, ``emap_test_ctrl``, ``emap_tap`` and ``emap_top``) and go into the
+same patches in ``eco/``. Release 1.3's top was made at commit 4fcfc7f, where ``rtl.patch`` held revision 2 alone,
+release 1.4's top at tag ``v1.4`` and release 1.5's at tag ``v1.5``.
 
 - The bank is release 1.3's ECO'd bank, unchanged, with its views, chain report and sign-off configuration
   ``signoff/emap_bank_eco.toml``.
-- The top is laid out anew with release 1.2's top flow (``make top-rev4``, ``revision4.mk``, into
-  ``build/emap_top_rev4``), from the synthesized netlist of the patched RTL and around the ECO'd bank. Revision 3
+- The top is laid out anew with release 1.2's top flow (``make top-rev5``, ``revision5.mk``, into
+  ``build/emap_top_rev5``), from the synthesized netlist of the patched RTL and around the ECO'd bank. Revision 3
   added 17 flops to the top, 15 of them scan flops, which an ECO of release 1.3's routed top would have had to stitch
-  into the chains, and revision 4 takes the reset off four of them. The new layout stitches them by placement like
-  every other flop, and keeps the outline, pins, bank rows and ``victim`` place of release 1.2.
+  into the chains. Revision 4 takes the reset off four of them, and revision 5 replaces one flop by another. The new
+  layout stitches them by placement like every other flop, and keeps the outline, pins, bank rows and ``victim``
+  place of release 1.2.
 - The top's ECO stage sizes the clock tree for port skew. While a register of the host or destage ports trails the
   mean arrival of those registers by more than 0.4 ns on the extracted wires, the slowest tree buffer on its clock
-  path is made one size stronger and the touched nets are routed again. Only ``revision4.mk`` sets the target, so
+  path is made one size stronger and the touched nets are routed again. Only ``revision5.mk`` sets the target, so
   release 1.2's top rebuilds to the same DEF. The first layout of revision 3 missed the sign-off bound of 0.5 ns at
-  seven destage port registers (0.549 ns, ``runs/revision3_1.rst``). The layout of revision 4 needed no sizing, and
-  sign-off measured 0.207 ns (``runs/revision4_1.rst``).
-- The top is signed off with ``signoff/emap_top_rev4.toml``, which includes the same locked limits as release 1.2
+  seven destage port registers (0.549 ns, ``runs/revision3_1.rst``). The layouts of revisions 4 and 5 needed no
+  sizing (``runs/revision4_1.rst``, ``runs/revision5_1.rst``).
+- The top is signed off with ``signoff/emap_top_rev5.toml``, which includes the same locked limits as release 1.2
   and the crossing reasons of revision 4. It has no ``[frozen]`` table, because the layout keeps no database of an
   earlier release.
 
-.. list-table:: Size of the top (``runs/revision4_1.rst``)
+.. list-table:: Size of the top (``runs/revision5_1.rst``)
    :header-rows: 1
 
    * - Figure
      - Release 1.2 top
-     - Revision 4 top
+     - Revision 5 top
    * - Placed cells
      - 23,894
-     - 23,297
+     - 22,989
    * - Cell area (um2)
      - 445,522
-     - 440,850
+     - 440,268
    * - Scan flops, ``tck`` flops
      - 3,932, 116
      - 3,947, 118
 
-The new top has 597 fewer cells and 4,672 um2 less area, although it gains 17 flops. Hold buffers account for 2,624 um2
-of that (563 cells of 5,911 um2 against 816 of 8,535 um2 in release 1.2, make checks). The chains hold
+The new top has 905 fewer cells and 5,254 um2 less area, although it gains 17 flops. Hold buffers account for 2,798 um2
+of that (434 cells of 5,737 um2 against 816 of 8,535 um2 in release 1.2, make checks). The chains hold
 1,122 to 1,123 flops with 35 lockup latches, because every chain's top segment leaves a root-gated branch (test note,
 Scan chains).

@@ -57,9 +57,9 @@ falling edge.
      - fixed
      - 1
 
-The version field tells the register maps apart. Release 1.2 (revision 1) reads 0x1E3A0001. Releases 1.3, 1.4 and
-1.5 (revisions 2, 3 and 4) read 0x2E3A0001, because revisions 3 and 4 mend the BIST start and status crossings
-without changing a register.
+The version field tells the register maps apart. Release 1.2 (revision 1) reads 0x1E3A0001. Releases 1.3 to 1.6
+(revisions 2 to 5) read 0x2E3A0001, because revisions 3 to 5 mend the BIST start and status crossings without
+changing a register.
 
 The MBIST register captures the BIST status in Capture-DR and acts on the shifted value in Update-DR.
 
@@ -124,9 +124,9 @@ Chain ``k`` runs from ``scan_in[k]`` through a segment of top flops, then throug
 ``k div 4``, and leaves at ``scan_out[k]``. The four segments of a bank are the same in every bank copy. The chains
 are ordered by placement, so their order changes with each layout. The order of every flop is given by the chain
 description file (below), which ``make handoff-chains`` writes from the routed netlists. The chain lengths and lockup
-latches in this section are those of the chain check in make checks of release 1.5's pre-release runs
-(bank_eco_pre_5, top_rev4_pre_2). The split into top and bank segments is that of the top's chain report
-(``scan_chains.json``) and of the chain description file of release 1.5's hand-off checks. The bank segments are
+latches in this section are those of the chain check in make checks of release 1.6's pre-release runs
+(bank_eco_pre_6, top_rev5_pre_2). The split into top and bank segments is that of the top's chain report
+(``scan_chains.json``) and of the chain description file of release 1.6's hand-off checks. The bank segments are
 those of release 1.2, because the bank's ECO added no flop.
 
 .. list-table:: Chain lengths
@@ -228,8 +228,8 @@ arrival of ``clk`` at its registers, so the tester edge stands for the middle of
      - held at 1 in ``shift`` and at 0 in ``capture``; the layout bounds its tree to 16 ns
      - rises one 40 ns period ahead of the first shift edge
 
-The project's flat timing of the layouts of release 1.5 (make checks of release 1.5's pre-release runs,
-bank_eco_pre_5 and top_rev4_pre_2) gives the ``shift`` mode 6.395 ns of setup slack at the slow corner (1.309 ns at
+The project's flat timing of the layouts of release 1.6 (make checks of release 1.6's pre-release runs,
+bank_eco_pre_6 and top_rev5_pre_2) gives the ``shift`` mode 6.180 ns of setup slack at the slow corner (2.081 ns at
 the ports) and 0.046 ns of hold slack at the fast corner.
 
 Capture runs at the functional periods (``capture`` mode): ``clk`` at 7.2727 ns and ``pclk`` at 20 ns, asynchronous
@@ -239,9 +239,9 @@ it raises it again, because the enable is bounded to 16 ns and not timed as a pa
 Since the leaf gates take ``scan_en`` on their test enable, the bound covers them too. ``make check-scan-enable``
 times ``scan_en`` flat across both levels at the slow corner, from its pin to the test enable of every leaf gate (205:
 39 in each bank and 49 at the top) and to the scan enable of every flop (17,959), against the 16 ns bound of the
-layout constraints (``constraints/emap_top/flow.sdc``). In make checks of release 1.5's pre-release runs
-(bank_eco_pre_5, top_rev4_pre_2) the latest arrival is 14.884 ns at a leaf gate and 14.775 ns at a flop, and the worst
-slack 0.820 ns, at the scan enable of a flop in bank 3. The checks note describes it
+layout constraints (``constraints/emap_top/flow.sdc``). In make checks of release 1.6's pre-release runs
+(bank_eco_pre_6, top_rev5_pre_2) the latest arrival is 14.720 ns at a leaf gate and 14.612 ns at a flop, and the worst
+slack 0.983 ns, at the scan enable of a flop in bank 0. The checks note describes it
 (``scripts/checks/scan_enable.py`` and ``scan_enable.tcl``).
 
 Chain description file
@@ -350,7 +350,7 @@ after the other (bank 0 to 3, then ``victim``) to lower the peak test power. Whe
 tests. A bank whose status macro was tested ends with an empty table, but after a BIST of a way macro alone the
 bank's table is undefined and ``rst_n`` must be pulsed.
 
-.. list-table:: BIST time in ``clk`` cycles, all 13 macros (make sims of release 1.5's pre-release runs)
+.. list-table:: BIST time in ``clk`` cycles, all 13 macros (make sims of release 1.6's pre-release runs)
    :header-rows: 1
 
    * - Schedule
@@ -358,17 +358,17 @@ bank's table is undefined and ``rst_n`` must be pulsed.
      - Measured from the start access to ``cmd_ready`` high
    * - 0, all at once
      - 5,120
-     - 5,146 or 5,147 from the TAP, 5,151 to 5,163 from APB (37.5 us)
+     - 5,146 from the TAP, 5,149 to 5,151 from APB (37.5 us)
    * - 1, one bank at a time
      - 23,040 (4 x 5,120 + 2,560)
-     - 23,111 to 23,123 from APB (168 us)
+     - 23,109 to 23,111 from APB (168 us)
 
 The extra cycles are the crossing of the start request into ``clk``, the wait for an idle engine and the quiet
 cycles around ``BIST_EN``. A start from APB also passes the settings handshake of the register file.
 
-BIST of all 13 macros at once (schedule 0) draws 101.2 mW at the typical corner, cells and macros together, and its
-static drop is 0.698% of the supply at 1.25 times that load (drop check over 2,400 cycles of March C-, make checks of
-release 1.5's pre-release runs, bank_eco_pre_5 and top_rev4_pre_2). The worst supply tap then carries 18.9 mA. One bank
+BIST of all 13 macros at once (schedule 0) draws 101.7 mW at the typical corner, cells and macros together, and its
+static drop is 0.681% of the supply at 1.25 times that load (drop check over 2,400 cycles of March C-, make checks of
+release 1.6's pre-release runs, bank_eco_pre_6 and top_rev5_pre_2). The worst supply tap then carries 19.0 mA. One bank
 at a time (schedule 1) has the lower peak. Both schedules and the scan and TAP loads are compared under Test-mode
 power below.
 
@@ -467,7 +467,7 @@ as a tester would, and its random bits come from a fixed xorshift sequence.
      - the same cycle
    * - BIST, schedule 1
      - all 13 macros one bank at a time, started over APB, with ``pclk`` and ``tck`` running
-     - start to the end of BIST, 23,089 ``clk`` cycles (168 us)
+     - start to the end of BIST, 23,091 ``clk`` cycles (168 us)
      - 352 ``clk`` cycles (2.56 us)
    * - TAP alone
      - an IDCODE read, 64 random bits through BYPASS and an MBIST register read, with the engine idle after reset
@@ -486,8 +486,8 @@ and long against the time constants of the supply grid, so a static drop analysi
 speed for one cycle, so that cycle is its window, and its average and peak are the same figure. A static analysis
 treats the cycle as a steady current, which overstates its drop.
 
-Figures below are from ``make check-test-power`` in make checks of release 1.5's pre-release runs (bank_eco_pre_5,
-top_rev4_pre_2). The bench takes the number of shift cycles from the chain reports (``scan_chains.json`` of the top),
+Figures below are from ``make check-test-power`` in make checks of release 1.6's pre-release runs (bank_eco_pre_6,
+top_rev5_pre_2). The bench takes the number of shift cycles from the chain reports (``scan_chains.json`` of the top),
 so every load and unload runs the length of the longest chain.
 
 .. list-table:: Power of each load at the typical corner, cells and macros together
@@ -499,56 +499,57 @@ so every load and unload runs the length of the longest chain.
      - Peak (mW)
      - Macros at the peak (mW)
    * - host workload
-     - 55.09
+     - 55.23
      - 6.13
      - not analysed
      - not analysed
    * - idle, hands parked
-     - 3.63
+     - 4.02
      - 0.02
      - not analysed
      - not analysed
    * - BIST, schedule 0
-     - 101.21
+     - 101.73
      - 77.49
-     - 103.36
+     - 103.87
      - 78.87
    * - scan shift
-     - 61.47
-     - 10.18
-     - 62.72
-     - 10.92
+     - 61.51
+     - 10.31
+     - 62.78
+     - 10.90
    * - capture
-     - 120.45
-     - 14.48
-     - 120.45
-     - 14.48
+     - 133.17
+     - 22.03
+     - 133.17
+     - 22.03
    * - BIST, schedule 1
-     - 24.48
+     - 25.01
      - 7.97
-     - 35.46
+     - 35.99
      - 18.27
    * - TAP alone
-     - 3.56
+     - 3.96
      - 0.00
-     - 3.56
+     - 3.96
      - 0.00
 
-- Capture is the heaviest test load. Its cycle draws 120.45 mW, 19% more than BIST of schedule 0, because the flops take
+- Capture is the heaviest test load. Its cycle draws 133.17 mW, 31% more than BIST of schedule 0, because the flops take
   their functional next state from a random one at the core clock with every root gate open, and each leaf gate opens
-  wherever the loaded pattern sets its enable. At 1.25 times that load the static drop is 0.982% of the supply on VDD
-  and 0.866% on VSS, top and bank together. The tap most loaded against its width, the centre VSS tap on the north edge,
-  carries 23.41 mA of its 150 mA. Release 1.3's cycle drew 139.04 mW. Most of the difference is in the macros (14.48
-  against 29.86 mW), whose enables come from scan flops and follow the random pattern. No other test load draws more
-  than BIST of schedule 0, so no other was analysed for drop.
-- Scan shift at 25 MHz draws 61.47 mW. The macros take 10.18 mW of it, because their enables and addresses come
+  wherever the loaded pattern sets its enable. At 1.25 times that load the static drop is 1.128% of the supply on VDD
+  and 1.013% on VSS, top and bank together. The tap most loaded against its width, the centre VSS tap on the north edge,
+  carries 25.41 mA of its 150 mA. The macros take 22.03 mW of the cycle, against 29.86 mW of release 1.3's 139.04 mW
+  and 14.48 mW of release 1.5's 120.45 mW. Their share varies from layout to layout because their enables come from
+  scan flops and follow the random pattern. No other test load draws more than BIST of schedule 0, so no other was
+  analysed for drop.
+- Scan shift at 25 MHz draws 61.51 mW. The macros take 10.31 mW of it, because their enables and addresses come
   from scan flops and follow the shifted bits. The busiest windows come late in the load, once the random pattern has
   replaced most of the captured response on the chains.
-- One bank at a time lowers the peak of BIST from 103.36 to 35.46 mW (34%). The saving is mostly in the macros and
+- One bank at a time lowers the peak of BIST from 103.87 to 35.99 mW (35%). The saving is mostly in the macros and
   the engines that wait. BIST holds every root gate open in both schedules, but the leaf gates of idle registers stay
-  closed, so the clock trees draw 11.72 mW in schedule 0 and 9.67 mW in schedule 1 on average. Schedule 1 runs 4.5
-  times as long, at 24.48 mW on average.
-- The TAP alone draws 3.56 mW, about as much as the idle engine (3.63 mW), whose clocks run in the same way. The
+  closed, so the clock trees draw 12.24 mW in schedule 0 and 10.19 mW in schedule 1 on average. Schedule 1 runs 4.5
+  times as long, at 25.01 mW on average.
+- The TAP alone draws 3.96 mW, about as much as the idle engine (4.02 mW), whose clocks run in the same way. The
   118 flops on ``tck`` add nothing visible.
 
 The figures hold for random patterns. ATPG patterns whose unspecified bits are filled with repeated values toggle
@@ -562,11 +563,11 @@ start state (``make sims``, or ``sim-scan``, ``sim-bist`` and ``sim-xcheck`` alo
 and, for scan and BIST, with the delays of the extracted parasitics at the slow corner (late delays) and at the fast
 corner (early delays). The delays of both levels are written together, with every bank expanded from its own
 netlist and parasitics. In a timed run a timing violation at a cell makes its state unknown, and any violation at a
-cell after the check has begun fails the run. At the slow corner each run of release 1.5 logged 194 timing
+cell after the check has begun fails the run. At the slow corner each run of release 1.6 logged 218 timing
 violations, all before the check began, while the netlist settles from its unknown start. The
-fast runs logged none. Results and logs go to ``build/sims`` (``build/sims_rev4`` for release 1.5). The figures of
-this section come from ``make sims LEVEL_SUFFIX=_rev4`` in release 1.5's pre-release runs, in which all 18 runs
-passed (``runs/checks/sims_rev4.txt``).
+fast runs logged none. Results and logs go to ``build/sims`` (``build/sims_rev5`` for release 1.6). The figures of
+this section come from ``make sims LEVEL_SUFFIX=_rev5`` in release 1.6's pre-release runs, in which all 18 runs
+passed (``runs/checks/sims_rev5.txt``).
 
 - **Scan shift** enters test mode through the TAP as in the procedure above, checks IDCODE, and shifts a random
   stream of 1,379 bits (the longest chain plus 256) through all 16 chains. It measures each chain's length as the
@@ -580,7 +581,7 @@ passed (``runs/checks/sims_rev4.txt``).
   ``res_valid``, ``dst_valid``, ``apb_ready``, ``apb_slverr`` and ``tdo`` on every edge of their clocks through the
   status sweep, an APB read, an IDCODE read and one LOOKUP. No sample may be unknown.
 
-.. list-table:: Results on the final netlists of release 1.5 (make sims of release 1.5's pre-release runs)
+.. list-table:: Results on the final netlists of release 1.6 (make sims of release 1.6's pre-release runs)
    :header-rows: 1
 
    * - Check
@@ -639,8 +640,8 @@ Some things are not covered by these runs:
 - The first stage of every synchronizer (53 of them) has its checks on D removed from the delay file, because it
   samples an asynchronous input by design and the simulation would otherwise carry an unknown into the handshake
   behind it.
-- The delay file gives the arcs that the timer leaves out (reset to output and arcs from tied inputs, 20,656 of
-  421,307 in make sims of release 1.5) a delay of zero.
+- The delay file gives the arcs that the timer leaves out (reset to output and arcs from tied inputs, 20,646 of
+  420,797 in make sims of release 1.6) a delay of zero.
 - The reset check is run in zero delay only.
 
 Hand-off checks
@@ -689,7 +690,7 @@ time in a linked copy of the views (``tests/cases/handoff/readback.json``): a re
 renamed Liberty pin at one corner, a GDS label taken out, a D_NET taken out, an SDC line that names no port, and a
 missing timing view. Each must fail with its own message.
 
-.. list-table:: Hand-off checks of release 1.5 (``make handoff-checks-rev4`` in its pre-release runs)
+.. list-table:: Hand-off checks of release 1.6 (``make handoff-checks-rev5`` in its pre-release runs)
    :header-rows: 1
 
    * - Target
@@ -699,7 +700,7 @@ missing timing view. Each must fail with its own message.
    * - ``handoff-chains-case``
      - PASS, the reordered and the broken chain both fail
    * - ``handoff-readback``
-     - PASS, every view of both levels reads back without a mismatch (17 s)
+     - PASS, every view of both levels reads back without a mismatch (16 s)
    * - ``handoff-readback-cases``
      - PASS, 7 of 7 spoiled views caught
 
@@ -707,7 +708,7 @@ An earlier layout failed the read-back at the top on three repair buffers that d
 D_NET in either SPEF. The flow now removes such buffers at global routing and after each ECO round.
 
 The read-back also reports what it does not judge. The area in each level's Liberty is not its LEF footprint (928,650
-um2 against 983,412 um2 for the bank, 4,566,760 um2 against 5,165,314 um2 for the top). ``rst_n`` and ``test_mode`` of
+um2 against 983,412 um2 for the bank, 4,566,980 um2 against 5,165,314 um2 for the top). ``rst_n`` and ``test_mode`` of
 the bank, and ``rst_n``, ``presetn`` and ``trst_n`` of the top, have a setup arc and no hold arc, and the 39 unread
 inputs of the top have no arc at all.
 
@@ -812,8 +813,8 @@ TAP on the netlists
 ~~~~~~~~~~~~~~~~~~~
 
 ``make sim-tap`` runs ``tests/sim/emap_tap_gate_tb.sv`` on the final netlists of both levels through the chip's
-ports, in zero delay and with the delays of the extracted parasitics at the slow and fast corners. For release 1.5 it
-takes ``TAP_TOP=emap_top_rev4 TAP_BANK=emap_bank_eco TAP_IDCODE=2E3A0001`` (``TAP_TOP=emap_top_eco`` for release 1.3).
+ports, in zero delay and with the delays of the extracted parasitics at the slow and fast corners. For release 1.6 it
+takes ``TAP_TOP=emap_top_rev5 TAP_BANK=emap_bank_eco TAP_IDCODE=2E3A0001`` (``TAP_TOP=emap_top_eco`` for release 1.3).
 It checks, in this order:
 
 1. IDCODE after ``trst_n``, from Test-Logic-Reset;
@@ -825,6 +826,6 @@ It checks, in this order:
 
 The bad input (``make sim-tap-case``) expects the IDCODE of the other version (0x1E3A0001 for a netlist of version 2)
 and must fail on the first read.
-On the netlists of release 1.5's pre-release runs (bank_eco_pre_5, top_rev4_pre_2) all three runs passed, in 2, 11
-and 9 s, with 0x2E3A0001 at every IDCODE read and MBIST reading fail 0x0000, done 0x1FFF. The bad case was not run
+On the netlists of release 1.6's pre-release runs (bank_eco_pre_6, top_rev5_pre_2) all three runs passed, in 2, 14
+and 11 s, with 0x2E3A0001 at every IDCODE read and MBIST reading fail 0x0000, done 0x1FFF. The bad case was not run
 on them. On release 1.3's netlists it failed as it must, on the first read.

@@ -303,6 +303,47 @@ What these cases leave out:
 - an ``rst_n`` that asserts within a flop's hold time of the ``clk`` edge at which the acknowledge would change can
   leave it metastable, like any synchronizer input, so one TAP capture can show a lost start as waiting.
 
+Revision 5: a start during ``rst_n``
+------------------------------------
+
+A fault of revision 4 has a case in the ``bist`` run. It fails on revision 4's RTL and passes on revision 5's in the
+four-state simulator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Revision 4
+     - Revision 5
+   * - ``start_in_reset_after_start`` (``bist``): ``BIST_START`` of the victim macro, ``rst_n`` 0 to 60 ns after it
+       completes and low for 210 ns, a second ``BIST_START`` and a ``BIST_STATUS`` read during the reset, 18
+       sequences over the nine phases of the settings loop. The read must give 1, and exactly one BIST must run
+       after the sweep (``BIST_DONE`` 0x1000, ``BIST_FAIL`` 0)
+     - sequence 3 fails (no BIST after the sweep, ``BIST_DONE`` 0x0000, ``BIST_STATUS`` 1); 13 of 18 sequences fail
+       when the case does not stop
+     - pass
+
+The case uses the sweep of ``start_during_waiting_start`` (``pclk`` at 20.2 ns, sequences 34 ``pclk`` cycles apart),
+and the ``rst_n`` delay grows by about 3.5 ns a sequence, so each phase meets two delays about 32 ns apart. The
+second write completes 81 to 101 ns after ``rst_n`` asserts, and the case fails if it falls outside the reset.
+``+only=start_in_reset`` runs the case alone after the initial reset. The ``bist`` run now ends at 2.218 ms of
+simulated time, against its watchdog of 2.5 ms.
+
+``make revision5-cases`` puts revision 4's settings handshake back into a copy of the RTL
+(``tests/cases/revision5``) and needs the ``bist`` run to fail with no BIST after the sweep. It fails as it must, in
+CI. ``make revision4-cases`` runs the faults of revision 3 against revision 5's RTL, and both still fail.
+
+What this case leaves out:
+
+- both starts carry 0x1000, so the case cannot tell which of the two ran;
+- revision 4 also reads ``BIST_STATUS`` 1 in every sequence, so the status check failed only on a probe copy of
+  revision 5 whose status read leaves out the waiting start. The checks that the read waits for the end of the reset,
+  that the second write lands inside it and that ``BIST_FAIL`` reads 0 were never seen to fail;
+- the phase sweep holds only at the default ``clk`` period, as for revision 4;
+- the case ran in the four-state simulator only, not in Verilator;
+- the second write always lands 81 to 101 ns after ``rst_n`` asserts, so writes near the specification's bound of
+  one ``pclk`` period after the assertion are not simulated.
+
 SRAM models
 -----------
 
@@ -436,11 +477,12 @@ because CI would otherwise take well over its 20 minutes (the bank's mutant chec
    * - ``emap_bank_eco``
      - 26 of 30
      - 17 of 20
-     - ``bank_eco_pre_5`` (release 1.5, as in release 1.4; 16 of 20 in the release run of release 1.3)
-   * - ``emap_top_rev4``
+     - ``bank_release_9`` (release run of release 1.6, as in releases 1.4 and 1.5; 16 of 20 in the release run of
+       release 1.3)
+   * - ``emap_top_rev5``
      - 28 of 30
      - 19 of 20
-     - ``top_rev4_pre_2`` (release 1.5)
+     - ``top_release_9`` (release run of release 1.6), as in ``top_rev5_pre_2``
    * - ``emap_top_eco``
      - 27 of 30
      - 19 of 20
@@ -454,13 +496,13 @@ is written with the value it already has. It was not proved equivalent. Bank sur
 unit's left-remnant flag) survived in the release run of release 1.3; in ``bank_eco_pre_1`` and ``bank_eco_pre_2``
 its proof finished and replaced it, as in bank_pre12_1 of release 1.2.
 
-Revision 4's RTL changes the top's draw. In ``top_rev4_pre_2`` the top's survivors are 5 and 12 over all logic and
-97 in control logic, release 1.3's 6, 12 and 98 with the causes given above (survivor 5 is the victim buffer's hand
+The RTL of revisions 4 and 5 changes the top's draw. In ``top_release_9`` the top's survivors are 5 and 12 over all
+logic and 97 in control logic, release 1.3's 6, 12 and 98 with the causes given above (survivor 5 is the victim buffer's hand
 flag written one place off, which ``make proof-survivor6`` proves harmless). Three mutants were proved equivalent,
 among them the first stage of the TAP mask synchronizer without its reset (all 17): the mask is read only once a
 start request has come through the toggle's own synchronizer, after the settle count. Its counterpart in release
 1.4, survivor 16, held the toggle in the same synchronizer and could not be proved. No mutant of the logic of
-revisions 3 and 4 survived. The bench's scheduled BIST (bank 1 and the victim macro from APB) polls ``BIST_DONE``
+revisions 3 to 5 survived. The bench's scheduled BIST (bank 1 and the victim macro from APB) polls ``BIST_DONE``
 during the run: once the run has cleared it, bank 1's bits must show alone and the victim's bit never alone, since
 the victim macro is the shorter test and finishes first at schedule 0, so a start schedule held at its reset value
 fails the ``bist`` run. Both levels reach 100% of lines and branches with the patched bench.
