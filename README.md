@@ -108,6 +108,8 @@ Open:
   RTL. In the layout the reset reaches the register file's synchronizer through the acknowledge's path, so an `rst_n`
   that asserts within that delay before a `pclk` edge, followed by a write one period after that edge, can still lose
   both starts. No simulation with delays covers it.
+- No check of the project tells the TAP toggle's synchronizer behind its wrapper from two flops written inline
+  (review case R29); the sign-off crossing check finds the two stages either way.
 - A single record already in the destage output register does not hold a BIST start (the specification asks for an
   empty victim queue); the bench's second-start case uses four records.
 - IDCODE stays at version 2 in revisions 3 to 5, so a tester cannot tell releases 1.3 to 1.6 apart by it.
@@ -121,8 +123,8 @@ Open:
   reset faults that no port shows; `make sim-cases` runs outside `make signoff` and CI, and the survivor 6 proof in
   CI only; the header comment of `rtl/common/emap_clock_gate.sv` still calls the wrapper a root clock gate; and the
   tagged commit of release 1.2 still lists the skew miss in `signoff/pending`.
-- CI (`.ci/run` on a fresh clone with an empty HOME) passed on commit `0dda05c` (see below). Its longest lanes are the locked bench's mutants of the
-  bank and top.
+- CI (`.ci/run` on a fresh clone with an empty HOME) passed in 647 s on commit `b7200d9`, which holds release 1.6's
+  sources with its records and notes. Its longest lanes are the locked bench's mutants of the bank and top.
 
 Releases 1.5 (commit `f85d776`, tag `v1.5`, [runs/release_7.txt](runs/release_7.txt)), 1.4 (`0c83ddf`, `v1.4`,
 [runs/release_6.txt](runs/release_6.txt)), 1.3 (`4fcfc7f`, `v1.3`,
